@@ -1,0 +1,170 @@
+==================================================
+EoIB Gateway Forwarding Slice: Microarchitecture
+==================================================
+
+1. Conventions
+==============
+
+Every unit runs on ``clk`` unless stated. Control registers reset
+synchronously from ``rst``, the active-high output of the ``clk`` domain's
+``reset_sync``. Registers that hold beat data are not reset and are loaded
+through a ``clock_gate`` whose test enable is ``scan_en``. Byte vectors keep
+byte 0 in bits 7:0, as on the ports. Shared constants and the index function
+are in ``rtl/eoib_defs.vh``. ``WAYS`` is a parameter of ``eoib_slice``,
+``mac_table`` and ``table_engine`` (default 8, range 6 to 8).
+
+2. Data flow
+============
+
+The encapsulator runs ``eth_rx_`` to ``ib_tx_``:
+``stream_ingress``, ``encap_parse``, ``mac_table``, ``encap_header``,
+``encap_align`` with ``icrc_generate``, ``packet_buffer`` and
+``stream_egress``. The decapsulator runs ``ib_rx_`` to ``eth_tx_``:
+``stream_ingress``, ``packet_buffer`` (forcing PktLen), ``decap_parse``,
+``decap_align`` with ``icrc_check``, and ``stream_egress``. ``mgmt`` takes
+management requests from ``decap_parse``, holds the registers and counters,
+drives ``table_engine`` for table operations and hands responses to
+``encap_header``. ``age_timebase`` runs on ``ref_clk`` and delivers a tick to
+``table_engine``.
+
+3. Internal interfaces
+======================
+
+The signals between units are given in the following tables. A
+``valid``/``ready`` pair transfers when both are high at a clock edge. A
+signal without ``ready`` is a one-cycle pulse.
+
+3.1 Stream wrappers
+-------------------
+
+``stream_ingress`` holds the port register and a skid buffer. Its inner side
+is ``out_valid``, ``out_ready``, ``out_data[255:0]``, ``out_keep[31:0]``,
+``out_user[USER_WIDTH-1:0]``, ``out_last``. Its port ``tready`` is the
+registered ready ANDed with the inverted ``rst``, and an input ``hold``
+(table initialization) keeps it low. ``stream_egress`` holds the output
+register. Its inner side is ``in_valid``, ``in_ready``, ``in_data``,
+``in_keep``, ``in_user``, ``in_last``, and it sends the closing beat after
+``rst``.
+
+3.2 Lookup (``encap_parse`` to ``mac_table``)
+---------------------------------------------
+
+.. list-table:: Lookup interface
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``lookup_valid``
+     - 1
+     - Request, registered in ``encap_parse``. Never refused
+   * - ``lookup_key``
+     - 56
+     - {hub, MAC}, MAC byte 0 in bits 47:40
+   * - ``lookup_index``
+     - 9
+     - Index of the key
+   * - ``result_valid``
+     - 1
+     - Registered result, exactly three cycles after ``lookup_valid``
+   * - ``result_hit``, ``result_lid``, ``result_qpn``, ``result_qkey``
+     - 1, 16, 24, 32
+     - Matching entry. ``result_hit`` is 0 on a miss
+   * - ``result_hub``
+     - 64
+     - Hub entry of the key's hub
+
+3.3 Hub read (``decap_parse`` to ``mac_table``)
+-----------------------------------------------
+
+``hub_req_valid``, ``hub_req_ready``, ``hub_req_number[7:0]`` ask for a hub
+entry. ``hub_req_ready`` is low in a cycle in which ``lookup_valid`` is high.
+The entry is returned on ``hub_rsp_valid`` and ``hub_rsp_entry[63:0]`` exactly
+two cycles after the transfer.
+
+3.4 Learn (``decap_parse`` to ``table_engine``)
+-----------------------------------------------
+
+``learn_valid`` (pulse), ``learn_key[55:0]``, ``learn_lid[15:0]``,
+``learn_qpn[23:0]``, ``learn_qkey[31:0]``. The engine never refuses a learn.
+It queues, discards or drops it by the rules of the interface specification.
+
+3.5 Management operations (``mgmt`` to ``table_engine``)
+--------------------------------------------------------
+
+.. list-table:: Management operation interface
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``op_valid``, ``op_ready``
+     - 1, 1
+     - One operation; ``mgmt`` waits for ``done_valid`` before the next
+   * - ``op_code``
+     - 3
+     - The management opcode: 3 to 7
+   * - ``op_entry``
+     - 128
+     - Table entry (write, delete), layout as in the table
+   * - ``op_index``, ``op_way``
+     - 9, 3
+     - Table read
+   * - ``op_hub``, ``op_hub_entry``
+     - 8, 64
+     - Hub write and read
+   * - ``done_valid``
+     - 1
+     - Pulse when the operation has been applied
+   * - ``done_status``
+     - 2
+     - 0 done, 1 key not found, 2 bad way
+   * - ``done_entry``, ``done_age``
+     - 128, 2
+     - Entry and counter read
+   * - ``done_index``, ``done_way``
+     - 9, 3
+     - Where a write or delete went
+   * - ``done_hub_entry``
+     - 64
+     - Hub entry read
+
+3.6 Management request and response
+-----------------------------------
+
+``decap_parse`` hands a request to ``mgmt`` only after its ICRC has passed:
+``req_valid``, ``req_ready``, ``req_slid[15:0]``, ``req_qpn[23:0]`` (DETH
+SrcQP), ``req_psn[23:0]``, ``req_word[31:0]`` and ``req_operands[223:0]``.
+``mgmt`` hands the response to ``encap_header`` as ``rsp_valid``,
+``rsp_ready``, ``rsp_dlid[15:0]``, ``rsp_qpn[23:0]``, ``rsp_psn[23:0]``,
+``rsp_word[31:0]`` and ``rsp_operands[223:0]``. Word and operands are byte
+vectors.
+
+3.7 Configuration and events
+----------------------------
+
+``mgmt`` drives ``cfg_learn``, ``cfg_age``, ``cfg_local_lid[15:0]``,
+``cfg_data_qpn[23:0]``, ``cfg_max_frame[11:0]``, ``cfg_age_period[23:0]``,
+``cfg_sl[3:0]``, ``cfg_vl[3:0]``, ``cfg_mgid_prefix[63:0]`` and
+``cfg_sgid[127:0]`` (byte vectors for the last two) from its registers.
+Every counter of the register map is fed by a one-cycle event pulse from its
+unit, named ``event_`` and the counter in lower case (``event_encap_packets``).
+``event_aged_out`` is a count (``[4:0]``) of entries cleared in that cycle.
+
+3.8 Buffer
+----------
+
+``packet_buffer`` has the inner stream ``in_valid``, ``in_ready``,
+``in_data``, ``in_last``, ``in_bad`` and ``out_valid``, ``out_ready``,
+``out_data``, ``out_keep``, ``out_last``, ``out_bad``. The read side rebuilds
+``out_last`` and ``out_keep`` from the PktLen in the first beat. Parameter
+``FORCE_LENGTH`` makes the write side force each packet to its PktLen. A bad
+bit for each of the 256 addresses is kept in flip-flops beside the banks, so
+that ``out_bad`` holds on a packet that went through the banks.
+
+3.9 Time base
+-------------
+
+``age_timebase`` counts ``ref_clk`` to 16, toggles a flip-flop at each wrap,
+and passes the toggle through ``sync_bit`` into ``clk``. Its output ``tick``
+is a one-cycle ``clk`` pulse at each change of the synchronized toggle.
