@@ -1,0 +1,154 @@
+===============================================
+EoIB Gateway Forwarding Slice: Design Review
+===============================================
+
+The plan was reviewed before design work by working concrete cases through it
+and recomputing its budgets. Every fault was shown with a failing case, and the
+plan was corrected for each. Rows R1 to R12 come from the first review and
+rows S1 to S4 from a second review of the corrected plan. The faults are listed
+in the following table, with the bench run or flow check that must fail
+without the fix.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 42 8 30 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Indexes 0x005 and 0x105 share age word 0x05, which has no write mask.
+       Two learns in flight each write back their own copy of the word, so
+       the first learn's counter is lost. An aging step meets a learn the
+       same way.
+     - serious
+     - At most one engine operation in flight per age address (index bits
+       7:0).
+     - ``table_order``
+   * - R2
+     - The latency count left out the macros' address registers and ran from
+       capture to capture. Counted at the pins, the planned stages gave 10
+       cycles with no margin.
+     - serious
+     - Count taken edge to edge at the pins, header fields formed in the
+       select stage, buffer bypass moved in front of the ``ib_tx_`` port
+       register. Eight stages.
+     - ``workload``
+   * - R3
+     - A lookup, a learn read and a learn write filled all three bank cycles
+       of a slot. Any aging or management access then grew the learn backlog
+       until learns dropped, and frames to unlearned hosts flooded at five
+       beats.
+     - serious
+     - Each bank half arbitrated on its own, a refresh writes only the age
+       bank, and duplicate learns are discarded before the queue.
+     - ``workload``
+   * - R4
+     - The ``tuser`` length and ``tlast`` were not reconciled. A 9,000-byte
+       frame overflows the 11-bit PktLen, and a late ``tlast`` leaves beats
+       without a header. The ``ib_tx_`` buffer, which rebuilds ``tlast`` from
+       PktLen, then misframes every later packet.
+     - serious
+     - Frames above ``MAX_FRAME`` (at most 4,092 bytes) or below 14 bytes are
+       dropped and counted. A frame whose ``tlast`` disagrees with its length
+       is forced to that length and marked bad.
+     - ``errors``
+   * - R5
+     - A mid-traffic ``rst_n`` cut an egress frame, which was joined
+       downstream to the next frame with a good FCS. An ingress ``tready``
+       from a synchronously reset flop stayed high in the cycle in which the
+       reset arrived, so the MAC counted a beat that was lost.
+     - serious
+     - Ingress ``tready`` gated by the reset (timed as in S2). After a reset
+       each egress sends one closing beat with ``tlast`` and ``tuser[0]``.
+       ``ib_tx_tuser[0]`` added.
+     - ``reset_core``
+   * - R6
+     - The age and hub banks did not fit in the north row. Their pins faced
+       the back of a neighbouring bank, and with a channel the row was 374 um
+       in a core that could be 372 um wide.
+     - serious
+     - Both banks moved to the centre under the north row, pins facing
+       ``table_engine``. The north row is 347.5 um at 8 ways.
+     - Floorplan run, CI floorplan check
+   * - R7
+     - The outline was fixed at the first synthesis, before ``WAYS`` was
+       settled. At 6 ways the same outline gives 44% utilization, not 52%.
+     - serious
+     - Outline recomputed from each synthesis until ``WAYS`` is settled and
+       fixed at RTL freeze. Macros placed by query from the die size.
+     - Floorplan run, CI floorplan check
+   * - R8
+     - A synchronous reset on every register costs 3,500 to 7,500 cells,
+       because no ASAP7 flop has one. Gated registers never see it, so
+       outputs stay unknown after reset.
+     - minor
+     - Only control registers are reset, and they are not clock-gated. Beat
+       data needs no reset.
+     - Four-state simulation after reset
+   * - R9
+     - An unconfigured hub floods with DLID 0, P_Key 0 and Q_Key 0 after every
+       reset.
+     - minor
+     - A hub whose multicast LID is 0 is disabled. Its frames are dropped and
+       counted.
+     - ``flood``
+   * - R10
+     - Throughput stated for "a 64-byte frame" hid that lengths just above 60
+       take four beats on ``ib_tx_``.
+     - minor
+     - Throughput stated for ``tuser`` length 60. The four-beat lengths and
+       those held back at line rate are listed in the specification.
+     - ``workload``
+   * - R11
+     - A reset of ``ref_clk`` alone can add one aging tick, when the toggle
+       flop returns to 0.
+     - minor
+     - None. The extra tick brings the next aging step forward by 102.4 ns.
+       It is stated as the behaviour.
+     - ``reset_ref``
+   * - R12
+     - The south signal count was 1,187, not 1,188.
+     - minor
+     - Corrected with ``ib_tx_tuser[0]``.
+     - Pin check of the CI floorplan script
+   * - S1
+     - The packet buffers kept only data bits. A packet marked bad that went
+       through the banks left as good, and an overlong ``ib_rx_`` packet cut
+       to its PktLen could pass its ICRC and be learned.
+     - serious
+     - A bad bit for each buffer address, in flip-flops, returned with the
+       last beat.
+     - ``errors``
+   * - S2
+     - The asynchronous reset reached ``tready`` and the D logic of the
+       control registers untimed, so an adapter flop could see a beat both
+       accepted and refused.
+     - serious
+     - The captured reset passes two more plain flops. Control resets and
+       ``tready`` gates both use that output, timed as an ordinary ``clk``
+       path.
+     - ``reset_core``, timing in mode ``func``
+   * - S3
+     - Discarding a learn equal to any queued one kept an old location of a
+       moving station. With learns of A at LID 5, then 9, then 5 again, the
+       third equalled the first and was discarded, so the table ended at
+       LID 9.
+     - serious
+     - A learn is discarded only when equal to the newest queued or executing
+       operation for the same key.
+     - ``learn_queue``
+   * - S4
+     - A management write by way could place a key that a learn had already
+       put in another way, and lookups then found two hits.
+     - serious
+     - Management writes go by key, with the way chosen as for a learn, in
+       one engine operation.
+     - ``mgmt``
+
+The reviews could not check the bank clock skew against the way result
+registers, the strap pitches against the 10 um channels, the minimum port
+delays or the port adapter's bit order. These are settled in the design, and
+the timing, power-grid and floorplan runs show them.
