@@ -1,0 +1,165 @@
+================================================
+EoIB Gateway Forwarding Slice: Integration Notes
+================================================
+
+1. Block
+========
+
+``eoib_slice`` is a flat hardened block on ASAP7, placed once for each
+200 GbE port of the fabric I/O gateway. It connects to the port adapter by
+four AXI4-Stream ports on its south edge and takes its clocks, resets and test
+signals on its west edge. It has no register bus, since configuration arrives
+in-band on the InfiniBand ingress. Its behaviour at the ports is specified in
+*EoIB Gateway Forwarding Slice: Interface*, and its budgets in
+*EoIB Gateway Forwarding Slice: Specification*.
+
+2. Hand-Off Views
+=================
+
+The views are built from the final routed database by ``make views`` and
+written under ``build/views/``. They are listed in the following table.
+
+============= ======================================================================
+View          Content
+============= ======================================================================
+GDS           Layout of the block. The 22 SRAMs are the kit's abstract macros,
+              which have no layout, so their cells are empty
+LEF           Abstract with outline, pins, obstructions and the M8 and M9 supply
+              pins
+Liberty       Timing model of the block, one file for each corner (SS, TT, FF)
+Netlist       Final Verilog netlist, scan included
+SPEF          Extracted parasitics, one file for each corner
+SDC           Constraints for each mode, ``func`` and ``shift``
+============= ======================================================================
+
+Every timing figure that passes through an SRAM rests on the kit's
+typical-only macro model and is an estimate, in the Liberty view too.
+
+3. Pins
+=======
+
+The stream pins lie on the south edge, from west to east ``ib_tx_``,
+``eth_rx_``, ``eth_tx_`` and ``ib_rx_``, each group in the port adapter's bit
+order as the interface specification gives it in section 8. The clocks,
+resets and test pins lie on the west edge, and the clock enters at
+mid-height. The pin counts are given in the following table. The LEF gives
+each pin's layer and position.
+
+================================== ======= =======
+Group                              Edge    Signals
+================================== ======= =======
+``ib_tx_``                         south   292
+``eth_rx_``                        south   313
+``eth_tx_``                        south   292
+``ib_rx_``                         south   291
+Clocks, resets, test, scan         west    38
+================================== ======= =======
+
+Signals use M1 to M7 inside the block, and M8 and M9 carry only power.
+
+4. Clocks and Resets
+====================
+
+The chip provides the clocks and resets in the following table.
+
+============= ============================================================
+Pin           Requirement
+============= ============================================================
+``clk``       1.0 GHz core clock, shared with the port adapter
+``ref_clk``   156.25 MHz, asynchronous to ``clk``, for the aging timer only
+``rst_n``     Asynchronous, active low, resets the ``clk`` domain alone
+``ref_rst_n`` Asynchronous, active low, resets the ``ref_clk`` domain alone
+============= ============================================================
+
+Either reset may be asserted at any time, with the other clock domain
+running. The release is synchronized inside the block. If ``ref_clk`` stops,
+aging pauses and nothing else is affected.
+
+The port budgets count from the mean arrival of ``clk`` at the block's port
+registers, and the Liberty view includes the clock insertion delay to
+them. The chip side of each stream has the share of the 1.0 ns cycle in the
+following table, with inputs driven as by a ``BUFx4_ASAP7_75t_R`` and at most
+5 fF on each output.
+
+============================ ======================= =======================
+Ports                        Input delay (max)       Output delay (max)
+============================ ======================= =======================
+``eth_rx_*``, ``eth_tx_*``   400 ps                  400 ps
+``ib_rx_*``, ``ib_tx_*``     450 ps                  450 ps
+============================ ======================= =======================
+
+5. Port Adapter
+===============
+
+A beat is transferred at a ``clk`` edge at which ``tvalid`` and ``tready`` are
+both high. On the egress ports the block holds the beat and ``tvalid`` until
+``tready`` is seen high. On ``eth_rx_`` the frame length and hub number must
+be valid on ``tuser`` with the first beat, and ``tkeep`` is ignored on both
+ingress ports.
+
+An ingress ``tready`` can be low in any cycle, and the adapter holds its beat
+until it is taken. At full rate the encapsulator takes at most one frame every
+three cycles, and fewer when a packet needs more beats (specification, section
+4). ``tready`` is also low while a buffer is full or draining, while the
+``clk`` domain is in reset, and for the 256 cycles of table initialization
+after it. A reset cuts any frame in progress, and beats accepted in the two or
+three cycles before the synchronized reset takes effect are lost with it. The
+adapter must therefore end a frame that the reset cut off on its own side and
+restart at a frame boundary, because the first beat accepted after the reset
+starts a frame.
+
+After ``rst_n`` each egress sends one closing beat before its first frame. It
+carries one byte (``tkeep`` 0x00000001) with ``tlast`` and ``tuser[0]`` set.
+The adapter passes it on as the end of a bad frame, so that a frame cut off by
+the reset ends as bad downstream. ``tuser[0]`` with ``tlast`` marks a bad frame
+on both egress ports at all other times as well.
+
+6. Power
+========
+
+6.1 Supply Pins
+---------------
+
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are on M8 and
+M9, where the top mesh of its grid lies, and the chip connects them to its
+bumps from above.
+
+6.2 Feed Points
+---------------
+
+The feed points used for the IR analysis will be chosen with the power-grid
+run, from the chip's bump points over the block. They are not fixed yet. The
+chip must feed the block at those points, or the block's drop must be
+analysed again.
+
+6.3 IR Budget
+-------------
+
+The block holds its static drop within 3% of the supply on each rail,
+measured from its feed points, with every macro active (3 mW for each 256x128
+bank and 2 mW for each smaller macro) and the standard cells at the activity of
+the ``workload`` run. The drop of the chip's grid from its bumps to those
+points adds to the block's. The chip therefore holds its own drop at the
+block's feed points to its total limit less the 3% taken by the block. The
+block's power at that workload comes from the sign-off power analysis.
+
+7. Scan
+=======
+
+The block has full mux-D scan with 16 chains, on ``scan_in[15:0]`` and
+``scan_out[15:0]``, shifted at 100 MHz with both clocks at that rate. One
+chain holds only the ``ref_clk`` flip-flops, so no chain mixes clocks. The
+test pins are used as given in the following table.
+
+============= ====================== ==========================================
+Pin           Functional operation   Test
+============= ====================== ==========================================
+``test_mode`` Held low               High. Each reset acts from its pin
+                                     through plain flip-flops
+``scan_en``   Held low               High to shift. Also opens every clock gate
+``scan_in``   Held low               Chain inputs
+``scan_out``  Not used               Chain outputs
+============= ====================== ==========================================
+
+Which chain carries ``ref_clk``, and the length of each chain, come from the
+scan insertion run.
