@@ -307,7 +307,7 @@ the ``ib_tx_`` buffer.
 
 Throughput is one frame every three cycles for unicast frames of length 60,
 which take two beats on ``eth_rx_`` and three on ``ib_tx_``. Lengths 61 to 92
-take four beats on ``ib_tx_``, and such frames at line rate hold
+take four beats on ``ib_tx_``. At line rate lengths 61 to 75 therefore hold
 ``eth_rx_tready`` low for part of the time. Latency from the edge that
 transfers the first beat on ``eth_rx_`` to the edge that transfers the first
 beat on ``ib_tx_`` is at most 10 cycles when ``ib_tx_tready`` is high.
@@ -585,9 +585,7 @@ Each direction has a buffer of 256 beats. The ``ib_tx_`` buffer holds
 encapsulated packets and the ``ib_rx_`` buffer received ones. Beats bypass the
 banks while a buffer is empty and its output accepts. When the output stalls,
 beats go to the banks, and the buffer then drains ahead of new input, which
-waits. Backpressure on either output never loses or reorders a beat, and
-``tready`` on the ingress falls only because the buffer behind it is full or
-draining.
+waits. Backpressure on either output never loses or reorders a beat.
 
 The ``ib_rx_`` buffer forces every packet to the PktLen in its LRH: beats past
 PktLen are discarded up to ``tlast``, and a packet whose ``tlast`` comes early
@@ -609,7 +607,7 @@ the following table.
    * - ``rst_n``
      - Every ``clk`` control register, counter, register and buffer pointer returns to its reset value. The tables are cleared (section 4.3). Ticks from the time base are ignored until the clearing ends
    * - ``ref_rst_n``
-     - The time base stops, so aging pauses. The release can add one tick
+     - The time base stops, so aging pauses. One extra tick can follow, when the toggle flip-flop returns to 0
 
 A reset cuts any frame in progress. The ingress ports hold ``tready`` low from
 the first edge of ``clk`` at which the reset is seen synchronized until the
