@@ -59,3 +59,14 @@ check-cells-bad: $(CELLS_DIR)/cells.json
 	grep -q "AND-OR/OR-AND with 9 inputs: 1" $(CELLS_DIR)/bad_cells.rpt
 	grep -q "SLVT cell on a clock net: 1" $(CELLS_DIR)/bad_cells.rpt
 	@echo "bad_cells.v fails as expected"
+
+# ============================================================================
+# Timing of the netlist
+# ============================================================================
+$(SYNTH_DIR)/timing_%.rpt: $(SYNTH_DIR)/1_synth.v constraints/eoib_slice_%.sdc flow/synth_timing.tcl
+	NETLIST=$< MODE_SDC=constraints/eoib_slice_$*.sdc \
+		sta -no_init -no_splash -threads $(NUM_CORES) -exit flow/synth_timing.tcl > $@ 2>&1
+	! grep -q "^Error" $@
+
+.PHONY: synth-timing
+synth-timing: $(SYNTH_DIR)/timing_func.rpt $(SYNTH_DIR)/timing_shift.rpt
