@@ -1,0 +1,210 @@
+// ----------------------------------------------------------------------------
+// decap_align.v  Header strip, pad trim and bad mark for frames
+// ----------------------------------------------------------------------------
+module decap_align (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         scan_en,
+
+    input  wire         in_valid,
+    output wire         in_ready,
+    input  wire [255:0] in_data,
+    input  wire         in_first,
+    input  wire         in_last,
+    input  wire         in_grh,
+    input  wire [11:0]  in_length,
+    input  wire         end_valid,
+    input  wire         end_bad,
+
+    output wire         out_valid,
+    input  wire         out_ready,
+    output wire [255:0] out_data,
+    output wire [31:0]  out_keep,
+    output wire [0:0]   out_user,
+    output wire         out_last
+);
+
+    // ------------------------------------------------------------------------
+    // Byte count and carry
+    // ------------------------------------------------------------------------
+    // With a GRH the frame starts at byte 8 of a beat, so bytes 8 to 31 are
+    // carried and sent with bytes 0 to 7 of the next beat. When the packet
+    // ends with carried bytes left, one extra beat is sent from the carry.
+    reg  [11:0]  remaining;
+    reg          shifted;
+    reg          flush;
+    reg  [191:0] carry;
+    wire         take;
+    wire         flush_go;
+    wire         shifted_now;
+    wire [11:0]  remaining_now;
+    wire [11:0]  remaining_next;
+    wire         emit;
+    wire [255:0] emit_data;
+    wire [31:0]  emit_keep;
+    wire         emit_last;
+    wire         carry_clk;
+    reg          main_valid;
+    reg          skid_valid;
+
+    assign in_ready = ~skid_valid & ~flush;
+    assign take     = in_valid & ~skid_valid & ~flush;
+    assign flush_go = flush & ~skid_valid;
+
+    // A flush leaves the input untaken, so a first beat waiting there must
+    // not reach the count or the lane select
+    assign shifted_now    = in_first & ~flush ? in_grh    : shifted;
+    assign remaining_now  = in_first & ~flush ? in_length : remaining;
+    assign remaining_next = remaining_now > 12'd32 ? remaining_now - 12'd32 : 12'd0;
+
+    assign emit      = flush_go | (take & remaining_now != 12'd0 & ~(shifted_now & in_first));
+    assign emit_data = shifted_now ? {in_data[63:0], carry} : in_data;
+    assign emit_last = remaining_now <= 12'd32;
+
+    genvar i;
+    generate
+        for (i = 0; i < 32; i = i + 1) begin : lanes
+            assign emit_keep[i] = remaining_now > i;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (rst) begin
+            remaining <= 12'd0;
+            shifted   <= 1'b0;
+            flush     <= 1'b0;
+        end else begin
+            if (flush_go) begin
+                remaining <= 12'd0;
+                flush     <= 1'b0;
+            end else if (take) begin
+                shifted <= shifted_now;
+                if (shifted_now & in_first) begin
+                    remaining <= remaining_now;
+                    flush     <= in_last;
+                end else begin
+                    remaining <= remaining_next;
+                    flush     <= in_last & shifted_now & remaining_next != 12'd0;
+                end
+            end
+        end
+    end
+
+    clock_gate u_carry_gate (
+        .clk         (clk),
+        .enable      (take & shifted_now),
+        .test_enable (scan_en),
+        .gated_clk   (carry_clk)
+    );
+
+    always @(posedge carry_clk) begin
+        carry <= in_data[255:64];
+    end
+
+    // ------------------------------------------------------------------------
+    // Output register and skid entry
+    // ------------------------------------------------------------------------
+    reg  [255:0] main_data;
+    reg  [31:0]  main_keep;
+    reg          main_last;
+    reg  [255:0] skid_data;
+    reg  [31:0]  skid_keep;
+    reg          skid_last;
+    wire         main_leave;
+    wire         main_free;
+    wire         main_load;
+    wire         skid_load;
+    wire         main_clk;
+    wire         skid_clk;
+    wire         verdict_ready;
+
+    assign main_leave = out_valid & out_ready;
+    assign main_free  = ~main_valid | main_leave;
+    assign main_load  = main_free & (skid_valid | emit);
+    assign skid_load  = emit & ~main_free;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            main_valid <= 1'b0;
+            skid_valid <= 1'b0;
+        end else begin
+            if (main_free) begin
+                main_valid <= skid_valid | emit;
+            end
+            if (main_free) begin
+                skid_valid <= 1'b0;
+            end else if (skid_load) begin
+                skid_valid <= 1'b1;
+            end
+        end
+    end
+
+    clock_gate u_main_gate (
+        .clk         (clk),
+        .enable      (main_load),
+        .test_enable (scan_en),
+        .gated_clk   (main_clk)
+    );
+
+    always @(posedge main_clk) begin
+        main_data <= skid_valid ? skid_data : emit_data;
+        main_keep <= skid_valid ? skid_keep : emit_keep;
+        main_last <= skid_valid ? skid_last : emit_last;
+    end
+
+    clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (skid_load),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+    );
+
+    always @(posedge skid_clk) begin
+        skid_data <= emit_data;
+        skid_keep <= emit_keep;
+        skid_last <= emit_last;
+    end
+
+    // ------------------------------------------------------------------------
+    // Verdicts
+    // ------------------------------------------------------------------------
+    // One entry for each forwarded packet, in order. The last beat of a frame
+    // waits here until its entry has arrived.
+    reg  [3:0] verdict_bad;
+    reg  [1:0] verdict_write;
+    reg  [1:0] verdict_read;
+    reg  [2:0] verdict_count;
+    wire       verdict_pop;
+
+    assign verdict_ready = verdict_count != 3'd0;
+    assign verdict_pop   = main_leave & main_last;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            verdict_bad   <= 4'd0;
+            verdict_write <= 2'd0;
+            verdict_read  <= 2'd0;
+            verdict_count <= 3'd0;
+        end else begin
+            if (end_valid) begin
+                verdict_bad[verdict_write] <= end_bad;
+                verdict_write              <= verdict_write + 2'd1;
+            end
+            if (verdict_pop) begin
+                verdict_read <= verdict_read + 2'd1;
+            end
+            if (end_valid & ~verdict_pop) begin
+                verdict_count <= verdict_count + 3'd1;
+            end else if (~end_valid & verdict_pop) begin
+                verdict_count <= verdict_count - 3'd1;
+            end
+        end
+    end
+
+    assign out_valid   = main_valid & (~main_last | verdict_ready);
+    assign out_data    = main_data;
+    assign out_keep    = main_keep;
+    assign out_last    = main_last;
+    assign out_user[0] = main_last & verdict_bad[verdict_read];
+
+endmodule
