@@ -1,0 +1,630 @@
+// ----------------------------------------------------------------------------
+// table_engine.v  Learn, aging and management writer of the tables
+// ----------------------------------------------------------------------------
+module table_engine #(
+    parameter WAYS = 8
+) (
+    input  wire            clk,
+    input  wire            rst,
+    input  wire            scan_en,
+    output reg             init_done,
+    input  wire            tick,
+
+    // Configuration
+    input  wire            cfg_learn,
+    input  wire            cfg_age,
+    input  wire [23:0]     cfg_age_period,
+
+    // Learns from the decapsulator
+    input  wire            learn_valid,
+    input  wire [55:0]     learn_key,
+    input  wire [15:0]     learn_lid,
+    input  wire [23:0]     learn_qpn,
+    input  wire [31:0]     learn_qkey,
+
+    // Management operations
+    input  wire            op_valid,
+    output wire            op_ready,
+    input  wire [2:0]      op_code,
+    input  wire [127:0]    op_entry,
+    input  wire [8:0]      op_index,
+    input  wire [2:0]      op_way,
+    input  wire [7:0]      op_hub,
+    input  wire [63:0]     op_hub_entry,
+    output reg             done_valid,
+    output reg  [1:0]      done_status,
+    output wire [127:0]    done_entry,
+    output reg  [1:0]      done_age,
+    output reg  [8:0]      done_index,
+    output reg  [2:0]      done_way,
+    output wire [63:0]     done_hub_entry,
+
+    // Events
+    output reg             event_learns,
+    output reg             event_learn_drops,
+    output reg  [4:0]      event_aged_out,
+
+    // Table access in mac_table
+    input  wire            engine_read_free,
+    input  wire [1:0]      engine_half_free,
+    output wire            engine_table_read,
+    output wire            engine_table_half,
+    output wire [7:0]      engine_table_address,
+    output reg  [WAYS-1:0] engine_table_write0,
+    output reg  [WAYS-1:0] engine_table_write1,
+    output wire [127:0]    engine_table_entry,
+    output wire            engine_table_clear,
+    output wire [WAYS-1:0] engine_table_select,
+    input  wire [WAYS-1:0] engine_way_match,
+    input  wire [WAYS-1:0] engine_way_empty,
+    input  wire [WAYS-1:0] engine_way_same,
+    input  wire [127:0]    engine_read_entry,
+    output wire            engine_age_enable,
+    output wire            engine_age_write,
+    output wire [7:0]      engine_age_address,
+    output wire [31:0]     engine_age_write_data,
+    input  wire [31:0]     engine_age_read_data,
+    input  wire            engine_hub_free,
+    output wire            engine_hub_request,
+    output wire            engine_hub_enable,
+    output wire            engine_hub_write,
+    output wire [7:0]      engine_hub_address,
+    output wire [63:0]     engine_hub_write_data,
+    input  wire [63:0]     engine_hub_read_data
+);
+
+`include "eoib_defs.vh"
+
+    // Operation kinds held in the queue
+    localparam [2:0] KIND_LEARN     = 3'd0;
+    localparam [2:0] KIND_WRITE     = 3'd1;
+    localparam [2:0] KIND_DELETE    = 3'd2;
+    localparam [2:0] KIND_READ      = 3'd3;
+    localparam [2:0] KIND_HUB_WRITE = 3'd4;
+    localparam [2:0] KIND_HUB_READ  = 3'd5;
+    localparam [2:0] KIND_AGE       = 3'd6;
+    localparam [2:0] KIND_BAD       = 3'd7;
+
+    // Engine states
+    localparam [2:0] STATE_INIT     = 3'd0;
+    localparam [2:0] STATE_IDLE     = 3'd1;
+    localparam [2:0] STATE_COMPARE  = 3'd2;
+    localparam [2:0] STATE_WRITE    = 3'd3;
+    localparam [2:0] STATE_HUB      = 3'd4;
+    localparam [2:0] STATE_HUB_WAIT = 3'd5;
+
+    localparam [WAYS-1:0] ALL_WAYS  = {WAYS{1'b1}};
+    localparam [3:0]      WAY_COUNT = WAYS;
+
+    reg  [2:0]      state;
+    reg  [7:0]      init_count;
+
+    // Queue
+    reg  [7:0]      slot_valid;
+    reg  [7:0]      slot_latest;
+    reg  [7:0]      head;
+    reg  [7:0]      tail;
+    wire [127:0]    slot_payload [0:7];
+    wire [2:0]      slot_kind [0:7];
+    wire [7:0]      slot_same_key;
+    wire [7:0]      slot_newest;
+    wire [7:0]      slot_update;
+    reg  [71:0]     newest_data;
+    wire            full;
+
+    // Queue input
+    reg             learn_pending;
+    reg  [127:0]    learn_entry;
+    wire            learn_capture;
+    wire            learn_clk;
+    reg  [2:0]      op_kind;
+    wire [127:0]    op_payload;
+    wire            op_accept;
+    wire [127:0]    candidate_payload;
+    wire [2:0]      candidate_kind;
+    wire            candidate_keyed;
+    wire            discard;
+    wire            learn_enqueue;
+    wire            learn_drop;
+    wire            age_enqueue;
+    wire            enqueue;
+    reg             dequeue;
+
+    // Aging
+    reg  [23:0]     age_ticks;
+    wire [23:0]     age_ticks_next;
+    reg             age_pending;
+    reg  [7:0]      age_address;
+    reg  [31:0]     age_word;
+    wire            age_capture;
+    wire            age_clk;
+
+    // Head operation
+    reg  [127:0]    head_payload;
+    reg  [2:0]      head_kind;
+    wire            head_valid;
+    wire [8:0]      head_key_index;
+    wire [8:0]      head_read_index;
+    wire [2:0]      head_read_way;
+    wire [8:0]      head_index;
+    wire            half;
+    wire            head_table_kind;
+    wire            head_keyed;
+    wire            issue_table;
+    wire            issue_age;
+
+    // Placement decision
+    reg  [1:0]      counter [0:WAYS-1];
+    reg  [WAYS-1:0] age_zero;
+    reg  [WAYS-1:0] age_one;
+    reg  [WAYS-1:0] age_two;
+    wire [WAYS-1:0] oldest;
+    wire            any_match;
+    wire            any_empty;
+    wire [WAYS-1:0] candidates;
+    wire [WAYS-1:0] chosen;
+    reg  [2:0]      chosen_way;
+    reg  [1:0]      chosen_counter;
+    wire            chosen_same;
+    reg  [31:0]     chosen_field;
+    wire [1:0]      read_counter;
+
+    // Aging decision
+    reg  [31:0]     aged_word;
+    reg  [15:0]     aged_clear;
+    reg  [4:0]      aged_count;
+    reg  [WAYS-1:0] clear0;
+    reg  [WAYS-1:0] clear1;
+
+    // Write stage
+    reg             entry_write;
+    reg             age_write;
+    reg  [31:0]     age_write_word;
+    reg             write_allowed;
+    wire            write_go;
+
+    integer         i;
+    integer         w;
+    genvar          s;
+
+    // ------------------------------------------------------------------------
+    // Queue input
+    // ------------------------------------------------------------------------
+
+    // Learn register
+    assign learn_capture = learn_valid & cfg_learn & init_done;
+
+    clock_gate u_learn_gate (
+        .clk         (clk),
+        .enable      (learn_capture),
+        .test_enable (scan_en),
+        .gated_clk   (learn_clk)
+    );
+
+    always @(posedge learn_clk) begin
+        learn_entry <= {learn_key, learn_lid, learn_qpn, learn_qkey};
+    end
+
+    // Management operation
+    always @(*) begin
+        case ({5'd0, op_code})
+            OP_TABLE_WRITE:  op_kind = (op_entry[71:56] == 16'd0) ? KIND_DELETE : KIND_WRITE;
+            OP_TABLE_DELETE: op_kind = KIND_DELETE;
+            OP_TABLE_READ:   op_kind = ({1'b0, op_way} >= WAY_COUNT) ? KIND_BAD : KIND_READ;
+            OP_HUB_WRITE:    op_kind = KIND_HUB_WRITE;
+            OP_HUB_READ:     op_kind = KIND_HUB_READ;
+            default:         op_kind = KIND_BAD;
+        endcase
+    end
+
+    // Table writes and deletes carry the entry. The other operations pack
+    // hub, way and index around the hub entry, where the head decode expects them.
+    assign op_payload = (op_kind == KIND_WRITE || op_kind == KIND_DELETE)
+                      ? op_entry
+                      : {op_hub, 44'd0, op_way, op_index, op_hub_entry};
+
+    // Candidate for the tail slot
+    // One slot is filled per cycle: a learn first, since it cannot wait,
+    // then a management operation, then a due aging step.
+    assign full              = &slot_valid;
+    assign op_ready          = init_done & ~learn_pending & ~full;
+    assign op_accept         = op_valid & op_ready;
+    assign candidate_payload = learn_pending ? learn_entry : op_payload;
+    assign candidate_kind    = learn_pending ? KIND_LEARN : (op_accept ? op_kind : KIND_AGE);
+    assign candidate_keyed   = learn_pending | (op_accept & (op_kind == KIND_WRITE || op_kind == KIND_DELETE));
+
+    assign learn_enqueue = learn_pending & ~discard & ~full;
+    assign learn_drop    = learn_pending & ~discard & full;
+    assign age_enqueue   = age_pending & ~learn_pending & ~full & ~op_accept;
+    assign enqueue       = learn_enqueue | op_accept | age_enqueue;
+
+    // ------------------------------------------------------------------------
+    // Queue slots
+    // ------------------------------------------------------------------------
+
+    generate
+        for (s = 0; s < 8; s = s + 1) begin : slot
+            wire         slot_clk;
+            reg  [127:0] payload;
+            reg  [2:0]   kind;
+
+            clock_gate u_slot_gate (
+                .clk         (clk),
+                .enable      (enqueue & tail[s]),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                payload <= candidate_payload;
+                kind    <= candidate_kind;
+            end
+
+            assign slot_payload[s] = payload;
+            assign slot_kind[s]    = kind;
+
+            // Operations on the candidate's key
+            assign slot_same_key[s] = slot_valid[s]
+                                    & (kind == KIND_LEARN || kind == KIND_WRITE || kind == KIND_DELETE)
+                                    & (payload[127:72] == candidate_payload[127:72]);
+            assign slot_newest[s]   = slot_same_key[s] & slot_latest[s];
+            assign slot_update[s]   = kind != KIND_DELETE;
+        end
+    endgenerate
+
+    // Duplicate learns
+    // Only the newest operation on a key carries its latest flag, so at most
+    // one slot is selected here.
+    always @(*) begin
+        newest_data = 72'd0;
+        for (i = 0; i < 8; i = i + 1) begin
+            newest_data = newest_data | ({72{slot_newest[i]}} & slot_payload[i][71:0]);
+        end
+    end
+
+    assign discard = learn_pending & (|(slot_newest & slot_update)) & (newest_data == candidate_payload[71:0]);
+
+    // Occupancy and latest flags
+    always @(posedge clk) begin
+        if (rst) begin
+            slot_valid  <= 8'd0;
+            slot_latest <= 8'd0;
+            head        <= 8'd1;
+            tail        <= 8'd1;
+        end else begin
+            for (i = 0; i < 8; i = i + 1) begin
+                if (enqueue && tail[i]) begin
+                    slot_valid[i]  <= 1'b1;
+                    slot_latest[i] <= candidate_keyed;
+                end else if (dequeue && head[i]) begin
+                    slot_valid[i]  <= 1'b0;
+                    slot_latest[i] <= 1'b0;
+                end else if (enqueue && candidate_keyed && slot_same_key[i]) begin
+                    slot_latest[i] <= 1'b0;
+                end
+            end
+            if (enqueue) begin
+                tail <= {tail[6:0], tail[7]};
+            end
+            if (dequeue) begin
+                head <= {head[6:0], head[7]};
+            end
+        end
+    end
+
+    // Learn register valid
+    always @(posedge clk) begin
+        if (rst) begin
+            learn_pending <= 1'b0;
+        end else begin
+            learn_pending <= learn_capture;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Aging time
+    // ------------------------------------------------------------------------
+
+    // A period of 0 behaves as 1, because the next count is never below 1.
+    assign age_ticks_next = age_ticks + 24'd1;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            age_ticks   <= 24'd0;
+            age_pending <= 1'b0;
+        end else begin
+            if (!cfg_age) begin
+                age_ticks <= 24'd0;
+            end else if (tick && init_done) begin
+                if (age_ticks_next >= cfg_age_period) begin
+                    age_ticks <= 24'd0;
+                end else begin
+                    age_ticks <= age_ticks_next;
+                end
+            end
+            if (cfg_age && tick && init_done && age_ticks_next >= cfg_age_period) begin
+                age_pending <= 1'b1;
+            end else if (age_enqueue) begin
+                age_pending <= 1'b0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Head operation
+    // ------------------------------------------------------------------------
+
+    always @(*) begin
+        head_payload = 128'd0;
+        head_kind    = 3'd0;
+        for (i = 0; i < 8; i = i + 1) begin
+            head_payload = head_payload | ({128{head[i]}} & slot_payload[i]);
+            head_kind    = head_kind    | ({3{head[i]}} & slot_kind[i]);
+        end
+    end
+
+    assign head_valid      = |(head & slot_valid);
+    assign head_key_index  = table_index(head_payload[127:72]);
+    assign head_read_index = head_payload[72:64];
+    assign head_read_way   = head_payload[75:73];
+    assign head_index      = (head_kind == KIND_READ) ? head_read_index : head_key_index;
+    assign half            = head_index[8];
+    assign head_keyed      = (head_kind == KIND_LEARN) | (head_kind == KIND_WRITE) | (head_kind == KIND_DELETE);
+    assign head_table_kind = head_keyed | (head_kind == KIND_READ);
+
+    // Read stage
+    assign issue_table = (state == STATE_IDLE) & head_valid & head_table_kind & engine_read_free;
+    assign issue_age   = (state == STATE_IDLE) & head_valid & (head_kind == KIND_AGE);
+
+    // Age word, taken from the bank one cycle after the read
+    assign age_capture = state == STATE_COMPARE;
+
+    clock_gate u_age_gate (
+        .clk         (clk),
+        .enable      (age_capture),
+        .test_enable (scan_en),
+        .gated_clk   (age_clk)
+    );
+
+    always @(posedge age_clk) begin
+        age_word <= engine_age_read_data;
+    end
+
+    // ------------------------------------------------------------------------
+    // Placement: matching way, else lowest empty, else lowest age
+    // ------------------------------------------------------------------------
+
+    always @(*) begin
+        for (w = 0; w < WAYS; w = w + 1) begin
+            counter[w]  = half ? age_word[4*w+2 +: 2] : age_word[4*w +: 2];
+            age_zero[w] = counter[w] == 2'd0;
+            age_one[w]  = counter[w] == 2'd1;
+            age_two[w]  = counter[w] == 2'd2;
+        end
+    end
+
+    assign oldest     = (|age_zero) ? age_zero :
+                        (|age_one)  ? age_one  :
+                        (|age_two)  ? age_two  :
+                                      ALL_WAYS;
+    assign any_match  = |engine_way_match;
+    assign any_empty  = |engine_way_empty;
+    assign candidates = any_match ? engine_way_match : (any_empty ? engine_way_empty : oldest);
+    assign chosen     = candidates & (~candidates + {{(WAYS-1){1'b0}}, 1'b1});
+
+    always @(*) begin
+        chosen_way     = 3'd0;
+        chosen_counter = 2'd0;
+        chosen_field   = 32'd0;
+        for (w = 0; w < WAYS; w = w + 1) begin
+            if (chosen[w]) begin
+                chosen_way     = w[2:0];
+                chosen_counter = counter[w];
+            end
+            chosen_field[4*w+2*half +: 2] = {2{chosen[w]}};
+        end
+    end
+
+    assign chosen_same  = |(chosen & engine_way_same);
+    assign read_counter = age_word[{head_read_way, half, 1'b0} +: 2];
+
+    // ------------------------------------------------------------------------
+    // Aging step: decrement every counter, clear those that reach 0
+    // ------------------------------------------------------------------------
+
+    always @(*) begin
+        aged_count = 5'd0;
+        for (i = 0; i < 16; i = i + 1) begin
+            aged_clear[i]       = age_word[2*i +: 2] == 2'd1;
+            aged_word[2*i +: 2] = (age_word[2*i +: 2] == 2'd0) ? 2'd0 : age_word[2*i +: 2] - 2'd1;
+            aged_count          = aged_count + aged_clear[i];
+        end
+        for (w = 0; w < WAYS; w = w + 1) begin
+            clear0[w] = aged_clear[2*w];
+            clear1[w] = aged_clear[2*w+1];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Write stage
+    // ------------------------------------------------------------------------
+
+    always @(*) begin
+        entry_write    = 1'b0;
+        age_write      = 1'b0;
+        age_write_word = age_word;
+        write_allowed  = 1'b1;
+        case (head_kind)
+            KIND_LEARN, KIND_WRITE: begin
+                entry_write    = ~(any_match & chosen_same);
+                age_write      = chosen_counter != 2'd3;
+                age_write_word = age_word | chosen_field;
+                write_allowed  = ~entry_write | engine_half_free[half];
+            end
+            KIND_DELETE: begin
+                entry_write    = any_match;
+                age_write      = any_match & (chosen_counter != 2'd0);
+                age_write_word = age_word & ~chosen_field;
+                write_allowed  = ~any_match | engine_half_free[half];
+            end
+            KIND_AGE: begin
+                entry_write    = (|clear0) | (|clear1);
+                age_write      = age_word != 32'd0;
+                age_write_word = aged_word;
+                write_allowed  = (~(|clear0) | engine_half_free[0]) & (~(|clear1) | engine_half_free[1]);
+            end
+            default: begin
+                entry_write    = 1'b0;
+            end
+        endcase
+    end
+
+    assign write_go = (state == STATE_WRITE) & write_allowed;
+
+    always @(*) begin
+        engine_table_write0 = {WAYS{1'b0}};
+        engine_table_write1 = {WAYS{1'b0}};
+        if (state == STATE_INIT) begin
+            engine_table_write0 = ALL_WAYS;
+            engine_table_write1 = ALL_WAYS;
+        end else if (write_go && head_kind == KIND_AGE) begin
+            engine_table_write0 = clear0;
+            engine_table_write1 = clear1;
+        end else if (write_go && entry_write && !half) begin
+            engine_table_write0 = chosen;
+        end else if (write_go && entry_write && half) begin
+            engine_table_write1 = chosen;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Sequencing
+    // ------------------------------------------------------------------------
+
+    always @(*) begin
+        dequeue = 1'b0;
+        case (state)
+            STATE_IDLE:     dequeue = head_valid & (head_kind == KIND_BAD);
+            STATE_WRITE:    dequeue = write_allowed;
+            STATE_HUB:      dequeue = engine_hub_free & (head_kind == KIND_HUB_WRITE);
+            STATE_HUB_WAIT: dequeue = 1'b1;
+            default:        dequeue = 1'b0;
+        endcase
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            state       <= STATE_INIT;
+            init_count  <= 8'd0;
+            init_done   <= 1'b0;
+            age_address <= 8'd0;
+        end else begin
+            case (state)
+                STATE_INIT: begin
+                    init_count <= init_count + 8'd1;
+                    if (init_count == 8'd255) begin
+                        state     <= STATE_IDLE;
+                        init_done <= 1'b1;
+                    end
+                end
+                STATE_IDLE: begin
+                    if (issue_table || issue_age) begin
+                        state <= STATE_COMPARE;
+                    end else if (head_valid && (head_kind == KIND_HUB_WRITE || head_kind == KIND_HUB_READ)) begin
+                        state <= STATE_HUB;
+                    end
+                end
+                STATE_COMPARE: begin
+                    state <= STATE_WRITE;
+                end
+                STATE_WRITE: begin
+                    if (write_allowed) begin
+                        state <= STATE_IDLE;
+                    end
+                    if (write_allowed && head_kind == KIND_AGE) begin
+                        age_address <= age_address + 8'd1;
+                    end
+                end
+                STATE_HUB: begin
+                    if (engine_hub_free && head_kind == KIND_HUB_WRITE) begin
+                        state <= STATE_IDLE;
+                    end else if (engine_hub_free) begin
+                        state <= STATE_HUB_WAIT;
+                    end
+                end
+                default: begin
+                    state <= STATE_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Bank ports
+    // ------------------------------------------------------------------------
+
+    assign engine_table_read    = issue_table;
+    assign engine_table_half    = half;
+    assign engine_table_address = (state == STATE_INIT) ? init_count :
+                                  (head_kind == KIND_AGE) ? age_address :
+                                                            head_index[7:0];
+    assign engine_table_entry   = head_payload;
+    assign engine_table_clear   = (state == STATE_INIT) | (head_kind == KIND_DELETE) | (head_kind == KIND_AGE);
+    assign engine_table_select  = ALL_WAYS & ({{(WAYS-1){1'b0}}, 1'b1} << head_read_way);
+
+    assign engine_age_enable     = (state == STATE_INIT) | issue_table | issue_age | (write_go & age_write);
+    assign engine_age_write      = (state == STATE_INIT) | (write_go & age_write);
+    assign engine_age_address    = engine_table_address;
+    assign engine_age_write_data = (state == STATE_INIT) ? 32'd0 : age_write_word;
+
+    // The initial clear writes the hub bank too, so it holds the hub port.
+    assign engine_hub_request    = (state == STATE_INIT) | (state == STATE_HUB);
+    assign engine_hub_enable     = (state == STATE_INIT) | ((state == STATE_HUB) & engine_hub_free);
+    assign engine_hub_write      = (state == STATE_INIT) | (head_kind == KIND_HUB_WRITE);
+    assign engine_hub_address    = (state == STATE_INIT) ? init_count : head_payload[127:120];
+    assign engine_hub_write_data = (state == STATE_INIT) ? 64'd0 : head_payload[63:0];
+
+    // ------------------------------------------------------------------------
+    // Completion and events
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (rst) begin
+            done_valid        <= 1'b0;
+            done_status       <= STATUS_DONE;
+            done_age          <= 2'd0;
+            done_index        <= 9'd0;
+            done_way          <= 3'd0;
+            event_learns      <= 1'b0;
+            event_learn_drops <= 1'b0;
+            event_aged_out    <= 5'd0;
+        end else begin
+            done_valid        <= 1'b0;
+            event_learns      <= 1'b0;
+            event_learn_drops <= learn_drop;
+            event_aged_out    <= 5'd0;
+            if (dequeue) begin
+                done_valid  <= (head_kind != KIND_LEARN) & (head_kind != KIND_AGE);
+                done_status <= STATUS_DONE;
+                done_age    <= read_counter;
+                done_index  <= head_index;
+                done_way    <= (head_kind == KIND_READ) ? head_read_way : chosen_way;
+                if (head_kind == KIND_BAD) begin
+                    done_status <= STATUS_BAD;
+                end else if (head_kind == KIND_DELETE && !any_match) begin
+                    done_status <= STATUS_NOT_FOUND;
+                end
+                if (head_kind == KIND_LEARN) begin
+                    event_learns <= entry_write | age_write;
+                end
+                if (head_kind == KIND_AGE) begin
+                    event_aged_out <= aged_count;
+                end
+            end
+        end
+    end
+
+    assign done_entry     = engine_read_entry;
+    assign done_hub_entry = engine_hub_read_data;
+
+endmodule
