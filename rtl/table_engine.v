@@ -150,6 +150,7 @@ module table_engine #(
     wire            half;
     wire            head_table_kind;
     wire            head_keyed;
+    wire            head_indexed;
     wire            issue_table;
     wire            issue_age;
 
@@ -367,7 +368,8 @@ module table_engine #(
     assign head_key_index  = table_index(head_payload[127:72]);
     assign head_read_index = head_payload[72:64];
     assign head_read_way   = head_payload[75:73];
-    assign head_index      = (head_kind == KIND_READ) ? head_read_index : head_key_index;
+    assign head_indexed    = (head_kind == KIND_READ) | (head_kind == KIND_BAD);
+    assign head_index      = head_indexed ? head_read_index : head_key_index;
     assign half            = head_index[8];
     assign head_keyed      = (head_kind == KIND_LEARN) | (head_kind == KIND_WRITE) | (head_kind == KIND_DELETE);
     assign head_table_kind = head_keyed | (head_kind == KIND_READ);
@@ -608,11 +610,12 @@ module table_engine #(
                 done_status <= STATUS_DONE;
                 done_age    <= read_counter;
                 done_index  <= head_index;
-                done_way    <= (head_kind == KIND_READ) ? head_read_way : chosen_way;
+                done_way    <= head_indexed ? head_read_way : chosen_way;
                 if (head_kind == KIND_BAD) begin
                     done_status <= STATUS_BAD;
                 end else if (head_kind == KIND_DELETE && !any_match) begin
                     done_status <= STATUS_NOT_FOUND;
+                    done_way    <= 3'd0;
                 end
                 if (head_kind == KIND_LEARN) begin
                     event_learns <= entry_write | age_write;
