@@ -8,6 +8,8 @@ module crc32_advance (
     output reg  [31:0] advanced
 );
 
+    localparam [31:0] POLYNOMIAL = 32'hEDB88320;
+
     // Rows of the state matrix after a number of 4-byte words, row r in bits 32r+31:32r
     function [1023:0] advance_matrix;
         input integer count;
@@ -22,8 +24,7 @@ module crc32_advance (
                 carry = rows[31:0];
                 rows = {32'h00000000, rows[1023:32]};
                 for (r = 0; r < 32; r = r + 1)
-                    if (32'hEDB88320 & (32'h00000001 << r))
-                        rows[32 * r +: 32] = rows[32 * r +: 32] ^ carry;
+                    rows[32 * r +: 32] = rows[32 * r +: 32] ^ (carry & {32{POLYNOMIAL[r]}});
             end
             advance_matrix = rows;
         end

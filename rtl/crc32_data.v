@@ -11,15 +11,17 @@ module crc32_data (
     // with zero bytes ahead of it, which leaves the zero-state result unchanged.
 
     // Row of the data matrix for one register bit
+    localparam [31:0] POLYNOMIAL = 32'hEDB88320;
+
     function [255:0] data_mask;
         input integer row;
         integer j;
         reg [31:0] column;
         begin
-            column = 32'hEDB88320;
+            column = POLYNOMIAL;
             for (j = 255; j >= 0; j = j - 1) begin
-                data_mask[j] = column[row];
-                column = {1'b0, column[31:1]} ^ (column[0] ? 32'hEDB88320 : 32'h00000000);
+                data_mask[j] = column[row % 32];
+                column = {1'b0, column[31:1]} ^ (column[0] ? POLYNOMIAL : 32'h00000000);
             end
         end
     endfunction
