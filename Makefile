@@ -1,0 +1,111 @@
+# -----------------------------------------------------------------------------
+# Makefile  Build of the EoIB slice from netlist to placement
+# -----------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BLOCK        := eoib_slice
+BLOCK_DIR    := build/$(BLOCK)
+NUM_THREADS  ?= 4
+NETLIST      ?= $(BLOCK_DIR)/synth/1_synth.v
+SDC          ?= constraints/$(BLOCK)_func.sdc
+OPENROAD     ?= openroad
+PYTHON       ?= $(or $(PYTHON_EXE),python3)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+export NETLIST SDC NUM_THREADS PLATFORM_DIR BLOCK_DIR
+
+.PHONY: all synth floorplan place cts route finish signoff check_floorplan \
+        check_floorplan_cases clean_layout FORCE
+
+all: place
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+ifneq ($(wildcard flow/synth.mk),)
+include flow/synth.mk
+else
+synth:
+	@echo "synth: flow/synth.mk is not in this checkout" >&2
+	@exit 1
+endif
+
+# =============================================================================
+# Stage stamps
+# =============================================================================
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when they
+# change, so a stage reruns on new content and never on a fresh checkout's
+# dates. Its prerequisites are the inputs, the previous database among them.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; $(OPENROAD) -version; } > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+define openroad_stage
+	@mkdir -p $(BLOCK_DIR)/logs
+	$(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) flow/$(1).tcl \
+	    2>&1 | tee $(BLOCK_DIR)/logs/$(2).log
+endef
+
+KIT_SCRIPTS := flow/kit.tcl flow/approved.tcl flow/ports.tcl
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+FLOORPLAN_INPUTS := $(NETLIST) $(KIT_SCRIPTS) flow/floorplan.tcl flow/pins.tcl \
+                    flow/scan.tcl flow/pdn.tcl
+
+$(BLOCK_DIR)/stamps/floorplan: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(PLATFORM_DIR))
+
+$(BLOCK_DIR)/2_floorplan.odb: $(BLOCK_DIR)/stamps/floorplan
+	$(call openroad_stage,floorplan,2_floorplan)
+
+floorplan: $(BLOCK_DIR)/2_floorplan.odb
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+PLACE_INPUTS := $(BLOCK_DIR)/2_floorplan.odb $(SDC) $(KIT_SCRIPTS) flow/place.tcl \
+                flow/scan.tcl scripts/layout_picture.py
+
+$(BLOCK_DIR)/stamps/place: $(PLACE_INPUTS) FORCE
+	$(call stamp,$(PLATFORM_DIR))
+
+$(BLOCK_DIR)/3_place.odb: $(BLOCK_DIR)/stamps/place
+	$(call openroad_stage,place,3_place)
+	$(PYTHON) scripts/layout_picture.py $(BLOCK_DIR)/3_place.def $(BLOCK_DIR)/3_place.png
+
+place: $(BLOCK_DIR)/3_place.odb
+
+# =============================================================================
+# Later stages
+# =============================================================================
+
+cts route finish signoff:
+	@echo "$@: this stage has no script yet" >&2
+	@exit 1
+
+# =============================================================================
+# Floorplan and scan check
+# =============================================================================
+
+check_floorplan: $(BLOCK_DIR)/3_place.odb
+	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	    2>&1 | tee $(BLOCK_DIR)/logs/check_floorplan.log
+
+# Each case spoils one property of a copy of the placed database, and the
+# check must reject every one of them.
+check_floorplan_cases: $(BLOCK_DIR)/3_place.odb
+	scripts/check_floorplan_cases.sh
+
+clean_layout:
+	rm -rf $(BLOCK_DIR)/stamps $(BLOCK_DIR)/2_*.odb $(BLOCK_DIR)/3_*.odb

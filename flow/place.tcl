@@ -1,0 +1,61 @@
+# -----------------------------------------------------------------------------
+# place.tcl  Global and detailed placement with scan stitched
+# -----------------------------------------------------------------------------
+
+source flow/kit.tcl
+read_db $::env(BLOCK_DIR)/2_floorplan.odb
+source flow/approved.tcl
+source flow/ports.tcl
+source flow/scan.tcl
+
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# =============================================================================
+# Global placement
+# =============================================================================
+
+global_placement -timing_driven -routability_driven -density 0.60
+
+# =============================================================================
+# Scan chains and ties
+# =============================================================================
+
+scan_stitch_chains $::env(BLOCK_DIR)/scan_chains.txt
+
+foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+    repair_tie_fanout -separation 2 $tie
+}
+
+# =============================================================================
+# Electrical repair
+# =============================================================================
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+# =============================================================================
+# Detailed placement
+# =============================================================================
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -digits 1
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_def $::env(BLOCK_DIR)/3_place.def
+write_db  $::env(BLOCK_DIR)/3_place.odb
