@@ -34,22 +34,33 @@ module decap_align (
     reg          shifted;
     reg          flush;
     reg  [191:0] carry;
+    reg          main_valid;
+    reg  [255:0] main_data;
+    reg  [31:0]  main_keep;
+    reg          main_last;
+    wire         main_free;
     wire         take;
     wire         flush_go;
     wire         shifted_now;
     wire [11:0]  remaining_now;
     wire [11:0]  remaining_next;
+    wire         wanted;
     wire         emit;
     wire [255:0] emit_data;
     wire [31:0]  emit_keep;
     wire         emit_last;
     wire         carry_clk;
-    reg          main_valid;
-    reg          skid_valid;
+    wire         main_clk;
+    wire         verdict_ready;
 
-    assign in_ready = ~skid_valid & ~flush;
-    assign take     = in_valid & ~skid_valid & ~flush;
-    assign flush_go = flush & ~skid_valid;
+    // The egress port has its own skid entry and a registered ready, so
+    // this register alone holds the beat that waits for its verdict. Beats
+    // that only carry pad and ICRC are taken even while it is full, because
+    // the verdict it waits for comes after them.
+    assign main_free = ~main_valid | (out_valid & out_ready);
+    assign in_ready  = ~flush & (main_free | ~wanted);
+    assign take      = in_valid & in_ready;
+    assign flush_go  = flush & main_free;
 
     // A flush leaves the input untaken, so a first beat waiting there must
     // not reach the count or the lane select
@@ -57,7 +68,8 @@ module decap_align (
     assign remaining_now  = in_first & ~flush ? in_length : remaining;
     assign remaining_next = remaining_now > 12'd32 ? remaining_now - 12'd32 : 12'd0;
 
-    assign emit      = flush_go | (take & remaining_now != 12'd0 & ~(shifted_now & in_first));
+    assign wanted    = remaining_now != 12'd0 & ~(shifted_now & in_first);
+    assign emit      = flush_go | (take & wanted);
     assign emit_data = shifted_now ? {in_data[63:0], carry} : in_data;
     assign emit_last = remaining_now <= 12'd32;
 
@@ -102,67 +114,27 @@ module decap_align (
     end
 
     // ------------------------------------------------------------------------
-    // Output register and skid entry
+    // Output register
     // ------------------------------------------------------------------------
-    reg  [255:0] main_data;
-    reg  [31:0]  main_keep;
-    reg          main_last;
-    reg  [255:0] skid_data;
-    reg  [31:0]  skid_keep;
-    reg          skid_last;
-    wire         main_leave;
-    wire         main_free;
-    wire         main_load;
-    wire         skid_load;
-    wire         main_clk;
-    wire         skid_clk;
-    wire         verdict_ready;
-
-    assign main_leave = out_valid & out_ready;
-    assign main_free  = ~main_valid | main_leave;
-    assign main_load  = main_free & (skid_valid | emit);
-    assign skid_load  = emit & ~main_free;
-
     always @(posedge clk) begin
         if (rst) begin
             main_valid <= 1'b0;
-            skid_valid <= 1'b0;
-        end else begin
-            if (main_free) begin
-                main_valid <= skid_valid | emit;
-            end
-            if (main_free) begin
-                skid_valid <= 1'b0;
-            end else if (skid_load) begin
-                skid_valid <= 1'b1;
-            end
+        end else if (main_free) begin
+            main_valid <= emit;
         end
     end
 
     clock_gate u_main_gate (
         .clk         (clk),
-        .enable      (main_load),
+        .enable      (emit),
         .test_enable (scan_en),
         .gated_clk   (main_clk)
     );
 
     always @(posedge main_clk) begin
-        main_data <= skid_valid ? skid_data : emit_data;
-        main_keep <= skid_valid ? skid_keep : emit_keep;
-        main_last <= skid_valid ? skid_last : emit_last;
-    end
-
-    clock_gate u_skid_gate (
-        .clk         (clk),
-        .enable      (skid_load),
-        .test_enable (scan_en),
-        .gated_clk   (skid_clk)
-    );
-
-    always @(posedge skid_clk) begin
-        skid_data <= emit_data;
-        skid_keep <= emit_keep;
-        skid_last <= emit_last;
+        main_data <= emit_data;
+        main_keep <= emit_keep;
+        main_last <= emit_last;
     end
 
     // ------------------------------------------------------------------------
@@ -177,7 +149,7 @@ module decap_align (
     wire       verdict_pop;
 
     assign verdict_ready = verdict_count != 3'd0;
-    assign verdict_pop   = main_leave & main_last;
+    assign verdict_pop   = out_valid & out_ready & main_last;
 
     always @(posedge clk) begin
         if (rst) begin
