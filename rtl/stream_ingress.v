@@ -31,22 +31,22 @@ module stream_ingress #(
 
     reg              ready_q;
     reg              port_valid;
+    reg              skid_valid;
     reg  [WIDTH-1:0] port_beat;
-    reg  [1:0]       skid_count;
-    reg  [WIDTH-1:0] skid_head;
-    reg  [WIDTH-1:0] skid_tail;
+    reg  [WIDTH-1:0] skid_beat;
 
     // The reset flop is set asynchronously, so gating with it closes the port
     // in the cycle in which a reset arrives.
     assign tready = ready_q & ~rst;
 
-    // Port register
-    wire port_load = tvalid & tready;
+    // The port register loads only on a transfer and otherwise holds its beat,
+    // so it needs no multiplexer in front of it.
+    wire arrival = tvalid & tready;
     wire port_clk;
 
     clock_gate port_gate (
         .clk         (clk),
-        .enable      (port_load),
+        .enable      (arrival),
         .test_enable (scan_en),
         .gated_clk   (port_clk)
     );
@@ -55,70 +55,50 @@ module stream_ingress #(
         port_beat <= {tlast, tuser, tkeep, tdata};
     end
 
-    always @(posedge clk) begin
-        if (rst)
-            port_valid <= 1'b0;
-        else
-            port_valid <= port_load;
-    end
+    // Inner side, skid beat first
+    wire [WIDTH-1:0] out_beat = skid_valid ? skid_beat : port_beat;
 
-    // Inner side
-    wire             skid_empty = (skid_count == 2'd0);
-    wire [WIDTH-1:0] out_beat   = skid_empty ? port_beat : skid_head;
-
-    assign out_valid = port_valid | ~skid_empty;
+    assign out_valid = skid_valid | port_valid;
     assign out_data  = out_beat[DATA_WIDTH-1:0];
     assign out_keep  = out_beat[DATA_WIDTH +: KEEP_WIDTH];
     assign out_user  = out_beat[DATA_WIDTH + KEEP_WIDTH +: USER_WIDTH];
     assign out_last  = out_beat[WIDTH-1];
 
-    // Skid buffer
-    wire pop  = out_ready & ~skid_empty;
-    wire push = port_valid & ~(skid_empty & out_ready);
+    // A waiting port beat moves to the skid register when a new one arrives
+    wire port_taken = out_ready & ~skid_valid;
+    wire skid_taken = out_ready & skid_valid;
+    wire port_left  = port_valid & ~port_taken;
+    wire skid_load  = arrival & port_left;
+    wire skid_clk;
 
-    wire [1:0] count_next = skid_count + {1'b0, push} - {1'b0, pop};
-
-    wire head_load = pop ? (push | skid_count[1]) : (push & skid_empty);
-    wire tail_load = push & (count_next == 2'd2);
-
-    wire head_clk;
-    wire tail_clk;
-
-    clock_gate head_gate (
+    clock_gate skid_gate (
         .clk         (clk),
-        .enable      (head_load),
+        .enable      (skid_load),
         .test_enable (scan_en),
-        .gated_clk   (head_clk)
+        .gated_clk   (skid_clk)
     );
 
-    clock_gate tail_gate (
-        .clk         (clk),
-        .enable      (tail_load),
-        .test_enable (scan_en),
-        .gated_clk   (tail_clk)
-    );
-
-    always @(posedge head_clk) begin
-        if (pop & skid_count[1])
-            skid_head <= skid_tail;
-        else
-            skid_head <= port_beat;
-    end
-
-    always @(posedge tail_clk) begin
-        skid_tail <= port_beat;
+    always @(posedge skid_clk) begin
+        skid_beat <= port_beat;
     end
 
     // Ready for the next cycle
-    // A beat may still arrive in the next cycle while ready is high, so room
-    // is kept for it as well as for the one that the port register holds.
+    // Ready falls when both registers could be full after a beat that may
+    // still arrive in this cycle.
+    wire skid_kept  = skid_valid & ~skid_taken;
+    wire port_kept  = port_left & ~arrival;
+    wire skid_worst = skid_kept | (ready_q & port_left);
+    wire port_worst = port_kept | ready_q;
+
     always @(posedge clk) begin
         if (rst) begin
-            skid_count <= 2'd0;
+            port_valid <= 1'b0;
+            skid_valid <= 1'b0;
             ready_q    <= 1'b0;
         end else begin
-            skid_count <= count_next;
-            ready_q    <= ~hold & ((count_next == 2'd0) | ((count_next == 2'd1) & ~ready_q));
+            port_valid <= arrival | port_kept;
+            skid_valid <= skid_load | skid_kept;
+            ready_q    <= ~hold & ~(skid_worst & port_worst);
         end
     end
 
