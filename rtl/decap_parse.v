@@ -557,13 +557,11 @@ module decap_parse (
     // ------------------------------------------------------------------------
     // Packet end
     // ------------------------------------------------------------------------
-    reg        forced;
     reg        end_pending;
     reg  [1:0] end_kind;
     reg        end_forced;
     reg        verdict_held;
     reg        verdict_good;
-    wire       forced_now;
     wire       verdict_ready;
     wire       good;
     wire       finish;
@@ -571,22 +569,16 @@ module decap_parse (
     wire       finish_mgmt;
     wire       learn_clk;
 
-    assign forced_now = (~route_first & forced) | route_bad;
-
     always @(posedge clk) begin
         if (rst) begin
-            forced      <= 1'b0;
             end_pending <= 1'b0;
             end_kind    <= KIND_HEADER;
             end_forced  <= 1'b0;
         end else begin
-            if (route_move) begin
-                forced <= forced_now & ~route_last;
-            end
             if (route_move & route_last) begin
                 end_pending <= 1'b1;
                 end_kind    <= kind_now;
-                end_forced  <= forced_now;
+                end_forced  <= route_bad;
             end else if (finish) begin
                 end_pending <= 1'b0;
             end
