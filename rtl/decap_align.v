@@ -27,9 +27,8 @@ module decap_align (
     // ------------------------------------------------------------------------
     // Byte count and carry
     // ------------------------------------------------------------------------
-    // With a GRH the frame starts at byte 8 of a beat, so bytes 8 to 31 are
-    // carried and sent with bytes 0 to 7 of the next beat. When the packet
-    // ends with carried bytes left, one extra beat is sent from the carry.
+    // With a GRH, bytes 8 to 31 are carried into the next beat. A packet that
+    // ends with carried bytes left sends one extra beat from the carry.
     reg  [11:0]  remaining;
     reg          shifted;
     reg          flush;
@@ -68,6 +67,7 @@ module decap_align (
     assign remaining_now  = in_first & ~flush ? in_length : remaining;
     assign remaining_next = remaining_now > 12'd32 ? remaining_now - 12'd32 : 12'd0;
 
+    // Lane select and keep
     assign wanted    = remaining_now != 12'd0 & ~(shifted_now & in_first);
     assign emit      = flush_go | (take & wanted);
     assign emit_data = shifted_now ? {in_data[63:0], carry} : in_data;
@@ -80,6 +80,7 @@ module decap_align (
         end
     endgenerate
 
+    // Count and flush
     always @(posedge clk) begin
         if (rst) begin
             remaining <= 12'd0;
@@ -140,8 +141,7 @@ module decap_align (
     // ------------------------------------------------------------------------
     // Verdicts
     // ------------------------------------------------------------------------
-    // One entry for each forwarded packet, in order. The last beat of a frame
-    // waits here until its entry has arrived.
+    // One entry per forwarded packet
     reg  [3:0] verdict_bad;
     reg  [1:0] verdict_write;
     reg  [1:0] verdict_read;
@@ -173,6 +173,7 @@ module decap_align (
         end
     end
 
+    // Last beat waits for its verdict
     assign out_valid   = main_valid & (~main_last | verdict_ready);
     assign out_data    = main_data;
     assign out_keep    = main_keep;

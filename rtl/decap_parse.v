@@ -87,7 +87,7 @@ module decap_parse (
     wire         skid_clk;
     wire [7:0]   in_words;
 
-    // PktLen counts 4-byte words, so one keep bit per word is enough
+    // One keep bit per word
     genvar w;
     generate
         for (w = 0; w < 8; w = w + 1) begin : words
@@ -335,11 +335,13 @@ module decap_parse (
     wire signature_fault;
     wire fault_now;
 
+    // Packet class
     assign live_mgmt = destination_qp == QPN_MGMT;
     assign live_data = ~live_mgmt & (destination_qp == cfg_data_qpn | destination_qp == QPN_FLOOD);
     assign data_now  = route_transport_beat ? live_data : data_class;
     assign mgmt_now  = route_transport_beat ? live_mgmt : mgmt_class;
 
+    // Faults by beat
     assign link_fault      = link_version != 4'd0
                            | (next_header != LNH_BTH & next_header != LNH_GRH)
                            | (next_header == LNH_GRH & (ip_version != GRH_IP_VERSION | global_next != GRH_NEXT_HDR));
@@ -428,8 +430,7 @@ module decap_parse (
         source_mac <= live_mac;
     end
 
-    // Operand bytes 0 to 23 come from the payload start beat, 24 to 27 from
-    // the same beat without a GRH and from the next one with it
+    // Operand bytes 24 to 27 follow one beat later with a GRH
     clock_gate u_operand_low_gate (
         .clk         (clk),
         .enable      (route_move & route_payload_first & mgmt_class),
@@ -517,6 +518,7 @@ module decap_parse (
         queue_enabled_1 <= response_enabled;
     end
 
+    // P_Key match
     assign pkey_match = hub_pkey[14:0] == pkey[14:0] & pkey[14:0] != 15'd0 & (hub_pkey[15] | pkey[15]);
 
     // ------------------------------------------------------------------------
@@ -527,6 +529,7 @@ module decap_parse (
     wire       needs_decision;
     wire       route_block;
 
+    // Packet kind
     always @(*) begin
         if (~route_after_hub | fault_now) begin
             kind_now = KIND_HEADER;
@@ -547,6 +550,7 @@ module decap_parse (
     assign route_free     = ~route_valid | route_move;
     assign queue_pop      = route_move & route_last & route_after_hub;
 
+    // Payload to the aligner
     assign out_valid  = route_valid & ~route_block & route_payload & decision_known & kind_now == KIND_FORWARD;
     assign out_data   = route_data;
     assign out_first  = route_payload_first;
@@ -603,6 +607,7 @@ module decap_parse (
         end
     end
 
+    // Verdict meets packet end
     assign verdict_ready  = check_valid | verdict_held;
     assign good           = check_valid ? check_good : verdict_good;
     assign finish         = end_pending & verdict_ready;
@@ -629,6 +634,7 @@ module decap_parse (
             event_decap_icrc_errors <= (finish_forward | finish_mgmt) & ~good & ~end_forced;
             event_decap_bad         <= (finish_forward | finish_mgmt) & end_forced;
 
+            // Management hand-over
             if (finish_mgmt & good & ~end_forced) begin
                 req_valid <= 1'b1;
             end else if (req_ready) begin

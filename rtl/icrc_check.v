@@ -69,8 +69,7 @@ module icrc_check (
 
     assign global_header = beat_data[9:8] == 2'd3;
 
-    // VL on beat 0. With a GRH, TClass, FlowLabel and HopLmt on beat 0 and
-    // BTH byte 4 on beat 1. Without, BTH byte 4 on beat 0.
+    // Variant fields set to ones
     always @(*) begin
         variant = 256'd0;
         if (beat_first) begin
@@ -102,11 +101,13 @@ module icrc_check (
         end
     endgenerate
 
+    // Data term of the beat
     crc32_data u_data (
         .data         (masked),
         .contribution (contribution)
     );
 
+    // Last valid word, one-hot from 1 to 7
     always @(*) begin
         last_word = {beat_words[6] & ~beat_words[7],
                      beat_words[5] & ~beat_words[6],
@@ -166,6 +167,7 @@ module icrc_check (
         state <= state_next;
     end
 
+    // Residue by word count
     always @(*) begin
         case (1'b1)
             term_words[0]: residue = RESIDUE_1;

@@ -127,6 +127,7 @@ module mgmt #(
     assign address     = rsp_operands[7:0];
     assign write_value = {rsp_operands[39:32], rsp_operands[47:40], rsp_operands[55:48], rsp_operands[63:56]};
 
+    // Opcode and address decode
     assign way_bad     = opcode == OP_TABLE_READ & rsp_operands[151:144] >= WAYS;
     assign table_op    = (opcode == OP_TABLE_WRITE | opcode == OP_TABLE_DELETE | opcode == OP_TABLE_READ
                         | opcode == OP_HUB_WRITE | opcode == OP_HUB_READ) & ~way_bad;
@@ -139,6 +140,7 @@ module mgmt #(
     assign execute        = state == STATE_EXECUTE;
     assign register_write = execute & opcode == OP_REG_WRITE & address_writable;
 
+    // Status
     always @(*) begin
         if (opcode == OP_REG_READ) begin
             status = address_known ? STATUS_DONE : STATUS_BAD;
@@ -149,6 +151,7 @@ module mgmt #(
         end
     end
 
+    // Sequence
     always @(posedge clk) begin
         if (rst) begin
             state <= STATE_IDLE;
@@ -209,8 +212,7 @@ module mgmt #(
     // ------------------------------------------------------------------------
     // Response fields
     // ------------------------------------------------------------------------
-    // The operand bytes load in groups, each from the request or from the one
-    // or two results that land in it
+    // Operand bytes loaded by group
     reg  [31:0]  read_value;
     reg  [31:0]  operand_head;
     reg  [31:0]  operand_value;
@@ -395,6 +397,7 @@ module mgmt #(
         end
     end
 
+    // Configuration outputs
     assign cfg_learn       = control[0];
     assign cfg_age         = control[1];
     assign cfg_local_lid   = local_lid;
@@ -412,6 +415,7 @@ module mgmt #(
     wire [5*COUNTERS-1:0] increments;
     wire [32*COUNTERS-1:0] counts;
 
+    // Increments by counter address
     assign increments = {event_aged_out,
                          4'd0, event_learn_drops,
                          4'd0, event_learns,
