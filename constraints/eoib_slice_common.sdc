@@ -102,7 +102,7 @@ if {[info exists test_value] && $test_value} {
 # ============================================================================
 # Aging tick crossing
 # ============================================================================
-set tick_sync [get_pins *u_toggle_sync.u_first/D]
+set tick_sync [get_pins u_timebase.u_toggle_sync.u_first/D]
 
 # The toggle is the only signal from ref_clk to clk, and it enters a
 # two-flop synchronizer. Bound the wire to one core period.

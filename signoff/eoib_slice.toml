@@ -33,6 +33,14 @@ name = "fakeram_256x64"
 name = "fakeram7_256x32"
 
 # ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["eth_rx_tkeep", "ib_rx_tkeep"]
+reason = "Both ingress tkeep buses are ignored. Frame and packet lengths come from eth_rx_tuser and the LRH PktLen."
+
+# ============================================================================
 # Scan
 # ============================================================================
 [[inserted]]
@@ -46,7 +54,7 @@ reason = "Scan flops and chains are stitched after placement. The RTL ties scan_
 # ============================================================================
 [[crossing]]
 scheme = "synchroniser"
-from   = ["*ref_toggle"]
+from   = ["u_timebase.ref_toggle"]
 reason = "Aging toggle from ref_clk, two-flop synchronizer in sync_bit"
 
 [[crossing]]
