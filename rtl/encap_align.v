@@ -30,20 +30,21 @@ module encap_align (
 
     output reg          out_valid,
     input  wire         out_ready,
-    output reg  [255:0] out_data,
+    output wire [255:0] out_data,
     output reg          out_last,
     output reg          out_bad,
 
     output reg          event_encap_bad
 );
 
-    localparam [1:0] UNICAST  = 2'd0;
-    localparam [1:0] FLOOD    = 2'd1;
-    localparam [1:0] RESPONSE = 2'd2;
-    localparam [1:0] DISCARD  = 2'd3;
-
     reg        busy;
-    reg [1:0]  kind;
+    reg        in_unicast;
+    reg        in_flood;
+    reg        in_response;
+    reg        in_discard;
+    reg        beat_one;
+    reg        beat_two;
+    reg        final_beat;
     reg [7:0]  beat;
     reg [7:0]  last_index;
     reg [2:0]  last_words;
@@ -61,50 +62,54 @@ module encap_align (
     wire start_frame    = ~busy & ~response_valid & frame_valid & ~frame_drop;
     wire start_drop     = ~busy & ~response_valid & frame_valid & frame_drop;
 
-    wire in_unicast  = busy & (kind == UNICAST);
-    wire in_flood    = busy & (kind == FLOOD);
-    wire in_response = busy & (kind == RESPONSE);
-    wire in_discard  = busy & (kind == DISCARD);
-
-    wire flood_header  = in_flood & (beat == 8'd1);
-    wire flood_payload = in_flood & (beat != 8'd1);
+    wire flood_header  = in_flood & beat_one;
+    wire flood_payload = in_flood & ~beat_one;
     wire needs_payload = (in_unicast | flood_payload) & ~payload_done;
+    wire payload_used  = needs_payload & payload_valid;
 
-    wire payload_used = needs_payload & payload_valid;
-    wire emit = start_response | start_frame | in_response |
-                ((in_unicast | in_flood) & ~(needs_payload & ~payload_valid));
-
-    wire is_last = busy & (beat == last_index);
+    wire emit_busy = in_response | ((in_unicast | in_flood) & ~(needs_payload & ~payload_valid));
+    wire emit      = start_response | start_frame | emit_busy;
 
     assign payload_take  = advance & (payload_used | (in_discard & payload_valid));
     assign frame_take    = advance & ((start_frame & ~frame_flood) | start_drop |
-                                      (flood_payload & (beat == 8'd2) & payload_valid));
+                                      (flood_payload & beat_two & payload_valid));
     assign response_take = advance & in_response;
+
+    // The selects come from state flops alone. When nothing starts, the merge
+    // register is not loaded, so the first-beat choice can ignore the valids.
+    wire [255:0] first_beat = response_valid ? response_beat0 : header_beat0;
 
     // Flood payload sits 8 bytes into the beat, behind the header tail or the
     // last 8 bytes of the previous payload beat.
-    wire [63:0]  flood_low  = (beat == 8'd2) ? header_tail : previous;
+    wire [63:0]  flood_low  = beat_two ? header_tail : previous;
     wire [191:0] flood_high = payload_done ? 192'd0 : payload_data[191:0];
 
     wire [255:0] merged =
-        ({256{start_response}}                 & response_beat0) |
-        ({256{start_frame}}                    & header_beat0) |
-        ({256{in_response}}                    & response_beat1) |
-        ({256{in_unicast & ~payload_done}}     & payload_data) |
-        ({256{flood_header}}                   & header_beat1) |
-        ({256{flood_payload}}                  & {flood_high, flood_low});
+        ({256{~busy}}                      & first_beat) |
+        ({256{in_response}}                & response_beat1) |
+        ({256{in_unicast & ~payload_done}} & payload_data) |
+        ({256{flood_header}}               & header_beat1) |
+        ({256{flood_payload}}              & {flood_high, flood_low});
 
-    wire       merged_bad   = frame_bad | (payload_used & payload_bad);
-    wire [3:0] merged_words = is_last ? {1'b0, last_words} : 4'd8;
+    wire is_last    = busy & final_beat;
+    wire merged_bad = frame_bad | (payload_used & payload_bad);
 
     // ========================================================================
     // Frame state
     // ========================================================================
 
+    wire [7:0] beat_next = beat + 8'd1;
+
     always @(posedge clk) begin
         if (rst) begin
             busy            <= 1'b0;
-            kind            <= UNICAST;
+            in_unicast      <= 1'b0;
+            in_flood        <= 1'b0;
+            in_response     <= 1'b0;
+            in_discard      <= 1'b0;
+            beat_one        <= 1'b0;
+            beat_two        <= 1'b0;
+            final_beat      <= 1'b0;
             beat            <= 8'd0;
             last_index      <= 8'd0;
             last_words      <= 3'd0;
@@ -116,30 +121,43 @@ module encap_align (
 
             if (advance) begin
                 if (start_response) begin
-                    busy       <= 1'b1;
-                    kind       <= RESPONSE;
-                    beat       <= 8'd1;
-                    last_index <= 8'd1;
-                    last_words <= 3'd7;
-                    frame_bad  <= 1'b0;
+                    busy        <= 1'b1;
+                    in_response <= 1'b1;
+                    beat_one    <= 1'b1;
+                    final_beat  <= 1'b1;
+                    beat        <= 8'd1;
+                    last_words  <= 3'd7;
+                    frame_bad   <= 1'b0;
                 end else if (start_frame) begin
                     busy         <= 1'b1;
-                    kind         <= frame_flood ? FLOOD : UNICAST;
+                    in_flood     <= frame_flood;
+                    in_unicast   <= ~frame_flood;
+                    beat_one     <= 1'b1;
+                    final_beat   <= (frame_last_index == 8'd1);
                     beat         <= 8'd1;
                     last_index   <= frame_last_index;
                     last_words   <= frame_last_words;
                     payload_done <= 1'b0;
                     frame_bad    <= 1'b0;
                 end else if (start_drop) begin
-                    busy <= 1'b1;
-                    kind <= DISCARD;
+                    busy       <= 1'b1;
+                    in_discard <= 1'b1;
                 end else if (in_discard) begin
-                    if (payload_valid & payload_last)
-                        busy <= 1'b0;
-                end else if (busy & emit) begin
-                    beat <= beat + 8'd1;
-                    if (is_last)
-                        busy <= 1'b0;
+                    if (payload_valid & payload_last) begin
+                        busy       <= 1'b0;
+                        in_discard <= 1'b0;
+                    end
+                end else if (busy & emit_busy) begin
+                    beat       <= beat_next;
+                    beat_one   <= 1'b0;
+                    beat_two   <= beat_one;
+                    final_beat <= (beat_next == last_index);
+                    if (final_beat) begin
+                        busy        <= 1'b0;
+                        in_unicast  <= 1'b0;
+                        in_flood    <= 1'b0;
+                        in_response <= 1'b0;
+                    end
                     if (payload_used) begin
                         payload_done <= payload_last;
                         frame_bad    <= merged_bad;
@@ -163,7 +181,53 @@ module encap_align (
     end
 
     // ========================================================================
-    // ICRC over the merged beat
+    // Merge stage
+    // ========================================================================
+
+    reg         merge_valid;
+    reg         merge_first;
+    reg         merge_second;
+    reg         merge_grh;
+    reg         merge_last;
+    reg         merge_bad;
+    reg  [2:0]  merge_words;
+    reg  [255:0] merge_data;
+
+    wire merge_clk;
+
+    clock_gate merge_gate (
+        .clk         (clk),
+        .enable      (advance & emit),
+        .test_enable (scan_en),
+        .gated_clk   (merge_clk)
+    );
+
+    always @(posedge merge_clk) begin
+        merge_data <= merged;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            merge_valid  <= 1'b0;
+            merge_first  <= 1'b0;
+            merge_second <= 1'b0;
+            merge_grh    <= 1'b0;
+            merge_last   <= 1'b0;
+            merge_bad    <= 1'b0;
+            merge_words  <= 3'd0;
+        end else if (advance) begin
+            merge_valid  <= emit;
+            merge_first  <= ~busy;
+            merge_second <= flood_header;
+            merge_grh    <= ~busy & frame_flood & ~response_valid | in_flood;
+            merge_last   <= emit & is_last;
+            merge_bad    <= emit & is_last & merged_bad;
+            merge_words  <= last_words;
+        end
+    end
+
+    // ========================================================================
+    // ICRC stage
     // ========================================================================
 
     wire [31:0] icrc;
@@ -173,35 +237,20 @@ module encap_align (
         .rst         (rst),
         .scan_en     (scan_en),
         .stall       (~advance),
-        .beat_valid  (emit),
-        .beat_data   (merged),
-        .beat_first  (~busy),
-        .beat_second (flood_header),
-        .beat_grh    (start_frame & frame_flood | in_flood),
-        .beat_last   (is_last),
-        .beat_words  (merged_words),
+        .beat_valid  (merge_valid),
+        .beat_data   (merge_data),
+        .beat_first  (merge_first),
+        .beat_second (merge_second),
+        .beat_grh    (merge_grh),
+        .beat_last   (merge_last),
+        .beat_words  (merge_last ? {1'b0, merge_words} : 4'd8),
         .icrc        (icrc)
     );
 
-    // ========================================================================
-    // Merge and ICRC stages
-    // ========================================================================
+    reg  [2:0]   out_words;
+    reg  [255:0] out_beat;
 
-    reg         merge_valid;
-    reg         merge_last;
-    reg         merge_bad;
-    reg  [2:0]  merge_words;
-    reg  [255:0] merge_data;
-
-    wire merge_clk;
     wire out_clk;
-
-    clock_gate merge_gate (
-        .clk         (clk),
-        .enable      (advance & emit),
-        .test_enable (scan_en),
-        .gated_clk   (merge_clk)
-    );
 
     clock_gate out_gate (
         .clk         (clk),
@@ -210,43 +259,32 @@ module encap_align (
         .gated_clk   (out_clk)
     );
 
-    always @(posedge merge_clk) begin
-        merge_data <= merged;
-    end
-
-    // The ICRC slot of the last beat is zero, so the value is ORed in.
-    wire [255:0] inserted;
-
-    genvar w;
-    generate
-        for (w = 0; w < 8; w = w + 1) begin : slot
-            wire here = merge_last & (merge_words == w);
-            assign inserted[32*w +: 32] = merge_data[32*w +: 32] | ({32{here}} & icrc);
-        end
-    endgenerate
-
     always @(posedge out_clk) begin
-        out_data <= inserted;
+        out_beat <= merge_data;
     end
 
     always @(posedge clk) begin
         if (rst) begin
-            merge_valid <= 1'b0;
-            merge_last  <= 1'b0;
-            merge_bad   <= 1'b0;
-            merge_words <= 3'd0;
-            out_valid   <= 1'b0;
-            out_last    <= 1'b0;
-            out_bad     <= 1'b0;
+            out_valid <= 1'b0;
+            out_last  <= 1'b0;
+            out_bad   <= 1'b0;
+            out_words <= 3'd0;
         end else if (advance) begin
-            merge_valid <= emit;
-            merge_last  <= emit & is_last;
-            merge_bad   <= emit & is_last & merged_bad;
-            merge_words <= last_words;
-            out_valid   <= merge_valid;
-            out_last    <= merge_last;
-            out_bad     <= merge_bad;
+            out_valid <= merge_valid;
+            out_last  <= merge_last;
+            out_bad   <= merge_bad;
+            out_words <= merge_words;
         end
     end
+
+    // The ICRC goes into the zero slot of the last beat on its way to the
+    // buffer. The register loop of the CRC ends in the same cycle.
+    genvar w;
+    generate
+        for (w = 0; w < 8; w = w + 1) begin : slot
+            wire here = out_last & (out_words == w);
+            assign out_data[32*w +: 32] = out_beat[32*w +: 32] | ({32{here}} & icrc);
+        end
+    endgenerate
 
 endmodule
