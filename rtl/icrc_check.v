@@ -39,18 +39,16 @@ module icrc_check (
     reg  [255:0] variant;
     wire [255:0] masked;
     wire [31:0] contribution;
-    reg  [6:0]  last_word;
+    wire [31:0] start_term;
+    wire [31:0] term_now;
+    reg  [31:0] residue;
 
     reg         term_valid;
-    reg         term_first;
     reg         term_last;
-    reg  [6:0]  term_words;
     reg  [31:0] term;
+    reg  [31:0] target;
     reg  [31:0] state;
-    wire [31:0] start;
     wire [31:0] advanced;
-    wire [31:0] state_next;
-    reg  [31:0] residue;
     wire        term_clk;
     wire        state_clk;
 
@@ -101,26 +99,46 @@ module icrc_check (
         end
     endgenerate
 
-    // Data term of the beat
+    // ------------------------------------------------------------------------
+    // Data term
+    // ------------------------------------------------------------------------
+    // The register is cleared after each packet, so the initial value enters
+    // as a constant term of the first beat. The verdict then compares the
+    // advanced register with a target formed here, off the register loop.
     crc32_data u_data (
         .data         (masked),
         .contribution (contribution)
     );
 
-    // Last valid word, one-hot from 1 to 7
+    crc32_advance u_start (
+        .state    (32'hFFFFFFFF),
+        .words    (4'd8),
+        .advanced (start_term)
+    );
+
+    assign term_now = contribution ^ (beat_first ? start_term : 32'd0);
+
+    // Residue by last valid word
     always @(*) begin
-        last_word = {beat_words[6] & ~beat_words[7],
-                     beat_words[5] & ~beat_words[6],
-                     beat_words[4] & ~beat_words[5],
-                     beat_words[3] & ~beat_words[4],
-                     beat_words[2] & ~beat_words[3],
-                     beat_words[1] & ~beat_words[2],
-                     ~beat_words[1]};
+        if (beat_words[7]) begin
+            residue = RESIDUE_8;
+        end else if (beat_words[6]) begin
+            residue = RESIDUE_7;
+        end else if (beat_words[5]) begin
+            residue = RESIDUE_6;
+        end else if (beat_words[4]) begin
+            residue = RESIDUE_5;
+        end else if (beat_words[3]) begin
+            residue = RESIDUE_4;
+        end else if (beat_words[2]) begin
+            residue = RESIDUE_3;
+        end else if (beat_words[1]) begin
+            residue = RESIDUE_2;
+        end else begin
+            residue = RESIDUE_1;
+        end
     end
 
-    // ------------------------------------------------------------------------
-    // Data term
-    // ------------------------------------------------------------------------
     clock_gate u_term_gate (
         .clk         (clk),
         .enable      (take),
@@ -137,48 +155,33 @@ module icrc_check (
     end
 
     always @(posedge term_clk) begin
-        term       <= contribution;
-        term_first <= beat_first;
-        term_last  <= beat_last;
-        term_words <= last_word;
+        term      <= term_now;
+        target    <= term_now ^ residue;
+        term_last <= beat_last;
     end
 
     // ------------------------------------------------------------------------
     // Register update and verdict
     // ------------------------------------------------------------------------
-    assign start = term_first ? 32'hFFFFFFFF : state;
-
     crc32_advance u_advance (
-        .state    (start),
+        .state    (state),
         .words    (4'd8),
         .advanced (advanced)
     );
 
-    assign state_next = advanced ^ term;
-
     clock_gate u_state_gate (
         .clk         (clk),
-        .enable      (term_valid),
+        .enable      (term_valid | rst),
         .test_enable (scan_en),
         .gated_clk   (state_clk)
     );
 
     always @(posedge state_clk) begin
-        state <= state_next;
-    end
-
-    // Residue by word count
-    always @(*) begin
-        case (1'b1)
-            term_words[0]: residue = RESIDUE_1;
-            term_words[1]: residue = RESIDUE_2;
-            term_words[2]: residue = RESIDUE_3;
-            term_words[3]: residue = RESIDUE_4;
-            term_words[4]: residue = RESIDUE_5;
-            term_words[5]: residue = RESIDUE_6;
-            term_words[6]: residue = RESIDUE_7;
-            default:       residue = RESIDUE_8;
-        endcase
+        if (rst | term_last) begin
+            state <= 32'd0;
+        end else begin
+            state <= advanced ^ term;
+        end
     end
 
     always @(posedge clk) begin
@@ -188,7 +191,7 @@ module icrc_check (
         end else begin
             check_valid <= term_valid & term_last;
             if (term_valid & term_last) begin
-                check_good <= state_next == residue;
+                check_good <= advanced == target;
             end
         end
     end

@@ -430,32 +430,51 @@ module mgmt #(
                          4'd0, event_encap_floods,
                          4'd0, event_encap_packets};
 
-    // A clear keeps an event of the same cycle
+    // The carry into the upper half is registered to keep the adders short,
+    // and a read adds a carry still pending. A clear keeps an event of the
+    // same cycle.
+    wire [COUNTERS-1:0] carries;
+
     genvar c;
     generate
         for (c = 0; c < COUNTERS; c = c + 1) begin : counters
-            reg [31:0] count;
-            wire       clear;
+            reg  [15:0] low;
+            reg  [15:0] high;
+            reg         carry;
+            wire [16:0] low_sum;
+            wire        clear;
 
-            assign clear = register_write & address == ADDR_COUNTERS + c;
+            assign clear   = register_write & address == ADDR_COUNTERS + c;
+            assign low_sum = {1'b0, low} + {12'd0, increments[5*c+4:5*c]};
 
             always @(posedge clk) begin
                 if (rst) begin
-                    count <= 32'd0;
+                    low   <= 16'd0;
+                    high  <= 16'd0;
+                    carry <= 1'b0;
                 end else if (clear) begin
-                    count <= {27'd0, increments[5*c+4:5*c]};
+                    low   <= {11'd0, increments[5*c+4:5*c]};
+                    high  <= 16'd0;
+                    carry <= 1'b0;
                 end else begin
-                    count <= count + {27'd0, increments[5*c+4:5*c]};
+                    low   <= low_sum[15:0];
+                    high  <= high + {15'd0, carry};
+                    carry <= low_sum[16];
                 end
             end
 
-            assign counts[32*c+31:32*c] = count;
+            assign counts[32*c+31:32*c] = {high, low};
+            assign carries[c]           = carry;
         end
     endgenerate
 
     // ------------------------------------------------------------------------
     // Register read
     // ------------------------------------------------------------------------
+    wire [31:0] counter_value;
+
+    assign counter_value = counts[32*address[3:0]+:32];
+
     always @(*) begin
         case (address)
             ADDR_ID:         read_value = ID_VALUE;
@@ -471,7 +490,7 @@ module mgmt #(
             ADDR_SGID_1:     read_value = sgid_1;
             ADDR_SGID_2:     read_value = sgid_2;
             ADDR_SGID_3:     read_value = sgid_3;
-            default:         read_value = counts[32*(address[3:0])+:32];
+            default:         read_value = {counter_value[31:16] + {15'd0, carries[address[3:0]]}, counter_value[15:0]};
         endcase
     end
 
