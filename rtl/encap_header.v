@@ -77,6 +77,8 @@ module encap_header #(
     reg        group_3;
     reg [10:0] unicast_length;
     reg [10:0] flood_length;
+    reg [10:0] unicast_less;
+    reg [10:0] flood_less;
     reg [12:0] grh_payload;
 
     wire side_clk_1;
@@ -136,6 +138,8 @@ module encap_header #(
         group_3        <= group_2;
         unicast_length <= {1'b0, words_2} + 11'd9;
         flood_length   <= {1'b0, words_2} + 11'd19;
+        unicast_less   <= {1'b0, words_2} + 11'd8;
+        flood_less     <= {1'b0, words_2} + 11'd18;
         grh_payload    <= {1'b0, words_2, 2'b00} + 13'd28;
     end
 
@@ -149,9 +153,11 @@ module encap_header #(
 
     wire        flood_in      = ~result_hit | group_3;
     wire [10:0] length_in     = flood_in ? flood_length : unicast_length;
+    wire [10:0] less_in       = flood_in ? flood_less : unicast_less;
 
-    // Record: drop, flood, DLID, DestQP, Q_Key, P_Key, PktLen, PayLen, hub, PadCnt
-    localparam RECORD = 1 + 1 + 16 + 24 + 32 + 16 + 11 + 13 + 8 + 2;
+    // Record: drop, flood, DLID, DestQP, Q_Key, P_Key, PktLen, PktLen less one,
+    // PayLen, hub, PadCnt
+    localparam RECORD = 1 + 1 + 16 + 24 + 32 + 16 + 11 + 11 + 13 + 8 + 2;
 
     wire [RECORD-1:0] incoming = {
         (hub_lid == 16'd0),
@@ -161,6 +167,7 @@ module encap_header #(
         flood_in ? hub_qkey : result_qkey,
         hub_pkey,
         length_in,
+        less_in,
         grh_payload,
         hub_3,
         pad_3
@@ -215,11 +222,11 @@ module encap_header #(
     wire [23:0] head_destqp = head[RECORD-19 -: 24];
     wire [31:0] head_qkey   = head[RECORD-43 -: 32];
     wire [15:0] head_pkey   = head[RECORD-75 -: 16];
-    wire [10:0] head_length = head[33:23];
+    wire [10:0] head_length = head[44:34];
+    wire [10:0] head_less   = head[33:23];
     wire [12:0] head_grh    = head[22:10];
     wire [7:0]  head_hub    = head[9:2];
     wire [1:0]  head_pad    = head[1:0];
-    wire [10:0] head_less   = head_length - 11'd1;
 
     assign frame_valid      = (frame_count != 3'd0) | result_valid;
     assign frame_drop       = head_drop;
