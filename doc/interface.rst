@@ -318,7 +318,7 @@ beat on ``ib_tx_`` is at most 10 cycles when ``ib_tx_tready`` is high.
 4.1 Organization
 ----------------
 
-The table holds ``WAYS`` ways (8) of 512 entries. The 9-bit index is a fold of
+The table holds ``WAYS`` ways (6) of 512 entries, 3,072 entries in all. The 9-bit index is a fold of
 the 56-bit key ``k = {hub[7:0], mac[47:0]}``, where ``mac[47:40]`` is the
 first MAC byte on the wire::
 
@@ -467,8 +467,8 @@ Counters wrap at 2^32.
    * - 0x00
      - ``ID``
      - RO
-     - 0xE01B0800
-     - Bits 15:8 hold ``WAYS``
+     - 0xE01B0600
+     - Bits 15:8 hold ``WAYS`` (6)
    * - 0x01
      - ``CONTROL``
      - RW

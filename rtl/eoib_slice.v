@@ -2,7 +2,7 @@
 // eoib_slice.v  EoIB gateway forwarding slice top level
 // ----------------------------------------------------------------------------
 module eoib_slice #(
-    parameter WAYS = 8
+    parameter WAYS = 6
 ) (
     input  wire         clk,
     input  wire         rst_n,
