@@ -6,16 +6,17 @@ SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -c
 .DELETE_ON_ERROR:
 
-BLOCK        := eoib_slice
-BLOCK_DIR    := build/$(BLOCK)
-NUM_THREADS  ?= 4
-NETLIST      ?= $(BLOCK_DIR)/synth/1_synth.v
-SDC          ?= constraints/$(BLOCK)_func.sdc
-OPENROAD     ?= openroad
-PYTHON       ?= $(or $(PYTHON_EXE),python3)
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BLOCK          := eoib_slice
+BLOCK_DIR      := build/$(BLOCK)
+NUM_THREADS    ?= 4
+NETLIST        ?= $(BLOCK_DIR)/synth/1_synth.v
+SDC            ?= constraints/$(BLOCK).sdc
+DONT_USE       ?= build/cells/dont_use.txt
+OPENROAD       ?= openroad
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 
-export NETLIST SDC NUM_THREADS PLATFORM_DIR BLOCK_DIR
+export NETLIST SDC DONT_USE NUM_THREADS PLATFORM_DIR BLOCK_DIR
 
 .PHONY: all synth floorplan place cts route finish signoff check_floorplan \
         check_floorplan_cases clean_layout FORCE
@@ -53,7 +54,7 @@ define openroad_stage
 	    2>&1 | tee $(BLOCK_DIR)/logs/$(2).log
 endef
 
-KIT_SCRIPTS := flow/kit.tcl flow/approved.tcl flow/ports.tcl
+KIT_SCRIPTS := flow/kit.tcl flow/approved.tcl flow/ports.tcl $(DONT_USE)
 
 # =============================================================================
 # Floorplan
@@ -74,15 +75,15 @@ floorplan: $(BLOCK_DIR)/2_floorplan.odb
 # Placement
 # =============================================================================
 
-PLACE_INPUTS := $(BLOCK_DIR)/2_floorplan.odb $(SDC) $(KIT_SCRIPTS) flow/place.tcl \
-                flow/scan.tcl scripts/layout_picture.py
+PLACE_INPUTS := $(BLOCK_DIR)/2_floorplan.odb $(sort $(wildcard constraints/*.sdc) $(SDC)) \
+                $(KIT_SCRIPTS) flow/place.tcl flow/scan.tcl scripts/layout_picture.py
 
 $(BLOCK_DIR)/stamps/place: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLATFORM_DIR))
 
 $(BLOCK_DIR)/3_place.odb: $(BLOCK_DIR)/stamps/place
 	$(call openroad_stage,place,3_place)
-	$(PYTHON) scripts/layout_picture.py $(BLOCK_DIR)/3_place.def $(BLOCK_DIR)/3_place.png
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(BLOCK_DIR)/3_place.def $(BLOCK_DIR)/3_place.png
 
 place: $(BLOCK_DIR)/3_place.odb
 
@@ -98,14 +99,16 @@ cts route finish signoff:
 # Floorplan and scan check
 # =============================================================================
 
+CHECK_INPUTS := ODB=$(BLOCK_DIR)/3_place.odb CHAINS=$(BLOCK_DIR)/scan_chains.txt
+
 check_floorplan: $(BLOCK_DIR)/3_place.odb
-	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	$(CHECK_INPUTS) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
 	    2>&1 | tee $(BLOCK_DIR)/logs/check_floorplan.log
 
 # Each case spoils one property of a copy of the placed database, and the
 # check must reject every one of them.
 check_floorplan_cases: $(BLOCK_DIR)/3_place.odb
-	scripts/check_floorplan_cases.sh
+	$(CHECK_INPUTS) scripts/check_floorplan_cases.sh
 
 clean_layout:
 	rm -rf $(BLOCK_DIR)/stamps $(BLOCK_DIR)/2_*.odb $(BLOCK_DIR)/3_*.odb

@@ -2,19 +2,14 @@
 # approved.tcl  Cells barred from repair and resizing
 # -----------------------------------------------------------------------------
 
-# Approved cells only
-set_dont_use [get_lib_cells */*xp*_ASAP7_*]
-foreach cell [get_lib_cells {*/AO* */OA*}] {
-    set inputs 0
-    foreach pin [get_lib_pins [get_full_name $cell]/*] {
-        if {[get_property $pin direction] eq "input"} {
-            incr inputs
-        }
-    }
-    if {$inputs > 6} {
-        set_dont_use $cell
-    }
-}
+# The list is the one that synthesis used, derived from the installed Liberty.
+set handle [open $::env(DONT_USE)]
+set barred_names [read $handle]
+close $handle
 
-# DFFHQx4 has no scan twin.
-set_dont_use [get_lib_cells */DFFHQx4_*]
+set barred {}
+foreach name $barred_names {
+    lappend barred {*}[get_lib_cells -quiet */$name]
+}
+set_dont_use $barred
+puts "Approved cells: [llength $barred] library cells barred"

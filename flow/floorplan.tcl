@@ -28,18 +28,21 @@ foreach inst [$block getInsts] {
 }
 
 # The outline is sized from the synthesized cells, before scan and repair.
-set utilization 0.52
-set row_height  0.270
-set margin      2.160
-set rows        [expr {round(sqrt(($cell_area + $macro_area) / $utilization / 2.0) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set core_width  [expr {2.0 * $core_height}]
-set die_width   [expr {$core_width + 2.0 * $margin}]
-set die_height  [expr {$core_height + 2.0 * $margin}]
+# The side margins are twice the top and bottom ones, so that the die is 2:1
+# like the core.
+set utilization   0.52
+set row_height    0.270
+set margin_y      2.160
+set margin_x      [expr {2 * $margin_y}]
+set rows          [expr {round(sqrt(($cell_area + $macro_area) / $utilization / 2.0) / $row_height)}]
+set core_height   [expr {$rows * $row_height}]
+set core_width    [expr {2.0 * $core_height}]
+set die_width     [expr {$core_width + 2.0 * $margin_x}]
+set die_height    [expr {$core_height + 2.0 * $margin_y}]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
     -site      asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
@@ -67,10 +70,10 @@ proc on_track {y} {
     return [expr {floor($y / 0.048 + 1e-6) * 0.048}]
 }
 
-set core_left   $margin
-set core_right  [expr {$margin + $core_width}]
-set core_bottom $margin
-set core_top    [expr {$margin + $core_height}]
+set core_left   $margin_x
+set core_right  [expr {$margin_x + $core_width}]
+set core_bottom $margin_y
+set core_top    [expr {$margin_y + $core_height}]
 
 set bank_width  16.720
 set bank_height 84.000
