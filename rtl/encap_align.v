@@ -30,7 +30,7 @@ module encap_align (
 
     output reg          out_valid,
     input  wire         out_ready,
-    output wire [255:0] out_data,
+    output reg  [255:0] out_data,
     output reg          out_last,
     output reg          out_bad,
 
@@ -191,6 +191,7 @@ module encap_align (
     reg         merge_last;
     reg         merge_bad;
     reg  [2:0]  merge_words;
+    reg  [3:0]  merge_count;
     reg  [255:0] merge_data;
 
     wire merge_clk;
@@ -215,6 +216,7 @@ module encap_align (
             merge_last   <= 1'b0;
             merge_bad    <= 1'b0;
             merge_words  <= 3'd0;
+            merge_count  <= 4'd0;
         end else if (advance) begin
             merge_valid  <= emit;
             merge_first  <= ~busy;
@@ -223,6 +225,7 @@ module encap_align (
             merge_last   <= emit & is_last;
             merge_bad    <= emit & is_last & merged_bad;
             merge_words  <= last_words;
+            merge_count  <= is_last ? {1'b0, last_words} : 4'd8;
         end
     end
 
@@ -235,7 +238,6 @@ module encap_align (
     icrc_generate icrc_unit (
         .clk         (clk),
         .rst         (rst),
-        .scan_en     (scan_en),
         .stall       (~advance),
         .beat_valid  (merge_valid),
         .beat_data   (merge_data),
@@ -243,12 +245,20 @@ module encap_align (
         .beat_second (merge_second),
         .beat_grh    (merge_grh),
         .beat_last   (merge_last),
-        .beat_words  (merge_last ? {1'b0, merge_words} : 4'd8),
+        .beat_words  (merge_count),
         .icrc        (icrc)
     );
 
-    reg  [2:0]   out_words;
-    reg  [255:0] out_beat;
+    // The ICRC goes into the zero slot of the last beat
+    wire [255:0] inserted;
+
+    genvar w;
+    generate
+        for (w = 0; w < 8; w = w + 1) begin : slot
+            wire here = merge_last & (merge_words == w);
+            assign inserted[32*w +: 32] = merge_data[32*w +: 32] | ({32{here}} & icrc);
+        end
+    endgenerate
 
     wire out_clk;
 
@@ -260,7 +270,7 @@ module encap_align (
     );
 
     always @(posedge out_clk) begin
-        out_beat <= merge_data;
+        out_data <= inserted;
     end
 
     always @(posedge clk) begin
@@ -268,23 +278,11 @@ module encap_align (
             out_valid <= 1'b0;
             out_last  <= 1'b0;
             out_bad   <= 1'b0;
-            out_words <= 3'd0;
         end else if (advance) begin
             out_valid <= merge_valid;
             out_last  <= merge_last;
             out_bad   <= merge_bad;
-            out_words <= merge_words;
         end
     end
-
-    // The ICRC goes into the zero slot of the last beat on its way to the
-    // buffer. The register loop of the CRC ends in the same cycle.
-    genvar w;
-    generate
-        for (w = 0; w < 8; w = w + 1) begin : slot
-            wire here = out_last & (out_words == w);
-            assign out_data[32*w +: 32] = out_beat[32*w +: 32] | ({32{here}} & icrc);
-        end
-    endgenerate
 
 endmodule

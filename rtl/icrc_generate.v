@@ -5,7 +5,6 @@
 module icrc_generate (
     input  wire         clk,
     input  wire         rst,
-    input  wire         scan_en,
     input  wire         stall,
 
     input  wire         beat_valid,
@@ -46,6 +45,7 @@ module icrc_generate (
     wire [255:0] shifted_2 = shift[1] ? {shifted_1[191:0], 64'd0} : shifted_1;
     wire [255:0] aligned   = shift[2] ? {shifted_2[127:0], 128'd0} : shifted_2;
 
+    reg  [31:0] state;
     wire [31:0] data_term;
 
     crc32_data data_tree (
@@ -53,51 +53,24 @@ module icrc_generate (
         .contribution (data_term)
     );
 
-    // Data term registered beside the merged beat
-    wire       load = beat_valid & ~stall;
-    wire       term_clk;
-    reg [31:0] term;
-    reg [3:0]  words;
-    reg        pending;
-    reg        pending_last;
-    reg [31:0] state;
-
-    clock_gate term_gate (
-        .clk         (clk),
-        .enable      (load),
-        .test_enable (scan_en),
-        .gated_clk   (term_clk)
-    );
-
-    always @(posedge term_clk) begin
-        term  <= data_term;
-        words <= beat_words;
-    end
-
     // Register update
     wire [31:0] advanced;
 
     crc32_advance state_step (
         .state    (state),
-        .words    (words),
+        .words    (beat_words),
         .advanced (advanced)
     );
 
-    wire [31:0] next_state = advanced ^ term;
+    wire [31:0] next_state = advanced ^ data_term;
 
     assign icrc = ~next_state;
 
     always @(posedge clk) begin
-        if (rst) begin
-            pending <= 1'b0;
-            pending_last <= 1'b0;
-            state   <= 32'hFFFFFFFF;
-        end else if (~stall) begin
-            pending <= beat_valid;
-            pending_last <= beat_valid & beat_last;
-            if (pending)
-                state <= pending_last ? 32'hFFFFFFFF : next_state;
-        end
+        if (rst)
+            state <= 32'hFFFFFFFF;
+        else if (beat_valid & ~stall)
+            state <= beat_last ? 32'hFFFFFFFF : next_state;
     end
 
 endmodule
