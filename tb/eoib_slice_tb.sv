@@ -1,0 +1,2756 @@
+// ----------------------------------------------------------------------------
+// eoib_slice_tb.sv  Self-checking top-level testbench of the slice
+// ----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module eoib_slice_tb;
+  import eoib_model::*;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+  logic         clk;
+  logic         rst_n;
+  logic         ref_clk;
+  logic         ref_rst_n;
+  logic [255:0] eth_rx_tdata;
+  logic [31:0]  eth_rx_tkeep;
+  logic [21:0]  eth_rx_tuser;
+  logic         eth_rx_tlast;
+  logic         eth_rx_tvalid;
+  wire          eth_rx_tready;
+  wire  [255:0] eth_tx_tdata;
+  wire  [31:0]  eth_tx_tkeep;
+  wire          eth_tx_tuser;
+  wire          eth_tx_tlast;
+  wire          eth_tx_tvalid;
+  logic         eth_tx_tready;
+  logic [255:0] ib_rx_tdata;
+  logic [31:0]  ib_rx_tkeep;
+  logic         ib_rx_tlast;
+  logic         ib_rx_tvalid;
+  wire          ib_rx_tready;
+  wire  [255:0] ib_tx_tdata;
+  wire  [31:0]  ib_tx_tkeep;
+  wire          ib_tx_tuser;
+  wire          ib_tx_tlast;
+  wire          ib_tx_tvalid;
+  logic         ib_tx_tready;
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  wire  [15:0]  scan_out;
+
+  eoib_slice dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ref_clk       (ref_clk),
+    .ref_rst_n     (ref_rst_n),
+    .eth_rx_tdata  (eth_rx_tdata),
+    .eth_rx_tkeep  (eth_rx_tkeep),
+    .eth_rx_tuser  (eth_rx_tuser),
+    .eth_rx_tlast  (eth_rx_tlast),
+    .eth_rx_tvalid (eth_rx_tvalid),
+    .eth_rx_tready (eth_rx_tready),
+    .eth_tx_tdata  (eth_tx_tdata),
+    .eth_tx_tkeep  (eth_tx_tkeep),
+    .eth_tx_tuser  (eth_tx_tuser),
+    .eth_tx_tlast  (eth_tx_tlast),
+    .eth_tx_tvalid (eth_tx_tvalid),
+    .eth_tx_tready (eth_tx_tready),
+    .ib_rx_tdata   (ib_rx_tdata),
+    .ib_rx_tkeep   (ib_rx_tkeep),
+    .ib_rx_tlast   (ib_rx_tlast),
+    .ib_rx_tvalid  (ib_rx_tvalid),
+    .ib_rx_tready  (ib_rx_tready),
+    .ib_tx_tdata   (ib_tx_tdata),
+    .ib_tx_tkeep   (ib_tx_tkeep),
+    .ib_tx_tuser   (ib_tx_tuser),
+    .ib_tx_tlast   (ib_tx_tlast),
+    .ib_tx_tvalid  (ib_tx_tvalid),
+    .ib_tx_tready  (ib_tx_tready),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Transactions
+  // ==========================================================================
+  class mgmt_request;
+    bit [7:0] opcode;
+    bit [7:0] tag;
+    bytes_t   operands;
+    bit       capture;
+    bit       done;
+    bit       dropped;
+    bit [7:0] status;
+    bytes_t   result;
+  endclass
+
+  class stream_item;
+    bytes_t      bytes;
+    int          beats;
+    int          length;
+    bit [21:0]   user;
+    mgmt_request request;
+  endclass
+
+  class pending_response;
+    response_expect wanted;
+    mgmt_request    request;
+  endclass
+
+  class station;
+    bit [7:0]  hub;
+    bit [47:0] mac;
+    bit [15:0] lid;
+    bit [23:0] qpn;
+    bit [31:0] qkey;
+
+    function bit [55:0] key();
+      return {hub, mac};
+    endfunction
+
+    function bit [8:0] index();
+      return eoib_format::fold_index({hub, mac});
+    endfunction
+
+    function lookup_result result();
+      return {1'b1, lid, qpn, qkey};
+    endfunction
+  endclass
+
+  class observation;
+    bit [8:0]   index;
+    int         way;
+    bit [127:0] entry;
+    bit [1:0]   age;
+  endclass
+
+  typedef struct packed {
+    logic         valid;
+    logic [255:0] data;
+    logic [31:0]  keep;
+    logic         last;
+    logic [21:0]  user;
+  } ingress_beat;
+
+  // Ready pattern of one egress port
+  class ready_pattern;
+    int percent;
+    int longest_run;
+    bit stalled;
+    bit state;
+    int run;
+  endclass
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+  real           period_ns;
+  string         test_name;
+  int            errors;
+  bit [31:0]     rng;
+  longint        cycle;
+  logic          strobe;
+  bit            judging;
+  int            initial_strobes;
+  bit            in_reset;
+  bit            prev_rst_n;
+  longint        reset_fall_cycle;
+  longint        reset_rise_cycle;
+  bit            early_ready_seen;
+  bit            trace;
+  eoib_reference model;
+  bit [7:0]      next_tag;
+  bit [23:0]     request_psn;
+
+  // drivers
+  logic          rst_n_want;
+  logic          ref_rst_n_want;
+  event          reset_change;
+  stream_item    eth_queue [$];
+  stream_item    eth_item;
+  int            eth_beat;
+  bit            eth_presenting;
+  int            eth_idle_percent;
+  longint        eth_accepts;
+  stream_item    ib_queue [$];
+  stream_item    ib_item;
+  int            ib_beat;
+  bit            ib_presenting;
+  int            ib_idle_percent;
+  longint        ib_accepts;
+  ready_pattern  ib_ready;
+  ready_pattern  eth_ready;
+
+  // expectations
+  encap_frame      ib_data_expected [$];
+  pending_response ib_responses [$];
+  decap_outcome    eth_expected [$];
+
+  // ib_tx monitor
+  bit              ib_in_packet;
+  bit              ib_unexpected;
+  int              ib_beat_count;
+  bytes_t          ib_want;
+  bit              ib_care [$];
+  bit              ib_want_bad;
+  bytes_t          ib_seen;
+  pending_response ib_current_response;
+  bit              ib_close_pending;
+  bit              ib_stalled;
+  logic [255:0]    ib_held_data;
+  logic [31:0]     ib_held_keep;
+  logic            ib_held_last;
+  logic            ib_held_user;
+  longint          ib_packet_edges [$];
+  int              ib_latencies [$];
+  longint          ib_closings;
+
+  // eth_tx monitor
+  bit              eth_in_frame;
+  bit              eth_unexpected;
+  int              eth_beat_count;
+  decap_outcome    eth_current;
+  bit              eth_close_pending;
+  bit              eth_stalled;
+  logic [255:0]    eth_held_data;
+  logic [31:0]     eth_held_keep;
+  logic            eth_held_last;
+  logic            eth_held_user;
+  longint          eth_frame_edges [$];
+  longint          eth_closings;
+
+  // lookups that meet learns on one key
+  bit              volatile_on;
+  bit [55:0]       volatile_key;
+  lookup_result    volatile_versions [$];
+  longint          volatile_edges [$];
+  int              volatile_last;
+
+  // ingress activity
+  longint          eth_ready_low_cycles;
+  longint          ib_ready_low_cycles;
+  longint          first_ready_cycle;
+
+  // set-up shared by the runs
+  station targets [$];
+  bit background_on;
+
+  // aging observations
+  typedef bit [8:0] index_list [$];
+  observation      observations [$];
+  station          witnesses [$];
+
+  // ==========================================================================
+  // Bench procedures
+  // ==========================================================================
+  class bench extends eoib_format;
+
+    // ==========================================================================
+    // Reporting and random numbers
+    // ==========================================================================
+    static function void fail(string message);
+      errors++;
+      $display("BENCH FAIL %s at %0.1f ns (cycle %0d): %s", test_name, $realtime, cycle, message);
+      if (errors >= 8) begin
+        $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
+        $finish;
+      end
+    endfunction
+
+    static function void note(string message);
+      $display("[%0d] %s", cycle, message);
+    endfunction
+
+    static function bit [31:0] random32();
+      rng = rng ^ (rng << 13);
+      rng = rng ^ (rng >> 17);
+      rng = rng ^ (rng << 5);
+      return rng;
+    endfunction
+
+    static function int random_range(int low, int high);
+      return low + int'(random32() % (high - low + 1));
+    endfunction
+
+    static function bit chance(int percent);
+      return random32() % 100 < percent;
+    endfunction
+
+    static function bit [255:0] random_beat();
+      bit [255:0] value;
+      for (int i = 0; i < 8; i++)
+        value[32*i +: 32] = random32();
+      return value;
+    endfunction
+
+    static function string hex(bytes_t q, int from, int count);
+      string s = "";
+      for (int i = from; i < from + count && i < q.size(); i++)
+        s = {s, $sformatf("%02x", q[i])};
+      return s;
+    endfunction
+
+    static function string beat_hex(logic [255:0] data, int count);
+      string s = "";
+      for (int i = 0; i < count; i++)
+        s = {s, $sformatf("%02x", data[8*i +: 8])};
+      return s;
+    endfunction
+
+    static function bit [31:0] keep_mask(int count);
+      return (count >= 32) ? 32'hFFFFFFFF : ((32'd1 << count) - 32'd1);
+    endfunction
+
+    // ==========================================================================
+    // Clocks
+    // ==========================================================================
+
+    // ==========================================================================
+    // Drivers and ready generators
+    // ==========================================================================
+
+    static function bit next_ready(ready_pattern p);
+      if (!judging || p.stalled)
+        return 1'b0;
+      if (p.percent >= 100)
+        return 1'b1;
+      if (p.longest_run <= 1)
+        return chance(p.percent);
+      if (p.run == 0) begin
+        p.state = chance(p.percent);
+        p.run   = random_range(1, p.longest_run);
+      end
+      p.run--;
+      return p.state;
+    endfunction
+
+    static function ingress_beat drive_eth_rx();
+      ingress_beat b;
+      if (!eth_presenting) begin
+        if (eth_item == null && eth_queue.size() > 0)
+          begin
+            eth_item = eth_queue.pop_front();
+            eth_beat = 0;
+          end
+        if (eth_item != null && !chance(eth_idle_percent))
+          eth_presenting = 1'b1;
+      end
+
+      b.valid = eth_presenting;
+      if (eth_presenting) begin
+        int rest = eth_item.length - 32 * eth_beat;
+        b.data = beat_of(eth_item.bytes, eth_beat);
+        b.keep = (eth_beat == eth_item.beats - 1 && rest > 0) ? keep_mask(rest) : 32'hFFFFFFFF;
+        b.last = eth_beat == eth_item.beats - 1;
+        b.user = (eth_beat == 0) ? eth_item.user : 22'(random32());
+      end
+      else begin
+        b.data = random_beat();
+        b.keep = random32();
+        b.last = random32() & 1;
+        b.user = 22'(random32());
+      end
+      return b;
+    endfunction
+
+    static function ingress_beat drive_ib_rx();
+      ingress_beat b;
+      if (!ib_presenting) begin
+        if (ib_item == null && ib_queue.size() > 0)
+          begin
+            ib_item = ib_queue.pop_front();
+            ib_beat = 0;
+          end
+        if (ib_item != null && !chance(ib_idle_percent))
+          ib_presenting = 1'b1;
+      end
+
+      b.valid = ib_presenting;
+      if (ib_presenting) begin
+        int rest = ib_item.length - 32 * ib_beat;
+        b.data = beat_of(ib_item.bytes, ib_beat);
+        b.keep = (ib_beat == ib_item.beats - 1 && rest > 0) ? keep_mask(rest) : 32'hFFFFFFFF;
+        b.last = ib_beat == ib_item.beats - 1;
+      end
+      else begin
+        b.data = random_beat();
+        b.keep = random32();
+        b.last = random32() & 1;
+      end
+      b.user = '0;
+      return b;
+    endfunction
+
+    // ==========================================================================
+    // Sampling
+    // ==========================================================================
+
+    // --------------------------------------------------------------------------
+    // Ingress rules
+    // --------------------------------------------------------------------------
+    static function void check_ingress();
+      bit closed;
+      if (!judging && initial_strobes < 4)
+        return;
+      closed = !rst_n || (cycle - reset_rise_cycle < 256);
+      if (closed && !early_ready_seen && (eth_rx_tready === 1'b1 || ib_rx_tready === 1'b1)) begin
+        early_ready_seen = 1'b1;
+        fail($sformatf("tready high on %s %0d cycles after rst_n rose, before 256 cycles of table clearing",
+                       (eth_rx_tready === 1'b1) ? "eth_rx" : "ib_rx", cycle - reset_rise_cycle));
+      end
+      if (rst_n && eth_rx_tready !== 1'b1)
+        eth_ready_low_cycles++;
+      if (rst_n && ib_rx_tready !== 1'b1)
+        ib_ready_low_cycles++;
+      if (rst_n && first_ready_cycle < 0 && eth_rx_tready === 1'b1)
+        first_ready_cycle = cycle;
+    endfunction
+
+    static function void accept_eth_rx();
+      if (!(eth_presenting && eth_rx_tready === 1'b1))
+        return;
+      if (eth_beat == 0) begin
+        encap_frame f = model.encap_accept(eth_item.bytes, eth_item.beats, eth_item.user);
+        if (f != null) begin
+          f.accept_cycle = cycle + 1;
+          if (volatile_on && {f.hub, 48'(get_bytes(f.payload, 0, 6))} == volatile_key) begin
+            f.options.delete();
+            foreach (volatile_versions[i])
+              f.options.push_back(volatile_versions[i]);
+            f.version_key = 1;
+          end
+          ib_data_expected.push_back(f);
+        end
+      end
+      eth_accepts++;
+      eth_presenting = 1'b0;
+      eth_beat++;
+      if (eth_beat == eth_item.beats)
+        eth_item = null;
+    endfunction
+
+    static function void accept_ib_rx();
+      if (!(ib_presenting && ib_rx_tready === 1'b1))
+        return;
+      if (ib_beat == 0) begin
+        decap_outcome o = model.decap_accept(ib_item.bytes, ib_item.beats);
+        case (o.kind)
+          DECAP_DATA: begin
+            eth_expected.push_back(o);
+            if (volatile_on && o.learn && o.learn_key == volatile_key) begin
+              volatile_versions.push_back({1'b1, o.learn_lid, o.learn_qpn, o.learn_qkey});
+              volatile_edges.push_back(cycle + 1);
+            end
+          end
+          DECAP_REQUEST: begin
+            pending_response p = new();
+            p.wanted  = o.response;
+            p.request = ib_item.request;
+            if (p.request != null)
+              p.wanted.capture = p.request.capture;
+            ib_responses.push_back(p);
+          end
+          default:
+            if (ib_item.request != null) begin
+              ib_item.request.dropped = 1'b1;
+              ib_item.request.done    = 1'b1;
+            end
+        endcase
+      end
+      ib_accepts++;
+      ib_presenting = 1'b0;
+      ib_beat++;
+      if (ib_beat == ib_item.beats)
+        ib_item = null;
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Reset tracking
+    // --------------------------------------------------------------------------
+    static function void track_reset();
+      if (!rst_n && !in_reset) begin
+        in_reset         = 1'b1;
+        reset_fall_cycle = cycle;
+        model.reset();
+        ib_data_expected.delete();
+        eth_expected.delete();
+        foreach (ib_responses[i])
+          if (ib_responses[i].request != null) begin
+            ib_responses[i].request.dropped = 1'b1;
+            ib_responses[i].request.done    = 1'b1;
+          end
+        ib_responses.delete();
+        if (ib_current_response != null && ib_current_response.request != null) begin
+          ib_current_response.request.dropped = 1'b1;
+          ib_current_response.request.done    = 1'b1;
+        end
+        ib_current_response = null;
+        ib_in_packet      = 1'b0;
+        eth_in_frame      = 1'b0;
+        ib_close_pending  = 1'b1;
+        eth_close_pending = 1'b1;
+        volatile_on       = 1'b0;
+
+        // A frame cut by the reset is ended by the sender
+        if (eth_item != null && eth_beat > 0) begin
+          eth_item       = null;
+          eth_presenting = 1'b0;
+        end
+        if (ib_item != null && ib_beat > 0) begin
+          if (ib_item.request != null) begin
+            ib_item.request.dropped = 1'b1;
+            ib_item.request.done    = 1'b1;
+          end
+          ib_item       = null;
+          ib_presenting = 1'b0;
+        end
+      end
+
+      if (rst_n && in_reset) begin
+        in_reset          = 1'b0;
+        reset_rise_cycle  = cycle;
+        first_ready_cycle = -1;
+        judging           = 1'b1;
+      end
+    endfunction
+
+    static function void trace_ports();
+      if (eth_rx_tvalid && eth_rx_tready === 1'b1)
+        $display("[%0d] eth_rx %s user %06x last %b", cycle + 1, beat_hex(eth_rx_tdata, 32), eth_rx_tuser, eth_rx_tlast);
+      if (ib_rx_tvalid && ib_rx_tready === 1'b1)
+        $display("[%0d] ib_rx  %s last %b", cycle + 1, beat_hex(ib_rx_tdata, 32), ib_rx_tlast);
+      if (ib_tx_tvalid === 1'b1 && ib_tx_tready)
+        $display("[%0d] ib_tx  %s keep %08x last %b user %b", cycle + 1, beat_hex(ib_tx_tdata, 32), ib_tx_tkeep, ib_tx_tlast, ib_tx_tuser);
+      if (eth_tx_tvalid === 1'b1 && eth_tx_tready)
+        $display("[%0d] eth_tx %s keep %08x last %b user %b", cycle + 1, beat_hex(eth_tx_tdata, 32), eth_tx_tkeep, eth_tx_tlast, eth_tx_tuser);
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // ib_tx monitor
+    // --------------------------------------------------------------------------
+    static function void monitor_ib_tx();
+      if (ib_stalled && rst_n && prev_rst_n) begin
+        if (ib_tx_tvalid !== 1'b1)
+          fail("ib_tx_tvalid fell before ib_tx_tready (AXI4-Stream hold rule)");
+        else if (ib_tx_tdata !== ib_held_data || ib_tx_tkeep !== ib_held_keep ||
+                 ib_tx_tlast !== ib_held_last || ib_tx_tuser !== ib_held_user)
+          fail("ib_tx beat changed while stalled (AXI4-Stream hold rule)");
+      end
+      ib_stalled   = ib_tx_tvalid === 1'b1 && ib_tx_tready !== 1'b1;
+      ib_held_data = ib_tx_tdata;
+      ib_held_keep = ib_tx_tkeep;
+      ib_held_last = ib_tx_tlast;
+      ib_held_user = ib_tx_tuser;
+      if (ib_tx_tvalid === 1'b1 && ib_tx_tready === 1'b1)
+        ib_tx_transfer(ib_tx_tdata, ib_tx_tkeep, ib_tx_tlast, ib_tx_tuser);
+    endfunction
+
+    static function void ib_tx_transfer(logic [255:0] data, logic [31:0] keep, logic last, logic user);
+      int count;
+      bit want_last;
+
+      if (ib_close_pending) begin
+        if (keep === 32'h00000001 && last === 1'b1 && user === 1'b1) begin
+          ib_close_pending = 1'b0;
+          ib_closings++;
+        end
+        else
+          fail($sformatf("ib_tx beat before the closing beat after rst_n: keep %08x last %b user %b", keep, last, user));
+        return;
+      end
+
+      if (!ib_in_packet)
+        ib_start_packet(data);
+
+      ib_in_packet = 1'b1;
+      if (ib_unexpected) begin
+        if (last === 1'b1)
+          ib_in_packet = 1'b0;
+        return;
+      end
+
+      count     = ib_want.size() - 32 * ib_beat_count;
+      want_last = count <= 32;
+      if (count <= 0) begin
+        fail("ib_tx packet runs past its expected length");
+        ib_unexpected = 1'b1;
+        if (last === 1'b1)
+          ib_in_packet = 1'b0;
+        return;
+      end
+      if (count > 32)
+        count = 32;
+
+      if (keep !== keep_mask(count))
+        fail($sformatf("ib_tx beat %0d tkeep %08x, expected %08x", ib_beat_count, keep, keep_mask(count)));
+      if (last !== want_last)
+        fail($sformatf("ib_tx beat %0d tlast %b, expected %b (packet of %0d bytes)", ib_beat_count, last, want_last, ib_want.size()));
+      if (user !== (want_last && ib_want_bad))
+        fail($sformatf("ib_tx beat %0d tuser %b, expected %b", ib_beat_count, user, want_last && ib_want_bad));
+      for (int i = 0; i < count; i++) begin
+        int position = 32 * ib_beat_count + i;
+        if (ib_care[position] && data[8*i +: 8] !== ib_want[position]) begin
+          fail($sformatf("ib_tx byte %0d is %02x, expected %02x; beat %0d seen %s want %s", position, data[8*i +: 8],
+                         ib_want[position], ib_beat_count, beat_hex(data, count), hex(ib_want, 32 * ib_beat_count, count)));
+          break;
+        end
+      end
+      for (int i = 0; i < count; i++)
+        ib_seen.push_back(data[8*i +: 8]);
+      ib_beat_count++;
+
+      if (want_last || last === 1'b1) begin
+        ib_in_packet = 1'b0;
+        if (ib_seen.size() == ib_want.size() && !icrc_good(ib_seen))
+          fail("ib_tx packet carries a wrong ICRC");
+        if (ib_current_response != null) begin
+          mgmt_request r = ib_current_response.request;
+          if (r != null) begin
+            r.status = ib_seen[34];
+            r.result.delete();
+            for (int i = 0; i < 28; i++)
+              r.result.push_back(ib_seen[32 + i]);
+            r.done = 1'b1;
+          end
+          ib_current_response = null;
+        end
+      end
+    endfunction
+
+    static function void ib_start_packet(logic [255:0] data);
+      bytes_t first;
+      bit     response;
+
+      for (int i = 0; i < 32; i++)
+        first.push_back(data[8*i +: 8]);
+      response = first[1][1:0] == 2'd2 && get_bytes(first, 25, 3) == MGMT_QPN;
+
+      ib_unexpected       = 1'b0;
+      ib_beat_count       = 0;
+      ib_seen.delete();
+      ib_care.delete();
+      ib_current_response = null;
+
+      if (response) begin
+        pending_response p;
+        int              pick = -1;
+        if (ib_responses.size() == 0) begin
+          fail($sformatf("unexpected management response on ib_tx: %s", hex(first, 0, 32)));
+          ib_unexpected = 1'b1;
+          return;
+        end
+        p = ib_responses.pop_front();
+        foreach (p.wanted.candidates[c])
+          if (pick < 0 && same_start(first, p.wanted.candidates[c].bytes, p.wanted.care, p.wanted.capture))
+            pick = c;
+        if (pick < 0) begin
+          fail($sformatf("management response header differs: seen %s want %s", hex(first, 0, 32),
+                         hex(p.wanted.candidates[0].bytes, 0, 32)));
+          pick = 0;
+        end
+        ib_want = p.wanted.candidates[pick].bytes;
+        foreach (p.wanted.care[i])
+          ib_care.push_back(p.wanted.care[i]);
+        if (p.wanted.capture) begin
+          ib_care[34] = 1'b0;
+          for (int i = 32; i < 60; i++)
+            ib_care[i] = 1'b0;
+          for (int i = 60; i < ib_care.size(); i++)
+            ib_care[i] = 1'b0;
+        end
+        ib_want_bad         = 1'b0;
+        ib_current_response = p;
+      end
+      else begin
+        encap_frame f;
+        int         pick = -1;
+        bytes_t     image;
+        if (ib_data_expected.size() == 0) begin
+          fail($sformatf("unexpected data packet on ib_tx: %s", hex(first, 0, 32)));
+          ib_unexpected = 1'b1;
+          return;
+        end
+        f = ib_data_expected.pop_front();
+        foreach (f.options[c]) begin
+          image = model.encap_packet(f, f.options[c]);
+          if (pick < 0 && hex(image, 0, 32) == hex(first, 0, 32))
+            pick = c;
+        end
+        if (pick < 0) begin
+          image = model.encap_packet(f, f.options[0]);
+          fail($sformatf("ib_tx data packet header differs: seen %s want %s", hex(first, 0, 32), hex(image, 0, 32)));
+          pick = 0;
+        end
+        if (f.version_key) begin
+          longint newest_old = -1;
+          foreach (volatile_edges[i])
+            if (volatile_edges[i] + 400 <= f.accept_cycle)
+              newest_old = i;
+          if (pick < volatile_last)
+            fail($sformatf("lookup returned version %0d after version %0d had been returned", pick, volatile_last));
+          if (pick < newest_old)
+            fail($sformatf("lookup returned version %0d, but version %0d was learned 400 cycles before the frame", pick, newest_old));
+          volatile_last = pick;
+        end
+        ib_want = model.encap_packet(f, f.options[pick]);
+        foreach (ib_want[i])
+          ib_care.push_back(1'b1);
+        ib_want_bad = f.bad;
+        model.encap_sent(f.options[pick]);
+        ib_packet_edges.push_back(cycle + 1);
+        ib_latencies.push_back(int'(cycle + 1 - f.accept_cycle));
+      end
+    endfunction
+
+    static function bit same_start(bytes_t first, bytes_t want, bit care[$], bit capture);
+      for (int i = 0; i < 32; i++) begin
+        if (capture && i == 34)
+          continue;
+        if (care[i] && first[i] != want[i])
+          return 0;
+      end
+      return 1;
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // eth_tx monitor
+    // --------------------------------------------------------------------------
+    static function void monitor_eth_tx();
+      if (eth_stalled && rst_n && prev_rst_n) begin
+        if (eth_tx_tvalid !== 1'b1)
+          fail("eth_tx_tvalid fell before eth_tx_tready (AXI4-Stream hold rule)");
+        else if (eth_tx_tdata !== eth_held_data || eth_tx_tkeep !== eth_held_keep ||
+                 eth_tx_tlast !== eth_held_last || eth_tx_tuser !== eth_held_user)
+          fail("eth_tx beat changed while stalled (AXI4-Stream hold rule)");
+      end
+      eth_stalled   = eth_tx_tvalid === 1'b1 && eth_tx_tready !== 1'b1;
+      eth_held_data = eth_tx_tdata;
+      eth_held_keep = eth_tx_tkeep;
+      eth_held_last = eth_tx_tlast;
+      eth_held_user = eth_tx_tuser;
+      if (eth_tx_tvalid === 1'b1 && eth_tx_tready === 1'b1)
+        eth_tx_transfer(eth_tx_tdata, eth_tx_tkeep, eth_tx_tlast, eth_tx_tuser);
+    endfunction
+
+    static function void eth_tx_transfer(logic [255:0] data, logic [31:0] keep, logic last, logic user);
+      int count;
+      bit want_last;
+
+      if (eth_close_pending) begin
+        if (keep === 32'h00000001 && last === 1'b1 && user === 1'b1) begin
+          eth_close_pending = 1'b0;
+          eth_closings++;
+        end
+        else
+          fail($sformatf("eth_tx beat before the closing beat after rst_n: keep %08x last %b user %b", keep, last, user));
+        return;
+      end
+
+      if (!eth_in_frame) begin
+        eth_unexpected = 1'b0;
+        eth_beat_count = 0;
+        if (eth_expected.size() == 0) begin
+          fail($sformatf("unexpected frame on eth_tx: %s", beat_hex(data, 32)));
+          eth_unexpected = 1'b1;
+        end
+        else begin
+          eth_current = eth_expected.pop_front();
+          eth_frame_edges.push_back(cycle + 1);
+        end
+      end
+
+      eth_in_frame = 1'b1;
+      if (eth_unexpected) begin
+        if (last === 1'b1)
+          eth_in_frame = 1'b0;
+        return;
+      end
+
+      count     = eth_current.frame.size() - 32 * eth_beat_count;
+      want_last = count <= 32;
+      if (count <= 0) begin
+        fail("eth_tx frame runs past its expected length");
+        eth_unexpected = 1'b1;
+        if (last === 1'b1)
+          eth_in_frame = 1'b0;
+        return;
+      end
+      if (count > 32)
+        count = 32;
+
+      if (keep !== keep_mask(count))
+        fail($sformatf("eth_tx beat %0d tkeep %08x, expected %08x (frame of %0d bytes)", eth_beat_count, keep, keep_mask(count),
+                       eth_current.frame.size()));
+      if (last !== want_last)
+        fail($sformatf("eth_tx beat %0d tlast %b, expected %b (frame of %0d bytes)", eth_beat_count, last, want_last,
+                       eth_current.frame.size()));
+      if (user !== (want_last && eth_current.bad))
+        fail($sformatf("eth_tx beat %0d tuser %b, expected %b", eth_beat_count, user, want_last && eth_current.bad));
+      for (int i = 0; i < count; i++) begin
+        int position = 32 * eth_beat_count + i;
+        if (data[8*i +: 8] !== eth_current.frame[position]) begin
+          fail($sformatf("eth_tx byte %0d is %02x, expected %02x; beat %0d seen %s want %s", position, data[8*i +: 8],
+                         eth_current.frame[position], eth_beat_count, beat_hex(data, count),
+                         hex(eth_current.frame, 32 * eth_beat_count, count)));
+          break;
+        end
+      end
+      eth_beat_count++;
+      if (want_last || last === 1'b1)
+        eth_in_frame = 1'b0;
+    endfunction
+
+    // ==========================================================================
+    // Stimulus
+    // ==========================================================================
+    static function station new_station(bit [7:0] hub, int serial, int index = -1);
+      station s = new();
+      s.hub  = hub;
+      s.mac  = {8'h02, 8'h5A, 16'(serial), 16'(serial * 40503 + 7)};
+      if (index >= 0)
+        s.mac = mac_for_index(hub, s.mac, 9'(index));
+      s.lid  = 16'h1000 + 16'(serial);
+      s.qpn  = 24'h010000 + 24'(serial);
+      s.qkey = 32'h0BAD0000 + serial;
+      return s;
+    endfunction
+
+    static function bytes_t make_frame(bit [47:0] destination, bit [47:0] source, int length);
+      bytes_t f;
+      push_bytes(f, destination, 6);
+      push_bytes(f, source, 6);
+      push_bytes(f, 16'h88B5, 2);
+      while (f.size() < length)
+        f.push_back(random32());
+      while (f.size() > length)
+        void'(f.pop_back());
+      return f;
+    endfunction
+
+    // Queues a frame on eth_rx. Bytes past the frame are random.
+    static function void send_frame(bit [7:0] hub, bytes_t frame, int length = -1, int beats = -1);
+      stream_item item = new();
+      if (length < 0)
+        length = frame.size();
+      item.length = length;
+      item.beats  = (beats > 0) ? beats : ((length > 0) ? beats_of(length) : 1);
+      item.user   = {hub, 14'(length)};
+      item.bytes  = frame;
+      while (item.bytes.size() < 32 * item.beats)
+        item.bytes.push_back(random32());
+      eth_queue.push_back(item);
+    endfunction
+
+    static function void send_to(station s, int length);
+      send_frame(s.hub, make_frame(s.mac, {8'h02, 8'hEE, random32()}, length));
+    endfunction
+
+    static function bit [47:0] unknown_mac();
+      return {8'h02, 8'h77, random32()};
+    endfunction
+
+    static function ib_header remote_header(station s);
+      ib_header h = new_header();
+      h.vl       = random32();
+      h.sl       = random32();
+      h.dlid     = model.local_lid();
+      h.slid     = s.lid;
+      h.pkey     = model.hubs[s.hub][47:32];
+      h.reserved = random32();
+      h.destqp   = model.data_qpn();
+      h.psn      = random32();
+      h.qkey     = s.qkey;
+      h.srcqp    = s.qpn;
+      h.word     = {EOIB_SIGNATURE, 16'h0000, s.hub};
+      h.tclass   = random32();
+      h.flow     = random32();
+      h.hop_limit = random32();
+      h.sgid     = {random32(), random32(), random32(), random32()};
+      h.dgid     = {model.mgid_prefix(), 56'd0, s.hub};
+      return h;
+    endfunction
+
+    // A data packet from a remote station, as another gateway would send it
+    static function bytes_t packet_from(station s, bytes_t frame, bit grh = 0, int pkey = -1);
+      ib_header h = remote_header(s);
+      if (pkey >= 0)
+        h.pkey = pkey;
+      if (grh) begin
+        h.lnh    = 2'd3;
+        h.destqp = FLOOD_QPN;
+      end
+      return build_packet(h, frame);
+    endfunction
+
+    static function void send_packet(bytes_t packet, int beats = -1, mgmt_request request = null);
+      stream_item item = new();
+      item.length  = packet.size();
+      item.beats   = (beats > 0) ? beats : beats_of(packet.size());
+      item.bytes   = packet;
+      item.request = request;
+      while (item.bytes.size() < 32 * item.beats)
+        item.bytes.push_back(random32());
+      ib_queue.push_back(item);
+    endfunction
+
+    // Data packet from s carrying a frame to destination
+    static function void send_from(station s, int length, bit [47:0] destination = 48'h02_33_44_55_66_77, bit grh = 0);
+      send_packet(packet_from(s, make_frame(destination, s.mac, length), grh));
+    endfunction
+
+    // ==========================================================================
+    // Waiting
+    // ==========================================================================
+    static task wait_cycles(int count);
+      repeat (count) @(posedge strobe);
+    endtask
+
+    static function bit idle();
+      return eth_queue.size() == 0 && eth_item == null && ib_queue.size() == 0 && ib_item == null &&
+             ib_data_expected.size() == 0 && eth_expected.size() == 0 && ib_responses.size() == 0 &&
+             !ib_in_packet && !eth_in_frame && ib_current_response == null;
+    endfunction
+
+    static task quiesce(int timeout = 60000);
+      longint start = cycle;
+      while (!idle()) begin
+        @(posedge strobe);
+        if (cycle - start > timeout) begin
+          fail($sformatf("traffic did not drain: %0d frames and %0d packets still expected, %0d responses",
+                         eth_expected.size(), ib_data_expected.size(), ib_responses.size()));
+          finish_run();
+        end
+      end
+      wait_cycles(60);
+    endtask
+
+    static task wait_drivers(int timeout = 60000);
+      longint start = cycle;
+      while (eth_queue.size() > 0 || eth_item != null || ib_queue.size() > 0 || ib_item != null) begin
+        @(posedge strobe);
+        if (cycle - start > timeout) begin
+          fail("ingress did not take the queued traffic");
+          finish_run();
+        end
+      end
+    endtask
+
+    // ==========================================================================
+    // Management
+    // ==========================================================================
+    static function mgmt_request new_request(bit [7:0] opcode);
+      mgmt_request r = new();
+      r.opcode = opcode;
+      r.tag    = next_tag;
+      next_tag = next_tag + 8'd1;
+      repeat (28)
+        r.operands.push_back(random32());
+      return r;
+    endfunction
+
+    static function bytes_t request_packet(mgmt_request r, bit grh = 0, int extra = 0);
+      ib_header h = new_header();
+      bytes_t   body = r.operands;
+      h.vl       = random32();
+      h.sl       = random32();
+      h.dlid     = model.local_lid();
+      h.slid     = 16'h0777;
+      h.pkey     = MGMT_PKEY;
+      h.reserved = random32();
+      h.destqp   = MGMT_QPN;
+      h.psn      = request_psn;
+      h.qkey     = MGMT_QKEY;
+      h.srcqp    = 24'h000321 + 24'(r.tag);
+      h.word     = {r.opcode, r.tag, 16'h0000};
+      request_psn = request_psn + 24'd1;
+      if (grh) begin
+        h.lnh  = 2'd3;
+        h.sgid = {32'hFE800000, 32'd0, random32(), random32()};
+        h.dgid = {model.mgid_prefix(), 64'd1};
+      end
+      repeat (extra)
+        body.push_back(random32());
+      return build_packet(h, body);
+    endfunction
+
+    static function void post(mgmt_request r, bit grh = 0, int extra = 0);
+      send_packet(request_packet(r, grh, extra), -1, r);
+    endfunction
+
+    static task wait_done(mgmt_request r, int timeout = 20000);
+      longint start = cycle;
+      while (!r.done) begin
+        @(posedge strobe);
+        if (cycle - start > timeout) begin
+          fail($sformatf("no response to management opcode %02x tag %02x", r.opcode, r.tag));
+          finish_run();
+        end
+      end
+    endtask
+
+    static task perform(mgmt_request r, bit grh = 0);
+      post(r, grh);
+      wait_done(r);
+    endtask
+
+    static task reg_read(bit [7:0] address, output bit [31:0] value);
+      mgmt_request r = new_request(OP_REG_READ);
+      r.operands[0] = address;
+      perform(r);
+      value = get_bytes(r.result, 4, 4);
+    endtask
+
+    static task reg_write(bit [7:0] address, bit [31:0] value);
+      mgmt_request r = new_request(OP_REG_WRITE);
+      r.operands[0] = address;
+      for (int i = 0; i < 4; i++)
+        r.operands[4 + i] = value[8*(3-i) +: 8];
+      perform(r);
+    endtask
+
+    static task hub_write(bit [7:0] hub, bit [15:0] lid, bit [15:0] pkey, bit [31:0] qkey);
+      mgmt_request r = new_request(OP_HUB_WRITE);
+      bit [63:0]   entry = {lid, pkey, qkey};
+      r.operands[0] = hub;
+      for (int i = 0; i < 8; i++)
+        r.operands[8 + i] = entry[8*(7-i) +: 8];
+      perform(r);
+    endtask
+
+    static function mgmt_request entry_request(bit [7:0] opcode, bit [55:0] key, bit [15:0] lid, bit [23:0] qpn, bit [31:0] qkey);
+      mgmt_request r = new_request(opcode);
+      bit [127:0]  entry = {key, lid, qpn, qkey};
+      for (int i = 0; i < 16; i++)
+        r.operands[i] = entry[8*(15-i) +: 8];
+      return r;
+    endfunction
+
+    static task table_write(station s);
+      perform(entry_request(OP_TABLE_WRITE, s.key(), s.lid, s.qpn, s.qkey));
+    endtask
+
+    static function mgmt_request read_request(bit [8:0] index, int way, bit capture = 0);
+      mgmt_request r = new_request(OP_TABLE_READ);
+      r.operands[16] = {7'd0, index[8]};
+      r.operands[17] = index[7:0];
+      r.operands[18] = way;
+      r.capture      = capture;
+      return r;
+    endfunction
+
+    static task table_read(bit [8:0] index, int way);
+      perform(read_request(index, way));
+    endtask
+
+    static task check_counters();
+      bit [31:0] value;
+      quiesce();
+      for (int a = REG_ENCAP_PACKETS; a <= REG_AGED_OUT; a++)
+        reg_read(a, value);
+    endtask
+
+    static task check_registers();
+      bit [31:0] value;
+      for (int a = 0; a <= REG_AGED_OUT; a++)
+        if (eoib_reference::listed(a))
+          reg_read(a, value);
+    endtask
+
+    // ==========================================================================
+    // Reset sequences
+    // ==========================================================================
+    // Design inputs are written by module processes only
+    static task set_resets(bit core, bit reference);
+      rst_n_want     = core;
+      ref_rst_n_want = reference;
+      -> reset_change;
+      wait (rst_n === core && ref_rst_n === reference);
+    endtask
+
+    static task power_on();
+      set_resets(1'b1, 1'b1);
+      #0.1;
+      set_resets(1'b0, 1'b0);
+      wait_cycles(12);
+      @(negedge ref_clk);
+      set_resets(1'b0, 1'b1);
+      wait_cycles(4);
+      @(negedge clk);
+      set_resets(1'b1, 1'b1);
+      wait_ready();
+    endtask
+
+    static task wait_ready();
+      longint start = cycle;
+      while (!(eth_rx_tready === 1'b1 && ib_rx_tready === 1'b1)) begin
+        @(posedge strobe);
+        if (cycle - start > 2000) begin
+          fail("ingress tready did not rise after reset");
+          finish_run();
+        end
+      end
+    endtask
+
+    // ==========================================================================
+    // Common set-up
+    // ==========================================================================
+
+    static task configure();
+      reg_write(REG_LOCAL_LID, 32'h00000042);
+      reg_write(REG_SL_VL, 32'h00000035);
+      hub_write(8'd1, 16'hC001, 16'h8001, 32'h00001111);
+      hub_write(8'd2, 16'hC002, 16'hFFFF, 32'h00002222);
+    endtask
+
+    static function bit used_index(int index, int used [$]);
+      foreach (used[i])
+        if (used[i] == index)
+          return 1;
+      return 0;
+    endfunction
+
+    // ==========================================================================
+    // Aging inference
+    // ==========================================================================
+    // Posts capture reads and collects their results into observations.
+    static task observe(index_list indexes, int ways);
+      mgmt_request requests [$];
+      foreach (indexes[i])
+        for (int w = 0; w < ways; w++) begin
+          mgmt_request r = read_request(indexes[i], w, 1);
+          requests.push_back(r);
+          post(r);
+          while (ib_queue.size() > 6)
+            @(posedge strobe);
+        end
+      foreach (requests[i]) begin
+        observation o = new();
+        wait_done(requests[i]);
+        if (requests[i].dropped || requests[i].status != STATUS_DONE) begin
+          fail($sformatf("table read of index %03x way %0d failed, status %0d", get_bytes(requests[i].operands, 16, 2),
+                         requests[i].operands[18], requests[i].status));
+          continue;
+        end
+        o.index = get_bytes(requests[i].operands, 16, 2);
+        o.way   = requests[i].operands[18];
+        o.entry = get_bytes(requests[i].result, 0, 16);
+        o.age   = requests[i].result[19];
+        observations.push_back(o);
+      end
+    endtask
+
+    static function bit slice_matches(int address, age_slice s);
+      foreach (observations[i])
+        if (observations[i].index[7:0] == address) begin
+          int slot = 2 * observations[i].way + observations[i].index[8];
+          if (observations[i].entry != s.entry[slot])
+            return 0;
+          if (s.known[slot] && observations[i].age != s.age[slot])
+            return 0;
+        end
+      return 1;
+    endfunction
+
+    // True when some order of the deferred learns and 'steps' aging steps from
+    // the model's pointer gives every observed slot. Commits that state.
+    static function bit explain(int steps, bit commit, bit report);
+      age_slice result [AGE_ADDRESSES];
+      int       aged = 0;
+      int       learns = 0;
+      int       pointer = model.age_pointer;
+
+      for (int a = 0; a < AGE_ADDRESSES; a++) begin
+        int          visits = 0;
+        learn_record ops [$];
+        bit          found = 0;
+
+        for (int k = 0; k < steps; k++)
+          if ((pointer + k) % AGE_ADDRESSES == a)
+            visits++;
+        foreach (model.deferred[i])
+          if (fold_index(model.deferred[i].key) % AGE_ADDRESSES == a)
+            ops.push_back(model.deferred[i]);
+
+        if (ops.size() > 0 && visits > 1) begin
+          fail("aging window too long for the learns inside it");
+          return 0;
+        end
+
+        for (int position = (visits > 0) ? 0 : -1; position <= ((visits > 0) ? ops.size() : -1) && !found; position++) begin
+          age_slice s = model.slices[a];
+          int       cleared = 0;
+          int       written = 0;
+          bit       uncertain;
+          for (int i = 0; i <= ops.size(); i++) begin
+            if (i == position)
+              for (int v = 0; v < visits; v++)
+                cleared += slice_step(s, uncertain);
+            if (i < ops.size()) begin
+              bit [8:0] index = fold_index(ops[i].key);
+              bit       wrote_entry;
+              bit       wrote_age;
+              void'(slice_place(s, index[8], make_entry(ops[i].key, ops[i].lid, ops[i].qpn, ops[i].qkey), wrote_entry, wrote_age));
+              if (wrote_entry || wrote_age)
+                written++;
+            end
+          end
+          if (slice_matches(a, s)) begin
+            found     = 1;
+            result[a] = s;
+            aged     += cleared;
+            learns   += written;
+          end
+        end
+
+        if (!found) begin
+          if (report)
+            foreach (observations[i])
+              if (observations[i].index[7:0] == a)
+                note($sformatf("  address %02x way %0d bank %0d: entry %032x age %0d", a, observations[i].way,
+                               observations[i].index[8], observations[i].entry, observations[i].age));
+          return 0;
+        end
+      end
+
+      if (commit) begin
+        foreach (result[a])
+          model.slices[a] = result[a];
+        model.age_pointer = (pointer + steps) % AGE_ADDRESSES;
+        model.count(REG_AGED_OUT, aged);
+        model.count(REG_LEARNS, learns);
+        model.deferred.delete();
+        model.defer_learns = 1'b0;
+      end
+      return 1;
+    endfunction
+
+    // Finds the step count within the bounds that explains the observations.
+    static function int settle_steps(int low, int high);
+      if (low < 0)
+        low = 0;
+      for (int s = low; s <= high; s++)
+        if (explain(s, 1, 0))
+          return s;
+      fail($sformatf("no count of aging steps from %0d to %0d explains the table", low, high));
+      for (int s = low; s <= high; s++)
+        if (s == (low + high) / 2) begin
+          note($sformatf("observations against %0d steps from pointer %0d:", s, model.age_pointer));
+          void'(explain(s, 0, 1));
+        end
+      return -1;
+    endfunction
+
+    // Witnesses in way 0 of bank 0 at every age address show where the sweep
+    // went: the addresses it visited hold one count less.
+    static function int find_pointer();
+      bit stepped [AGE_ADDRESSES];
+      int start = -1;
+      int total = 0;
+      foreach (observations[i])
+        if (observations[i].way == 0 && observations[i].index[8] == 1'b0) begin
+          int a = observations[i].index[7:0];
+          stepped[a] = observations[i].age < model.slices[a].age[0] && model.slices[a].known[0];
+        end
+      for (int a = 0; a < AGE_ADDRESSES; a++) begin
+        if (stepped[a])
+          total++;
+        if (stepped[a] && !stepped[(a + AGE_ADDRESSES - 1) % AGE_ADDRESSES]) begin
+          if (start >= 0) begin
+            fail("aging visited addresses out of order");
+            return -1;
+          end
+          start = a;
+        end
+      end
+      if (start < 0) begin
+        fail("no aging step took place");
+        return -1;
+      end
+      model.age_pointer = start;
+      note($sformatf("aging sweep started at address %02x and made %0d steps", start, total));
+      return total;
+    endfunction
+
+    // Learns one witness entry at every age address, in way 0 of bank 0.
+    static task learn_witnesses();
+      witnesses.delete();
+      for (int a = 0; a < AGE_ADDRESSES; a++) begin
+        station s = new_station(8'd1, 3000 + a, a);
+        witnesses.push_back(s);
+        send_from(s, 14);
+        while (ib_queue.size() > 8)
+          @(posedge strobe);
+      end
+      quiesce();
+    endtask
+
+    static function index_list witness_indexes();
+      index_list list;
+      for (int a = 0; a < AGE_ADDRESSES; a++)
+        list.push_back(9'(a));
+      return list;
+    endfunction
+
+    // ==========================================================================
+    // Self test of the model
+    // ==========================================================================
+    static task self_test();
+      eoib_reference m = new();
+      bytes_t        text;
+      bytes_t        payload;
+      bytes_t        p;
+      ib_header      h;
+      string         digits = "123456789";
+
+      foreach (digits[i])
+        text.push_back(digits[i]);
+      if (crc32(text) != 32'hCBF43926)
+        fail("model CRC-32 of 123456789");
+      text.delete();
+      repeat (32)
+        text.push_back(8'h00);
+      if (crc32(text) != 32'h190A55AD)
+        fail("model CRC-32 of 32 zero bytes");
+      text.delete();
+      for (int i = 0; i < 256; i++)
+        text.push_back(i);
+      if (crc32(text) != 32'h29058C73)
+        fail("model CRC-32 of bytes 0 to 255");
+
+      // ICRC of two packets, values from zlib
+      for (int i = 0; i < 61; i++)
+        payload.push_back((i * 7 + 3) & 255);
+      h        = new_header();
+      h.vl     = 4'h5;
+      h.sl     = 4'h3;
+      h.dlid   = 16'h1234;
+      h.slid   = 16'h0042;
+      h.pkey   = 16'h8001;
+      h.destqp = 24'h000ABC;
+      h.psn    = 24'h000007;
+      h.qkey   = 32'h11223344;
+      h.srcqp  = 24'h000002;
+      h.word   = 32'hC0000001;
+      p = build_packet(h, payload);
+      if (p.size() != 100 || get_bytes(p, 96, 4) != 32'hADC9A161)
+        fail($sformatf("model ICRC of a unicast packet: %s", hex(p, 96, 4)));
+      h.lnh    = 2'd3;
+      h.destqp = FLOOD_QPN;
+      for (int i = 0; i < 16; i++)
+        h.sgid[8*(15-i) +: 8] = 8'hA0 + i;
+      h.dgid = {64'hFF12401B00000000, 56'd0, 8'h01};
+      p = build_packet(h, payload);
+      if (p.size() != 140 || get_bytes(p, 136, 4) != 32'hD66BE315)
+        fail($sformatf("model ICRC of a flooded packet: %s", hex(p, 136, 4)));
+
+      // Encapsulate, then decapsulate
+      begin
+        encap_frame   f;
+        decap_outcome o;
+        bytes_t       frame = make_frame(48'h02_00_00_00_00_09, 48'h02_00_00_00_00_05, 77);
+        m.hubs[1] = {16'hC001, 16'h8001, 32'h1111};
+        void'(m.write_register(REG_LOCAL_LID, 32'h0042));
+        void'(m.write_register(REG_CONTROL, 32'h0));
+        m.apply_learn({8'd1, 48'h02_00_00_00_00_09}, 16'h0099, 24'h000002, 32'h7777);
+        f = m.encap_accept(frame, 3, {8'd1, 14'd77});
+        if (f == null || !f.options[0].hit)
+          fail("model lookup of a learned station");
+        else begin
+          p = m.encap_packet(f, f.options[0]);
+          o = m.decap_accept(p, beats_of(p.size()));
+          if (o.kind != DECAP_DATA || o.bad || o.frame != frame)
+            fail("model round trip of a unicast frame");
+          p[40] = p[40] ^ 8'h01;
+          o = m.decap_accept(p, beats_of(p.size()));
+          if (o.kind != DECAP_DATA || !o.bad)
+            fail("model missed a corrupted ICRC");
+        end
+        f.options[0] = '0;
+        p = m.encap_packet(f, f.options[0]);
+        o = m.decap_accept(p, beats_of(p.size()));
+        if (o.kind != DECAP_DATA || o.bad || o.frame != frame)
+          fail("model round trip of a flooded frame");
+      end
+    endtask
+
+    // ==========================================================================
+    // Runs
+    // ==========================================================================
+    // --------------------------------------------------------------------------
+    // workload
+    // --------------------------------------------------------------------------
+    static task run_workload();
+      int     used [$];
+      int     probe_latency = 0;
+      real    encap_rate;
+      real    decap_rate;
+      int     steady_low = 1000;
+      int     steady_high = 0;
+      int     serial = 1000;
+      bit [31:0] value;
+
+      power_on();
+      configure();
+
+      // Targets, half written and half learned
+      for (int i = 0; i < 48; i++) begin
+        station s = new_station(8'd1, 100 + i, (11 + 10 * i) % 512);
+        targets.push_back(s);
+        used.push_back(s.index());
+      end
+      for (int i = 0; i < 24; i++)
+        table_write(targets[i]);
+      for (int i = 24; i < 48; i++)
+        send_from(targets[i], 60);
+      check_counters();
+
+      // Latency of isolated frames while the decapsulator learns at full rate
+      for (int i = 0; i < 150; i++) begin
+        station s = new_station(8'd1, serial++, workload_index(serial, used));
+        send_from(s, 60);
+      end
+      for (int i = 0; i < 6; i++) begin
+        int mark;
+        wait_cycles(30);
+        while (ib_data_expected.size() > 0 || ib_in_packet)
+          @(posedge strobe);
+        mark = ib_latencies.size();
+        send_to(targets[i * 7], 60);
+        while (ib_latencies.size() == mark)
+          @(posedge strobe);
+        if (ib_latencies[mark] > probe_latency)
+          probe_latency = ib_latencies[mark];
+      end
+      quiesce();
+
+      // Sustained unicast hits both ways, with a new station learned per packet
+      ib_packet_edges.delete();
+      eth_frame_edges.delete();
+      ib_latencies.delete();
+      for (int i = 0; i < 600; i++) begin
+        station s = new_station(8'd1, serial++, workload_index(serial, used));
+        send_to(targets[i % 48], 60);
+        send_from(s, 60);
+      end
+      quiesce();
+
+      if (ib_packet_edges.size() < 600 || eth_frame_edges.size() < 600) begin
+        fail("sustained traffic incomplete");
+        return;
+      end
+      encap_rate = real'(ib_packet_edges[500] - ib_packet_edges[100]) / 400.0;
+      decap_rate = real'(eth_frame_edges[500] - eth_frame_edges[100]) / 400.0;
+      for (int i = 100; i < 500; i++) begin
+        if (ib_latencies[i] < steady_low)
+          steady_low = ib_latencies[i];
+        if (ib_latencies[i] > steady_high)
+          steady_high = ib_latencies[i];
+      end
+      note($sformatf("steady-state encapsulation latency %0d to %0d cycles", steady_low, steady_high));
+      $display("FIGURE encap_cycles_per_frame %0.3f", encap_rate);
+      $display("FIGURE decap_cycles_per_frame %0.3f", decap_rate);
+      $display("FIGURE encap_latency_cycles %0d", probe_latency);
+      if (encap_rate > 3.0)
+        fail($sformatf("encapsulation takes %0.3f cycles per frame, limit 3", encap_rate));
+      if (decap_rate > 3.0)
+        fail($sformatf("decapsulation takes %0.3f cycles per frame, limit 3", decap_rate));
+      if (probe_latency > 10)
+        fail($sformatf("encapsulation latency %0d cycles, limit 10", probe_latency));
+
+      reg_read(REG_LEARN_DROPS, value);
+      if (value != 0)
+        fail($sformatf("%0d learns dropped under sustained traffic", value));
+      check_counters();
+      for (int i = 0; i < 8; i++)
+        table_read(targets[i].index(), 0);
+    endtask
+
+    static function int workload_index(int serial, int used [$]);
+      int index = (serial * 37 + 300) % 512;
+      while (used_index(index, used))
+        index = (index + 1) % 512;
+      return index;
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // sizes
+    // --------------------------------------------------------------------------
+    static task sizes_pair(int length, station remotes [$], bit unicast_only = 0);
+      bit [47:0] destination;
+      if (!unicast_only && chance(25))
+        send_frame(chance(50) ? 8'd1 : 8'd2, make_frame(unknown_mac(), unknown_mac(), length));
+      else
+        send_to(targets[random_range(0, targets.size() - 1)], length);
+      send_from(remotes[random_range(0, remotes.size() - 1)], length, unknown_mac(), chance(30));
+      while (eth_queue.size() > 3 || ib_queue.size() > 3)
+        @(posedge strobe);
+    endtask
+
+    static task run_sizes();
+      station remotes [$];
+
+      power_on();
+      configure();
+      eth_idle_percent  = 10;
+      ib_idle_percent   = 10;
+      ib_ready.percent  = 85;
+      eth_ready.percent = 85;
+
+      for (int i = 0; i < 32; i++) begin
+        station s = new_station((i < 24) ? 8'd1 : 8'd2, 200 + i);
+        targets.push_back(s);
+        table_write(s);
+      end
+      for (int i = 0; i < 12; i++)
+        remotes.push_back(new_station((i < 8) ? 8'd1 : 8'd2, 400 + i));
+
+      // Every length up to several beats, then a spread up to MAX_FRAME
+      for (int length = 14; length <= 140; length++)
+        sizes_pair(length, remotes);
+      for (int i = 0; i < 30; i++)
+        sizes_pair(random_range(141, 1514), remotes);
+      sizes_pair(1514, remotes);
+      send_to(targets[0], 1515);
+      send_from(remotes[0], 1515);
+      check_counters();
+
+      // Longest frames
+      reg_write(REG_MAX_FRAME, 32'd4092);
+      foreach (targets[i])
+        if (i < 6)
+          sizes_pair(4092 - 3 * i * i, remotes);
+      sizes_pair(2049, remotes);
+      send_to(targets[1], 4093);
+      send_from(remotes[1], 4092, unknown_mac(), 1);
+      send_from(remotes[2], 4093);
+      check_counters();
+
+      // MAX_FRAME boundary
+      reg_write(REG_MAX_FRAME, 32'd4095);
+      reg_write(REG_MAX_FRAME, 32'd100);
+      send_to(targets[2], 100);
+      send_to(targets[3], 101);
+      send_to(targets[4], 14);
+      send_to(targets[5], 13);
+      check_counters();
+      check_registers();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // flood
+    // --------------------------------------------------------------------------
+    static task run_flood();
+      station    remotes [$];
+      bit [47:0] group = 48'h01_00_5E_00_00_FB;
+      station    grouped;
+      station    moved;
+
+      // Frames waiting at eth_rx before initialization ends
+      send_to(new_station(8'd0, 1), 60);
+      send_frame(8'd7, make_frame(48'hFFFF_FFFF_FFFF, unknown_mac(), 64));
+      power_on();
+      check_counters();
+
+      reg_write(REG_SGID, 32'hFE800000);
+      reg_write(REG_SGID + 1, 32'h00000001);
+      reg_write(REG_SGID + 2, 32'h0A0B0C0D);
+      reg_write(REG_SGID + 3, 32'h11223344);
+      reg_write(REG_MGID_PREFIX, 32'hFF15A01B);
+      reg_write(REG_MGID_PREFIX + 1, 32'h12345678);
+      configure();
+      hub_write(8'd3, 16'h0000, 16'h8003, 32'h00003333);
+      hub_write(8'd200, 16'hC0C8, 16'h7FFF, 32'hC8C8C8C8);
+
+      for (int i = 0; i < 8; i++) begin
+        station s = new_station(8'd1, 500 + i);
+        targets.push_back(s);
+        table_write(s);
+      end
+      grouped = new_station(8'd2, 520);
+      grouped.mac = group;
+      table_write(grouped);
+      moved = new_station(8'd2, 521);
+      moved.mac = targets[0].mac;
+
+      eth_idle_percent = 20;
+      for (int length = 14; length <= 86; length++) begin
+        case (length % 7)
+          0: send_frame(8'd1, make_frame(unknown_mac(), unknown_mac(), length));
+          1: send_frame(8'd2, make_frame(group ^ 48'h0000_0000_0100, unknown_mac(), length));
+          2: send_frame(8'd200, make_frame(48'hFFFF_FFFF_FFFF, unknown_mac(), length));
+          3: send_to(targets[length % 8], length);
+          4: send_frame(8'd3, make_frame(unknown_mac(), unknown_mac(), length));
+          5: send_to(grouped, length);
+          default: send_to(moved, length);
+        endcase
+      end
+      check_counters();
+
+      // Flooded packets from other gateways, then unicast to the stations learned from them
+      for (int i = 0; i < 12; i++)
+        remotes.push_back(new_station((i < 4) ? 8'd1 : ((i < 8) ? 8'd2 : 8'd200), 600 + i));
+      foreach (remotes[i])
+        send_packet(packet_from(remotes[i], make_frame(48'hFFFF_FFFF_FFFF, remotes[i].mac, 30 + 9 * i), 1,
+                                (remotes[i].hub == 8'd200) ? 16'hFFFF : -1));
+      check_counters();
+      foreach (remotes[i])
+        send_to(remotes[i], 40 + i);
+      check_counters();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // learn_age
+    // --------------------------------------------------------------------------
+    static task run_learn_age();
+      station    extra [$];
+      station    probe;
+      longint    enable_low;
+      longint    enable_high;
+      longint    disable_low;
+      longint    disable_high;
+      int        steps;
+      int        low;
+      int        high;
+      index_list clusters;
+      index_list indexes;
+      real       tick_cycles = 102.4 / period_ns;
+
+      power_on();
+      configure();
+      reg_write(REG_CONTROL, 32'd1);
+      reg_write(REG_AGE_PERIOD, 32'd1);
+      learn_witnesses();
+
+      // Full age words at eight addresses, so that every entry there ages out together
+      for (int c = 0; c < 8; c++) begin
+        clusters.push_back(9'(32 * c + 16));
+        clusters.push_back(9'(32 * c + 16 + 256));
+        for (int w = 0; w < 2 * WAYS - 1; w++) begin
+          station s = new_station(8'd1, 4000 + 16 * c + w, 32 * c + 16 + ((w < WAYS - 1) ? 0 : 256));
+          extra.push_back(s);
+          send_from(s, 14);
+        end
+      end
+      quiesce();
+
+      // Learns that must not be placed or counted
+      probe = new_station(8'd1, 4500, 5);
+      probe.mac[40] = 1'b1;
+      send_from(probe, 20);
+      probe = new_station(8'd1, 4501, 6);
+      begin
+        bytes_t p = packet_from(probe, make_frame(unknown_mac(), probe.mac, 60));
+        p[50] = p[50] ^ 8'h10;
+        send_packet(p);
+      end
+      reg_write(REG_CONTROL, 32'd0);
+      send_from(new_station(8'd1, 4502, 7), 30);
+      quiesce();
+      reg_write(REG_CONTROL, 32'd1);
+      send_from(witnesses[9], 14);
+      witnesses[10].qpn = witnesses[10].qpn + 1;
+      send_from(witnesses[10], 14);
+      check_counters();
+      for (int i = 5; i < 8; i++)
+        for (int w = 0; w < 2; w++)
+          table_read(9'(i), w);
+
+      // First window finds the sweep
+      enable_low = cycle;
+      reg_write(REG_CONTROL, 32'd3);
+      enable_high = cycle;
+      wait_cycles(int'(40 * tick_cycles));
+      disable_low = cycle;
+      reg_write(REG_CONTROL, 32'd1);
+      disable_high = cycle;
+      quiesce();
+      observations.delete();
+      observe(witness_indexes(), 1);
+      observe(clusters, WAYS);
+      steps = find_pointer();
+      low   = int'((disable_low - enable_high) / tick_cycles) - 2;
+      high  = int'((disable_high - enable_low) / tick_cycles) + 2;
+      if (steps < low || steps > high)
+        fail($sformatf("%0d aging steps in a window that allows %0d to %0d", steps, low, high));
+      if (steps > 0 && !explain(steps, 1, 1))
+        fail("table after the first aging window does not match the sweep");
+      check_counters();
+
+      // Refresh a few witnesses, one with a changed entry
+      send_from(witnesses[model.age_pointer], 14);
+      send_from(witnesses[(model.age_pointer + 255) % 256], 14);
+      witnesses[(model.age_pointer + 254) % 256].lid = 16'h7E57;
+      send_from(witnesses[(model.age_pointer + 254) % 256], 14);
+      check_counters();
+
+      // Second window, AGE_PERIOD 0 acting as 1, runs past the third visit
+      reg_write(REG_AGE_PERIOD, 32'd0);
+      enable_low = cycle;
+      reg_write(REG_CONTROL, 32'd3);
+      enable_high = cycle;
+      wait_cycles(int'((552 - steps) * tick_cycles));
+      disable_low = cycle;
+      reg_write(REG_CONTROL, 32'd1);
+      disable_high = cycle;
+      quiesce();
+      observations.delete();
+      observe(witness_indexes(), 1);
+      observe(clusters, WAYS);
+      low  = int'((disable_low - enable_high) / tick_cycles) - 2;
+      high = int'((disable_high - enable_low) / tick_cycles) + 2;
+      steps = settle_steps(low, high);
+      note($sformatf("second window made %0d aging steps, %0d entries aged out", steps, model.regs[REG_AGED_OUT]));
+      if (model.regs[REG_AGED_OUT] < 2 * WAYS)
+        fail("aging window did not clear a full address");
+      check_counters();
+
+      // Lookups of aged and live stations
+      for (int i = 0; i < 16; i++)
+        send_to(witnesses[(model.age_pointer + 16 * i) % 256], 60);
+      check_counters();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // mgmt
+    // --------------------------------------------------------------------------
+    static task run_mgmt();
+      bit [7:0]    unlisted [$] = '{8'h07, 8'h0A, 8'h0B, 8'h1D, 8'h1F, 8'h20, 8'h40, 8'h7F, 8'h80, 8'hFF};
+      bit [7:0]    opcodes [$] = '{8'h00, 8'h08, 8'h09, 8'h41, 8'h80, 8'hFF};
+      bit [31:0]   value;
+      mgmt_request r;
+      station      x;
+      station      y;
+      station      k;
+      station      z;
+      station      full [$];
+
+      power_on();
+      check_registers();
+      foreach (unlisted[i]) begin
+        reg_read(unlisted[i], value);
+        reg_write(unlisted[i], random32());
+      end
+      reg_write(REG_ID, 32'h12345678);
+
+      // Two patterns through every writable register
+      for (int p = 0; p < 2; p++) begin
+        bit [31:0] pattern = p ? 32'h5A5A5A5A : 32'hA5A5A5A5;
+        for (int a = 1; a <= 8'h0F; a++)
+          if (eoib_reference::listed(a) && a != REG_MAX_FRAME)
+            reg_write(a, pattern ^ (32'h01010101 * a));
+        reg_write(REG_MAX_FRAME, p ? 32'h00000ABC : 32'h00000543);
+        check_registers();
+      end
+      reg_write(REG_MAX_FRAME, 32'h00000FFF);
+      reg_read(REG_MAX_FRAME, value);
+      reg_write(REG_MAX_FRAME, 32'd4093);
+      reg_read(REG_MAX_FRAME, value);
+      reg_write(REG_AGE_PERIOD, 32'h00010000);
+      reg_write(REG_DATA_QPN, 32'd2);
+      reg_write(REG_MAX_FRAME, 32'd1514);
+      reg_write(REG_CONTROL, 32'd3);
+      for (int i = 0; i < 4; i++)
+        reg_write(REG_SGID + i, 32'h0);
+      reg_write(REG_MGID_PREFIX, 32'hFF12401B);
+      reg_write(REG_MGID_PREFIX + 1, 32'h0);
+      configure();
+
+      // Hub table
+      hub_write(8'd0, 16'h0101, 16'h8000, 32'h01020304);
+      hub_write(8'd255, 16'hFFFE, 16'h7FFF, 32'hFFFFFFFF);
+      foreach (opcodes[i]) begin
+        r = new_request(opcodes[i]);
+        perform(r);
+      end
+      for (int h = 0; h < 4; h++) begin
+        r = new_request(OP_HUB_READ);
+        r.operands[0] = (h == 3) ? 8'd255 : h;
+        perform(r);
+      end
+      r = new_request(OP_HUB_READ);
+      r.operands[0] = 8'd77;
+      perform(r);
+
+      // Table: a write by key finds the way a learn chose
+      x = new_station(8'd1, 700, 300);
+      y = new_station(8'd1, 701, 300);
+      k = new_station(8'd1, 702, 300);
+      z = new_station(8'd1, 703, 300);
+      send_from(x, 20);
+      send_from(y, 20);
+      send_from(k, 20);
+      quiesce();
+      perform(entry_request(OP_TABLE_DELETE, x.key(), 16'h0, 24'h0, 32'h0));
+      k.lid  = 16'h5151;
+      k.qpn  = 24'h515151;
+      k.qkey = 32'h51515151;
+      table_write(k);
+      for (int w = 0; w < WAYS; w++)
+        table_read(9'd300, w);
+      table_write(z);
+      perform(entry_request(OP_TABLE_WRITE, y.key(), 16'h0, 24'h123456, 32'h0));
+      perform(entry_request(OP_TABLE_DELETE, y.key(), 16'h0, 24'h0, 32'h0));
+      perform(entry_request(OP_TABLE_WRITE, y.key(), 16'h0, 24'h0, 32'h0));
+      for (int w = 0; w < WAYS; w++)
+        table_read(9'd300, w);
+      r = read_request(9'd300, 8);
+      perform(r);
+      r = read_request(9'd44, 255);
+      perform(r);
+      r = read_request(9'd44, 15);
+      perform(r);
+
+      // A full index evicts the lowest way of equal age
+      for (int i = 0; i < WAYS + 2; i++) begin
+        station s = new_station(8'd2, 720 + i, 511);
+        full.push_back(s);
+        table_write(s);
+      end
+      for (int w = 0; w < WAYS; w++)
+        table_read(9'd511, w);
+      send_to(full[0], 60);
+      send_to(full[1], 60);
+      send_to(full[WAYS + 1], 60);
+
+      // Request forms: GRH, trailing bytes, wrong keys, short operands, bad ICRC
+      r = new_request(OP_REG_READ);
+      r.operands[0] = REG_LOCAL_LID;
+      perform(r, 1);
+      r = new_request(OP_HUB_READ);
+      r.operands[0] = 8'd2;
+      send_packet(request_packet(r, 0, 37), -1, r);
+      wait_done(r);
+      begin
+        bytes_t p;
+        r = new_request(OP_REG_READ);
+        r.operands[0] = REG_ID;
+        p = request_packet(r);
+        p[10] = 8'h7F;
+        send_packet(reseal(p), -1, r);
+        r = new_request(OP_REG_READ);
+        p = request_packet(r);
+        p[20] = 8'h00;
+        send_packet(reseal(p), -1, r);
+        r = new_request(OP_REG_READ);
+        for (int i = 0; i < 8; i++)
+          void'(r.operands.pop_back());
+        send_packet(request_packet(r), -1, r);
+        r = new_request(OP_REG_READ);
+        p = request_packet(r);
+        p[33] = p[33] ^ 8'h04;
+        send_packet(p, -1, r);
+        r = new_request(OP_REG_READ);
+        r.operands[0] = REG_DECAP_DROP_HEADER;
+        quiesce();
+        perform(r);
+      end
+
+      // Register effects on traffic
+      reg_write(REG_LOCAL_LID, 32'h00000ABC);
+      reg_write(REG_SL_VL, 32'h0000009C);
+      send_to(k, 60);
+      send_frame(8'd1, make_frame(unknown_mac(), unknown_mac(), 70));
+      reg_write(REG_DATA_QPN, 32'h00ABCDEF);
+      send_from(new_station(8'd1, 730), 40);
+      quiesce();
+      model.regs[REG_DATA_QPN] = 32'd2;
+      send_from(new_station(8'd1, 731), 40);
+      quiesce();
+      model.regs[REG_DATA_QPN] = 32'h00ABCDEF;
+      reg_write(REG_CONTROL, 32'd2);
+      send_from(new_station(8'd1, 732, 90), 40);
+      quiesce();
+      table_read(9'd90, 0);
+      reg_write(REG_CONTROL, 32'd3);
+      send_from(new_station(8'd1, 733, 91), 40);
+      check_counters();
+
+      // Writing any value clears a counter
+      for (int a = REG_ENCAP_PACKETS; a <= REG_AGED_OUT; a++)
+        reg_write(a, 32'hFFFFFFFF);
+      check_counters();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // errors
+    // --------------------------------------------------------------------------
+    static task error_packets(station s, station spare);
+      bytes_t      p;
+      ib_header    h;
+      mgmt_request r;
+
+      // ICRC over the payload, then over the ICRC itself
+      p = packet_from(spare, make_frame(unknown_mac(), spare.mac, 80));
+      p[60] = p[60] ^ 8'h20;
+      send_packet(p);
+      p = packet_from(spare, make_frame(unknown_mac(), spare.mac, 45));
+      p[p.size() - 1] = p[p.size() - 1] ^ 8'h80;
+      send_packet(p);
+      send_from(s, 50);
+
+      // P_Key and hub
+      send_packet(packet_from(s, make_frame(unknown_mac(), s.mac, 40), 0, 16'h8002));
+      send_packet(packet_from(s, make_frame(unknown_mac(), s.mac, 40), 0, 16'h0001));
+      h = remote_header(s);
+      h.word[7:0] = 8'd4;
+      h.pkey = 16'h0005;
+      send_packet(build_packet(h, make_frame(unknown_mac(), s.mac, 40)));
+      h.pkey = 16'h8005;
+      send_packet(build_packet(h, make_frame(unknown_mac(), s.mac, 40)));
+      h.word[7:0] = 8'd5;
+      h.pkey = 16'h8000;
+      send_packet(build_packet(h, make_frame(unknown_mac(), s.mac, 40)));
+      h.word[7:0] = 8'd9;
+      h.pkey = 16'hFFFF;
+      send_packet(build_packet(h, make_frame(unknown_mac(), s.mac, 40)));
+
+      // Header fields
+      for (int f = 0; f < 12; f++) begin
+        h = remote_header(s);
+        case (f)
+          0: h.opcode = 8'h04;
+          1: h.tver = 4'd1;
+          2: h.lver = 4'd1;
+          3: h.lnh = 2'd0;
+          4: h.lnh = 2'd1;
+          5: begin h.lnh = 2'd3; h.ipver = 4'd4; end
+          6: begin h.lnh = 2'd3; h.next_header = 8'h11; end
+          7: h.destqp = 24'h000005;
+          8: h.destqp = 24'h000000;
+          9: h.word[31:24] = 8'h80;
+          10: h.word[31:24] = 8'hC1;
+          default: h.opcode = 8'h65;
+        endcase
+        send_packet(build_packet(h, make_frame(unknown_mac(), s.mac, 33 + f)));
+      end
+      send_from(s, 64);
+
+      // Frame length from PktLen
+      send_packet(build_packet(remote_header(s), make_frame(unknown_mac(), s.mac, 13)));
+      send_packet(build_packet(remote_header(s), make_frame(unknown_mac(), s.mac, 4093)));
+      p = build_packet(remote_header(s), make_frame(unknown_mac(), s.mac, 14));
+      p[4] = 8'h00;
+      p[5] = 8'h00;
+      send_packet(reseal(p), 1);
+      send_from(s, 14);
+
+      // tlast early and late against PktLen
+      p = packet_from(spare, make_frame(unknown_mac(), spare.mac, 100));
+      send_packet(p, 3);
+      p = packet_from(spare, make_frame(unknown_mac(), spare.mac, 100));
+      send_packet(p, 6);
+      p = packet_from(spare, make_frame(unknown_mac(), spare.mac, 150), 1);
+      send_packet(p, 2);
+      send_from(s, 90);
+
+      // Requests that fail the ICRC or the length
+      r = new_request(OP_REG_READ);
+      p = request_packet(r);
+      p[40] = p[40] ^ 8'h01;
+      send_packet(p, -1, r);
+      r = new_request(OP_REG_READ);
+      send_packet(request_packet(r), 3, r);
+      r = new_request(OP_REG_READ);
+      r.operands[0] = REG_CONTROL;
+      post(r);
+    endtask
+
+    static task error_frames(station t);
+      send_frame(8'd1, make_frame(t.mac, unknown_mac(), 13), 13);
+      send_frame(8'd1, make_frame(t.mac, unknown_mac(), 96), 5, 3);
+      send_frame(8'd1, make_frame(t.mac, unknown_mac(), 64), 0, 2);
+      send_to(t, 60);
+      send_frame(8'd1, make_frame(t.mac, unknown_mac(), 1600), 1515);
+      send_frame(8'd1, make_frame(t.mac, unknown_mac(), 64), 9000, 2);
+      send_to(t, 33);
+
+      // tlast early and late against tuser
+      send_frame(8'd1, make_frame(t.mac, unknown_mac(), 100), 100, 2);
+      send_frame(8'd1, make_frame(t.mac, unknown_mac(), 33), 33, 1);
+      send_frame(8'd1, make_frame(unknown_mac(), unknown_mac(), 128), 40, 4);
+      send_frame(8'd1, make_frame(t.mac, unknown_mac(), 96), 64, 3);
+      send_to(t, 61);
+    endtask
+
+    static task run_errors();
+      station s;
+      station spare;
+
+      power_on();
+      configure();
+      hub_write(8'd4, 16'hC004, 16'h0005, 32'h00004444);
+      hub_write(8'd5, 16'hC005, 16'h8000, 32'h00005555);
+      for (int i = 0; i < 4; i++) begin
+        station t = new_station(8'd1, 800 + i);
+        targets.push_back(t);
+        table_write(t);
+      end
+      s     = new_station(8'd1, 810);
+      spare = new_station(8'd1, 811);
+
+      // Plain, then through both buffers' banks
+      for (int round = 0; round < 3; round++) begin
+        ib_ready.stalled  = round == 1;
+        eth_ready.stalled = round == 2;
+        error_packets(s, spare);
+        error_frames(targets[round]);
+        wait_drivers();
+        wait_cycles(400);
+        ib_ready.stalled  = 1'b0;
+        eth_ready.stalled = 1'b0;
+        check_counters();
+        perform(entry_request(OP_TABLE_DELETE, spare.key(), 16'h0, 24'h0, 32'h0));
+      end
+    endtask
+
+    // --------------------------------------------------------------------------
+    // backpressure
+    // --------------------------------------------------------------------------
+    static task run_backpressure();
+      station remotes [$];
+      longint low_before;
+
+      power_on();
+      configure();
+      for (int i = 0; i < 32; i++) begin
+        station s = new_station((i % 4 == 3) ? 8'd2 : 8'd1, 900 + i);
+        targets.push_back(s);
+        table_write(s);
+      end
+      for (int i = 0; i < 16; i++)
+        remotes.push_back(new_station((i % 4 == 3) ? 8'd2 : 8'd1, 950 + i));
+
+      // Ready starting and stopping at random
+      ib_ready.percent      = 60;
+      ib_ready.longest_run  = 24;
+      eth_ready.percent     = 50;
+      eth_ready.longest_run = 40;
+      eth_idle_percent      = 5;
+      ib_idle_percent       = 5;
+      for (int i = 0; i < 300; i++) begin
+        sizes_pair(random_range(14, 300), remotes);
+        if (i % 40 == 7) begin
+          mgmt_request r = new_request(OP_HUB_READ);
+          r.operands[0] = 8'd1;
+          post(r);
+        end
+      end
+      check_counters();
+
+      // Long stall of ib_tx fills its buffer
+      ib_ready.percent  = 100;
+      eth_ready.percent = 100;
+      eth_idle_percent  = 0;
+      ib_idle_percent   = 0;
+      low_before        = eth_ready_low_cycles;
+      ib_ready.stalled  = 1'b1;
+      for (int i = 0; i < 200; i++)
+        send_to(targets[i % 32], 60);
+      wait_cycles(2500);
+      if (eth_ready_low_cycles - low_before < 1000)
+        fail("eth_rx_tready stayed high through a long ib_tx stall");
+      ib_ready.stalled = 1'b0;
+      quiesce();
+
+      // Long stall of eth_tx
+      low_before        = ib_ready_low_cycles;
+      eth_ready.stalled = 1'b1;
+      for (int i = 0; i < 100; i++)
+        send_from(remotes[i % 16], 200);
+      wait_cycles(2500);
+      if (ib_ready_low_cycles - low_before < 1000)
+        fail("ib_rx_tready stayed high through a long eth_tx stall");
+      eth_ready.stalled = 1'b0;
+      check_counters();
+
+      // Ready toggling every cycle
+      ib_ready.percent      = 50;
+      ib_ready.longest_run  = 1;
+      eth_ready.percent     = 50;
+      eth_ready.longest_run = 1;
+      for (int i = 0; i < 150; i++)
+        sizes_pair(random_range(14, 120), remotes);
+      check_counters();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // learn_queue
+    // --------------------------------------------------------------------------
+    static task run_learn_queue();
+      int          used [$];
+      station      learners [$];
+      mgmt_request deletes [$];
+      int          present = 0;
+      int          absent = 0;
+      station      k;
+      bit [31:0]   value;
+
+      power_on();
+      configure();
+      for (int i = 0; i < 16; i++) begin
+        station s = new_station(8'd1, 1100 + i, 3 + 16 * i);
+        targets.push_back(s);
+        used.push_back(s.index());
+        table_write(s);
+      end
+      for (int i = 0, index = 0; i < 200; i++) begin
+        while (used_index(index, used))
+          index++;
+        learners.push_back(new_station(8'd1, 1200 + i, index));
+        index++;
+      end
+
+      // Burst: lookups take half the cycles of bank 0, learns arrive every other cycle
+      model.defer_learns = 1'b1;
+      for (int i = 0; i < 400; i++)
+        send_to(targets[i % 16], 14);
+      foreach (learners[i])
+        send_from(learners[i], 14);
+      wait_drivers();
+      quiesce();
+
+      foreach (learners[i]) begin
+        mgmt_request r = entry_request(OP_TABLE_DELETE, learners[i].key(), 16'h0, 24'h0, 32'h0);
+        r.capture = 1'b1;
+        deletes.push_back(r);
+        post(r);
+        while (ib_queue.size() > 6)
+          @(posedge strobe);
+      end
+      foreach (deletes[i])
+        wait_done(deletes[i]);
+
+      model.defer_learns = 1'b0;
+      model.deferred.delete();
+      foreach (learners[i]) begin
+        mgmt_request r = deletes[i];
+        bit [8:0]    index = learners[i].index();
+        if (r.status == STATUS_DONE) begin
+          present++;
+          if (get_bytes(r.result, 16, 2) != index || r.result[18] != 8'd0)
+            fail($sformatf("learned station %0d deleted from index %03x way %0d, expected %03x way 0", i,
+                           get_bytes(r.result, 16, 2), r.result[18], index));
+          model.apply_learn(learners[i].key(), learners[i].lid, learners[i].qpn, learners[i].qkey);
+          void'(model.remove(learners[i].key()));
+        end
+        else if (r.status == STATUS_NOT_FOUND) begin
+          absent++;
+          if (get_bytes(r.result, 16, 2) != index)
+            fail($sformatf("delete of station %0d reports index %03x, expected %03x", i, get_bytes(r.result, 16, 2), index));
+          model.count(REG_LEARN_DROPS);
+        end
+        else
+          fail($sformatf("delete of station %0d returned status %0d", i, r.status));
+      end
+      note($sformatf("burst of %0d learns: %0d placed, %0d dropped", learners.size(), present, absent));
+      if (absent == 0)
+        fail("the burst never filled the learn queue");
+      check_counters();
+
+      // A station that moves A, B, A while its learns wait in the queue
+      k = new_station(8'd1, 1500, 200);
+      for (int i = 0; i < 60; i++)
+        send_to(targets[i % 16], 14);
+      for (int i = 0; i < 5; i++)
+        send_from(new_station(8'd1, 1510 + i, 120 + i), 14);
+      send_from(k, 14);
+      k.lid  = k.lid + 16'h0100;
+      k.qpn  = k.qpn + 24'h000100;
+      k.qkey = k.qkey + 32'h00000100;
+      send_from(k, 14);
+      k.lid  = k.lid - 16'h0100;
+      k.qpn  = k.qpn - 24'h000100;
+      k.qkey = k.qkey - 32'h00000100;
+      send_from(k, 14);
+      quiesce();
+      table_read(k.index(), 0);
+      send_to(k, 60);
+      check_counters();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // reset_core
+    // --------------------------------------------------------------------------
+    static task background_traffic(int count, station remotes [$]);
+      for (int i = 0; i < count; i++) begin
+        if (chance(20))
+          send_frame(8'd1, make_frame(unknown_mac(), unknown_mac(), random_range(14, 300)));
+        else
+          send_to(targets[random_range(0, targets.size() - 1)], random_range(14, 300));
+        send_from(remotes[random_range(0, remotes.size() - 1)], random_range(14, 300), unknown_mac(), chance(20));
+      end
+    endtask
+
+    // Asserts rst_n between edges, cuts the traffic and queues the first
+    // accesses, then releases it.
+    static task core_reset(int length, stream_item eth_first, stream_item ib_first);
+      longint accepted_eth;
+      longint accepted_ib;
+
+      @(negedge clk);
+      #(period_ns * 0.1);
+      set_resets(1'b0, ref_rst_n);
+      @(posedge strobe);
+      @(negedge clk);
+      eth_queue.delete();
+      ib_queue.delete();
+      eth_item       = null;
+      ib_item        = null;
+      eth_presenting = 1'b0;
+      ib_presenting  = 1'b0;
+      eth_queue.push_back(eth_first);
+      ib_queue.push_back(ib_first);
+      wait_cycles(length);
+      @(negedge clk);
+      set_resets(1'b1, ref_rst_n);
+      accepted_eth = eth_accepts;
+      accepted_ib  = ib_accepts;
+      wait_ready();
+      @(posedge strobe);
+      if (eth_accepts != accepted_eth + 1 || ib_accepts != accepted_ib + 1)
+        fail("first beats were not taken in the first cycle after the tables were cleared");
+      if (cycle - reset_rise_cycle < 257)
+        fail($sformatf("ingress ready %0d cycles after rst_n rose, before the tables could be cleared", cycle - reset_rise_cycle));
+    endtask
+
+    static task wait_closing();
+      longint start = cycle;
+      while (ib_close_pending || eth_close_pending) begin
+        @(posedge strobe);
+        if (cycle - start > 2000) begin
+          fail($sformatf("no closing beat after rst_n on %s", ib_close_pending ? "ib_tx" : "eth_tx"));
+          return;
+        end
+      end
+    endtask
+
+    static task run_reset_core();
+      station     remotes [$];
+      stream_item eth_first;
+      stream_item ib_first;
+      mgmt_request r;
+
+      power_on();
+      wait_closing();
+      configure();
+      for (int i = 0; i < 16; i++) begin
+        station s = new_station(8'd1, 1600 + i);
+        targets.push_back(s);
+        table_write(s);
+      end
+      for (int i = 0; i < 8; i++)
+        remotes.push_back(new_station(8'd1, 1650 + i));
+      reg_write(REG_MAX_FRAME, 32'd2000);
+      reg_write(REG_AGE_PERIOD, 32'h00000123);
+      reg_write(REG_SGID + 2, 32'h77777777);
+      reg_write(REG_DATA_QPN, 32'h00000002);
+
+      // Reset in mid-traffic, first accesses a frame and a register read
+      ib_ready.percent  = 80;
+      eth_ready.percent = 80;
+      background_traffic(150, remotes);
+      wait_cycles(700);
+      eth_first = new();
+      eth_first.length = 50;
+      eth_first.beats  = 2;
+      eth_first.user   = {8'd1, 14'd50};
+      eth_first.bytes  = make_frame(targets[0].mac, unknown_mac(), 64);
+      r = new_request(OP_REG_READ);
+      r.operands[0] = REG_CONTROL;
+      ib_first = new();
+      ib_first.bytes   = request_packet(r);
+      ib_first.length  = ib_first.bytes.size();
+      ib_first.beats   = 2;
+      ib_first.request = r;
+      core_reset(6, eth_first, ib_first);
+      wait_done(r);
+      wait_closing();
+      check_registers();
+      table_read(targets[0].index(), 0);
+      r = new_request(OP_HUB_READ);
+      r.operands[0] = 8'd1;
+      perform(r);
+      check_counters();
+
+      // Traffic again, then a long reset with both egress ports stalled
+      configure();
+      foreach (targets[i])
+        table_write(targets[i]);
+      background_traffic(60, remotes);
+      wait_cycles(300);
+      ib_ready.stalled  = 1'b1;
+      eth_ready.stalled = 1'b1;
+      wait_cycles(150);
+      eth_first = new();
+      eth_first.length = 5;
+      eth_first.beats  = 3;
+      eth_first.user   = {8'd1, 14'd5};
+      eth_first.bytes  = make_frame(targets[0].mac, unknown_mac(), 96);
+      ib_first = new();
+      ib_first.bytes   = packet_from(remotes[0], make_frame(unknown_mac(), remotes[0].mac, 40));
+      ib_first.length  = ib_first.bytes.size();
+      ib_first.beats   = beats_of(ib_first.length);
+      fork
+        begin
+          wait_cycles(330);
+          ib_ready.stalled  = 1'b0;
+          eth_ready.stalled = 1'b0;
+        end
+      join_none
+      core_reset(40, eth_first, ib_first);
+      wait_closing();
+      check_counters();
+
+      configure();
+      foreach (targets[i])
+        table_write(targets[i]);
+      background_traffic(40, remotes);
+      check_counters();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // reset_ref
+    // --------------------------------------------------------------------------
+
+    static task keep_traffic(station remotes [$]);
+      while (background_on) begin
+        if (eth_queue.size() < 2)
+          send_to(targets[random_range(0, targets.size() - 1)], random_range(14, 100));
+        if (ib_queue.size() < 2)
+          send_from(remotes[random_range(0, remotes.size() - 1)], random_range(14, 100));
+        @(posedge strobe);
+      end
+    endtask
+
+    static task run_reset_ref();
+      station remotes [$];
+      longint enable_low;
+      longint enable_high;
+      longint disable_low;
+      longint disable_high;
+      longint fall;
+      longint rise;
+      longint accepted_eth;
+      longint accepted_ib;
+      int     steps;
+      int     low;
+      int     high;
+      real    tick_cycles = 102.4 / period_ns;
+
+      power_on();
+      configure();
+      reg_write(REG_CONTROL, 32'd1);
+      reg_write(REG_AGE_PERIOD, 32'd1);
+      learn_witnesses();
+      for (int i = 0; i < 8; i++) begin
+        station s = new_station(8'd2, 1700 + i);
+        targets.push_back(s);
+        table_write(s);
+      end
+      for (int i = 0; i < 4; i++)
+        remotes.push_back(new_station(8'd2, 1750 + i));
+      reg_write(REG_CONTROL, 32'd0);
+
+      background_on = 1'b1;
+      fork
+        keep_traffic(remotes);
+      join_none
+
+      enable_low = cycle;
+      reg_write(REG_CONTROL, 32'd2);
+      enable_high = cycle;
+      wait_cycles(int'(25 * tick_cycles));
+
+      // ref_rst_n alone, released between ref_clk edges
+      @(negedge ref_clk);
+      #1.3;
+      set_resets(rst_n, 1'b0);
+      fall = cycle;
+      wait_cycles(int'(50 * tick_cycles));
+      @(posedge ref_clk);
+      #2.1;
+      @(negedge clk);
+      set_resets(rst_n, 1'b1);
+      rise         = cycle;
+      accepted_eth = eth_accepts;
+      accepted_ib  = ib_accepts;
+      @(posedge strobe);
+      note($sformatf("first cycle after ref_rst_n: eth_rx %s, ib_rx %s", (eth_accepts > accepted_eth) ? "accepted" : "waited",
+                     (ib_accepts > accepted_ib) ? "accepted" : "waited"));
+      wait_cycles(int'(25 * tick_cycles));
+
+      disable_low = cycle;
+      reg_write(REG_CONTROL, 32'd0);
+      disable_high = cycle;
+      background_on = 1'b0;
+      quiesce();
+
+      observations.delete();
+      observe(witness_indexes(), 1);
+      steps = find_pointer();
+      low  = int'((fall - enable_high - 5) / tick_cycles) - 1 + int'((disable_low - rise - 5) / tick_cycles) - 2;
+      high = int'((fall - enable_low + 5) / tick_cycles) + 1 + int'((disable_high - rise + 5) / tick_cycles) + 1 + 1;
+      note($sformatf("%0d aging steps around a reset of the time base, %0d to %0d allowed", steps, low, high));
+      if (steps < low || steps > high)
+        fail($sformatf("%0d aging steps, outside %0d to %0d for the time the time base ran", steps, low, high));
+      if (steps > 0 && !explain(steps, 1, 1))
+        fail("table after the aging window does not match the sweep");
+      check_counters();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // table_order
+    // --------------------------------------------------------------------------
+    static task run_table_order();
+      station    first [$];
+      station    second [$];
+      station    k;
+      station    hammer_a [AGE_ADDRESSES];
+      station    hammer_b [AGE_ADDRESSES];
+      index_list region;
+      longint    enable_low;
+      longint    enable_high;
+      longint    disable_low;
+      longint    disable_high;
+      int        steps;
+      int        low;
+      int        high;
+      int        pointer;
+      int        serial = 0;
+      real       step_cycles = 204.8 / period_ns;
+
+      power_on();
+      configure();
+
+      // Back-to-back learns to i and i+256, twice, then a write beside a learn
+      for (int i = 0; i < 16; i++) begin
+        first.push_back(new_station(8'd1, 2000 + i, 7 + 10 * i));
+        second.push_back(new_station(8'd1, 2100 + i, 7 + 10 * i + 256));
+      end
+      for (int round = 0; round < 2; round++) begin
+        for (int i = 0; i < 16; i++) begin
+          first[i].lid  = first[i].lid + 16'(round);
+          second[i].qpn = second[i].qpn + 24'(round);
+          send_from(first[i], 14);
+          send_from(second[i], 14);
+        end
+        wait_drivers();
+      end
+      for (int i = 0; i < 16; i++) begin
+        mgmt_request r = entry_request(OP_TABLE_WRITE, new_station(8'd1, 2200 + i, 7 + 10 * i + 256).key(),
+                                       16'h2200 + 16'(i), 24'h2200, 32'h2200);
+        post(r);
+        send_from(new_station(8'd1, 2300 + i, 7 + 10 * i), 14);
+      end
+      quiesce();
+      for (int i = 0; i < 16; i++)
+        for (int w = 0; w < ((i < 3) ? WAYS : 3); w++) begin
+          table_read(9'(7 + 10 * i), w);
+          table_read(9'(7 + 10 * i + 256), w);
+        end
+      check_counters();
+
+      // Lookups meeting learns of one key
+      k = new_station(8'd1, 2400, 77);
+      send_from(k, 14);
+      quiesce();
+      volatile_versions.delete();
+      volatile_edges.delete();
+      volatile_versions.push_back(k.result());
+      volatile_edges.push_back(cycle);
+      volatile_last = 0;
+      volatile_key  = k.key();
+      volatile_on   = 1'b1;
+      for (int i = 0; i < 240; i++)
+        send_to(k, 60);
+      for (int v = 1; v <= 40; v++) begin
+        k.lid  = 16'h2400 + 16'(v);
+        k.qpn  = 24'h240000 + 24'(v);
+        k.qkey = 32'h24000000 + v;
+        send_from(k, 14);
+        send_from(new_station(8'd2, 2500 + v), 60);
+      end
+      quiesce();
+      volatile_on = 1'b0;
+      note($sformatf("lookups of a changing key returned versions up to %0d of 40", volatile_last));
+      table_read(k.index(), 0);
+      check_counters();
+
+      // Aging steps among back-to-back learns, with the sweep located first
+      reg_write(REG_CONTROL, 32'd1);
+      reg_write(REG_AGE_PERIOD, 32'd2);
+      learn_witnesses();
+      enable_low = cycle;
+      reg_write(REG_CONTROL, 32'd3);
+      enable_high = cycle;
+      wait_cycles(int'(12 * step_cycles));
+      disable_low = cycle;
+      reg_write(REG_CONTROL, 32'd1);
+      disable_high = cycle;
+      quiesce();
+      observations.delete();
+      observe(witness_indexes(), 1);
+      steps = find_pointer();
+      low   = int'((disable_low - enable_high) / step_cycles) - 2;
+      high  = int'((disable_high - enable_low) / step_cycles) + 2;
+      if (steps < low || steps > high)
+        fail($sformatf("%0d aging steps at AGE_PERIOD 2 in a window that allows %0d to %0d", steps, low, high));
+      if (steps > 0 && !explain(steps, 1, 1))
+        fail("table after locating the sweep does not match");
+      pointer = model.age_pointer;
+
+      for (int d = -2; d < 30; d++) begin
+        int a = (pointer + d + AGE_ADDRESSES) % AGE_ADDRESSES;
+        region.push_back(9'(a));
+        region.push_back(9'(a + 256));
+        send_from(new_station(8'd1, 2600 + a, a + 256), 14);
+        hammer_a[a] = new_station(8'd1, 2900 + a, a);
+        hammer_b[a] = new_station(8'd1, 3300 + a, a + 256);
+      end
+      quiesce();
+
+      model.defer_learns = 1'b1;
+      enable_low = cycle;
+      reg_write(REG_CONTROL, 32'd3);
+      enable_high = cycle;
+      while (cycle - enable_high < longint'(26 * step_cycles)) begin
+        int estimate = pointer + int'((cycle - enable_high) / step_cycles);
+        for (int d = -1; d <= 1; d++) begin
+          int a = (estimate + d + AGE_ADDRESSES) % AGE_ADDRESSES;
+          if (hammer_a[a] == null)
+            continue;
+          serial++;
+          hammer_a[a].lid  = 16'h4000 + 16'(serial);
+          hammer_a[a].qpn  = 24'(serial);
+          hammer_a[a].qkey = serial;
+          hammer_b[a].lid  = 16'h6000 + 16'(serial);
+          hammer_b[a].qpn  = 24'(serial);
+          hammer_b[a].qkey = serial;
+          send_from(hammer_a[a], 14);
+          send_from(hammer_b[a], 14);
+          while (ib_queue.size() > 2)
+            @(posedge strobe);
+        end
+      end
+      disable_low = cycle;
+      reg_write(REG_CONTROL, 32'd1);
+      disable_high = cycle;
+      quiesce();
+
+      observations.delete();
+      observe(witness_indexes(), 1);
+      observe(region, 4);
+      low   = int'((disable_low - enable_high) / step_cycles) - 2;
+      high  = int'((disable_high - enable_low) / step_cycles) + 2;
+      steps = settle_steps(low, high);
+      note($sformatf("%0d learns among %0d aging steps", serial * 2, steps));
+      check_counters();
+    endtask
+
+    // ==========================================================================
+    // Main
+    // ==========================================================================
+    static task finish_run();
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $finish;
+    endtask
+
+  endclass
+
+  // ==========================================================================
+  // Processes
+  // ==========================================================================
+  initial begin : core_clock
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk    = 1'b0;
+    strobe = 1'b0;
+    cycle  = 0;
+    #(period_ns);
+    forever begin
+      clk   = 1'b1;
+      cycle = cycle + 1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      #(period_ns / 4.0);
+      strobe = 1'b1;
+      #(period_ns / 4.0);
+      strobe = 1'b0;
+    end
+  end
+
+  initial begin : reference_clock
+    ref_clk = 1'b0;
+    forever begin
+      #3.2;
+      ref_clk = ~ref_clk;
+    end
+  end
+
+  // Inputs change at the falling edge, outputs are sampled a quarter period
+  // before the rising edge, so zero-delay netlists see no race.
+  always @(negedge clk) begin
+    ingress_beat eth_beat_next;
+    ingress_beat ib_beat_next;
+    eth_beat_next = bench::drive_eth_rx();
+    ib_beat_next  = bench::drive_ib_rx();
+    eth_rx_tvalid = eth_beat_next.valid;
+    eth_rx_tdata  = eth_beat_next.data;
+    eth_rx_tkeep  = eth_beat_next.keep;
+    eth_rx_tlast  = eth_beat_next.last;
+    eth_rx_tuser  = eth_beat_next.user;
+    ib_rx_tvalid  = ib_beat_next.valid;
+    ib_rx_tdata   = ib_beat_next.data;
+    ib_rx_tkeep   = ib_beat_next.keep;
+    ib_rx_tlast   = ib_beat_next.last;
+    ib_tx_tready  = bench::next_ready(ib_ready);
+    eth_tx_tready = bench::next_ready(eth_ready);
+  end
+
+  always @(reset_change) begin
+    rst_n     = rst_n_want;
+    ref_rst_n = ref_rst_n_want;
+  end
+
+  always @(posedge strobe) begin
+    if (!rst_n && initial_strobes < 1000)
+      initial_strobes++;
+    bench::check_ingress();
+    if (trace)
+      bench::trace_ports();
+    if (judging) begin
+      bench::monitor_ib_tx();
+      bench::monitor_eth_tx();
+    end
+    bench::accept_eth_rx();
+    bench::accept_ib_rx();
+    bench::track_reset();
+    prev_rst_n = rst_n;
+  end
+
+  initial begin : watchdog
+    longint limit_ns = 2000000;
+    void'($value$plusargs("watchdog_ns=%d", limit_ns));
+    #(limit_ns * 1.0);
+    bench::fail("watchdog expired");
+    bench::finish_run();
+  end
+
+  initial begin : main
+    errors            = 0;
+    rng               = 32'h2545F491;
+    judging           = 1'b0;
+    in_reset          = 1'b0;
+    prev_rst_n        = 1'b0;
+    initial_strobes   = 0;
+    reset_fall_cycle  = 0;
+    reset_rise_cycle  = -1000000;
+    early_ready_seen  = 1'b0;
+    trace             = $test$plusargs("trace");
+    next_tag          = 8'h10;
+    request_psn       = 24'h000100;
+    eth_item          = null;
+    ib_item           = null;
+    eth_beat          = 0;
+    ib_beat           = 0;
+    eth_presenting    = 1'b0;
+    ib_presenting     = 1'b0;
+    eth_idle_percent  = 0;
+    ib_idle_percent   = 0;
+    eth_accepts       = 0;
+    ib_accepts        = 0;
+    ib_in_packet      = 1'b0;
+    ib_unexpected     = 1'b0;
+    ib_beat_count     = 0;
+    ib_want_bad       = 1'b0;
+    ib_close_pending  = 1'b0;
+    ib_stalled        = 1'b0;
+    ib_closings       = 0;
+    eth_in_frame      = 1'b0;
+    eth_unexpected    = 1'b0;
+    eth_beat_count    = 0;
+    eth_close_pending = 1'b0;
+    eth_stalled       = 1'b0;
+    eth_closings      = 0;
+    volatile_on       = 1'b0;
+    volatile_key      = '0;
+    volatile_last     = 0;
+    eth_ready_low_cycles = 0;
+    ib_ready_low_cycles  = 0;
+    first_ready_cycle = -1;
+    ib_current_response = null;
+    eth_current       = null;
+    ib_held_data      = '0;
+    ib_held_keep      = '0;
+    ib_held_last      = 1'b0;
+    ib_held_user      = 1'b0;
+    eth_held_data     = '0;
+    eth_held_keep     = '0;
+    eth_held_last     = 1'b0;
+    eth_held_user     = 1'b0;
+    model             = new();
+    ib_ready          = new();
+    eth_ready         = new();
+    ib_ready.percent  = 100;
+    eth_ready.percent = 100;
+    ib_ready.stalled  = 1'b0;
+    eth_ready.stalled = 1'b0;
+    ib_ready.run      = 0;
+    eth_ready.run     = 0;
+    ib_ready.state    = 1'b1;
+    eth_ready.state   = 1'b1;
+    ib_ready.longest_run  = 1;
+    eth_ready.longest_run = 1;
+
+    rst_n          = 1'b1;
+    ref_rst_n      = 1'b1;
+    rst_n_want     = 1'b1;
+    ref_rst_n_want = 1'b1;
+    test_mode      = 1'b0;
+    scan_en       = 1'b0;
+    scan_in       = 16'd0;
+    eth_rx_tvalid = 1'b0;
+    eth_rx_tdata  = '0;
+    eth_rx_tkeep  = '0;
+    eth_rx_tuser  = '0;
+    eth_rx_tlast  = 1'b0;
+    ib_rx_tvalid  = 1'b0;
+    ib_rx_tdata   = '0;
+    ib_rx_tkeep   = '0;
+    ib_rx_tlast   = 1'b0;
+    ib_tx_tready  = 1'b0;
+    eth_tx_tready = 1'b0;
+
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", rng));
+    if (rng == 0)
+      rng = 32'h2545F491;
+
+    bench::self_test();
+    case (test_name)
+      "workload":     bench::run_workload();
+      "sizes":        bench::run_sizes();
+      "flood":        bench::run_flood();
+      "learn_age":    bench::run_learn_age();
+      "mgmt":         bench::run_mgmt();
+      "errors":       bench::run_errors();
+      "backpressure": bench::run_backpressure();
+      "learn_queue":  bench::run_learn_queue();
+      "reset_core":   bench::run_reset_core();
+      "reset_ref":    bench::run_reset_ref();
+      "table_order":  bench::run_table_order();
+      default:        bench::fail({"unknown test ", test_name});
+    endcase
+    bench::finish_run();
+  end
+
+endmodule
