@@ -59,50 +59,57 @@ foreach bterm $south_pins {
 # West edge: clocks, resets and scan, clk at mid-height
 # =============================================================================
 
-set west_pins {}
-for {set chain 15} {$chain >= 0} {incr chain -1} {
-    lappend west_pins [find_port scan_in\[$chain\]]
+# Pins above clk are listed upwards and pins below it downwards.
+set above {}
+foreach name {rst_n ref_clk ref_rst_n test_mode scan_en} {
+    lappend above [find_port $name]
 }
-foreach name {scan_en test_mode ref_rst_n ref_clk clk rst_n} {
-    lappend west_pins [find_port $name]
-}
+set below {}
 for {set chain 0} {$chain < 16} {incr chain} {
-    lappend west_pins [find_port scan_out\[$chain\]]
+    lappend above [find_port scan_in\[$chain\]]
+    lappend below [find_port scan_out\[$chain\]]
 }
-set clock_index [lsearch -exact $west_pins [find_port clk]]
 
-# Keep to the gap between the west column and the north row.
+# Only macros near the edge block it, with their 2 um halo.
+set west_mid  [expr {([$core yMin] + [$core yMax]) / 2}]
 set west_low  [$core yMin]
 set west_high [$core yMax]
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    if {![[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isBlock] || [$box xMin] > [$core xMin] + 20 * $dbu} {
         continue
     }
-    if {[$box xMin] <= [$core xMin] + $dbu} {
-        set west_low [expr {max($west_low, [$box yMax] + 2 * $dbu)}]
+    set low  [expr {[$box yMin] - 2 * $dbu}]
+    set high [expr {[$box yMax] + 2 * $dbu}]
+    if {$high <= $west_mid || ($low < $west_mid && $west_mid - $low > $high - $west_mid)} {
+        set west_low [expr {max($west_low, $high)}]
+    } else {
+        set west_high [expr {min($west_high, $low)}]
     }
-    if {[$box yMax] >= [$core yMax] - $dbu} {
-        set west_high [expr {min($west_high, [$box yMin] - 2 * $dbu)}]
-    }
-}
-set west_mid   [expr {([$core yMin] + [$core yMax]) / 2}]
-set west_pitch [expr {min(960, ($west_high - $west_low) / ([llength $west_pins] + 1))}]
-set west_pitch [expr {int($west_pitch / 48) * 48}]
-set west_mid   [expr {round(($west_mid - 12) / 48.0) * 48 + 12}]
-set top_y      [expr {$west_mid + $clock_index * $west_pitch}]
-set bottom_y   [expr {$top_y - ([llength $west_pins] - 1) * $west_pitch}]
-if {$top_y > $west_high || $bottom_y < $west_low} {
-    set west_mid [expr {$west_mid - max(0, $top_y - $west_high) + max(0, $west_low - $bottom_y)}]
-    puts "Pins: clk moved [expr {($west_mid - ([$core yMin] + [$core yMax]) / 2) / double($dbu)}] um off mid-height to clear the macros"
 }
 
-set index 0
-foreach bterm $west_pins {
-    set y [expr {($west_mid + ($clock_index - $index) * $west_pitch) / double($dbu)}]
-    place_pin -pin_name [$bterm getName] -layer M4 -location [list 0.042 $y] \
-        -pin_size {0.084 0.024}
-    incr index
+# Pins sit on M4 tracks (offset 12 nm, pitch 48 nm).
+set west_count [expr {[llength $above] + [llength $below] + 1}]
+set west_pitch [expr {int(min(960, ($west_high - $west_low) / ($west_count + 1)) / 48) * 48}]
+set clock_y    [expr {round(($west_mid - 12) / 48.0) * 48 + 12}]
+set clock_y    [expr {min(max($clock_y, $west_low + 48), $west_high - 48)}]
+set room_below [expr {int(($clock_y - $west_low) / $west_pitch) - 1}]
+set room_below [expr {max(0, min($room_below, [llength $below]))}]
+lappend above {*}[lrange $below $room_below end]
+set below [lrange $below 0 [expr {$room_below - 1}]]
+
+set west_pins [list [find_port clk]]
+place_pin -pin_name clk -layer M4 -location [list 0.042 [expr {$clock_y / double($dbu)}]] \
+    -pin_size {0.084 0.024}
+foreach list [list $above $below] direction {1 -1} {
+    set step 1
+    foreach bterm $list {
+        set y [expr {($clock_y + $direction * $step * $west_pitch) / double($dbu)}]
+        place_pin -pin_name [$bterm getName] -layer M4 -location [list 0.042 $y] \
+            -pin_size {0.084 0.024}
+        lappend west_pins $bterm
+        incr step
+    }
 }
 
 # Every port placed

@@ -31,7 +31,7 @@ TCL
         > "$work/$item.check.log" 2>&1
     status=$?
     if [ $status -eq 1 ] && grep -q "^FAIL $item:" "$work/$item.check.log"; then
-        echo "case $item: rejected ($(grep "^FAIL $item:" "$work/$item.check.log" | cut -c1-100))"
+        echo "case $item: rejected ($(grep "^FAIL $item:" "$work/$item.check.log" | cut -c1-200))"
         passed=$((passed + 1))
     else
         echo "case $item: NOT rejected on its item (exit $status), see $work/$item.check.log"

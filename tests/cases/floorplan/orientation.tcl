@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match *way* [$inst getName]] && [$inst getOrient] eq "MY"} {
+    if {[[$inst getMaster] isBlock] && [string match *way* [$inst getName]] && [$inst getOrient] eq "MY"} {
         set box [$inst getBBox]
         $inst setPlacementStatus PLACED
         $inst setOrient R0

@@ -3,6 +3,6 @@
 # -----------------------------------------------------------------------------
 
 set clock [find_port clk]
-set box [[lindex [[lindex [$clock getBPins] 0] getBoxes] 0] getBox]
+set box [$clock getBBox]
 place_pin -pin_name clk -layer M4 -pin_size {0.084 0.024} \
     -location [list 0.042 [expr {([$box yMin] + [$box yMax]) / 2000.0 + 10.0}]]
