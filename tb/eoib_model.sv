@@ -376,7 +376,7 @@ package eoib_model;
   // An expected management response
   class response_expect;
     packet_image candidates[$];
-    bit          care[$];
+    byte unsigned care[$];
     bit          capture;
     bit [7:0]    tag;
     bit [7:0]    opcode;
@@ -778,7 +778,7 @@ package eoib_model;
       bit [7:0]       tag = p[bth + 21];
       bit [7:0]       status = STATUS_DONE;
       bytes_t         operands;
-      bit             operand_care [28];
+      byte unsigned   operand_care [28];
       bit [15:0]      old_lid = local_lid();
       bit [31:0]      old_sl_vl = regs[REG_SL_VL];
       bit             header_change = 0;
@@ -786,7 +786,7 @@ package eoib_model;
 
       for (int i = 0; i < 28; i++) begin
         operands.push_back(p[bth + 24 + i]);
-        operand_care[i] = 1'b1;
+        operand_care[i] = 8'hFF;
       end
       r.tag    = tag;
       r.opcode = opcode;
@@ -798,7 +798,7 @@ package eoib_model;
             bit [31:0] mask = defined_bits(a);
             for (int i = 0; i < 4; i++) begin
               operands[4 + i] = regs[a][8*(3-i) +: 8];
-              operand_care[4 + i] = mask[8*(3-i) +: 8] == 8'hFF;
+              operand_care[4 + i] = mask[8*(3-i) +: 8];
             end
           end
           else
@@ -826,7 +826,7 @@ package eoib_model;
           operands[17] = index[7:0];
           if (way < 0) begin
             status = STATUS_NOT_FOUND;
-            operand_care[18] = 1'b0;
+            operand_care[18] = 8'h00;
           end
           else
             operands[18] = way;
@@ -842,7 +842,7 @@ package eoib_model;
             for (int i = 0; i < 16; i++)
               operands[i] = entry[8*(15-i) +: 8];
             operands[19] = age_at(index, way);
-            operand_care[19] = age_known(index, way);
+            operand_care[19] = age_known(index, way) ? 8'hFF : 8'h00;
           end
         end
 
@@ -876,9 +876,14 @@ package eoib_model;
         regs[REG_SL_VL] = new_sl_vl;
       end
 
+      // An unknown operand byte leaves the ICRC to be checked from the bytes seen
       base = 32;
       for (int i = 0; i < image.bytes.size(); i++)
-        r.care.push_back(i < base || i >= base + 28 || operand_care[i - base]);
+        r.care.push_back((i < base || i >= base + 28) ? 8'hFF : operand_care[i - base]);
+      foreach (operand_care[i])
+        if (operand_care[i] != 8'hFF)
+          for (int k = 1; k <= 4; k++)
+            r.care[image.bytes.size() - k] = 8'h00;
       return r;
     endfunction
   endclass

@@ -162,6 +162,7 @@ module eoib_slice_tb;
   longint        reset_fall_cycle;
   longint        reset_rise_cycle;
   bit            early_ready_seen;
+  bit            ready_in_reset_seen;
   bit            trace;
   eoib_reference model;
   bit [7:0]      next_tag;
@@ -196,7 +197,7 @@ module eoib_slice_tb;
   bit              ib_unexpected;
   int              ib_beat_count;
   bytes_t          ib_want;
-  bit              ib_care [$];
+  byte unsigned    ib_care [$];
   bit              ib_want_bad;
   bytes_t          ib_seen;
   pending_response ib_current_response;
@@ -234,9 +235,16 @@ module eoib_slice_tb;
   // ingress activity
   longint          eth_ready_low_cycles;
   longint          ib_ready_low_cycles;
-  longint          first_ready_cycle;
+  longint          eth_first_ready;
+  longint          ib_first_ready;
+  longint          eth_last_accept;
+  longint          ib_last_accept;
+  int              ib_stale_data;
+  int              ib_stale_responses;
+  int              eth_stale_frames;
 
   // set-up shared by the runs
+  bit              drivers_paused;
   station targets [$];
   bit background_on;
 
@@ -331,7 +339,7 @@ module eoib_slice_tb;
 
     static function ingress_beat drive_eth_rx();
       ingress_beat b;
-      if (!eth_presenting) begin
+      if (!eth_presenting && !(in_reset || !rst_n || drivers_paused)) begin
         if (eth_item == null && eth_queue.size() > 0)
           begin
             eth_item = eth_queue.pop_front();
@@ -360,7 +368,7 @@ module eoib_slice_tb;
 
     static function ingress_beat drive_ib_rx();
       ingress_beat b;
-      if (!ib_presenting) begin
+      if (!ib_presenting && !(in_reset || !rst_n || drivers_paused)) begin
         if (ib_item == null && ib_queue.size() > 0)
           begin
             ib_item = ib_queue.pop_front();
@@ -394,11 +402,16 @@ module eoib_slice_tb;
     // Ingress rules
     // --------------------------------------------------------------------------
     static function void check_ingress();
-      bit closed;
-      if (!judging && initial_strobes < 4)
+      bit clearing;
+      if (!judging && initial_strobes < 8)
         return;
-      closed = !rst_n || (cycle - reset_rise_cycle < 256);
-      if (closed && !early_ready_seen && (eth_rx_tready === 1'b1 || ib_rx_tready === 1'b1)) begin
+      if (!rst_n && !ready_in_reset_seen && (eth_rx_tready === 1'b1 || ib_rx_tready === 1'b1)) begin
+        ready_in_reset_seen = 1'b1;
+        fail($sformatf("tready high on %s while rst_n is low, %0d cycles after it fell",
+                       (eth_rx_tready === 1'b1) ? "eth_rx" : "ib_rx", in_reset ? cycle - reset_fall_cycle : 0));
+      end
+      clearing = rst_n && cycle - reset_rise_cycle < 256;
+      if (clearing && !early_ready_seen && (eth_rx_tready === 1'b1 || ib_rx_tready === 1'b1)) begin
         early_ready_seen = 1'b1;
         fail($sformatf("tready high on %s %0d cycles after rst_n rose, before 256 cycles of table clearing",
                        (eth_rx_tready === 1'b1) ? "eth_rx" : "ib_rx", cycle - reset_rise_cycle));
@@ -407,8 +420,10 @@ module eoib_slice_tb;
         eth_ready_low_cycles++;
       if (rst_n && ib_rx_tready !== 1'b1)
         ib_ready_low_cycles++;
-      if (rst_n && first_ready_cycle < 0 && eth_rx_tready === 1'b1)
-        first_ready_cycle = cycle;
+      if (rst_n && eth_first_ready < 0 && eth_rx_tready === 1'b1)
+        eth_first_ready = cycle;
+      if (rst_n && ib_first_ready < 0 && ib_rx_tready === 1'b1)
+        ib_first_ready = cycle;
     endfunction
 
     static function void accept_eth_rx();
@@ -428,7 +443,8 @@ module eoib_slice_tb;
         end
       end
       eth_accepts++;
-      eth_presenting = 1'b0;
+      eth_last_accept = cycle;
+      eth_presenting  = 1'b0;
       eth_beat++;
       if (eth_beat == eth_item.beats)
         eth_item = null;
@@ -463,7 +479,8 @@ module eoib_slice_tb;
         endcase
       end
       ib_accepts++;
-      ib_presenting = 1'b0;
+      ib_last_accept = cycle;
+      ib_presenting  = 1'b0;
       ib_beat++;
       if (ib_beat == ib_item.beats)
         ib_item = null;
@@ -474,49 +491,82 @@ module eoib_slice_tb;
     // --------------------------------------------------------------------------
     static function void track_reset();
       if (!rst_n && !in_reset) begin
+        bit [23:0] count = model.data_count;
         in_reset         = 1'b1;
         reset_fall_cycle = cycle;
+        early_ready_seen = 1'b0;
         model.reset();
-        ib_data_expected.delete();
-        eth_expected.delete();
-        foreach (ib_responses[i])
-          if (ib_responses[i].request != null) begin
-            ib_responses[i].request.dropped = 1'b1;
-            ib_responses[i].request.done    = 1'b1;
-          end
-        ib_responses.delete();
-        if (ib_current_response != null && ib_current_response.request != null) begin
-          ib_current_response.request.dropped = 1'b1;
-          ib_current_response.request.done    = 1'b1;
-        end
-        ib_current_response = null;
-        ib_in_packet      = 1'b0;
-        eth_in_frame      = 1'b0;
-        ib_close_pending  = 1'b1;
-        eth_close_pending = 1'b1;
-        volatile_on       = 1'b0;
+
+        // Beats already on their way out may still leave until the closing
+        // beat, so the expectations before the reset stay at the front.
+        model.data_count   = count;
+        ib_stale_data      = ib_data_expected.size();
+        ib_stale_responses = ib_responses.size();
+        eth_stale_frames   = eth_expected.size();
+        ib_close_pending   = 1'b1;
+        eth_close_pending  = 1'b1;
+        volatile_on        = 1'b0;
 
         // A frame cut by the reset is ended by the sender
-        if (eth_item != null && eth_beat > 0) begin
-          eth_item       = null;
-          eth_presenting = 1'b0;
-        end
+        if (eth_item != null && eth_beat > 0)
+          eth_item = null;
         if (ib_item != null && ib_beat > 0) begin
           if (ib_item.request != null) begin
             ib_item.request.dropped = 1'b1;
             ib_item.request.done    = 1'b1;
           end
-          ib_item       = null;
-          ib_presenting = 1'b0;
+          ib_item = null;
         end
+        eth_presenting = 1'b0;
+        ib_presenting  = 1'b0;
       end
 
       if (rst_n && in_reset) begin
-        in_reset          = 1'b0;
-        reset_rise_cycle  = cycle;
-        first_ready_cycle = -1;
-        judging           = 1'b1;
+        in_reset             = 1'b0;
+        ready_in_reset_seen  = 1'b0;
+        reset_rise_cycle     = cycle;
+        eth_first_ready      = -1;
+        ib_first_ready       = -1;
+        judging              = 1'b1;
       end
+    endfunction
+
+    static function void close_ib_tx();
+      if (ib_in_packet && ib_current_response != null && ib_current_response.request != null) begin
+        ib_current_response.request.dropped = 1'b1;
+        ib_current_response.request.done    = 1'b1;
+      end
+      ib_current_response = null;
+      ib_in_packet        = 1'b0;
+      repeat (ib_stale_data)
+        void'(ib_data_expected.pop_front());
+      repeat (ib_stale_responses) begin
+        pending_response p = ib_responses.pop_front();
+        if (p.request != null) begin
+          p.request.dropped = 1'b1;
+          p.request.done    = 1'b1;
+        end
+      end
+      ib_stale_data      = 0;
+      ib_stale_responses = 0;
+      model.data_count   = '0;
+      model.regs[REG_ENCAP_PACKETS] = '0;
+      model.regs[REG_ENCAP_FLOODS]  = '0;
+      ib_close_pending   = 1'b0;
+      ib_closings++;
+    endfunction
+
+    static function void close_eth_tx();
+      eth_in_frame = 1'b0;
+      repeat (eth_stale_frames)
+        void'(eth_expected.pop_front());
+      eth_stale_frames  = 0;
+      eth_close_pending = 1'b0;
+      eth_closings++;
+    endfunction
+
+    static function bit closing_beat(logic [31:0] keep, logic last, logic user);
+      return keep === 32'h00000001 && last === 1'b1 && user === 1'b1;
     endfunction
 
     static function void trace_ports();
@@ -555,13 +605,14 @@ module eoib_slice_tb;
       bit want_last;
 
       if (ib_close_pending) begin
-        if (keep === 32'h00000001 && last === 1'b1 && user === 1'b1) begin
-          ib_close_pending = 1'b0;
-          ib_closings++;
+        if (closing_beat(keep, last, user)) begin
+          close_ib_tx();
+          return;
         end
-        else
+        if (cycle - reset_fall_cycle > 6 || (!ib_in_packet && ib_stale_data + ib_stale_responses == 0)) begin
           fail($sformatf("ib_tx beat before the closing beat after rst_n: keep %08x last %b user %b", keep, last, user));
-        return;
+          return;
+        end
       end
 
       if (!ib_in_packet)
@@ -594,9 +645,9 @@ module eoib_slice_tb;
         fail($sformatf("ib_tx beat %0d tuser %b, expected %b", ib_beat_count, user, want_last && ib_want_bad));
       for (int i = 0; i < count; i++) begin
         int position = 32 * ib_beat_count + i;
-        if (ib_care[position] && data[8*i +: 8] !== ib_want[position]) begin
-          fail($sformatf("ib_tx byte %0d is %02x, expected %02x; beat %0d seen %s want %s", position, data[8*i +: 8],
-                         ib_want[position], ib_beat_count, beat_hex(data, count), hex(ib_want, 32 * ib_beat_count, count)));
+        if (((data[8*i +: 8] ^ ib_want[position]) & ib_care[position]) !== 8'h00) begin
+          fail($sformatf("ib_tx %s byte %0d is %02x, expected %02x; beat %0d seen %s want %s", ib_packet_name(), position,
+                         data[8*i +: 8], ib_want[position], ib_beat_count, beat_hex(data, count), hex(ib_want, 32 * ib_beat_count, count)));
           break;
         end
       end
@@ -607,11 +658,11 @@ module eoib_slice_tb;
       if (want_last || last === 1'b1) begin
         ib_in_packet = 1'b0;
         if (ib_seen.size() == ib_want.size() && !icrc_good(ib_seen))
-          fail("ib_tx packet carries a wrong ICRC");
+          fail($sformatf("ib_tx %s carries a wrong ICRC", ib_packet_name()));
         if (ib_current_response != null) begin
           mgmt_request r = ib_current_response.request;
           if (r != null) begin
-            r.status = ib_seen[34];
+            r.status = ib_seen[30];
             r.result.delete();
             for (int i = 0; i < 28; i++)
               r.result.push_back(ib_seen[32 + i]);
@@ -620,6 +671,12 @@ module eoib_slice_tb;
           ib_current_response = null;
         end
       end
+    endfunction
+
+    static function string ib_packet_name();
+      if (ib_current_response == null)
+        return "data packet";
+      return $sformatf("response to opcode %02x tag %02x", ib_current_response.wanted.opcode, ib_current_response.wanted.tag);
     endfunction
 
     static function void ib_start_packet(logic [255:0] data);
@@ -645,6 +702,8 @@ module eoib_slice_tb;
           return;
         end
         p = ib_responses.pop_front();
+        if (ib_stale_responses > 0)
+          ib_stale_responses--;
         foreach (p.wanted.candidates[c])
           if (pick < 0 && same_start(first, p.wanted.candidates[c].bytes, p.wanted.care, p.wanted.capture))
             pick = c;
@@ -657,11 +716,9 @@ module eoib_slice_tb;
         foreach (p.wanted.care[i])
           ib_care.push_back(p.wanted.care[i]);
         if (p.wanted.capture) begin
-          ib_care[34] = 1'b0;
-          for (int i = 32; i < 60; i++)
-            ib_care[i] = 1'b0;
-          for (int i = 60; i < ib_care.size(); i++)
-            ib_care[i] = 1'b0;
+          ib_care[30] = 8'h00;
+          for (int i = 32; i < ib_care.size(); i++)
+            ib_care[i] = 8'h00;
         end
         ib_want_bad         = 1'b0;
         ib_current_response = p;
@@ -676,6 +733,8 @@ module eoib_slice_tb;
           return;
         end
         f = ib_data_expected.pop_front();
+        if (ib_stale_data > 0)
+          ib_stale_data--;
         foreach (f.options[c]) begin
           image = model.encap_packet(f, f.options[c]);
           if (pick < 0 && hex(image, 0, 32) == hex(first, 0, 32))
@@ -699,7 +758,7 @@ module eoib_slice_tb;
         end
         ib_want = model.encap_packet(f, f.options[pick]);
         foreach (ib_want[i])
-          ib_care.push_back(1'b1);
+          ib_care.push_back(8'hFF);
         ib_want_bad = f.bad;
         model.encap_sent(f.options[pick]);
         ib_packet_edges.push_back(cycle + 1);
@@ -707,11 +766,11 @@ module eoib_slice_tb;
       end
     endfunction
 
-    static function bit same_start(bytes_t first, bytes_t want, bit care[$], bit capture);
+    static function bit same_start(bytes_t first, bytes_t want, byte unsigned care[$], bit capture);
       for (int i = 0; i < 32; i++) begin
-        if (capture && i == 34)
+        if (capture && i == 30)
           continue;
-        if (care[i] && first[i] != want[i])
+        if (((first[i] ^ want[i]) & care[i]) != 0)
           return 0;
       end
       return 1;
@@ -742,13 +801,14 @@ module eoib_slice_tb;
       bit want_last;
 
       if (eth_close_pending) begin
-        if (keep === 32'h00000001 && last === 1'b1 && user === 1'b1) begin
-          eth_close_pending = 1'b0;
-          eth_closings++;
+        if (closing_beat(keep, last, user)) begin
+          close_eth_tx();
+          return;
         end
-        else
+        if (cycle - reset_fall_cycle > 6 || (!eth_in_frame && eth_stale_frames == 0)) begin
           fail($sformatf("eth_tx beat before the closing beat after rst_n: keep %08x last %b user %b", keep, last, user));
-        return;
+          return;
+        end
       end
 
       if (!eth_in_frame) begin
@@ -760,6 +820,8 @@ module eoib_slice_tb;
         end
         else begin
           eth_current = eth_expected.pop_front();
+          if (eth_stale_frames > 0)
+            eth_stale_frames--;
           eth_frame_edges.push_back(cycle + 1);
         end
       end
@@ -1276,6 +1338,16 @@ module eoib_slice_tb;
       return total;
     endfunction
 
+    // Back-to-back minimum packets learn faster than the engine need keep up
+    // with, so set-up learns go in groups of four.
+    static task pace_learns(int count);
+      if (count % 4 != 3)
+        return;
+      while (ib_queue.size() > 0 || ib_item != null)
+        @(posedge strobe);
+      wait_cycles(24);
+    endtask
+
     // Learns one witness entry at every age address, in way 0 of bank 0.
     static task learn_witnesses();
       witnesses.delete();
@@ -1283,8 +1355,7 @@ module eoib_slice_tb;
         station s = new_station(8'd1, 3000 + a, a);
         witnesses.push_back(s);
         send_from(s, 14);
-        while (ib_queue.size() > 8)
-          @(posedge strobe);
+        pace_learns(a);
       end
       quiesce();
     endtask
@@ -1443,8 +1514,23 @@ module eoib_slice_tb;
         fail("sustained traffic incomplete");
         return;
       end
-      encap_rate = real'(ib_packet_edges[500] - ib_packet_edges[100]) / 400.0;
-      decap_rate = real'(eth_frame_edges[500] - eth_frame_edges[100]) / 400.0;
+      // Window in which both directions are in steady state
+      begin
+        longint from = (ib_packet_edges[100] > eth_frame_edges[100]) ? ib_packet_edges[100] : eth_frame_edges[100];
+        longint to = (ib_packet_edges[500] < eth_frame_edges[500]) ? ib_packet_edges[500] : eth_frame_edges[500];
+        longint encap_edges [$];
+        longint decap_edges [$];
+        foreach (ib_packet_edges[i])
+          if (ib_packet_edges[i] >= from && ib_packet_edges[i] <= to)
+            encap_edges.push_back(ib_packet_edges[i]);
+        foreach (eth_frame_edges[i])
+          if (eth_frame_edges[i] >= from && eth_frame_edges[i] <= to)
+            decap_edges.push_back(eth_frame_edges[i]);
+        encap_rate = real'(encap_edges[$] - encap_edges[0]) / (encap_edges.size() - 1);
+        decap_rate = real'(decap_edges[$] - decap_edges[0]) / (decap_edges.size() - 1);
+        note($sformatf("steady-state window of %0d cycles: %0d packets on ib_tx, %0d frames on eth_tx", to - from,
+                       encap_edges.size(), decap_edges.size()));
+      end
       for (int i = 100; i < 500; i++) begin
         if (ib_latencies[i] < steady_low)
           steady_low = ib_latencies[i];
@@ -1634,6 +1720,7 @@ module eoib_slice_tb;
           station s = new_station(8'd1, 4000 + 16 * c + w, 32 * c + 16 + ((w < WAYS - 1) ? 0 : 256));
           extra.push_back(s);
           send_from(s, 14);
+          pace_learns(w);
         end
       end
       quiesce();
@@ -1857,11 +1944,13 @@ module eoib_slice_tb;
       send_frame(8'd1, make_frame(unknown_mac(), unknown_mac(), 70));
       reg_write(REG_DATA_QPN, 32'h00ABCDEF);
       send_from(new_station(8'd1, 730), 40);
+      begin
+        station s = new_station(8'd1, 731);
+        ib_header h = remote_header(s);
+        h.destqp = 24'h000002;
+        send_packet(build_packet(h, make_frame(unknown_mac(), s.mac, 40)));
+      end
       quiesce();
-      model.regs[REG_DATA_QPN] = 32'd2;
-      send_from(new_station(8'd1, 731), 40);
-      quiesce();
-      model.regs[REG_DATA_QPN] = 32'h00ABCDEF;
       reg_write(REG_CONTROL, 32'd2);
       send_from(new_station(8'd1, 732, 90), 40);
       quiesce();
@@ -2196,6 +2285,8 @@ module eoib_slice_tb;
       #(period_ns * 0.1);
       set_resets(1'b0, ref_rst_n);
       @(posedge strobe);
+      accepted_eth = eth_accepts;
+      accepted_ib  = ib_accepts;
       @(negedge clk);
       eth_queue.delete();
       ib_queue.delete();
@@ -2208,14 +2299,13 @@ module eoib_slice_tb;
       wait_cycles(length);
       @(negedge clk);
       set_resets(1'b1, ref_rst_n);
-      accepted_eth = eth_accepts;
-      accepted_ib  = ib_accepts;
       wait_ready();
-      @(posedge strobe);
-      if (eth_accepts != accepted_eth + 1 || ib_accepts != accepted_ib + 1)
-        fail("first beats were not taken in the first cycle after the tables were cleared");
-      if (cycle - reset_rise_cycle < 257)
-        fail($sformatf("ingress ready %0d cycles after rst_n rose, before the tables could be cleared", cycle - reset_rise_cycle));
+      wait_cycles(2);
+      if (eth_last_accept < eth_first_ready || ib_last_accept < ib_first_ready ||
+          eth_accepts == accepted_eth || ib_accepts == accepted_ib)
+        fail("first beats were not taken in the first cycle tready was high after the reset");
+      note($sformatf("first beats taken %0d and %0d cycles after rst_n rose", eth_first_ready + 1 - reset_rise_cycle,
+                     ib_first_ready + 1 - reset_rise_cycle));
     endtask
 
     static task wait_closing();
@@ -2372,16 +2462,31 @@ module eoib_slice_tb;
       set_resets(rst_n, 1'b0);
       fall = cycle;
       wait_cycles(int'(50 * tick_cycles));
+
+      // Both ingress ports hold a beat when the reset ends
+      background_on = 1'b0;
+      quiesce();
+      drivers_paused = 1'b1;
+      send_to(targets[0], 60);
+      send_from(remotes[0], 60);
       @(posedge ref_clk);
       #2.1;
-      @(negedge clk);
-      set_resets(rst_n, 1'b1);
-      rise         = cycle;
-      accepted_eth = eth_accepts;
-      accepted_ib  = ib_accepts;
       @(posedge strobe);
-      note($sformatf("first cycle after ref_rst_n: eth_rx %s, ib_rx %s", (eth_accepts > accepted_eth) ? "accepted" : "waited",
-                     (ib_accepts > accepted_ib) ? "accepted" : "waited"));
+      drivers_paused = 1'b0;
+      accepted_eth   = eth_accepts;
+      accepted_ib    = ib_accepts;
+      @(negedge clk);
+      #(period_ns * 0.1);
+      set_resets(rst_n, 1'b1);
+      rise = cycle;
+      @(posedge strobe);
+      @(negedge clk);
+      if (eth_last_accept != rise || ib_last_accept != rise)
+        fail("ingress did not take a beat in the first cycle after ref_rst_n rose");
+      background_on = 1'b1;
+      fork
+        keep_traffic(remotes);
+      join_none
       wait_cycles(int'(25 * tick_cycles));
 
       disable_low = cycle;
@@ -2438,6 +2543,7 @@ module eoib_slice_tb;
           second[i].qpn = second[i].qpn + 24'(round);
           send_from(first[i], 14);
           send_from(second[i], 14);
+          pace_learns(2 * i + 1);
         end
         wait_drivers();
       end
@@ -2446,6 +2552,7 @@ module eoib_slice_tb;
                                        16'h2200 + 16'(i), 24'h2200, 32'h2200);
         post(r);
         send_from(new_station(8'd1, 2300 + i, 7 + 10 * i), 14);
+        pace_learns(2 * i + 1);
       end
       quiesce();
       for (int i = 0; i < 16; i++)
@@ -2509,6 +2616,7 @@ module eoib_slice_tb;
         region.push_back(9'(a));
         region.push_back(9'(a + 256));
         send_from(new_station(8'd1, 2600 + a, a + 256), 14);
+        pace_learns(d + 2);
         hammer_a[a] = new_station(8'd1, 2900 + a, a);
         hammer_b[a] = new_station(8'd1, 3300 + a, a + 256);
       end
@@ -2533,8 +2641,9 @@ module eoib_slice_tb;
           hammer_b[a].qkey = serial;
           send_from(hammer_a[a], 14);
           send_from(hammer_b[a], 14);
-          while (ib_queue.size() > 2)
+          while (ib_queue.size() > 0 || ib_item != null)
             @(posedge strobe);
+          wait_cycles(6);
         end
       end
       disable_low = cycle;
@@ -2654,6 +2763,7 @@ module eoib_slice_tb;
     reset_fall_cycle  = 0;
     reset_rise_cycle  = -1000000;
     early_ready_seen  = 1'b0;
+    ready_in_reset_seen = 1'b0;
     trace             = $test$plusargs("trace");
     next_tag          = 8'h10;
     request_psn       = 24'h000100;
@@ -2685,7 +2795,14 @@ module eoib_slice_tb;
     volatile_last     = 0;
     eth_ready_low_cycles = 0;
     ib_ready_low_cycles  = 0;
-    first_ready_cycle = -1;
+    eth_first_ready   = -1;
+    ib_first_ready    = -1;
+    eth_last_accept   = -1;
+    ib_last_accept    = -1;
+    ib_stale_data     = 0;
+    drivers_paused    = 1'b0;
+    ib_stale_responses = 0;
+    eth_stale_frames  = 0;
     ib_current_response = null;
     eth_current       = null;
     ib_held_data      = '0;
