@@ -164,6 +164,7 @@ module eoib_slice_tb;
   bit            early_ready_seen;
   bit            ready_in_reset_seen;
   bit            trace;
+  longint        watchdog_ns;
   eoib_reference model;
   bit [7:0]      next_tag;
   bit [23:0]     request_psn;
@@ -244,6 +245,7 @@ module eoib_slice_tb;
   int              eth_stale_frames;
 
   // set-up shared by the runs
+  station          extra [$];
   bit              drivers_paused;
   station targets [$];
   bit background_on;
@@ -1692,8 +1694,22 @@ module eoib_slice_tb;
     // --------------------------------------------------------------------------
     // learn_age
     // --------------------------------------------------------------------------
+    // A cluster whose bank 1 way 0 holds the given count, all six ways full
+    static function int visited_cluster(int count);
+      for (int c = 0; c < 8; c++) begin
+        int  x = 32 * c + 16;
+        bit  full = 1;
+        for (int w = 0; w < WAYS; w++)
+          if (model.slices[x].entry[2 * w + 1][71:56] == 16'd0 || model.slices[x].entry[2 * w][71:56] == 16'd0)
+            full = 0;
+        if (full && model.slices[x].age[1] == count && model.slices[x].age[2] == count)
+          return c;
+      end
+      fail($sformatf("no full address holds count %0d for the eviction test", count));
+      return 0;
+    endfunction
+
     static task run_learn_age();
-      station    extra [$];
       station    probe;
       longint    enable_low;
       longint    enable_high;
@@ -1775,6 +1791,18 @@ module eoib_slice_tb;
       send_from(witnesses[(model.age_pointer + 254) % 256], 14);
       check_counters();
 
+      // Eviction among counts 2 and 3: ways 0 and 1 refreshed, way 2 goes
+      begin
+        int c = visited_cluster(2);
+        int x = 32 * c + 16;
+        send_from(witnesses[x], 14);
+        send_from(extra[c * (2 * WAYS - 1)], 14);
+        send_from(new_station(8'd1, 4600, x), 14);
+        quiesce();
+        for (int w = 0; w < WAYS; w++)
+          table_read(9'(x), w);
+      end
+
       // Second window, AGE_PERIOD 0 acting as 1, runs past the third visit
       reg_write(REG_AGE_PERIOD, 32'd0);
       enable_low = cycle;
@@ -1795,6 +1823,18 @@ module eoib_slice_tb;
       if (model.regs[REG_AGED_OUT] < 2 * WAYS)
         fail("aging window did not clear a full address");
       check_counters();
+
+      // Eviction among counts 1 and 3 in bank 1
+      begin
+        int c = visited_cluster(1);
+        int x = 32 * c + 16 + 256;
+        send_from(extra[c * (2 * WAYS - 1) + WAYS - 1], 14);
+        send_from(extra[c * (2 * WAYS - 1) + WAYS], 14);
+        send_from(new_station(8'd1, 4601, x), 14);
+        quiesce();
+        for (int w = 0; w < WAYS; w++)
+          table_read(9'(x), w);
+      end
 
       // Lookups of aged and live stations
       for (int i = 0; i < 16; i++)
@@ -2745,14 +2785,6 @@ module eoib_slice_tb;
     prev_rst_n = rst_n;
   end
 
-  initial begin : watchdog
-    longint limit_ns = 2000000;
-    void'($value$plusargs("watchdog_ns=%d", limit_ns));
-    #(limit_ns * 1.0);
-    bench::fail("watchdog expired");
-    bench::finish_run();
-  end
-
   initial begin : main
     errors            = 0;
     rng               = 32'h2545F491;
@@ -2801,6 +2833,7 @@ module eoib_slice_tb;
     ib_last_accept    = -1;
     ib_stale_data     = 0;
     drivers_paused    = 1'b0;
+    background_on     = 1'b0;
     ib_stale_responses = 0;
     eth_stale_frames  = 0;
     ib_current_response = null;
@@ -2851,6 +2884,22 @@ module eoib_slice_tb;
     void'($value$plusargs("seed=%d", rng));
     if (rng == 0)
       rng = 32'h2545F491;
+
+    // Watchdog at about twice the length of each run
+    case (test_name)
+      "learn_age":   watchdog_ns = 150000;
+      "reset_ref",
+      "table_order": watchdog_ns = 60000;
+      default:       watchdog_ns = 30000;
+    endcase
+    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    fork
+      begin
+        #(watchdog_ns * 1.0);
+        bench::fail("watchdog expired");
+        bench::finish_run();
+      end
+    join_none
 
     bench::self_test();
     case (test_name)
