@@ -317,10 +317,6 @@ module eoib_slice_tb;
     endfunction
 
     // ==========================================================================
-    // Clocks
-    // ==========================================================================
-
-    // ==========================================================================
     // Drivers and ready generators
     // ==========================================================================
 
@@ -342,11 +338,10 @@ module eoib_slice_tb;
     static function ingress_beat drive_eth_rx();
       ingress_beat b;
       if (!eth_presenting && !(in_reset || !rst_n || drivers_paused)) begin
-        if (eth_item == null && eth_queue.size() > 0)
-          begin
-            eth_item = eth_queue.pop_front();
-            eth_beat = 0;
-          end
+        if (eth_item == null && eth_queue.size() > 0) begin
+          eth_item = eth_queue.pop_front();
+          eth_beat = 0;
+        end
         if (eth_item != null && !chance(eth_idle_percent))
           eth_presenting = 1'b1;
       end
@@ -371,11 +366,10 @@ module eoib_slice_tb;
     static function ingress_beat drive_ib_rx();
       ingress_beat b;
       if (!ib_presenting && !(in_reset || !rst_n || drivers_paused)) begin
-        if (ib_item == null && ib_queue.size() > 0)
-          begin
-            ib_item = ib_queue.pop_front();
-            ib_beat = 0;
-          end
+        if (ib_item == null && ib_queue.size() > 0) begin
+          ib_item = ib_queue.pop_front();
+          ib_beat = 0;
+        end
         if (ib_item != null && !chance(ib_idle_percent))
           ib_presenting = 1'b1;
       end
@@ -1128,7 +1122,8 @@ module eoib_slice_tb;
     // ==========================================================================
     // Reset sequences
     // ==========================================================================
-    // Design inputs are written by module processes only
+    // Verilator does not wake design logic on a write made from class code, so
+    // the resets, like every design input, are applied by a module process.
     static task set_resets(bit core, bit reference);
       rst_n_want     = core;
       ref_rst_n_want = reference;
@@ -2702,7 +2697,7 @@ module eoib_slice_tb;
     endtask
 
     // ==========================================================================
-    // Main
+    // Verdict
     // ==========================================================================
     static task finish_run();
       if (errors == 0)
