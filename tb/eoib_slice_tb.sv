@@ -1122,7 +1122,7 @@ module eoib_slice_tb;
     // ==========================================================================
     // Reset sequences
     // ==========================================================================
-    // Verilator does not wake design logic on a write made from class code, so
+    // A write made from class code does not wake design logic in Verilator, so
     // the resets, like every design input, are applied by a module process.
     static task set_resets(bit core, bit reference);
       rst_n_want     = core;
