@@ -66,7 +66,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=sizes",
+      "+test=flood",
+      "+test=learn_age",
+      "+test=mgmt",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=learn_queue",
+      "+test=reset_core",
+      "+test=reset_ref",
+      "+test=table_order"
     ]
   },
   "spec": "doc/specification.rst",
