@@ -61,9 +61,11 @@ without the fix.
        from a synchronously reset flop stayed high in the cycle in which the
        reset arrived, so the MAC counted a beat that was lost.
      - serious
-     - Ingress ``tready`` gated by the reset (timed as in S2). After a reset
-       each egress sends one closing beat with ``tlast`` and ``tuser[0]``.
-       ``ib_tx_tuser[0]`` added.
+     - Ingress ``tready`` falls with the synchronized reset, in the cycle in
+       which the logic behind it enters reset (S2). A beat taken in the two
+       cycles before belongs to a frame that the reset cuts, like every beat
+       in flight. After a reset each egress sends one closing beat with
+       ``tlast`` and ``tuser[0]``. ``ib_tx_tuser[0]`` added.
      - ``reset_core``
    * - R6
      - The age and hub banks did not fit in the north row. Their pins faced

@@ -609,10 +609,17 @@ the following table.
    * - ``ref_rst_n``
      - The time base stops, so aging pauses. One extra tick can follow, when the toggle flip-flop returns to 0
 
-A reset cuts any frame in progress. The ingress ports hold ``tready`` low from
-the first edge of ``clk`` at which the reset is seen synchronized until the
-tables are cleared, and the first beat accepted afterwards starts a frame. A
-sender cut off in mid-frame must end that frame on its side. After
+A reset cuts any frame in progress. The reset is captured asynchronously and
+then passes two plain flip-flops, so that the control logic and the ingress
+``tready`` gates see it together as an ordinary timed ``clk`` signal. Counting
+the first rising edge of ``clk`` after ``rst_n`` falls as edge 1, ``tready``
+of both ingress ports is low after edge 2, so no transfer takes place at edge
+3 or later. A beat transferred at edge 1 or 2 belongs to a frame that the
+reset cuts, like every beat in flight. ``tready`` stays low while ``rst_n`` is
+low and until the tables are cleared, which ends 260 edges after ``rst_n``
+rises (four edges of release and 256 of clearing). The first beat accepted
+afterwards starts a frame. A sender cut off in mid-frame must end that frame
+on its side. After
 ``rst_n`` each egress port sends one closing beat before its first frame: one
 byte (``tkeep`` 0x00000001), with ``tlast`` and ``tuser[0]`` set, so that a
 frame cut off by the reset is ended as bad downstream.
