@@ -616,8 +616,9 @@ the first rising edge of ``clk`` after ``rst_n`` falls as edge 1, ``tready``
 of both ingress ports is low after edge 2, so no transfer takes place at edge
 3 or later. A beat transferred at edge 1 or 2 belongs to a frame that the
 reset cuts, like every beat in flight. ``tready`` stays low while ``rst_n`` is
-low and until the tables are cleared, which ends 260 edges after ``rst_n``
-rises (four edges of release and 256 of clearing). The first beat accepted
+low and until the tables are cleared. The first transfer can take place at
+the 262nd edge after ``rst_n`` rises (four edges of release, 256 of clearing
+and two through the ready registers). The first beat accepted
 afterwards starts a frame. A sender cut off in mid-frame must end that frame
 on its side. After
 ``rst_n`` each egress port sends one closing beat before its first frame: one
