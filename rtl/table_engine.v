@@ -184,8 +184,6 @@ module table_engine #(
     reg             write_allowed;
     wire            write_go;
 
-    integer         i;
-    integer         w;
     genvar          s;
 
     // ------------------------------------------------------------------------
@@ -276,7 +274,8 @@ module table_engine #(
     // Duplicate learns
     // Only the newest operation on a key carries its latest flag, so at most
     // one slot is selected here.
-    always @(*) begin
+    always @(*) begin : newest_select
+        integer i;
         newest_data = 72'd0;
         for (i = 0; i < 8; i = i + 1) begin
             newest_data = newest_data | ({72{slot_newest[i]}} & slot_payload[i][71:0]);
@@ -286,7 +285,8 @@ module table_engine #(
     assign discard = learn_pending & (|(slot_newest & slot_update)) & (newest_data == candidate_payload[71:0]);
 
     // Occupancy and latest flags
-    always @(posedge clk) begin
+    always @(posedge clk) begin : occupancy
+        integer i;
         if (rst) begin
             slot_valid  <= 8'd0;
             slot_latest <= 8'd0;
@@ -355,7 +355,8 @@ module table_engine #(
     // Head operation
     // ------------------------------------------------------------------------
 
-    always @(*) begin
+    always @(*) begin : head_select
+        integer i;
         head_payload = 128'd0;
         head_kind    = 3'd0;
         for (i = 0; i < 8; i = i + 1) begin
@@ -396,7 +397,8 @@ module table_engine #(
     // Placement: matching way, else lowest empty, else lowest age
     // ------------------------------------------------------------------------
 
-    always @(*) begin
+    always @(*) begin : way_ages
+        integer w;
         for (w = 0; w < WAYS; w = w + 1) begin
             counter[w]  = half ? age_word[4*w+2 +: 2] : age_word[4*w +: 2];
             age_zero[w] = counter[w] == 2'd0;
@@ -414,7 +416,8 @@ module table_engine #(
     assign candidates = any_match ? engine_way_match : (any_empty ? engine_way_empty : oldest);
     assign chosen     = candidates & (~candidates + {{(WAYS-1){1'b0}}, 1'b1});
 
-    always @(*) begin
+    always @(*) begin : chosen_select
+        integer w;
         chosen_way     = 3'd0;
         chosen_counter = 2'd0;
         chosen_field   = 32'd0;
@@ -423,7 +426,10 @@ module table_engine #(
                 chosen_way     = w[2:0];
                 chosen_counter = counter[w];
             end
-            chosen_field[4*w+2*half +: 2] = {2{chosen[w]}};
+            // Fixed part-selects for each half, because Yosys loses the field
+            // when the select's base depends on half.
+            chosen_field[4*w +: 2]   = {2{chosen[w] & ~half}};
+            chosen_field[4*w+2 +: 2] = {2{chosen[w] & half}};
         end
     end
 
@@ -434,7 +440,9 @@ module table_engine #(
     // Aging step: decrement every counter, clear those that reach 0
     // ------------------------------------------------------------------------
 
-    always @(*) begin
+    always @(*) begin : aging
+        integer i;
+        integer w;
         aged_count = 5'd0;
         for (i = 0; i < 16; i = i + 1) begin
             aged_clear[i]       = age_word[2*i +: 2] == 2'd1;
