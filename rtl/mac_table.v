@@ -90,6 +90,10 @@ module mac_table #(
     reg  [63:0]     hub_read_data;
     reg             hub_rsp_stage;
     wire            hub_clk;
+    reg             lookup_hub_late;
+    reg             lookup_hub_late_select;
+    reg  [7:0]      late_hub_number;
+    wire            lookup_hub_now;
     integer         w;
 
     // Bank half arbitration
@@ -193,7 +197,7 @@ module mac_table #(
         result_lid  <= selected_data[71:56];
         result_qpn  <= selected_data[55:32];
         result_qkey <= selected_data[31:0];
-        result_hub  <= hub_read_data;
+        result_hub  <= lookup_hub_late_select ? hub_read : hub_read_data;
     end
 
     // Table read result
@@ -219,17 +223,39 @@ module mac_table #(
     );
 
     // Hub bank
-    // Lookups first, then the engine, then the decapsulator. The engine holds
-    // its request while it waits, which keeps the decapsulator off the bank.
-    assign engine_hub_free = ~lookup_valid;
-    assign hub_req_ready   = ~lookup_valid & ~engine_hub_request;
+    // A late lookup first, then the engine, the decapsulator and a new
+    // lookup. A lookup that loses the bank to the decapsulator reads one
+    // cycle later, straight into the select stage, so neither stream waits
+    // at line rate. The engine holds its request while it waits, which keeps
+    // the decapsulator off the bank.
+    assign engine_hub_free = ~lookup_valid & ~lookup_hub_late;
+    assign hub_req_ready   = ~lookup_hub_late & ~engine_hub_request;
     assign hub_transfer    = hub_req_valid & hub_req_ready;
+    assign lookup_hub_now  = lookup_valid & ~lookup_hub_late & ~hub_transfer;
 
-    assign hub_enable  = lookup_valid | engine_hub_enable | hub_transfer;
-    assign hub_write   = ~lookup_valid & engine_hub_enable & engine_hub_write;
-    assign hub_address = lookup_valid      ? lookup_key[55:48] :
-                         engine_hub_enable ? engine_hub_address :
-                                             hub_req_number;
+    assign hub_enable  = lookup_hub_late | lookup_hub_now | engine_hub_enable | hub_transfer;
+    assign hub_write   = ~lookup_valid & ~lookup_hub_late & engine_hub_enable & engine_hub_write;
+    assign hub_address = lookup_hub_late   ? late_hub_number :
+                         hub_transfer      ? hub_req_number :
+                         lookup_valid      ? lookup_key[55:48] :
+                                             engine_hub_address;
+
+    // Late lookup
+    // The key register may load the next lookup meanwhile, so the hub number
+    // is kept one cycle.
+    always @(posedge clk) begin
+        late_hub_number <= lookup_key[55:48];
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            lookup_hub_late        <= 1'b0;
+            lookup_hub_late_select <= 1'b0;
+        end else begin
+            lookup_hub_late        <= lookup_valid & ~lookup_hub_now;
+            lookup_hub_late_select <= lookup_hub_late;
+        end
+    end
 
     sram_256x64 u_hub_bank (
         .clk        (clk),

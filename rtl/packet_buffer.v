@@ -56,25 +56,37 @@ module packet_buffer #(
             reg       padding;
             reg       discarding;
             reg [7:0] remaining;
+            reg [1:0] since_start;
 
             wire [7:0] expected     = beats_after_first(packet_words(in_data));
             wire       at_last      = first ? (expected == 8'd0) : (remaining == 8'd1);
             wire       pad_at_last  = (remaining == 8'd1);
-            wire       take         = in_valid & write_ready & ~padding & ~discarding;
+            wire       start_open   = ~first | (since_start == 2'd2);
+            wire       take         = in_valid & write_ready & ~padding & ~discarding & start_open;
             wire       pad_take     = padding & write_ready;
 
-            assign in_ready    = discarding | (write_ready & ~padding);
-            assign write_valid = padding | (in_valid & ~discarding);
+            // A packet starts at most every third cycle, the rate at which
+            // the table engine applies learns. Short packets at line rate
+            // would otherwise overflow the learn queue.
+            assign in_ready    = discarding | (write_ready & ~padding & start_open);
+            assign write_valid = padding | (in_valid & ~discarding & start_open);
             assign write_data  = padding ? 256'd0 : in_data;
             assign write_bad   = padding ? pad_at_last : (at_last & (in_bad | ~in_last));
 
             always @(posedge clk) begin
                 if (rst) begin
-                    first      <= 1'b1;
-                    padding    <= 1'b0;
-                    discarding <= 1'b0;
-                    remaining  <= 8'd0;
+                    first       <= 1'b1;
+                    padding     <= 1'b0;
+                    discarding  <= 1'b0;
+                    remaining   <= 8'd0;
+                    since_start <= 2'd2;
                 end else begin
+                    // Packet start spacing
+                    if (take & first)
+                        since_start <= 2'd0;
+                    else if (since_start != 2'd2)
+                        since_start <= since_start + 2'd1;
+
                     // Excess beats up to tlast
                     if (discarding & in_valid & in_last)
                         discarding <= 1'b0;
