@@ -585,7 +585,11 @@ Each direction has a buffer of 256 beats. The ``ib_tx_`` buffer holds
 encapsulated packets and the ``ib_rx_`` buffer received ones. Beats bypass the
 banks while a buffer is empty and its output accepts. When the output stalls,
 beats go to the banks, and the buffer then drains ahead of new input, which
-waits. Backpressure on either output never loses or reorders a beat.
+waits. Backpressure on either output never loses or reorders a beat. The
+``ib_rx_`` buffer starts at most one packet every three cycles, which paces
+learns to the rate at which the table engine applies them. A stream of
+packets shorter than three beats therefore holds ``ib_rx_tready`` low for part
+of the time.
 
 The ``ib_rx_`` buffer forces every packet to the PktLen in its LRH: beats past
 PktLen are discarded up to ``tlast``, and a packet whose ``tlast`` comes early
