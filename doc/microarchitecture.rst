@@ -78,18 +78,44 @@ register. Its inner side is ``in_valid``, ``in_ready``, ``in_data``,
 -----------------------------------------------
 
 ``hub_req_valid``, ``hub_req_ready``, ``hub_req_number[7:0]`` ask for a hub
-entry. ``hub_req_ready`` is low in a cycle in which ``lookup_valid`` is high.
-The entry is returned on ``hub_rsp_valid`` and ``hub_rsp_entry[63:0]`` exactly
-two cycles after the transfer.
+entry. A hub request takes the hub bank ahead of a new lookup, whose hub entry
+is then read one cycle later straight into ``result_hub``, so the lookup
+latency does not change. ``hub_req_ready`` is low only in the cycle after a
+lookup lost the bank and while the engine holds it. The entry is returned on
+``hub_rsp_valid`` and ``hub_rsp_entry[63:0]`` exactly two cycles after the
+transfer.
 
-3.4 Learn (``decap_parse`` to ``table_engine``)
+3.4 Encapsulator stages
+-----------------------
+
+``encap_parse`` passes ``lookup_words[9:0]`` (PktLen less one) and
+``lookup_pad[1:0]`` beside each lookup, and keeps the payload beats in a
+queue that ``encap_align`` empties (``payload_valid``, ``payload_take``,
+``payload_data``, ``payload_last``, ``payload_bad``). ``encap_header`` turns
+each lookup result into a frame record (``frame_valid``, ``frame_take``,
+``frame_drop``, ``frame_flood``, ``frame_last_index``, ``frame_last_words``)
+with its header beats (``header_beat0``, ``header_beat1``, ``header_tail``),
+and a management response into two response beats (``response_valid``,
+``response_take``, ``response_beat0``, ``response_beat1``). ``frame_take``
+also returns a lookup credit to ``encap_parse``. ``encap_align`` holds
+``icrc_generate`` and feeds the ``ib_tx_`` buffer.
+
+3.5 Decapsulator stages
+-----------------------
+
+``decap_parse`` holds ``icrc_check`` and passes beats to ``decap_align`` with
+``out_first``, ``out_last``, ``out_grh`` and ``out_length[11:0]`` (frame
+length). The ICRC verdict follows on ``end_valid`` and ``end_bad``, and
+``decap_align`` holds the last frame beat until it arrives.
+
+3.6 Learn (``decap_parse`` to ``table_engine``)
 -----------------------------------------------
 
 ``learn_valid`` (pulse), ``learn_key[55:0]``, ``learn_lid[15:0]``,
 ``learn_qpn[23:0]``, ``learn_qkey[31:0]``. The engine never refuses a learn.
 It queues, discards or drops it by the rules of the interface specification.
 
-3.5 Management operations (``mgmt`` to ``table_engine``)
+3.7 Management operations (``mgmt`` to ``table_engine``)
 --------------------------------------------------------
 
 .. list-table:: Management operation interface
@@ -129,7 +155,7 @@ It queues, discards or drops it by the rules of the interface specification.
      - 64
      - Hub entry read
 
-3.6 Management request and response
+3.8 Management request and response
 -----------------------------------
 
 ``decap_parse`` hands a request to ``mgmt`` only after its ICRC has passed:
@@ -140,7 +166,7 @@ SrcQP), ``req_psn[23:0]``, ``req_word[31:0]`` and ``req_operands[223:0]``.
 ``rsp_word[31:0]`` and ``rsp_operands[223:0]``. Word and operands are byte
 vectors.
 
-3.7 Configuration and events
+3.9 Configuration and events
 ----------------------------
 
 ``mgmt`` drives ``cfg_learn``, ``cfg_age``, ``cfg_local_lid[15:0]``,
@@ -151,8 +177,8 @@ Every counter of the register map is fed by a one-cycle event pulse from its
 unit, named ``event_`` and the counter in lower case (``event_encap_packets``).
 ``event_aged_out`` is a count (``[4:0]``) of entries cleared in that cycle.
 
-3.8 Buffer
-----------
+3.10 Buffer
+-----------
 
 ``packet_buffer`` has the inner stream ``in_valid``, ``in_ready``,
 ``in_data``, ``in_last``, ``in_bad`` and ``out_valid``, ``out_ready``,
@@ -160,10 +186,12 @@ unit, named ``event_`` and the counter in lower case (``event_encap_packets``).
 ``out_last`` and ``out_keep`` from the PktLen in the first beat. Parameter
 ``FORCE_LENGTH`` makes the write side force each packet to its PktLen. A bad
 bit for each of the 256 addresses is kept in flip-flops beside the banks, so
-that ``out_bad`` holds on a packet that went through the banks.
+that ``out_bad`` holds on a packet that went through the banks. The
+``ib_rx_`` instance starts at most one packet every three cycles, so that
+learns never arrive faster than the engine applies them.
 
-3.9 Time base
--------------
+3.11 Time base
+--------------
 
 ``age_timebase`` counts ``ref_clk`` to 16, toggles a flip-flop at each wrap,
 and passes the toggle through ``sync_bit`` into ``clk``. Its output ``tick``
