@@ -85,6 +85,7 @@ module eoib_slice_tb;
     bit       capture;
     bit       done;
     bit       dropped;
+    longint   done_edge;
     bit [7:0] status;
     bytes_t   result;
   endclass
@@ -95,6 +96,7 @@ module eoib_slice_tb;
     int          length;
     bit [21:0]   user;
     mgmt_request request;
+    bit          cut = 1'b0;
   endclass
 
   class pending_response;
@@ -156,13 +158,12 @@ module eoib_slice_tb;
   longint        cycle;
   logic          strobe;
   bit            judging;
-  int            initial_strobes;
   bit            in_reset;
-  bit            prev_rst_n;
+  bit            reset_window;
+  bit            reset_fall_pending;
   longint        reset_fall_cycle;
   longint        reset_rise_cycle;
-  bit            early_ready_seen;
-  bit            ready_in_reset_seen;
+  bit            reset_ready_failed;
   bit            trace;
   longint        watchdog_ns;
   eoib_reference model;
@@ -230,14 +231,19 @@ module eoib_slice_tb;
   bit              volatile_on;
   bit [55:0]       volatile_key;
   lookup_result    volatile_versions [$];
-  longint          volatile_edges [$];
+  longint          volatile_applied [$];
   int              volatile_last;
 
   // ingress activity
   longint          eth_ready_low_cycles;
   longint          ib_ready_low_cycles;
-  longint          eth_first_ready;
-  longint          ib_first_ready;
+  longint          eth_first_edge;
+  longint          ib_first_edge;
+  int              eth_cut_beats [3];
+  int              ib_cut_beats [3];
+  int              eth_reset_beats;
+  int              ib_reset_beats;
+  int              unsynced_learns;
   longint          eth_last_accept;
   longint          ib_last_accept;
   int              ib_stale_data;
@@ -335,12 +341,21 @@ module eoib_slice_tb;
       return p.state;
     endfunction
 
+    // A sender goes on presenting its frame up to edge 2 after rst_n falls,
+    // then ends a frame that the reset has cut and offers its next one.
     static function ingress_beat drive_eth_rx();
       ingress_beat b;
-      if (!eth_presenting && !(in_reset || !rst_n || drivers_paused)) begin
-        if (eth_item == null && eth_queue.size() > 0) begin
-          eth_item = eth_queue.pop_front();
-          eth_beat = 0;
+      bit          early = reset_window && cycle + 1 - reset_fall_cycle <= 2;
+      if (!early && eth_item != null && eth_item.cut) begin
+        eth_item       = null;
+        eth_presenting = 1'b0;
+      end
+      if (!eth_presenting && !drivers_paused) begin
+        if (eth_item == null) begin
+          if (eth_queue.size() > 0 && !early) begin
+            eth_item = eth_queue.pop_front();
+            eth_beat = 0;
+          end
         end
         if (eth_item != null && !chance(eth_idle_percent))
           eth_presenting = 1'b1;
@@ -365,10 +380,18 @@ module eoib_slice_tb;
 
     static function ingress_beat drive_ib_rx();
       ingress_beat b;
-      if (!ib_presenting && !(in_reset || !rst_n || drivers_paused)) begin
-        if (ib_item == null && ib_queue.size() > 0) begin
-          ib_item = ib_queue.pop_front();
-          ib_beat = 0;
+      bit          early = reset_window && cycle + 1 - reset_fall_cycle <= 2;
+      if (!early && ib_item != null && ib_item.cut) begin
+        drop_request(ib_item.request);
+        ib_item       = null;
+        ib_presenting = 1'b0;
+      end
+      if (!ib_presenting && !drivers_paused) begin
+        if (ib_item == null) begin
+          if (ib_queue.size() > 0 && !early) begin
+            ib_item = ib_queue.pop_front();
+            ib_beat = 0;
+          end
         end
         if (ib_item != null && !chance(ib_idle_percent))
           ib_presenting = 1'b1;
@@ -397,36 +420,74 @@ module eoib_slice_tb;
     // --------------------------------------------------------------------------
     // Ingress rules
     // --------------------------------------------------------------------------
+    // Edge numbers count from 1 at the first rising edge after the change of
+    // rst_n. A transfer seen at a strobe takes place at the next edge.
+    static function longint edge_after_fall();
+      return cycle + 1 - reset_fall_cycle;
+    endfunction
+
+    static function longint edge_after_rise();
+      return cycle + 1 - reset_rise_cycle;
+    endfunction
+
+    static function bit ingress_closed();
+      return reset_window && edge_after_fall() >= 3 && (!rst_n || edge_after_rise() < 262);
+    endfunction
+
+    static function bit ingress_cut();
+      return reset_window && edge_after_fall() >= 1 && (!rst_n || edge_after_rise() < 262);
+    endfunction
+
     static function void check_ingress();
-      bit clearing;
-      if (!judging && initial_strobes < 8)
-        return;
-      if (!rst_n && !ready_in_reset_seen && (eth_rx_tready === 1'b1 || ib_rx_tready === 1'b1)) begin
-        ready_in_reset_seen = 1'b1;
-        fail($sformatf("tready high on %s while rst_n is low, %0d cycles after it fell",
-                       (eth_rx_tready === 1'b1) ? "eth_rx" : "ib_rx", in_reset ? cycle - reset_fall_cycle : 0));
+      if (ingress_closed() && !reset_ready_failed && (eth_rx_tready !== 1'b0 || ib_rx_tready !== 1'b0)) begin
+        reset_ready_failed = 1'b1;
+        if (!rst_n)
+          fail($sformatf("%s_rx_tready not low at edge %0d after rst_n fell", (eth_rx_tready !== 1'b0) ? "eth" : "ib",
+                         edge_after_fall()));
+        else
+          fail($sformatf("%s_rx_tready not low at edge %0d after rst_n rose, before the tables are cleared",
+                         (eth_rx_tready !== 1'b0) ? "eth" : "ib", edge_after_rise()));
       end
-      clearing = rst_n && cycle - reset_rise_cycle < 256;
-      if (clearing && !early_ready_seen && (eth_rx_tready === 1'b1 || ib_rx_tready === 1'b1)) begin
-        early_ready_seen = 1'b1;
-        fail($sformatf("tready high on %s %0d cycles after rst_n rose, before 256 cycles of table clearing",
-                       (eth_rx_tready === 1'b1) ? "eth_rx" : "ib_rx", cycle - reset_rise_cycle));
-      end
+      if (reset_window && rst_n && edge_after_rise() == 262 && (eth_rx_tready !== 1'b1 || ib_rx_tready !== 1'b1))
+        fail($sformatf("%s_rx_tready not high at edge 262 after rst_n rose, the first edge that can transfer",
+                       (eth_rx_tready !== 1'b1) ? "eth" : "ib"));
       if (rst_n && eth_rx_tready !== 1'b1)
         eth_ready_low_cycles++;
       if (rst_n && ib_rx_tready !== 1'b1)
         ib_ready_low_cycles++;
-      if (rst_n && eth_first_ready < 0 && eth_rx_tready === 1'b1)
-        eth_first_ready = cycle;
-      if (rst_n && ib_first_ready < 0 && ib_rx_tready === 1'b1)
-        ib_first_ready = cycle;
+    endfunction
+
+    // A beat taken after rst_n falls belongs to a frame that the reset cuts,
+    // so it never reaches the model.
+    static function void take_cut_beat(int port, stream_item item);
+      longint number = edge_after_fall();
+      item.cut = 1'b1;
+      if (number <= 2) begin
+        if (port == 0)
+          eth_cut_beats[number]++;
+        else
+          ib_cut_beats[number]++;
+      end
+      else if (!rst_n)
+        fail($sformatf("%s_rx transfer at edge %0d after rst_n fell", port ? "ib" : "eth", number));
+      else
+        fail($sformatf("%s_rx transfer at edge %0d after rst_n rose", port ? "ib" : "eth", edge_after_rise()));
+    endfunction
+
+    static function void first_after_reset(ref longint first_edge);
+      if (first_edge == 0)
+        first_edge = edge_after_rise();
     endfunction
 
     static function void accept_eth_rx();
       if (!(eth_presenting && eth_rx_tready === 1'b1))
         return;
-      if (eth_beat == 0) begin
+      if (ingress_cut())
+        take_cut_beat(0, eth_item);
+      else if (eth_beat == 0) begin
         encap_frame f = model.encap_accept(eth_item.bytes, eth_item.beats, eth_item.user);
+        if (reset_window)
+          first_after_reset(eth_first_edge);
         if (f != null) begin
           f.accept_cycle = cycle + 1;
           if (volatile_on && {f.hub, 48'(get_bytes(f.payload, 0, 6))} == volatile_key) begin
@@ -449,15 +510,20 @@ module eoib_slice_tb;
     static function void accept_ib_rx();
       if (!(ib_presenting && ib_rx_tready === 1'b1))
         return;
-      if (ib_beat == 0) begin
+      if (ingress_cut()) begin
+        take_cut_beat(1, ib_item);
+        if (ib_beat == ib_item.beats - 1)
+          drop_request(ib_item.request);
+      end
+      else if (ib_beat == 0) begin
         decap_outcome o = model.decap_accept(ib_item.bytes, ib_item.beats);
+        if (reset_window)
+          first_after_reset(ib_first_edge);
         case (o.kind)
           DECAP_DATA: begin
             eth_expected.push_back(o);
-            if (volatile_on && o.learn && o.learn_key == volatile_key) begin
+            if (volatile_on && o.learn && o.learn_key == volatile_key)
               volatile_versions.push_back({1'b1, o.learn_lid, o.learn_qpn, o.learn_qkey});
-              volatile_edges.push_back(cycle + 1);
-            end
           end
           DECAP_REQUEST: begin
             pending_response p = new();
@@ -468,10 +534,7 @@ module eoib_slice_tb;
             ib_responses.push_back(p);
           end
           default:
-            if (ib_item.request != null) begin
-              ib_item.request.dropped = 1'b1;
-              ib_item.request.done    = 1'b1;
-            end
+            drop_request(ib_item.request);
         endcase
       end
       ib_accepts++;
@@ -485,12 +548,21 @@ module eoib_slice_tb;
     // --------------------------------------------------------------------------
     // Reset tracking
     // --------------------------------------------------------------------------
+    static function void drop_request(mgmt_request r);
+      if (r != null) begin
+        r.dropped = 1'b1;
+        r.done    = 1'b1;
+      end
+    endfunction
+
+    // Runs first at each strobe, so that a transfer at edge 1 already counts
+    // as cut.
     static function void track_reset();
-      if (!rst_n && !in_reset) begin
+      if (reset_fall_pending) begin
         bit [23:0] count = model.data_count;
-        in_reset         = 1'b1;
-        reset_fall_cycle = cycle;
-        early_ready_seen = 1'b0;
+        reset_fall_pending = 1'b0;
+        in_reset           = 1'b1;
+        reset_ready_failed = 1'b0;
         model.reset();
 
         // Beats already on their way out may still leave until the closing
@@ -502,46 +574,33 @@ module eoib_slice_tb;
         ib_close_pending   = 1'b1;
         eth_close_pending  = 1'b1;
         volatile_on        = 1'b0;
-
-        // A frame cut by the reset is ended by the sender
         if (eth_item != null && eth_beat > 0)
-          eth_item = null;
-        if (ib_item != null && ib_beat > 0) begin
-          if (ib_item.request != null) begin
-            ib_item.request.dropped = 1'b1;
-            ib_item.request.done    = 1'b1;
-          end
-          ib_item = null;
-        end
-        eth_presenting = 1'b0;
-        ib_presenting  = 1'b0;
+          eth_item.cut = 1'b1;
+        if (ib_item != null && ib_beat > 0)
+          ib_item.cut = 1'b1;
       end
 
       if (rst_n && in_reset) begin
-        in_reset             = 1'b0;
-        ready_in_reset_seen  = 1'b0;
-        reset_rise_cycle     = cycle;
-        eth_first_ready      = -1;
-        ib_first_ready       = -1;
-        judging              = 1'b1;
+        in_reset       = 1'b0;
+        eth_first_edge = 0;
+        ib_first_edge  = 0;
+        judging        = 1'b1;
       end
+
+      if (reset_window && rst_n && !in_reset && edge_after_rise() > 262)
+        reset_window = 1'b0;
     endfunction
 
     static function void close_ib_tx();
-      if (ib_in_packet && ib_current_response != null && ib_current_response.request != null) begin
-        ib_current_response.request.dropped = 1'b1;
-        ib_current_response.request.done    = 1'b1;
-      end
+      if (ib_in_packet && ib_current_response != null)
+        drop_request(ib_current_response.request);
       ib_current_response = null;
       ib_in_packet        = 1'b0;
       repeat (ib_stale_data)
         void'(ib_data_expected.pop_front());
       repeat (ib_stale_responses) begin
         pending_response p = ib_responses.pop_front();
-        if (p.request != null) begin
-          p.request.dropped = 1'b1;
-          p.request.done    = 1'b1;
-        end
+        drop_request(p.request);
       end
       ib_stale_data      = 0;
       ib_stale_responses = 0;
@@ -580,7 +639,7 @@ module eoib_slice_tb;
     // ib_tx monitor
     // --------------------------------------------------------------------------
     static function void monitor_ib_tx();
-      if (ib_stalled && rst_n && prev_rst_n) begin
+      if (ib_stalled && !(ib_close_pending && edge_after_fall() > 3)) begin
         if (ib_tx_tvalid !== 1'b1)
           fail("ib_tx_tvalid fell before ib_tx_tready (AXI4-Stream hold rule)");
         else if (ib_tx_tdata !== ib_held_data || ib_tx_tkeep !== ib_held_keep ||
@@ -605,10 +664,12 @@ module eoib_slice_tb;
           close_ib_tx();
           return;
         end
-        if (cycle - reset_fall_cycle > 6 || (!ib_in_packet && ib_stale_data + ib_stale_responses == 0)) begin
-          fail($sformatf("ib_tx beat before the closing beat after rst_n: keep %08x last %b user %b", keep, last, user));
+        if (edge_after_fall() > 3 || (!ib_in_packet && ib_stale_data + ib_stale_responses == 0)) begin
+          fail($sformatf("ib_tx beat at edge %0d after rst_n fell, ahead of the closing beat: keep %08x last %b user %b",
+                         edge_after_fall(), keep, last, user));
           return;
         end
+        ib_reset_beats++;
       end
 
       if (!ib_in_packet)
@@ -662,7 +723,8 @@ module eoib_slice_tb;
             r.result.delete();
             for (int i = 0; i < 28; i++)
               r.result.push_back(ib_seen[32 + i]);
-            r.done = 1'b1;
+            r.done      = 1'b1;
+            r.done_edge = cycle + 1;
           end
           ib_current_response = null;
         end
@@ -741,15 +803,16 @@ module eoib_slice_tb;
           fail($sformatf("ib_tx data packet header differs: seen %s want %s", hex(first, 0, 32), hex(image, 0, 32)));
           pick = 0;
         end
+        // A version is applied once a later table read has been answered
         if (f.version_key) begin
-          longint newest_old = -1;
-          foreach (volatile_edges[i])
-            if (volatile_edges[i] + 400 <= f.accept_cycle)
-              newest_old = i;
+          int applied = -1;
+          foreach (volatile_applied[i])
+            if (volatile_applied[i] <= f.accept_cycle)
+              applied = i;
           if (pick < volatile_last)
             fail($sformatf("lookup returned version %0d after version %0d had been returned", pick, volatile_last));
-          if (pick < newest_old)
-            fail($sformatf("lookup returned version %0d, but version %0d was learned 400 cycles before the frame", pick, newest_old));
+          if (pick < applied)
+            fail($sformatf("lookup returned version %0d, but version %0d was applied before the frame arrived", pick, applied));
           volatile_last = pick;
         end
         ib_want = model.encap_packet(f, f.options[pick]);
@@ -776,7 +839,7 @@ module eoib_slice_tb;
     // eth_tx monitor
     // --------------------------------------------------------------------------
     static function void monitor_eth_tx();
-      if (eth_stalled && rst_n && prev_rst_n) begin
+      if (eth_stalled && !(eth_close_pending && edge_after_fall() > 3)) begin
         if (eth_tx_tvalid !== 1'b1)
           fail("eth_tx_tvalid fell before eth_tx_tready (AXI4-Stream hold rule)");
         else if (eth_tx_tdata !== eth_held_data || eth_tx_tkeep !== eth_held_keep ||
@@ -801,10 +864,12 @@ module eoib_slice_tb;
           close_eth_tx();
           return;
         end
-        if (cycle - reset_fall_cycle > 6 || (!eth_in_frame && eth_stale_frames == 0)) begin
-          fail($sformatf("eth_tx beat before the closing beat after rst_n: keep %08x last %b user %b", keep, last, user));
+        if (edge_after_fall() > 3 || (!eth_in_frame && eth_stale_frames == 0)) begin
+          fail($sformatf("eth_tx beat at edge %0d after rst_n fell, ahead of the closing beat: keep %08x last %b user %b",
+                         edge_after_fall(), keep, last, user));
           return;
         end
+        eth_reset_beats++;
       end
 
       if (!eth_in_frame) begin
@@ -968,10 +1033,13 @@ module eoib_slice_tb;
       repeat (count) @(posedge strobe);
     endtask
 
+    // The simulator (release 5.046) drops a '== null' term that is ANDed with
+    // a negated bit, so handles are tested on their own.
     static function bit idle();
-      return eth_queue.size() == 0 && eth_item == null && ib_queue.size() == 0 && ib_item == null &&
-             ib_data_expected.size() == 0 && eth_expected.size() == 0 && ib_responses.size() == 0 &&
-             !ib_in_packet && !eth_in_frame && ib_current_response == null;
+      if (eth_item != null || ib_item != null || ib_current_response != null)
+        return 0;
+      return eth_queue.size() == 0 && ib_queue.size() == 0 && ib_data_expected.size() == 0 &&
+             eth_expected.size() == 0 && ib_responses.size() == 0 && !ib_in_packet && !eth_in_frame;
     endfunction
 
     static task quiesce(int timeout = 60000);
@@ -1125,6 +1193,13 @@ module eoib_slice_tb;
     // A write made from class code does not wake design logic in Verilator, so
     // the resets, like every design input, are applied by a module process.
     static task set_resets(bit core, bit reference);
+      if (rst_n_want && !core) begin
+        reset_fall_cycle   = cycle;
+        reset_window       = 1'b1;
+        reset_fall_pending = 1'b1;
+      end
+      if (!rst_n_want && core)
+        reset_rise_cycle = cycle;
       rst_n_want     = core;
       ref_rst_n_want = reference;
       -> reset_change;
@@ -1335,14 +1410,19 @@ module eoib_slice_tb;
       return total;
     endfunction
 
-    // Back-to-back minimum packets learn faster than the engine need keep up
-    // with, so set-up learns go in groups of four.
-    static task pace_learns(int count);
-      if (count % 4 != 3)
-        return;
-      while (ib_queue.size() > 0 || ib_item != null)
-        @(posedge strobe);
-      wait_cycles(24);
+    // The engine applies its operations in order, so the answer to a table
+    // read shows that every operation queued before it is done. Set-up learns
+    // go in groups of four between such reads, which keeps the queue from
+    // filling at any engine rate.
+    static task sync_engine();
+      perform(read_request(9'd0, 0, 1));
+      unsynced_learns = 0;
+    endtask
+
+    static task pace_learns(int operations = 1);
+      unsynced_learns += operations;
+      if (unsynced_learns >= 4)
+        sync_engine();
     endtask
 
     // Learns one witness entry at every age address, in way 0 of bank 0.
@@ -1352,7 +1432,7 @@ module eoib_slice_tb;
         station s = new_station(8'd1, 3000 + a, a);
         witnesses.push_back(s);
         send_from(s, 14);
-        pace_learns(a);
+        pace_learns();
       end
       quiesce();
     endtask
@@ -1731,7 +1811,7 @@ module eoib_slice_tb;
           station s = new_station(8'd1, 4000 + 16 * c + w, 32 * c + 16 + ((w < WAYS - 1) ? 0 : 256));
           extra.push_back(s);
           send_from(s, 14);
-          pace_learns(w);
+          pace_learns();
         end
       end
       quiesce();
@@ -2310,37 +2390,38 @@ module eoib_slice_tb;
       end
     endtask
 
-    // Asserts rst_n between edges, cuts the traffic and queues the first
-    // accesses, then releases it.
-    static task core_reset(int length, stream_item eth_first, stream_item ib_first);
-      longint accepted_eth;
-      longint accepted_ib;
-
-      @(negedge clk);
-      #(period_ns * 0.1);
-      set_resets(1'b0, ref_rst_n);
-      @(posedge strobe);
-      accepted_eth = eth_accepts;
-      accepted_ib  = ib_accepts;
-      @(negedge clk);
+    static function void abandon_traffic();
+      foreach (ib_queue[i])
+        drop_request(ib_queue[i].request);
+      if (ib_item != null)
+        drop_request(ib_item.request);
       eth_queue.delete();
       ib_queue.delete();
       eth_item       = null;
       ib_item        = null;
       eth_presenting = 1'b0;
       ib_presenting  = 1'b0;
+    endfunction
+
+    // Asserts rst_n a fraction of a cycle after the falling clock edge. From
+    // edge 3 the senders present the first accesses, which must be taken at
+    // edge 262 after the release.
+    static task core_reset(real phase, int length, stream_item eth_first, stream_item ib_first);
+      @(negedge clk);
+      #(period_ns * phase);
+      set_resets(1'b0, ref_rst_n);
+      wait (cycle >= reset_fall_cycle + 2);
+      #(period_ns * 0.1);
+      abandon_traffic();
       eth_queue.push_back(eth_first);
       ib_queue.push_back(ib_first);
       wait_cycles(length);
       @(negedge clk);
       set_resets(1'b1, ref_rst_n);
-      wait_ready();
-      wait_cycles(2);
-      if (eth_last_accept < eth_first_ready || ib_last_accept < ib_first_ready ||
-          eth_accepts == accepted_eth || ib_accepts == accepted_ib)
-        fail("first beats were not taken in the first cycle tready was high after the reset");
-      note($sformatf("first beats taken %0d and %0d cycles after rst_n rose", eth_first_ready + 1 - reset_rise_cycle,
-                     ib_first_ready + 1 - reset_rise_cycle));
+      wait (cycle >= reset_rise_cycle + 262);
+      if (eth_first_edge != 262 || ib_first_edge != 262)
+        fail($sformatf("first beats after rst_n rose taken at edges %0d (eth_rx) and %0d (ib_rx), expected 262",
+                       eth_first_edge, ib_first_edge));
     endtask
 
     static task wait_closing();
@@ -2354,10 +2435,30 @@ module eoib_slice_tb;
       end
     endtask
 
+    static function stream_item frame_item(bit [47:0] destination, int length, int beats);
+      stream_item item = new();
+      item.length = length;
+      item.beats  = beats;
+      item.user   = {8'd1, 14'(length)};
+      item.bytes  = make_frame(destination, unknown_mac(), 32 * beats);
+      return item;
+    endfunction
+
+    static function stream_item packet_item(bytes_t packet, mgmt_request request = null);
+      stream_item item = new();
+      item.bytes   = packet;
+      item.length  = packet.size();
+      item.beats   = beats_of(packet.size());
+      item.request = request;
+      return item;
+    endfunction
+
+    static function bit mid_stream(stream_item item, int beat);
+      return item != null && beat >= 16 && beat + 4 < item.beats;
+    endfunction
+
     static task run_reset_core();
-      station     remotes [$];
-      stream_item eth_first;
-      stream_item ib_first;
+      station      remotes [$];
       mgmt_request r;
 
       power_on();
@@ -2375,24 +2476,14 @@ module eoib_slice_tb;
       reg_write(REG_SGID + 2, 32'h77777777);
       reg_write(REG_DATA_QPN, 32'h00000002);
 
-      // Reset in mid-traffic, first accesses a frame and a register read
+      // Mid-traffic, rst_n falling before the strobe, first accesses a frame and a register read
       ib_ready.percent  = 80;
       eth_ready.percent = 80;
       background_traffic(150, remotes);
       wait_cycles(700);
-      eth_first = new();
-      eth_first.length = 50;
-      eth_first.beats  = 2;
-      eth_first.user   = {8'd1, 14'd50};
-      eth_first.bytes  = make_frame(targets[0].mac, unknown_mac(), 64);
       r = new_request(OP_REG_READ);
       r.operands[0] = REG_CONTROL;
-      ib_first = new();
-      ib_first.bytes   = request_packet(r);
-      ib_first.length  = ib_first.bytes.size();
-      ib_first.beats   = 2;
-      ib_first.request = r;
-      core_reset(6, eth_first, ib_first);
+      core_reset(0.1, 6, frame_item(targets[0].mac, 50, 2), packet_item(request_packet(r), r));
       wait_done(r);
       wait_closing();
       check_registers();
@@ -2402,7 +2493,7 @@ module eoib_slice_tb;
       perform(r);
       check_counters();
 
-      // Traffic again, then a long reset with both egress ports stalled
+      // Long reset after the strobe, both egress ports stalled
       configure();
       foreach (targets[i])
         table_write(targets[i]);
@@ -2411,15 +2502,6 @@ module eoib_slice_tb;
       ib_ready.stalled  = 1'b1;
       eth_ready.stalled = 1'b1;
       wait_cycles(150);
-      eth_first = new();
-      eth_first.length = 5;
-      eth_first.beats  = 3;
-      eth_first.user   = {8'd1, 14'd5};
-      eth_first.bytes  = make_frame(targets[0].mac, unknown_mac(), 96);
-      ib_first = new();
-      ib_first.bytes   = packet_from(remotes[0], make_frame(unknown_mac(), remotes[0].mac, 40));
-      ib_first.length  = ib_first.bytes.size();
-      ib_first.beats   = beats_of(ib_first.length);
       fork
         begin
           wait_cycles(330);
@@ -2427,9 +2509,34 @@ module eoib_slice_tb;
           eth_ready.stalled = 1'b0;
         end
       join_none
-      core_reset(40, eth_first, ib_first);
+      core_reset(0.4, 40, frame_item(targets[0].mac, 5, 3),
+                 packet_item(packet_from(remotes[0], make_frame(unknown_mac(), remotes[0].mac, 40))));
       wait_closing();
       check_counters();
+
+      // Two-cycle reset inside long frames on all four ports
+      configure();
+      foreach (targets[i])
+        table_write(targets[i]);
+      ib_ready.percent  = 100;
+      eth_ready.percent = 100;
+      for (int i = 0; i < 4; i++) begin
+        send_to(targets[i], 1400);
+        send_from(remotes[i], 1400);
+      end
+      while (!(mid_stream(eth_item, eth_beat) && mid_stream(ib_item, ib_beat) && ib_in_packet && eth_in_frame))
+        @(posedge strobe);
+      r = new_request(OP_HUB_READ);
+      r.operands[0] = 8'd1;
+      core_reset(0.1, 0, frame_item(targets[1].mac, 64, 2), packet_item(request_packet(r), r));
+      wait_done(r);
+      wait_closing();
+      check_counters();
+
+      // Ports may close earlier than the latest edges allowed, so these are only reported
+      note($sformatf("beats cut at edges 1 and 2 after rst_n fell: eth_rx %0d and %0d, ib_rx %0d and %0d",
+                     eth_cut_beats[1], eth_cut_beats[2], ib_cut_beats[1], ib_cut_beats[2]));
+      note($sformatf("beats ahead of the closing beat: ib_tx %0d, eth_tx %0d", ib_reset_beats, eth_reset_beats));
 
       configure();
       foreach (targets[i])
@@ -2546,6 +2653,13 @@ module eoib_slice_tb;
     // --------------------------------------------------------------------------
     // table_order
     // --------------------------------------------------------------------------
+    static task confirm_versions();
+      mgmt_request r = read_request(9'd0, 0, 1);
+      perform(r);
+      while (volatile_applied.size() < volatile_versions.size())
+        volatile_applied.push_back(r.done_edge);
+    endtask
+
     static task run_table_order();
       station    first [$];
       station    second [$];
@@ -2578,7 +2692,7 @@ module eoib_slice_tb;
           second[i].qpn = second[i].qpn + 24'(round);
           send_from(first[i], 14);
           send_from(second[i], 14);
-          pace_learns(2 * i + 1);
+          pace_learns(2);
         end
         wait_drivers();
       end
@@ -2587,7 +2701,7 @@ module eoib_slice_tb;
                                        16'h2200 + 16'(i), 24'h2200, 32'h2200);
         post(r);
         send_from(new_station(8'd1, 2300 + i, 7 + 10 * i), 14);
-        pace_learns(2 * i + 1);
+        pace_learns(2);
       end
       quiesce();
       for (int i = 0; i < 16; i++)
@@ -2597,18 +2711,20 @@ module eoib_slice_tb;
         end
       check_counters();
 
-      // Lookups meeting learns of one key
+      // Lookups meeting learns of one key, the frames behind the last read
+      // finding the last version
       k = new_station(8'd1, 2400, 77);
       send_from(k, 14);
+      sync_engine();
       quiesce();
       volatile_versions.delete();
-      volatile_edges.delete();
+      volatile_applied.delete();
       volatile_versions.push_back(k.result());
-      volatile_edges.push_back(cycle);
+      volatile_applied.push_back(cycle);
       volatile_last = 0;
       volatile_key  = k.key();
       volatile_on   = 1'b1;
-      for (int i = 0; i < 240; i++)
+      for (int i = 0; i < 400; i++)
         send_to(k, 60);
       for (int v = 1; v <= 40; v++) begin
         k.lid  = 16'h2400 + 16'(v);
@@ -2616,10 +2732,15 @@ module eoib_slice_tb;
         k.qkey = 32'h24000000 + v;
         send_from(k, 14);
         send_from(new_station(8'd2, 2500 + v), 60);
+        if (v % 2 == 0)
+          confirm_versions();
       end
+      for (int i = 0; i < 16; i++)
+        send_to(k, 60);
       quiesce();
       volatile_on = 1'b0;
-      note($sformatf("lookups of a changing key returned versions up to %0d of 40", volatile_last));
+      note($sformatf("lookups of a changing key returned versions up to %0d of 40, the last applied at cycle %0d",
+                     volatile_last, volatile_applied[40]));
       table_read(k.index(), 0);
       check_counters();
 
@@ -2651,7 +2772,7 @@ module eoib_slice_tb;
         region.push_back(9'(a));
         region.push_back(9'(a + 256));
         send_from(new_station(8'd1, 2600 + a, a + 256), 14);
-        pace_learns(d + 2);
+        pace_learns();
         hammer_a[a] = new_station(8'd1, 2900 + a, a);
         hammer_b[a] = new_station(8'd1, 3300 + a, a + 256);
       end
@@ -2676,9 +2797,7 @@ module eoib_slice_tb;
           hammer_b[a].qkey = serial;
           send_from(hammer_a[a], 14);
           send_from(hammer_b[a], 14);
-          while (ib_queue.size() > 0 || ib_item != null)
-            @(posedge strobe);
-          wait_cycles(6);
+          pace_learns(2);
         end
       end
       disable_low = cycle;
@@ -2765,8 +2884,7 @@ module eoib_slice_tb;
   end
 
   always @(posedge strobe) begin
-    if (!rst_n && initial_strobes < 1000)
-      initial_strobes++;
+    bench::track_reset();
     bench::check_ingress();
     if (trace)
       bench::trace_ports();
@@ -2776,8 +2894,6 @@ module eoib_slice_tb;
     end
     bench::accept_eth_rx();
     bench::accept_ib_rx();
-    bench::track_reset();
-    prev_rst_n = rst_n;
   end
 
   initial begin : main
@@ -2785,12 +2901,14 @@ module eoib_slice_tb;
     rng               = 32'h2545F491;
     judging           = 1'b0;
     in_reset          = 1'b0;
-    prev_rst_n        = 1'b0;
-    initial_strobes   = 0;
+    reset_window      = 1'b0;
+    reset_fall_pending = 1'b0;
     reset_fall_cycle  = 0;
-    reset_rise_cycle  = -1000000;
-    early_ready_seen  = 1'b0;
-    ready_in_reset_seen = 1'b0;
+    reset_rise_cycle  = 0;
+    reset_ready_failed = 1'b0;
+    unsynced_learns   = 0;
+    eth_reset_beats   = 0;
+    ib_reset_beats    = 0;
     trace             = $test$plusargs("trace");
     next_tag          = 8'h10;
     request_psn       = 24'h000100;
@@ -2822,8 +2940,8 @@ module eoib_slice_tb;
     volatile_last     = 0;
     eth_ready_low_cycles = 0;
     ib_ready_low_cycles  = 0;
-    eth_first_ready   = -1;
-    ib_first_ready    = -1;
+    eth_first_edge    = -1;
+    ib_first_edge     = -1;
     eth_last_accept   = -1;
     ib_last_accept    = -1;
     ib_stale_data     = 0;
