@@ -1838,11 +1838,15 @@ module eoib_slice_tb;
         for (int w = 0; w < 2; w++)
           table_read(9'(i), w);
 
-      // First window finds the sweep
+      // First window finds the sweep. Deletes of absent keys wait in the
+      // queue behind aging steps, and each must get its own answer.
       enable_low = cycle;
       reg_write(REG_CONTROL, 32'd3);
       enable_high = cycle;
-      wait_cycles(int'(40 * tick_cycles));
+      for (int i = 0; cycle - enable_high < longint'(40 * tick_cycles); i++) begin
+        station absent = new_station(8'd3, 5000 + i);
+        perform(entry_request(OP_TABLE_DELETE, absent.key(), 16'h0, 24'h0, 32'h0));
+      end
       disable_low = cycle;
       reg_write(REG_CONTROL, 32'd1);
       disable_high = cycle;
@@ -1930,6 +1934,7 @@ module eoib_slice_tb;
       station      k;
       station      z;
       station      full [$];
+      station      row [$];
 
       power_on();
       check_registers();
@@ -2015,9 +2020,17 @@ module eoib_slice_tb;
       end
       for (int w = 0; w < WAYS; w++)
         table_read(9'd511, w);
-      send_to(full[0], 60);
-      send_to(full[1], 60);
-      send_to(full[WAYS + 1], 60);
+
+      // Lookups hit every way of an index in each bank
+      for (int i = 0; i < WAYS; i++) begin
+        station s = new_station(8'd2, 740 + i, 130);
+        row.push_back(s);
+        table_write(s);
+      end
+      foreach (full[i])
+        send_to(full[i], 60);
+      foreach (row[i])
+        send_to(row[i], 60);
 
       // Request forms: GRH, trailing bytes, wrong keys, short operands, bad ICRC
       r = new_request(OP_REG_READ);
@@ -2413,6 +2426,7 @@ module eoib_slice_tb;
       wait (cycle >= reset_fall_cycle + 2);
       #(period_ns * 0.1);
       abandon_traffic();
+      drivers_paused = 1'b0;
       eth_queue.push_back(eth_first);
       ib_queue.push_back(ib_first);
       wait_cycles(length);
@@ -2529,6 +2543,24 @@ module eoib_slice_tb;
       r = new_request(OP_HUB_READ);
       r.operands[0] = 8'd1;
       core_reset(0.1, 0, frame_item(targets[1].mac, 64, 2), packet_item(request_packet(r), r));
+      wait_done(r);
+      wait_closing();
+      check_counters();
+
+      // Reset while both senders pause inside a frame, so that the ICRC
+      // units hold a partial value and no beat is on its way in
+      configure();
+      foreach (targets[i])
+        table_write(targets[i]);
+      send_to(targets[2], 1400);
+      send_from(remotes[2], 1400);
+      while (!(mid_stream(eth_item, eth_beat) && mid_stream(ib_item, ib_beat)))
+        @(posedge strobe);
+      drivers_paused = 1'b1;
+      wait_cycles(30);
+      r = new_request(OP_REG_READ);
+      r.operands[0] = REG_ID;
+      core_reset(0.1, 10, frame_item(targets[3].mac, 60, 2), packet_item(request_packet(r), r));
       wait_done(r);
       wait_closing();
       check_counters();
