@@ -74,3 +74,16 @@ reason = "test_mode bypasses the reset synchronizers, so each reset pin drives t
 # ============================================================================
 [power]
 mode = "func"
+
+# ============================================================================
+# Coverage
+# ============================================================================
+[[coverage.exclude]]
+module = "table_engine"
+text   = ["op_kind = (op_entry[71:56] == 16'd0) ? KIND_DELETE : KIND_WRITE"]
+reason = "mgmt issues a TABLE_WRITE whose LID is 0 as a delete, so the engine never decodes a write with LID 0."
+
+[[coverage.exclude]]
+module = "table_engine"
+text   = ["if (head_kind == KIND_BAD) begin"]
+reason = "mgmt answers unknown opcodes and a TABLE_READ of a way at or above WAYS with status 2 itself and never issues them, so no operation of kind KIND_BAD enters the queue."

@@ -173,6 +173,7 @@ module eoib_slice_tb;
   // drivers
   logic          rst_n_want;
   logic          ref_rst_n_want;
+  logic          test_mode_want;
   event          reset_change;
   stream_item    eth_queue [$];
   stream_item    eth_item;
@@ -430,12 +431,18 @@ module eoib_slice_tb;
       return cycle + 1 - reset_rise_cycle;
     endfunction
 
+    // With test_mode set, rst_n reaches the logic through the two timed
+    // flops alone, two edges sooner than through the capture flops.
+    static function longint opening_edge();
+      return (test_mode === 1'b1) ? 260 : 262;
+    endfunction
+
     static function bit ingress_closed();
-      return reset_window && edge_after_fall() >= 3 && (!rst_n || edge_after_rise() < 262);
+      return reset_window && edge_after_fall() >= 3 && (!rst_n || edge_after_rise() < opening_edge());
     endfunction
 
     static function bit ingress_cut();
-      return reset_window && edge_after_fall() >= 1 && (!rst_n || edge_after_rise() < 262);
+      return reset_window && edge_after_fall() >= 1 && (!rst_n || edge_after_rise() < opening_edge());
     endfunction
 
     static function void check_ingress();
@@ -448,9 +455,9 @@ module eoib_slice_tb;
           fail($sformatf("%s_rx_tready not low at edge %0d after rst_n rose, before the tables are cleared",
                          (eth_rx_tready !== 1'b0) ? "eth" : "ib", edge_after_rise()));
       end
-      if (reset_window && rst_n && edge_after_rise() == 262 && (eth_rx_tready !== 1'b1 || ib_rx_tready !== 1'b1))
-        fail($sformatf("%s_rx_tready not high at edge 262 after rst_n rose, the first edge that can transfer",
-                       (eth_rx_tready !== 1'b1) ? "eth" : "ib"));
+      if (reset_window && rst_n && edge_after_rise() == opening_edge() && (eth_rx_tready !== 1'b1 || ib_rx_tready !== 1'b1))
+        fail($sformatf("%s_rx_tready not high at edge %0d after rst_n rose, the first edge that can transfer",
+                       (eth_rx_tready !== 1'b1) ? "eth" : "ib", opening_edge()));
       if (rst_n && eth_rx_tready !== 1'b1)
         eth_ready_low_cycles++;
       if (rst_n && ib_rx_tready !== 1'b1)
@@ -587,7 +594,7 @@ module eoib_slice_tb;
         judging        = 1'b1;
       end
 
-      if (reset_window && rst_n && !in_reset && edge_after_rise() > 262)
+      if (reset_window && rst_n && !in_reset && edge_after_rise() > opening_edge())
         reset_window = 1'b0;
     endfunction
 
@@ -2191,6 +2198,7 @@ module eoib_slice_tb;
       send_frame(8'd1, make_frame(t.mac, unknown_mac(), 33), 33, 1);
       send_frame(8'd1, make_frame(unknown_mac(), unknown_mac(), 128), 40, 4);
       send_frame(8'd1, make_frame(t.mac, unknown_mac(), 96), 64, 3);
+      send_frame(8'd1, make_frame(t.mac, unknown_mac(), 64), 20, 2);
       send_to(t, 61);
     endtask
 
@@ -2305,6 +2313,7 @@ module eoib_slice_tb;
       int          present = 0;
       int          absent = 0;
       station      k;
+      mgmt_request waiting [$];
       bit [31:0]   value;
 
       power_on();
@@ -2322,14 +2331,25 @@ module eoib_slice_tb;
         index++;
       end
 
-      // Burst: lookups take half the cycles of bank 0, learns arrive every other cycle
+      // Burst: lookups in bank 0 every third cycle, learns as fast as the
+      // ib_rx buffer starts packets, and deletes that must wait for room
       model.defer_learns = 1'b1;
       for (int i = 0; i < 400; i++)
         send_to(targets[i % 16], 14);
-      foreach (learners[i])
+      foreach (learners[i]) begin
         send_from(learners[i], 14);
+        if (i % 20 == 19) begin
+          station      absent = new_station(8'd3, 1400 + i);
+          mgmt_request r = entry_request(OP_TABLE_DELETE, absent.key(), 16'h0, 24'h0, 32'h0);
+          waiting.push_back(r);
+          post(r);
+        end
+      end
       wait_drivers();
       quiesce();
+      foreach (waiting[i])
+        if (!waiting[i].done || waiting[i].dropped)
+          fail("a delete behind a full learn queue got no answer");
 
       foreach (learners[i]) begin
         mgmt_request r = entry_request(OP_TABLE_DELETE, learners[i].key(), 16'h0, 24'h0, 32'h0);
@@ -2418,7 +2438,7 @@ module eoib_slice_tb;
 
     // Asserts rst_n a fraction of a cycle after the falling clock edge. From
     // edge 3 the senders present the first accesses, which must be taken at
-    // edge 262 after the release.
+    // the first edge that can transfer after the release.
     static task core_reset(real phase, int length, stream_item eth_first, stream_item ib_first);
       @(negedge clk);
       #(period_ns * phase);
@@ -2432,10 +2452,10 @@ module eoib_slice_tb;
       wait_cycles(length);
       @(negedge clk);
       set_resets(1'b1, ref_rst_n);
-      wait (cycle >= reset_rise_cycle + 262);
-      if (eth_first_edge != 262 || ib_first_edge != 262)
-        fail($sformatf("first beats after rst_n rose taken at edges %0d (eth_rx) and %0d (ib_rx), expected 262",
-                       eth_first_edge, ib_first_edge));
+      wait (cycle >= reset_rise_cycle + opening_edge());
+      if (eth_first_edge != opening_edge() || ib_first_edge != opening_edge())
+        fail($sformatf("first beats after rst_n rose taken at edges %0d (eth_rx) and %0d (ib_rx), expected %0d",
+                       eth_first_edge, ib_first_edge, opening_edge()));
     endtask
 
     static task wait_closing();
@@ -2564,6 +2584,21 @@ module eoib_slice_tb;
       wait_done(r);
       wait_closing();
       check_counters();
+
+      // Reset from the pin in mid-traffic with test_mode set
+      configure();
+      foreach (targets[i])
+        table_write(targets[i]);
+      test_mode_want = 1'b1;
+      background_traffic(40, remotes);
+      wait_cycles(200);
+      r = new_request(OP_REG_READ);
+      r.operands[0] = REG_CONTROL;
+      core_reset(0.4, 20, frame_item(targets[4].mac, 61, 2), packet_item(request_packet(r), r));
+      wait_done(r);
+      wait_closing();
+      check_counters();
+      test_mode_want = 1'b0;
 
       // Ports may close earlier than the latest edges allowed, so these are only reported
       note($sformatf("beats cut at edges 1 and 2 after rst_n fell: eth_rx %0d and %0d, ib_rx %0d and %0d",
@@ -2908,6 +2943,7 @@ module eoib_slice_tb;
     ib_rx_tlast   = ib_beat_next.last;
     ib_tx_tready  = bench::next_ready(ib_ready);
     eth_tx_tready = bench::next_ready(eth_ready);
+    test_mode     = test_mode_want;
   end
 
   always @(reset_change) begin
@@ -3010,6 +3046,7 @@ module eoib_slice_tb;
     rst_n_want     = 1'b1;
     ref_rst_n_want = 1'b1;
     test_mode      = 1'b0;
+    test_mode_want = 1'b0;
     scan_en       = 1'b0;
     scan_in       = 16'd0;
     eth_rx_tvalid = 1'b0;
