@@ -2977,6 +2977,8 @@ module eoib_slice_tb;
     unsynced_learns   = 0;
     eth_reset_beats   = 0;
     ib_reset_beats    = 0;
+    eth_cut_beats     = '{default: 0};
+    ib_cut_beats      = '{default: 0};
     trace             = $test$plusargs("trace");
     next_tag          = 8'h10;
     request_psn       = 24'h000100;
