@@ -73,9 +73,10 @@ set_output_delay {*}$core -max $other_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0             [get_ports scan_out*]
 
 if {![info exists test_value]} {
-    # The flow times both modes at once, so the static test pins would meet
-    # ref_clk registers 200 ps after a clk edge. Bound them to one core period.
-    set_max_delay 1000 -ignore_clock_latency -from $test_pins
+    # The flow times both modes at once. scan_en and test_mode change only
+    # between modes and in 100 MHz shift, so bound them to the shift period;
+    # a core period would force an 11,000-flop scan_en tree to 600 ps.
+    set_max_delay 10000 -ignore_clock_latency -from $test_pins
     # Static test pins in the flow, see above
     set_false_path -hold -from $test_pins
 }
