@@ -66,11 +66,26 @@ set_output_delay {*}$core -min 0          $ib_outputs
 # Scan and test
 # ============================================================================
 set other_budget [expr {0.4 * $clk_period}]
+set ref_budget   [expr {0.4 * $ref_clk_period}]
+set reference    [at_mean_arrival ref_clk]
 
-set_input_delay  {*}$core -max $other_budget [get_ports {scan_en test_mode scan_in*}]
-set_input_delay  {*}$core -min 0             [get_ports {scan_en test_mode scan_in*}]
-set_output_delay {*}$core -max $other_budget [get_ports scan_out*]
-set_output_delay {*}$core -min 0             [get_ports scan_out*]
+# Chain 15 holds the ref_clk flops alone, so its ports belong to ref_clk
+set core_scan_in  [get_ports {scan_en test_mode}]
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+
+set_input_delay  {*}$core -max $other_budget $core_scan_in
+set_input_delay  {*}$core -min 0             $core_scan_in
+set_output_delay {*}$core -max $other_budget $core_scan_out
+set_output_delay {*}$core -min 0             $core_scan_out
+
+set_input_delay  {*}$reference -max $ref_budget [get_ports {scan_in[15]}]
+set_input_delay  {*}$reference -min 0           [get_ports {scan_in[15]}]
+set_output_delay {*}$reference -max $ref_budget [get_ports {scan_out[15]}]
+set_output_delay {*}$reference -min 0           [get_ports {scan_out[15]}]
 
 if {![info exists test_value]} {
     # The flow times both modes at once. scan_en and test_mode change only
@@ -87,10 +102,9 @@ if {![info exists test_value]} {
 set resets [get_ports {rst_n ref_rst_n}]
 
 if {[info exists test_value] && $test_value} {
-    set reference [at_mean_arrival ref_clk]
     set_input_delay {*}$core      -max $other_budget [get_ports rst_n]
     set_input_delay {*}$core      -min 0             [get_ports rst_n]
-    set_input_delay {*}$reference -max [expr {0.4 * $ref_clk_period}] [get_ports ref_rst_n]
+    set_input_delay {*}$reference -max $ref_budget [get_ports ref_rst_n]
     set_input_delay {*}$reference -min 0             [get_ports ref_rst_n]
 } else {
     # Outside test mode both resets are asserted asynchronously and reach
