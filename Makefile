@@ -2,8 +2,8 @@
 # Makefile  Build of the EoIB slice from netlist to placement
 # -----------------------------------------------------------------------------
 
-SHELL        := /bin/bash
-.SHELLFLAGS  := -o pipefail -c
+SHELL          := /bin/bash
+.SHELLFLAGS    := -o pipefail -c
 .DELETE_ON_ERROR:
 
 BLOCK          := eoib_slice

@@ -55,12 +55,15 @@ puts [format "Outline: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f
 # Macros
 # =============================================================================
 
-proc find_macros {master pattern} {
+proc find_macros {master pattern count} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
             lappend found [$inst getName]
         }
+    }
+    if {$count > 0 && [llength $found] != $count} {
+        error "floorplan: [llength $found] $master banks match $pattern, not $count"
     }
     return [lsort -dictionary $found]
 }
@@ -75,23 +78,24 @@ set core_right  [expr {$margin_x + $core_width}]
 set core_bottom $margin_y
 set core_top    [expr {$margin_y + $core_height}]
 
-set bank_width  16.720
-set bank_height 84.000
+set bank_width   16.720
+set bank_height  84.000
 set small_height 42.000
-set channel     10.000
-set pair_width  [expr {2 * $bank_width + $channel}]
-set halo        2.000
+set channel      10.000
+set pair_width   [expr {2 * $bank_width + $channel}]
+set halo         2.000
 
 # Every signal pin is on the west edge of the unflipped bank. A pair puts its
 # left bank in MY, so both pin edges face the channel between the banks.
 proc place_pair {left right x y} {
-    set left_width [expr {[[[[ord::get_db_block] findInst $left] getMaster] getWidth] / 1000.0}]
+    set block [ord::get_db_block]
+    set left_width [expr {double([[[$block findInst $left] getMaster] getWidth]) / [$block getDbUnitsPerMicron]}]
     place_macro -macro_name $left  -location [list $x $y] -orientation MY
     place_macro -macro_name $right -location [list [expr {$x + $left_width + $::channel}] $y] -orientation R0
 }
 
 # North row: table ways
-set table_banks [find_macros fakeram_256x128 *way*]
+set table_banks [find_macros fakeram_256x128 *way* 0]
 set ways [expr {[llength $table_banks] / 2}]
 set row_left [expr {$core_left + ($core_width - $ways * $pair_width) / 2.0}]
 set row_y    [on_track [expr {$core_top - $bank_height}]]
@@ -100,20 +104,23 @@ foreach bank $table_banks {
     lappend way_banks($way) $bank
 }
 foreach way [lsort -integer [array names way_banks]] {
+    if {[llength $way_banks($way)] != 2} {
+        error "floorplan: way $way has banks $way_banks($way)"
+    }
     lassign $way_banks($way) low high
     place_pair $low $high [expr {$row_left + $way * $pair_width}] $row_y
 }
 puts [format "North row: %d ways, %.2f um wide" $ways [expr {$ways * $pair_width}]]
 
 # West and east columns: packet buffers
-lassign [find_macros fakeram_256x128 *encap*] low high
+lassign [find_macros fakeram_256x128 *encap* 2] low high
 place_pair $low $high $core_left [on_track $core_bottom]
-lassign [find_macros fakeram_256x128 *decap*] low high
+lassign [find_macros fakeram_256x128 *decap* 2] low high
 place_pair $low $high [expr {$core_right - $pair_width}] [on_track $core_bottom]
 
 # Centre pair: hub and age banks over the table engine
-set hub [find_macros fakeram_256x64 *]
-set age [find_macros fakeram7_256x32 *]
+set hub [find_macros fakeram_256x64 * 1]
+set age [find_macros fakeram7_256x32 * 1]
 set centre_width [expr {16.720 + $channel + 8.360}]
 set centre_gap   12.000
 place_pair $hub $age \

@@ -26,10 +26,10 @@ foreach group {ib_tx eth_rx eth_tx ib_rx} {
 puts "Pins: [llength $south_pins] on the south edge"
 
 # Spread between the two buffer columns
-set block    [ord::get_db_block]
-set dbu      [$block getDbUnitsPerMicron]
-set core     [$block getCoreArea]
-set core_mid [expr {([$core xMin] + [$core xMax]) / 2}]
+set block       [ord::get_db_block]
+set dbu         [$block getDbUnitsPerMicron]
+set core        [$block getCoreArea]
+set core_mid    [expr {([$core xMin] + [$core xMax]) / 2}]
 set south_left  [$core xMin]
 set south_right [$core xMax]
 foreach inst [$block getInsts] {

@@ -50,10 +50,22 @@ check_placement -verbose
 global_connect
 
 # =============================================================================
+# Power grid
+# =============================================================================
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# The platform gives M8 and M9 no resistance, which stops the analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+estimate_parasitics -placement
+analyze_power_grid -net VDD
+
+# =============================================================================
 # Reports
 # =============================================================================
 
-estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -digits 1
 report_worst_slack -max -digits 1
