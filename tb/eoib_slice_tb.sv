@@ -2028,9 +2028,9 @@ module eoib_slice_tb;
       for (int w = 0; w < WAYS; w++)
         table_read(9'd511, w);
 
-      // Lookups hit every way of an index in each bank
-      for (int i = 0; i < WAYS; i++) begin
-        station s = new_station(8'd2, 740 + i, 130);
+      // Lookups hit every way of two neighbouring addresses in each bank
+      for (int i = 0; i < 4 * WAYS; i++) begin
+        station s = new_station(8'd2, 740 + i, ((i / WAYS) % 2) * 256 + 130 + i / (2 * WAYS));
         row.push_back(s);
         table_write(s);
       end
@@ -2038,6 +2038,8 @@ module eoib_slice_tb;
         send_to(full[i], 60);
       foreach (row[i])
         send_to(row[i], 60);
+      for (int w = 0; w < WAYS; w++)
+        table_read(9'd387, w);
 
       // Request forms: GRH, trailing bytes, wrong keys, short operands, bad ICRC
       r = new_request(OP_REG_READ);
@@ -2094,10 +2096,11 @@ module eoib_slice_tb;
       send_from(new_station(8'd1, 733, 91), 40);
       check_counters();
 
-      // Writing any value clears a counter
-      for (int a = REG_ENCAP_PACKETS; a <= REG_AGED_OUT; a++)
+      // Writing any value clears that counter alone
+      for (int a = REG_ENCAP_PACKETS; a <= REG_AGED_OUT; a++) begin
         reg_write(a, 32'hFFFFFFFF);
-      check_counters();
+        check_counters();
+      end
     endtask
 
     // --------------------------------------------------------------------------
@@ -2107,6 +2110,14 @@ module eoib_slice_tb;
       bytes_t      p;
       ib_header    h;
       mgmt_request r;
+
+      // A bad minimal frame with good ones behind it, whose verdicts queue
+      // up behind its own when eth_tx stalls
+      p = packet_from(spare, make_frame(unknown_mac(), spare.mac, 14));
+      p[40] = p[40] ^ 8'h01;
+      send_packet(p);
+      repeat (4)
+        send_from(s, 14);
 
       // ICRC over the payload, then over the ICRC itself
       p = packet_from(spare, make_frame(unknown_mac(), spare.mac, 80));
@@ -2313,6 +2324,7 @@ module eoib_slice_tb;
       int          present = 0;
       int          absent = 0;
       station      k;
+      station      first;
       mgmt_request waiting [$];
       bit [31:0]   value;
 
@@ -2389,20 +2401,23 @@ module eoib_slice_tb;
         fail("the burst never filled the learn queue");
       check_counters();
 
-      // A station that moves A, B, A while its learns wait in the queue
+      // A station that moves A, B, A while its learns wait in the queue. B
+      // holds a subset of the bits of A, so that the two older learns merged
+      // would also read as A.
       k = new_station(8'd1, 1500, 200);
+      first = new_station(8'd1, 1500, 200);
       for (int i = 0; i < 60; i++)
         send_to(targets[i % 16], 14);
       for (int i = 0; i < 5; i++)
         send_from(new_station(8'd1, 1510 + i, 120 + i), 14);
       send_from(k, 14);
-      k.lid  = k.lid + 16'h0100;
-      k.qpn  = k.qpn + 24'h000100;
-      k.qkey = k.qkey + 32'h00000100;
+      k.lid  = first.lid & 16'hFF00;
+      k.qpn  = first.qpn & 24'hFFFF00;
+      k.qkey = first.qkey & 32'hFFFFFF00;
       send_from(k, 14);
-      k.lid  = k.lid - 16'h0100;
-      k.qpn  = k.qpn - 24'h000100;
-      k.qkey = k.qkey - 32'h00000100;
+      k.lid  = first.lid;
+      k.qpn  = first.qpn;
+      k.qkey = first.qkey;
       send_from(k, 14);
       quiesce();
       table_read(k.index(), 0);
