@@ -2403,24 +2403,27 @@ module eoib_slice_tb;
 
       // A station that moves A, B, A while its learns wait in the queue. B
       // holds a subset of the bits of A, so that the two older learns merged
-      // would also read as A.
-      k = new_station(8'd1, 1500, 200);
-      first = new_station(8'd1, 1500, 200);
-      for (int i = 0; i < 60; i++)
-        send_to(targets[i % 16], 14);
-      for (int i = 0; i < 5; i++)
-        send_from(new_station(8'd1, 1510 + i, 120 + i), 14);
-      send_from(k, 14);
-      k.lid  = first.lid & 16'hFF00;
-      k.qpn  = first.qpn & 24'hFFFF00;
-      k.qkey = first.qkey & 32'hFFFFFF00;
-      send_from(k, 14);
-      k.lid  = first.lid;
-      k.qpn  = first.qpn;
-      k.qkey = first.qkey;
-      send_from(k, 14);
-      quiesce();
-      table_read(k.index(), 0);
+      // would also read as A. Each round queues nine operations, which moves
+      // A on by one slot, so over eight rounds it waits in every slot.
+      for (int round = 0; round < 8; round++) begin
+        k     = new_station(8'd1, 1500 + round, 200 + round);
+        first = new_station(8'd1, 1500 + round, 200 + round);
+        for (int i = 0; i < 60; i++)
+          send_to(targets[i % 16], 14);
+        for (int i = 0; i < 5; i++)
+          send_from(new_station(8'd1, 1520 + 8 * round + i, 120 + 8 * round + i), 14);
+        send_from(k, 14);
+        k.lid  = first.lid & 16'hFF00;
+        k.qpn  = first.qpn & 24'hFFFF00;
+        k.qkey = first.qkey & 32'hFFFFFF00;
+        send_from(k, 14);
+        k.lid  = first.lid;
+        k.qpn  = first.qpn;
+        k.qkey = first.qkey;
+        send_from(k, 14);
+        quiesce();
+        table_read(k.index(), 0);
+      end
       send_to(k, 60);
       check_counters();
     endtask
