@@ -112,3 +112,51 @@ check_floorplan_cases: $(BLOCK_DIR)/3_place.odb
 
 clean_layout:
 	rm -rf $(BLOCK_DIR)/stamps $(BLOCK_DIR)/2_*.odb $(BLOCK_DIR)/3_*.odb
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+# Each step runs even after another has failed, so that one run reports all
+# of them. The last line counts the steps in the form test runners use.
+CI_DIR   := build/ci
+CI_STEPS := function cells cells_bad place floorplan_check floorplan_cases early four_state four_state_bad
+
+ci_function:
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+ci_cells: synth
+	$(MAKE) --no-print-directory check-cells
+
+ci_cells_bad:
+	$(MAKE) --no-print-directory check-cells-bad
+
+ci_place: place
+
+ci_floorplan_check: place
+	$(MAKE) --no-print-directory check_floorplan
+
+ci_floorplan_cases: place
+	$(MAKE) --no-print-directory check_floorplan_cases
+
+ci_early: place
+	signoff run signoff/$(BLOCK).toml --early $(BLOCK_DIR)/3_place.odb --out $(CI_DIR)/early
+
+ci_four_state:
+	python3 scripts/four_state_sim.py --out $(CI_DIR)/four_state
+
+# A copy of the RTL with one control register's reset removed must fail
+ci_four_state_bad:
+	! python3 scripts/four_state_sim.py --spoiled --out $(CI_DIR)/four_state_bad
+
+.PHONY: ci $(addprefix ci_,$(CI_STEPS))
+ci:
+	@mkdir -p $(CI_DIR); passed=0; failed=0; missed=""; \
+	for step in $(CI_STEPS); do \
+	    echo "=== ci: $$step"; \
+	    if $(MAKE) --no-print-directory ci_$$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
