@@ -94,7 +94,7 @@ proc place_pair {left right x y} {
     place_macro -macro_name $right -location [list [expr {$x + $left_width + $::channel}] $y] -orientation R0
 }
 
-# North row: table ways
+# North row of table ways
 set table_banks [find_macros fakeram_256x128 *way* 0]
 set ways [expr {[llength $table_banks] / 2}]
 set row_left [expr {$core_left + ($core_width - $ways * $pair_width) / 2.0}]
@@ -112,13 +112,13 @@ foreach way [lsort -integer [array names way_banks]] {
 }
 puts [format "North row: %d ways, %.2f um wide" $ways [expr {$ways * $pair_width}]]
 
-# West and east columns: packet buffers
+# Packet buffer columns, west and east
 lassign [find_macros fakeram_256x128 *encap* 2] low high
 place_pair $low $high $core_left [on_track $core_bottom]
 lassign [find_macros fakeram_256x128 *decap* 2] low high
 place_pair $low $high [expr {$core_right - $pair_width}] [on_track $core_bottom]
 
-# Centre pair: hub and age banks over the table engine
+# Hub and age banks over the table engine
 set hub [find_macros fakeram_256x64 * 1]
 set age [find_macros fakeram7_256x32 * 1]
 set centre_width [expr {16.720 + $channel + 8.360}]

@@ -29,7 +29,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M5 straps repeat every 5.4 um, so every 10 um macro channel (6 um of rows
 # inside the keep-outs) holds a whole VDD and VSS pair over its rails. M6 and
-# M7 are twice as dense as first planned: with them at 10.8 and 21.6 um, the
+# M7 are twice as dense as first planned. With them at 10.8 and 21.6 um, the
 # XOR trees of the ICRC units dropped 14% at the slow corner, against 8% now.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 # =============================================================================
-# South edge: the port adapter's bit order
+# South edge in the port adapter's bit order
 # =============================================================================
 
 set south_pins {}
@@ -56,7 +56,7 @@ foreach bterm $south_pins {
 }
 
 # =============================================================================
-# West edge: clocks, resets and scan, clk at mid-height
+# West edge, clk at mid-height
 # =============================================================================
 
 # Pins above clk are listed upwards and pins below it downwards.

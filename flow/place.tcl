@@ -13,7 +13,8 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # scan_en reaches every scan flop. Without a fanout limit, repair strings its
-# buffers into one chain across the die (2.8 ns); with it, they form a tree.
+# buffers into one chain across the die (2.8 ns). With the limit they form a
+# tree.
 set_max_fanout 20 [current_design]
 
 # =============================================================================

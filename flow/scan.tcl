@@ -2,9 +2,8 @@
 # scan.tcl  Scan flop replacement and chain stitching
 # -----------------------------------------------------------------------------
 
-# The flow's own DFT commands are not used on this kit: they map falling-edge
-# flops wrongly and leave chains that change clock, so both steps work on the
-# database directly.
+# The flow's own DFT commands map falling-edge flops wrongly on this kit and
+# leave chains that change clock, so both steps work on the database directly.
 
 set scan_chains    16
 set scan_ref_chain 15

@@ -209,7 +209,7 @@ foreach inst $macros {
 result orientation [expr {[llength $bad] == 0}] \
     [expr {[llength $bad] ? "pin edge not across a 10 um channel from its partner: [join $bad ", "]" : "every pin edge faces its partner across 10 um"}]
 
-# Groups: north row, flush columns, centre pair
+# Macro groups
 set bad {}
 set core_mid [expr {([$core xMin] + [$core xMax]) / 2}]
 foreach inst $macros {
@@ -232,7 +232,7 @@ foreach inst $macros {
 result macro_groups [expr {[llength $bad] == 0}] \
     [expr {[llength $bad] ? "out of its group: [join $bad ", "]" : "north row, west and east columns, centre pair"}]
 
-# Keep-outs: a 2 um halo on every macro, clear of rows and cells
+# 2 um halos clear of rows and cells
 set bad {}
 set halo [expr {2 * $dbu}]
 foreach inst $macros {
@@ -279,7 +279,7 @@ proc pin_box {bterm} {
     return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# South: the port adapter's order, west to east
+# South edge in the adapter's order
 set expected {}
 set missing {}
 foreach group {ib_tx eth_rx eth_tx ib_rx} {
@@ -340,7 +340,7 @@ result south_pins [expr {[llength $missing] == 0 && [llength $off_edge] == 0 && 
      order [expr {$order eq $expected ? "as the adapter" : "wrong"}], from [microns $first_x] to [microns $last_x] um\
      between columns at [microns $west_limit] and [microns $east_limit] um"
 
-# West: clocks, resets and scan, clk at mid-height
+# West edge, clk at mid-height
 set west {clk rst_n ref_clk ref_rst_n test_mode scan_en}
 for {set chain 0} {$chain < 16} {incr chain} {
     lappend west scan_in\[$chain\] scan_out\[$chain\]
