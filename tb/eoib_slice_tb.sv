@@ -2270,7 +2270,7 @@ module eoib_slice_tb;
       ib_idle_percent       = 5;
       for (int i = 0; i < 300; i++) begin
         sizes_pair(random_range(14, 300), remotes);
-        if (i % 40 == 7) begin
+        if (i % 10 == 7) begin
           mgmt_request r = new_request(OP_HUB_READ);
           r.operands[0] = 8'd1;
           post(r);
