@@ -191,18 +191,25 @@ def main():
     parser.add_argument("--replace", action="append", default=[], type=Path,
                         help="a copy of an RTL file to simulate in place of the file of that name")
     parser.add_argument("--spoiled", action="store_true",
-                        help=f"remove the tvalid reset of a copy of {SPOILED_FILE}; passes only if the check fails")
+                        help=f"run on a copy of {SPOILED_FILE} without its tvalid reset; exits 1 only when the check "
+                             "finds that, and 0 otherwise, a tool error included")
     arguments = parser.parse_args()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
 
+    # The spoiled run is used behind '!', so only the expected failure may
+    # give a nonzero status. A run that could not complete shows nothing.
     if arguments.spoiled:
-        copy = spoil(out / "spoiled")
-        found = simulate(out / "spoiled", arguments.replace + [copy])
+        try:
+            copy = spoil(out / "spoiled")
+            found = simulate(out / "spoiled", arguments.replace + [copy])
+        except SystemExit:
+            print(f"four_state: the run on the spoiled {SPOILED_FILE} did not complete")
+            sys.exit(0)
         passed = report(found)
         caught = not passed and any(name in ("eth_tx_tvalid", "ib_tx_tvalid") for name, _, _ in found["unknown"])
         print(f"four_state: spoiled {SPOILED_FILE} {'caught' if caught else 'NOT caught'}")
-        sys.exit(0 if caught else 1)
+        sys.exit(1 if caught else 0)
 
     sys.exit(0 if report(simulate(out, arguments.replace)) else 1)
 
