@@ -123,7 +123,7 @@ CI_DIR   := build/ci
 CI_STEPS := function cells cells_bad place floorplan_check floorplan_cases early four_state four_state_bad
 
 ci_function:
-	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
 
 ci_cells: synth
 	$(MAKE) --no-print-directory check-cells
