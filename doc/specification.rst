@@ -8,7 +8,7 @@ EoIB Gateway Forwarding Slice: Specification
 The slice ``eoib_slice`` joins one 200 GbE MAC to the InfiniBand fabric. The
 fabric I/O gateway carries eight slices, one for each 200 GbE port. Each is a
 flat hardened block on ASAP7 that runs at 1.0 GHz and holds about 50,000
-standard cells and 22 SRAM macros.
+standard cells and 18 SRAM macros.
 
 In the transmit direction the encapsulator takes Ethernet frames from the
 MAC, looks up the destination {virtual hub, MAC} in the MAC table, and sends
@@ -132,11 +132,15 @@ itself takes two beats on ``eth_rx_`` (32 and 28 bytes). Four beats hold up to
 carries 40 more bytes of GRH, so at ``L`` = 60 it takes five beats.
 
 The lookup and the bank schedule (section 5.4) set a slot of three cycles per
-frame. A frame whose packet has ``n`` beats therefore takes the larger of 3
-and ``n`` cycles, in both directions, while the outputs accept. The
-``workload`` run sends unicast hits of length 60 in both directions at once
-with learning on and prints ``FIGURE encap_cycles_per_frame`` and
-``FIGURE decap_cycles_per_frame``, each limited to 3.
+frame. The ``ib_rx_`` buffer starts at most one packet per slot, so that the
+decapsulator asks for at most one hub read and one learn in each. A frame
+whose packet has ``n`` beats therefore takes the larger of 3 and ``n`` cycles,
+in both directions, while the outputs accept. Packets of ``tuser`` lengths 14
+to 28 have two beats, so a stream of them holds ``ib_rx_tready`` low part of
+the time. The ``workload`` run sends unicast hits of length 60 in both
+directions at once with learning on and prints ``FIGURE
+encap_cycles_per_frame`` and ``FIGURE decap_cycles_per_frame``, each limited
+to 3.
 
 4.2 Line Rate
 -------------
@@ -178,12 +182,13 @@ single read of every block at once and is word-parallel across the ways.
 Section 4.1 of the same work gives the use made of it here, address filtering
 in a LAN bridge.
 
-The table has ``WAYS`` ways (8) of 512 entries, 4,096 entries in all. The 9-bit
+The table has ``WAYS`` ways (6) of 512 entries, 3,072 entries in all. The 9-bit
 index is a fold of the 56-bit key {hub, MAC}. Index bit 8 selects one of the
 two 256x128 banks of each way, and bits 7:0 address it. An entry is 128 bits
 (hub, MAC, LID, QPN and Q_Key), and LID 0 marks it empty. One 256x32 bank
-holds a 2-bit age counter for each entry. The 16 entries that share an address
-(two banks of eight ways) fill its 32 bits exactly. One 256x64 bank holds the
+holds a 2-bit age counter for each entry. The 12 entries that share an address
+(two banks of six ways) take bits 23:0 of its word, and bits 31:24 are unused.
+One 256x64 bank holds the
 virtual hub table (multicast LID, P_Key and Q_Key). Field layouts and the
 index function are given in the interface specification, section 4.1.
 
@@ -217,7 +222,7 @@ which the approved list removes (section 13), so the AND reduces through
 3-input stages (56, 19, 7, 3, 1), four levels. The path is therefore six gate
 levels deep, about 110 ps a level with its wire. The slack at the SS corner
 comes from the sign-off timing run in mode ``func`` and is an estimate, since
-it rests on the abstract macro model. The eight-way select is the next cycle.
+it rests on the abstract macro model. The six-way select is the next cycle.
 
 5.3 Bank Arbitration
 --------------------
@@ -236,9 +241,9 @@ in the interface specification, section 4.2.
 ------------------
 
 A single-port bank gives three accesses in a three-cycle slot. At full rate
-each direction brings one frame per slot: a lookup from the encapsulator, and
-a hub read and at most one learn from the decapsulator. The accesses that each
-bank serves in one slot are given in the following table.
+each direction brings one frame per slot, a lookup from the encapsulator and a
+hub read and at most one learn from the decapsulator (section 4.1). The
+accesses that each bank serves in one slot are given in the following table.
 
 =============== ====== ======== ===== ============ ========== ==============
 Bank            Lookup Hub read Learn Learn entry  Learn age  Worst case
@@ -261,6 +266,12 @@ queue. The ``workload`` run checks that no learn is dropped at full rate, and
 the ``learn_queue`` run fills the queue with distinct sources and checks the
 drop count.
 
+A hub read takes the hub bank ahead of a lookup that asks for it in the same
+cycle. The lookup's hub entry is then read one cycle later, straight into the
+lookup result, so the lookup latency does not change. The engine takes the hub
+bank only in a cycle with neither access, which leaves it one cycle in each
+slot for management and initialization.
+
 5.5 Aging
 ---------
 
@@ -276,7 +287,7 @@ clears entries, once in several million cycles.
 6. Memories
 ===========
 
-All 22 macros are the kit's abstract single-port SRAMs, each behind a wrapper.
+All 18 macros are the kit's abstract single-port SRAMs, each behind a wrapper.
 Their clock-to-output of 218 ps comes from a typical-only view, so every
 figure that rests on them is an estimate. They are listed in the following
 table with their sizes from the kit's LEF and the power taken for the IR
@@ -286,11 +297,11 @@ analysis.
 Use                 Macro               Count Size (um)       Area (um2) Total      Power
                                                               each       (um2)      (mW)
 =================== =================== ===== =============== ========== ========== =======
-MAC table ways      ``fakeram_256x128`` 16    16.72 x 84      1,404.48   22,471.68  48
+MAC table, 6 ways   ``fakeram_256x128`` 12    16.72 x 84      1,404.48   16,853.76  36
 Packet buffers      ``fakeram_256x128`` 4     16.72 x 84      1,404.48   5,617.92   12
 Virtual hub table   ``fakeram_256x64``  1     16.72 x 42      702.24     702.24     2
 Age counters        ``fakeram7_256x32`` 1     8.36 x 42       351.12     351.12     2
-Total                                   22                               29,142.96  64
+Total                                   18                               23,525.04  52
 =================== =================== ===== =============== ========== ========== =======
 
 Every signal pin of a macro lies on one long edge (84 um, or 42 um for the
@@ -299,19 +310,24 @@ small banks), on M4.
 7. Sizing by WAYS
 =================
 
-The number of ways (parameter ``WAYS``) moves the size most. It is planned at
-8, and 6 to 8 are accepted after trial synthesis. Each way removed takes out
-two 256x128 banks and 512 entries, and the age word then uses 4 bits fewer.
-The effect on the floorplan is given in the following table, with the
-standard cells held at about 9,000 um2 (section 8.1).
+The number of ways (parameter ``WAYS``) moves the size most. The plan started
+from 8 ways, 4,096 entries and 22 macros, and accepted 6 to 8 after trial
+synthesis. Each way removed takes out two 256x128 banks, 512 entries and 4
+bits of the age word. A way holds little logic besides its banks, so the
+trial synthesis gave 53,246 cells at 8 ways and 51,593 at 6 (*Run record:
+trial synthesis and choice of WAYS*). Six ways come nearest to the planned
+50,000 placed cells, and ``WAYS`` is 6. The effect on the floorplan is given in
+the following table, with the standard cells held at the planned 9,000 um2
+(section 8.1). The rows for 7 and 8 ways are the alternatives that were
+considered.
 
 ===== ======= ====== =========== ================= ==========
 WAYS  Entries Macros Macro area  Core W x H (um)   North row
                      (um2)                         (um)
 ===== ======= ====== =========== ================= ==========
-8     4,096   22     29,143      383.0 x 191.5     347.5
-7     3,584   20     26,334      368.6 x 184.3     304.1
 6     3,072   18     23,525      353.7 x 176.8     260.6
+7     3,584   20     26,334      368.6 x 184.3     304.1
+8     4,096   22     29,143      383.0 x 191.5     347.5
 ===== ======= ====== =========== ================= ==========
 
 8. Floorplan
@@ -321,27 +337,31 @@ WAYS  Entries Macros Macro area  Core W x H (um)   North row
 -----------
 
 The outline is a 2:1 rectangle at 52% starting utilization, counted over the
-macros and the standard cells together. The standard cells are taken at
-50,000 cells of about 0.18 um2 each, 9,000 um2. At 8 ways:
+macros and the standard cells together. The standard cells are planned at
+50,000 cells of about 0.18 um2 each, 9,000 um2. At 6 ways:
 
 .. code-block:: text
 
-   core area = (29,143 + 9,000) / 0.52 = 73,352 um2
-   height    = sqrt(73,352 / 2)        = 191.5 um
-   width     = 2 x 191.5               = 383.0 um
+   macro area = 16 x 1,404.48 + 702.24 + 351.12  = 23,525 um2
+   core area  = (23,525 + 9,000) / 0.52          = 62,548 um2
+   height     = sqrt(62,548 / 2)                 = 176.8 um
+   width      = 2 x 176.8                        = 353.7 um
 
-Rounded to 383 um by 192 um the core is at 51.9%. The same arithmetic gives
-368.6 by 184.3 um at 7 ways and 353.7 by 176.8 um at 6 ways. An outline sized
-for 8 ways would leave 6 ways at 44%, so the outline is recomputed from each
-synthesis until ``WAYS`` is settled and fixed at RTL freeze. The floorplan
-script finds the macros by query and places them from the die size, so it
-holds at any ``WAYS``. The floorplan run reports the utilization, and the CI
-floorplan check holds it to 52%.
+The same arithmetic gives 368.6 by 184.3 um at 7 ways and 383.0 by 191.5 um at
+8 ways. An outline sized for 8 ways would leave 6 ways at 44%, so the outline
+is recomputed from each synthesis and fixed at RTL freeze. The macros take
+23,525 um2 of the 62,548 um2, which leaves 39,023 um2 for the standard cells,
+about four times their area. The space is needed for the fold-back of both
+datapaths (section 8.4), the channels and the buffering of the pin fields.
 
-The macros take 29,143 um2 of the 73,352 um2, which leaves 44,209 um2 for the
-standard cells, about five times their area. The space is needed for the
-fold-back of both datapaths (section 8.4), the channels and the buffering of
-the pin fields.
+The floorplan script applies the same rule to the area of the synthesized
+cells, before scan insertion and repair. It rounds the core height to whole
+rows of 0.270 um and adds margins of 2.16 um at the top and bottom and
+4.32 um at the sides, so that the die is 2:1 as well. For a WAYS 6 netlist of
+7,359 um2 of cells the floorplan run gave a core of 344.52 by 172.26 um and a
+die of 353.16 by 176.58 um, at 52.0%. The CI floorplan check holds the
+utilization to 52% within one point. The script finds the macros by query and
+places them from the core size, so it holds at any ``WAYS``.
 
 8.2 Macro Groups
 ----------------
@@ -349,26 +369,31 @@ the pin fields.
 The macros form four groups. Within each pair the two banks face each other
 with their pin edges across a 10 um channel. A way pair is therefore
 16.72 + 10 + 16.72 = 43.44 um wide and 84 um tall, and its channel holds the
-way's bank select, comparator and result registers. The groups are given in
-the following table.
+way's bank select, comparator and result registers. Every macro has a 2 um
+halo. The groups are given in the following table.
 
 ================ ==================================== ====================================== =================
 Group            Position                             Contents                               Size (um)
 ================ ==================================== ====================================== =================
-North row        Along the north edge                 Ways 0 to 7                            347.5 x 84
-Centre pair      Under the north row, at mid-width    Age and hub banks, pins facing         42 tall
+North row        Along the north edge, centred        Ways 0 to 5, west to east              260.6 x 84
+Centre pair      12 um under the north row, centred   Hub and age banks, pins facing         35.1 x 42
                                                       ``table_engine``
-West column      West edge, under the north row       Encapsulator's buffer pair             43.4 x 84
-East column      East edge, under the north row       Decapsulator's buffer pair             43.4 x 84
+West column      South-west corner                    Encapsulator's buffer pair             43.4 x 84
+East column      South-east corner                    Decapsulator's buffer pair             43.4 x 84
 ================ ==================================== ====================================== =================
 
-The north row leaves 35.5 um of the 383.0 um width at 8 ways. The north row
-and a column stack to 168 um, which leaves 23.5 um of the core height below
-the columns at 8 ways, 16.3 um at 7 and 8.8 um at 6. The age and hub banks are
-kept out of the north row. With their channel they would bring it to 382.6 um
-of the 383.0 um width, and their pins would face the back of a neighbouring
-bank. Whether every macro is legal and no macro pin faces another macro is
-shown by the floorplan run and the CI floorplan check.
+A column and the end way of the north row overlap in x when the core is
+narrower than six way pairs and two columns, 347.5 um. The core must then be
+taller than a column and the row, 168 um, and 172 um keeps their halos apart.
+The outline of the floorplan run is such a case. Its west column and way 0
+overlap by 1.5 um in x and are 4.22 um apart, which leaves 0.22 um between the
+halos, less than a row.
+
+The hub and age banks stay out of the north row. At 8 ways they did not fit
+there, and their pins would face the back of a neighbouring bank. In the
+centre their pins face ``table_engine``. Whether every macro is legal and no
+macro pin faces another macro is shown by the floorplan run and the CI
+floorplan check.
 
 8.3 Pins
 --------
@@ -377,34 +402,34 @@ The stream ports sit on the south edge in the port adapter's bit order, and
 the clocks, resets and test ports on the west edge. The pin groups are given
 in the following table, from west to east on the south edge.
 
-=========== ======= ======= =========================================================
-Group       Edge    Signals Content
-=========== ======= ======= =========================================================
-``ib_tx_``  south   292     ``tdata``, ``tkeep``, ``tlast``, ``tuser[0]``, ``tvalid``, ``tready``
-``eth_rx_`` south   313     ``tdata``, ``tkeep``, ``tlast``, ``tuser[21:0]``, ``tvalid``, ``tready``
-``eth_tx_`` south   292     ``tdata``, ``tkeep``, ``tlast``, ``tuser[0]``, ``tvalid``, ``tready``
-``ib_rx_``  south   291     ``tdata``, ``tkeep``, ``tlast``, ``tvalid``, ``tready``
-Clocks,     west    38      ``clk``, ``rst_n``, ``ref_clk``, ``ref_rst_n``, ``test_mode``,
-test                        ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
-=========== ======= ======= =========================================================
+=========== ======= ===== ======= =========================================================
+Group       Edge    Layer Signals Content
+=========== ======= ===== ======= =========================================================
+``ib_tx_``  south   M5    292     ``tdata``, ``tkeep``, ``tlast``, ``tuser[0]``, ``tvalid``, ``tready``
+``eth_rx_`` south   M5    313     ``tdata``, ``tkeep``, ``tlast``, ``tuser[21:0]``, ``tvalid``, ``tready``
+``eth_tx_`` south   M5    292     ``tdata``, ``tkeep``, ``tlast``, ``tuser[0]``, ``tvalid``, ``tready``
+``ib_rx_``  south   M5    291     ``tdata``, ``tkeep``, ``tlast``, ``tvalid``, ``tready``
+Clocks,     west    M4    38      ``clk``, ``rst_n``, ``ref_clk``, ``ref_rst_n``, ``test_mode``,
+test                              ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+=========== ======= ===== ======= =========================================================
 
-The south edge carries 1,188 signals between the two columns, a span of
-383.0 - 2 x 43.4 = 296.1 um at 8 ways (266.8 um at 6). That is 0.249 um per
-pin, about seven M3 tracks (0.036 um) or five M5 tracks (0.048 um), so the
-vertical layers can hold the field. The bit order within each group is given
-in the interface specification, section 8. The pin check of the CI floorplan
-script holds the edges and the count.
+The 1,188 south signals are spread evenly between the two columns, 2 um clear
+of each, and snapped to the M5 tracks (0.048 um). The span is
+353.7 - 2 x (43.44 + 2) = 262.8 um in the planned outline and 253.4 um in that
+of the floorplan run, about 0.21 um or four tracks a pin. The bit order within
+each group is given in the interface specification, section 8. The pin check
+of the CI floorplan script holds the edges, the order and the count.
 
 8.4 Fold-Back
 -------------
 
 Every wide bus enters and leaves on the south edge, so both datapaths fold
 back on themselves. The encapsulator runs in the west half, from ``eth_rx_``
-up to the lookup under the north row, then to its buffer in the west column
-and down to ``ib_tx_``. The decapsulator mirrors it in the east half, from
-``ib_rx_`` to its buffer in the east column, through the parser and rotator,
-and down to ``eth_tx_``. ``table_engine``, the way select and ``mgmt`` sit in
-the centre under the north row. The clock enters on the west edge at
+up to the lookup under the north row, then back down to its buffer in the
+west column and out on ``ib_tx_``. The decapsulator mirrors it in the east
+half, from ``ib_rx_`` to its buffer in the east column, through the parser and
+rotator, and out on ``eth_tx_``. ``table_engine``, the way select and ``mgmt``
+sit in the centre under the north row. The clock enters on the west edge at
 mid-height. Signals are routed on M1 to M7, and M8 and M9 carry only power.
 
 9. Clocks
@@ -444,27 +469,29 @@ follow and give the domain's active-high ``rst``. The assertion of ``rst`` is
 therefore timed as an ordinary ``clk`` path. Control registers reset
 synchronously from ``rst``, and each ingress ``tready`` is the registered ready
 gated by the same ``rst``, so a port and the logic behind it always agree on
-whether a beat was taken. Beat data is not reset. The sequence after ``rst_n``
-is given in the following table, in ``clk`` edges after the change at the pin.
+whether a beat was taken. Beat data is not reset. The sequence around
+``rst_n`` is given in the following table. Edges are counted from the change
+at the pin, the first rising edge of ``clk`` after it being edge 1, and the
+last column applies with ``test_mode`` set (section 11).
 
-==================== ===================== ==========================================
-Event                Edge                  Effect
-==================== ===================== ==========================================
-``rst_n`` falls      0                     Capture flops assert at once
-``rst`` rises        2 (or 3)              Ingress ``tready`` falls at once
-``rst_n`` rises      0                     Capture flops release at the next edge
-``rst`` falls        4 (or 5)              Table initialization starts
-Initialization ends  256 after ``rst``     Ingress ``tready`` may rise
-                     falls
-==================== ===================== ==========================================
+======================= ============ ============ ==========================================
+Event                   Edge         Test mode    Effect
+======================= ============ ============ ==========================================
+``rst_n`` falls                                   Capture flops assert at once
+``rst`` rises           2            2            Ingress ``tready`` is low after this edge
+``rst_n`` rises                                   Capture flops release at edges 1 and 2
+``rst`` falls           4            2            Table initialization starts, 256 cycles
+First transfer          262          260          Ingress ``tready`` is high through the
+                                                  ready registers
+======================= ============ ============ ==========================================
 
-The later edge in brackets applies when the pin changes close to an edge.
-Beats transferred before ``rst`` rises are accepted and then lost with the
-frame that the reset cuts, and the port adapter restarts at a frame boundary
-(interface specification, section 7). After ``rst_n`` each egress sends one
-closing beat, so that a frame cut off by the reset ends as bad downstream. The
-``reset_core`` run applies ``rst_n`` alone in mid-traffic in both directions
-and makes an access in the first cycle after it ends.
+A beat transferred at edge 1 or 2 after ``rst_n`` falls is accepted and then
+lost with the frame that the reset cuts, and the port adapter restarts at a
+frame boundary (interface specification, section 7). After ``rst_n`` each
+egress sends one closing beat, so that a frame cut off by the reset ends as
+bad downstream. The ``reset_core`` run applies ``rst_n`` alone in mid-traffic
+in both directions, once with ``test_mode`` set, and makes an access in the
+first cycle after it ends.
 
 A reset of ``ref_clk`` alone stops the ticks, so aging pauses. It can add one
 tick, because the toggle flip-flop returns to 0. The ``reset_ref`` run covers
@@ -494,15 +521,16 @@ a pattern through every chain.
 12. Power Grid and IR Drop
 ==========================
 
-The grid has rails on M1 and M2, sparse straps on M5 and M6, and a dense mesh
-on M8 and M9 fed from the chip's bumps. The macros' M4 supply pins are strapped
-on M5. The strap pitches are chosen in the power-grid run, which must leave
-the pin access into the 10 um macro channels free.
+The grid has rails on M1 and M2, straps on M5 and M6 every 5.4 um and on M7
+every 10.8 um, and a mesh on M8 and M9 every 10.8 um, whose M9 stripes are the
+block's supply pins. The 5.4 um pitch puts a whole VDD and VSS pair of M5
+straps over the rows inside every 10 um macro channel. The macros' M4 supply
+pins are strapped on M5 every 2.16 um.
 
 The static IR drop is limited to 3% on each rail, VDD and VSS. The drop is
 analysed at the typical corner, where 3% of 0.7 V is 21 mV. For this analysis
 every macro is active, at 3 mW for each 256x128 bank and 2 mW for each smaller
-macro, 64 mW in all (section 6). The standard-cell power comes from the
+macro, 52 mW in all (section 6). The standard-cell power comes from the
 activity of the ``workload`` run in the sign-off power analysis. The drop
 itself comes from the sign-off IR check, fed at the chip's bump points on
 M9, which are chosen with the power-grid run. Integration notes give how the
