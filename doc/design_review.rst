@@ -73,15 +73,17 @@ without the fix.
        in a core that could be 372 um wide.
      - serious
      - Both banks moved to the centre under the north row, pins facing
-       ``table_engine``. The north row is 347.5 um at 8 ways.
+       ``table_engine``. The north row holds ways 0 to 5, 260.6 um wide at
+       the chosen 6 ways.
      - Floorplan run, CI floorplan check
    * - R7
      - The outline was fixed at the first synthesis, before ``WAYS`` was
        settled. At 6 ways the same outline gives 44% utilization, not 52%.
      - serious
      - Outline recomputed from each synthesis until ``WAYS`` is settled and
-       fixed at RTL freeze. Macros placed by query from the die size.
-     - Floorplan run, CI floorplan check
+       fixed at RTL freeze. Macros placed by query from the core size. With
+       ``WAYS`` at 6 the outline is sized from the 6-way netlist.
+     - Floorplan run, CI floorplan check of utilization
    * - R8
      - A synchronous reset on every register costs 3,500 to 7,500 cells,
        because no ASAP7 flop has one. Gated registers never see it, so
