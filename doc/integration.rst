@@ -13,27 +13,54 @@ in-band on the InfiniBand ingress. Its behaviour at the ports is specified in
 *EoIB Gateway Forwarding Slice: Interface*, and its budgets in
 *EoIB Gateway Forwarding Slice: Specification*.
 
-2. Hand-Off Views
-=================
+2. Build and Hand-Off Views
+===========================
 
-The views are built from the final routed database by ``make views`` and
-written under ``build/views/``. They are listed in the following table.
+The block builds from its own checkout with ``make``. The targets that exist
+are given in the following table. Products go under ``build/eoib_slice/``.
 
-============= ======================================================================
-View          Content
-============= ======================================================================
-GDS           Layout of the block. The 22 SRAMs are the kit's abstract macros,
-              which have no layout, so their cells are empty
-LEF           Abstract with outline, pins, obstructions and the M8 and M9 supply
-              pins
-Liberty       Timing model of the block, one file for each corner (SS, TT, FF)
-Netlist       Final Verilog netlist, scan included
-SPEF          Extracted parasitics, one file for each corner
-SDC           Constraints for each mode, ``func`` and ``shift``
-============= ======================================================================
+======================== ==================================================================
+Target                   Result
+======================== ==================================================================
+``make synth``           Netlist ``synth/1_synth.v``, synthesized with the approved cell list
+``make floorplan``       ``2_floorplan.odb``: outline, macros, pins, scan flops and power grid
+``make place``           ``3_place.odb`` and a layout picture of the placed block
+``make check_floorplan`` Floorplan and scan check of the placed block
+``make ci``              Function checks, cell checks, placement, floorplan checks, early
+                         sign-off and the four-state simulation, each step reported
+======================== ==================================================================
+
+The stages after placement are not yet in the Makefile. ``make cts``,
+``make route``, ``make finish`` and ``make signoff`` stop with an error, and
+``make eco`` and ``make views`` do not exist. The views are planned to be
+written by ``make views`` from the final routed database into
+``build/eoib_slice/views/``, as the following table gives. None has been built
+yet.
+
+====================================== ============================================================
+File                                   Content
+====================================== ============================================================
+``eoib_slice.gds``                     Layout of the block. The 18 SRAMs are the kit's abstract
+                                       macros, which have no layout, so their cells are empty
+``eoib_slice.lef``                     Abstract with outline, pins, obstructions and the M9 supply
+                                       pins
+``eoib_slice_slow.lib``,               Timing model of the block at SS, TT and FF
+``eoib_slice_typical.lib``,
+``eoib_slice_fast.lib``
+``eoib_slice_slow.spef`` and the same  Extracted parasitics. The kit has one extraction corner, so
+for the other corners                  the three files hold the same values
+``eoib_slice.v``                       Final Verilog netlist, scan included, without fill and taps
+``eoib_slice_func.sdc``,               Constraints for the modes ``func`` and ``shift``, with the
+``eoib_slice_shift.sdc``,              file that both read
+``eoib_slice_common.sdc``
+====================================== ============================================================
 
 Every timing figure that passes through an SRAM rests on the kit's
-typical-only macro model and is an estimate, in the Liberty view too.
+typical-only macro model and is an estimate, in the Liberty views too. The
+timing models leave out the ports' driving cells, since the chip's own drivers
+take their place. The common constraint file takes the mean clock arrival at
+the port registers from a procedure of the installed sign-off command, so the
+SDC files do not read on their own outside that installation.
 
 3. Pins
 =======
@@ -42,18 +69,19 @@ The stream pins lie on the south edge, from west to east ``ib_tx_``,
 ``eth_rx_``, ``eth_tx_`` and ``ib_rx_``, each group in the port adapter's bit
 order as the interface specification gives it in section 8. The clocks,
 resets and test pins lie on the west edge, and the clock enters at
-mid-height. The pin counts are given in the following table. The LEF gives
-each pin's layer and position.
+mid-height. The pin counts and layers are given in the following table. The
+south pins are spread evenly between the two buffer columns in the block's
+south-west and south-east corners, and the LEF gives each pin's position.
 
-================================== ======= =======
-Group                              Edge    Signals
-================================== ======= =======
-``ib_tx_``                         south   292
-``eth_rx_``                        south   313
-``eth_tx_``                        south   292
-``ib_rx_``                         south   291
-Clocks, resets, test, scan         west    38
-================================== ======= =======
+================================== ======= ===== =======
+Group                              Edge    Layer Signals
+================================== ======= ===== =======
+``ib_tx_``                         south   M5    292
+``eth_rx_``                        south   M5    313
+``eth_tx_``                        south   M5    292
+``ib_rx_``                         south   M5    291
+Clocks, resets, test, scan         west    M4    38
+================================== ======= ===== =======
 
 Signals use M1 to M7 inside the block, and M8 and M9 carry only power.
 
@@ -100,13 +128,18 @@ ingress ports.
 An ingress ``tready`` can be low in any cycle, and the adapter holds its beat
 until it is taken. At full rate the encapsulator takes at most one frame every
 three cycles, and fewer when a packet needs more beats (specification, section
-4). ``tready`` is also low while a buffer is full or draining, while the
-``clk`` domain is in reset, and for the 256 cycles of table initialization
-after it. A reset cuts any frame in progress, and beats accepted in the two or
-three cycles before the synchronized reset takes effect are lost with it. The
-adapter must therefore end a frame that the reset cut off on its own side and
-restart at a frame boundary, because the first beat accepted after the reset
-starts a frame.
+4). The ``ib_rx_`` side starts at most one packet every three cycles, so a
+stream of two-beat packets also sees ``tready`` low part of the time.
+``tready`` is also low while a buffer is full or draining, while the ``clk``
+domain is in reset, and during the table initialization after it.
+
+A reset cuts any frame in progress. Counting the first rising edge of ``clk``
+after ``rst_n`` falls as edge 1, beats transferred at edges 1 and 2 are lost
+with the frame, and ``tready`` is low from then on. After ``rst_n`` rises the
+first transfer can take place at the 262nd edge, or the 260th with
+``test_mode`` set. The adapter must therefore end a frame that the reset cut
+off on its own side and restart at a frame boundary, because the first beat
+accepted after the reset starts a frame.
 
 After ``rst_n`` each egress sends one closing beat before its first frame. It
 carries one byte (``tkeep`` 0x00000001) with ``tlast`` and ``tuser[0]`` set.
@@ -120,9 +153,9 @@ on both egress ports at all other times as well.
 6.1 Supply Pins
 ---------------
 
-The block has one supply, ``VDD`` and ``VSS``. Its supply pins are on M8 and
-M9, where the top mesh of its grid lies, and the chip connects them to its
-bumps from above.
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the M9
+stripes of its top mesh, a ``VDD`` and a ``VSS`` stripe in every 10.8 um, and
+the chip connects them to its bumps from above.
 
 6.2 Feed Points
 ---------------
