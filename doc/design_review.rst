@@ -152,6 +152,37 @@ without the fix.
        one engine operation.
      - ``mgmt``
 
+Two further faults were found by the bench after the reviews, when both
+directions first ran together. They changed the plan's bank arbitration and
+buffer behaviour, and are listed in the following table with their fixes.
+No independent review of these two changes has been made.
+
+.. list-table:: Faults found by the bench
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - No.
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - B1
+     - Each decapsulator hub read met an encapsulator lookup on the hub bank
+       and waited a cycle. The wait pushed an ``ib_rx_`` beat into the
+       buffer's banks, and draining them cost three cycles, so the
+       decapsulator ran at one frame every six cycles.
+     - serious
+     - A hub read takes the hub bank ahead of a new lookup, whose hub entry
+       is read one cycle later into its result register.
+     - ``workload``
+   * - B2
+     - With the decapsulator at full rate, two-beat packets brought learns
+       every 2.5 cycles, faster than the engine applies them, and learns
+       were dropped.
+     - minor
+     - The ``ib_rx_`` buffer starts at most one packet every three cycles.
+     - ``table_order``, ``learn_queue``
+
 The reviews could not check the bank clock skew against the way result
 registers, the strap pitches against the 10 um channels, the minimum port
 delays or the port adapter's bit order. These are settled in the design, and

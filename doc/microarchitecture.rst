@@ -11,7 +11,7 @@ synchronously from ``rst``, the active-high output of the ``clk`` domain's
 through a ``clock_gate`` whose test enable is ``scan_en``. Byte vectors keep
 byte 0 in bits 7:0, as on the ports. Shared constants and the index function
 are in ``rtl/eoib_defs.vh``. ``WAYS`` is a parameter of ``eoib_slice``,
-``mac_table`` and ``table_engine`` (default 8, range 6 to 8).
+``mac_table`` and ``table_engine`` (6 in this design, range 6 to 8).
 
 2. Data flow
 ============

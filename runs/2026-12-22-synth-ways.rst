@@ -19,8 +19,8 @@ WAYS    Cells     Cell area     Macros     Table entries
 6       51,593    30,400 um2    18         3,072
 ======  ========  ============  =========  ===================
 
-The cell area includes the macros. At WAYS 8 the standard cells take about
-7,600 um2 of it.
+The cell area includes the macros, which take 29,143 um2 at WAYS 8 and
+23,525 um2 at WAYS 6.
 
 2. Decision
 ===========
