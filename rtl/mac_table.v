@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// mac_table.v  Exact-match MAC table of WAYS ways with hub and age banks
+// mac_table.v  MAC table ways, hub bank and age bank
 // ----------------------------------------------------------------------------
 module mac_table #(
     parameter WAYS = 8
