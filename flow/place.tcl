@@ -41,6 +41,10 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
+# Setup repair against ideal clocks, ahead of the tree
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+
 # =============================================================================
 # Detailed placement
 # =============================================================================
