@@ -1,0 +1,74 @@
+==========
+Runs Table
+==========
+
+Every run that decided something is listed in the following table, failed
+ones too. Timing is at the slow corner (setup) and the fast corner (hold)
+where both were run. A blank cell was not measured in that run.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC count
+     - Area (um2)
+     - Record
+   * - Synthesis, WAYS 8
+     - Synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 36,161
+     - ``2026-12-22-synth-ways.rst``
+   * - Synthesis, WAYS 6
+     - Synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 30,400
+     - ``2026-12-22-synth-ways.rst``
+   * - Placement, 8-way trial
+     - Placement
+     - -2,799
+     - -15,405,993
+     - 
+     - 
+     - 
+     - 38,382
+     - ``2026-12-22-place.rst``
+   * - Placement, scan_en at the core period
+     - Placement
+     - -396.1
+     - -551,118
+     - 
+     - 
+     - 
+     - 32,123
+     - ``2026-12-22-place.rst``
+   * - Placement, constraints corrected
+     - Placement
+     - -54.2
+     - -1,810
+     - 
+     - 0.25% of tiles (estimate)
+     - 
+     - 32,193
+     - ``2026-12-22-place.rst``
+   * - Placement, setup repair
+     - Placement
+     - -1.4
+     - -4.3
+     - 
+     - 0.31% of tiles (estimate)
+     - 
+     - 32,194
+     - ``2026-12-22-place.rst``
