@@ -19,7 +19,7 @@ PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 export NETLIST SDC DONT_USE NUM_THREADS PLATFORM_DIR BLOCK_DIR
 
 .PHONY: all synth floorplan place cts route finish signoff check_floorplan \
-        check_floorplan_cases clean_layout FORCE
+        check_floorplan_cases clean_layout scan_shift scan_shift_bad FORCE
 
 all: place
 
@@ -114,13 +114,25 @@ clean_layout:
 	rm -rf $(BLOCK_DIR)/stamps $(BLOCK_DIR)/2_*.odb $(BLOCK_DIR)/3_*.odb
 
 # =============================================================================
+# Scan shift simulation
+# =============================================================================
+
+scan_shift: $(BLOCK_DIR)/3_place.odb
+	python3 scripts/scan_shift_sim.py --out $(BLOCK_DIR)/scan_shift
+
+# Two SI nets of chain 3 swapped in a copy of the netlist must fail
+scan_shift_bad: $(BLOCK_DIR)/3_place.odb
+	! python3 scripts/scan_shift_sim.py --spoiled --out $(BLOCK_DIR)/scan_shift_bad
+
+# =============================================================================
 # Continuous integration
 # =============================================================================
 
 # Each step runs even after another has failed, so that one run reports all
 # of them. The last line counts the steps in the form test runners use.
 CI_DIR   := build/ci
-CI_STEPS := function cells cells_bad place floorplan_check floorplan_cases early four_state four_state_bad
+CI_STEPS := function cells cells_bad place floorplan_check floorplan_cases early four_state four_state_bad \
+            scan_shift scan_shift_bad
 
 ci_function:
 	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
@@ -144,6 +156,10 @@ ci_early: place
 
 ci_four_state:
 	python3 scripts/four_state_sim.py --out $(CI_DIR)/four_state
+
+ci_scan_shift: scan_shift
+
+ci_scan_shift_bad: scan_shift_bad
 
 # A copy of the RTL with one control register's reset removed must fail
 ci_four_state_bad:

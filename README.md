@@ -27,7 +27,7 @@ The figures come from commit `d8c5697` and the runs named in the last column.
 | Port budgets | 400 ps Ethernet, 450 ps InfiniBand | constrained, `sdc` and `constrained` pass early | CI early sign-off |
 | Signal layers | M1 to M7 | floorplan check passes | `make check_floorplan` |
 
-Closed: the bench with all eleven runs, mutants, coverage, the cell-list check, placement within 5% of the period, the floorplan and scan targets at placement, and the four-state simulation. Open: clock tree, routing, GDS, the whole sign-off run, IR drop, the scan shift simulation and RTL freeze.
+Closed: the bench with all eleven runs, mutants, coverage, the cell-list check, placement within 5% of the period, the floorplan and scan targets at placement, the scan shift simulation on the placed netlist, and the four-state simulation. Open: clock tree, routing, GDS, the whole sign-off run, IR drop and RTL freeze.
 
 ## Tools
 
@@ -37,7 +37,7 @@ The project needs the installed `signoff` command, which is its sign-off: `signo
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: function checks (lock, design, bench, mutants, coverage), cell checks with their failing case, placement, floorplan and scan checks with their failing cases, early sign-off on the placed database, and the four-state simulation with its failing case. Its last line counts passed and failed steps |
+| `make ci` | The test command: function checks (lock, design, bench, mutants, coverage), cell checks with their failing case, placement, floorplan and scan checks with their failing cases, early sign-off on the placed database, the four-state simulation and the scan shift simulation, each with its failing case. Its last line counts passed and failed steps |
 | `make synth` | ORFS synthesis at the slow corner into `build/eoib_slice/synth/1_synth.v` |
 | `make floorplan`, `make place` | The project's floorplan and placement stages, each saving a database under `build/eoib_slice/` |
 | `make check-cells` | The approved-cell check and Vt mix of the synthesized netlist |
@@ -52,8 +52,9 @@ A stage is redone when the content of its inputs changes. `build/` may be a link
 - `scripts/check_cells.py`: every instance on the approved list, no SLVT on a clock net, the Vt mix.
 - `scripts/check_floorplan.tcl`: utilization, outline, keep-outs, pin sides and order, macro orientation, scan chains, routing layers.
 - `scripts/four_state_sim.py`: in Icarus, no control output is unknown after reset.
+- `scripts/scan_shift_sim.py`: in Icarus, a pattern shifts through all 16 chains of the placed netlist and leaves each after exactly its length (732 or 733 flops, 7 on `ref_clk`), with the inversion of the QN-only scan flops.
 
-The scan shift simulation through every chain is not written yet.
+The scan shift simulation runs on the placed netlist, before the clock tree. It has not been run on a routed netlist.
 
 ## Layout
 
