@@ -72,3 +72,30 @@ where both were run. A blank cell was not measured in that run.
      - 
      - 32,194
      - ``2026-12-22-place.rst``
+   * - Clock tree, back-end trial on the placement before setup repair
+     - Clock tree
+     - -69.3
+     - -702.5
+     - 3.7
+     - 
+     - 
+     - 
+     - 
+   * - Global route, same trial
+     - Global route
+     - -89.3
+     - -660.6
+     - 5.2
+     - 0
+     - 
+     - 
+     - 
+   * - Whole sign-off run, no routed database
+     - Synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-22-signoff-first.rst``
