@@ -90,6 +90,15 @@ where both were run. A blank cell was not measured in that run.
      - 
      - 
      - 
+   * - Detailed route, same trial
+     - Detailed route
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 
+     - 
    * - Whole sign-off run, no routed database
      - Synthesis
      - 
