@@ -4,7 +4,7 @@
 
 ![Placement of the slice](runs/2026-12-22-place.png)
 
-The block is **not signed off**. It has been placed but not yet routed through the project's own stages, and no whole `signoff` run has passed. The open items stand in `signoff/pending`. The RTL is not yet frozen.
+The block is **not signed off**. The project's stages take it through placement; a back-end trial on an earlier placement has built the clock tree and routed it with no router violation, but the fill, GDS and final views are not finished, and no whole `signoff` run with a layout has been made. The open items stand in `signoff/pending`. The RTL is not yet frozen.
 
 ## Targets and results
 
