@@ -5,6 +5,7 @@
 source flow/corners.tcl
 read_db $::env(BLOCK_DIR)/3_place.odb
 source flow/approved.tcl
+source flow/site_gaps.tcl
 
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
@@ -189,11 +190,9 @@ repair_timing -hold -hold_margin 5 -verbose
 # Detailed placement
 # =============================================================================
 
-# Fill has no one-site cell on the approved list, so one-site gaps are
-# not allowed.
-detailed_placement -disallow_one_site_gaps
+detailed_placement
 optimize_mirroring
-check_placement -verbose -disallow_one_site_gaps
+check_placement -verbose
 global_connect
 
 # =============================================================================

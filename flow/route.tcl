@@ -5,6 +5,7 @@
 source flow/corners.tcl
 read_db $::env(BLOCK_DIR)/4_cts.odb
 source flow/approved.tcl
+source flow/site_gaps.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -39,17 +40,17 @@ report_worst_slack -min -digits 1
 
 repair_design
 global_route -start_incremental
-detailed_placement -disallow_one_site_gaps
+detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 global_route -start_incremental
-detailed_placement -disallow_one_site_gaps
+detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 
-check_placement -verbose -disallow_one_site_gaps
+check_placement -verbose
 global_connect
 
 # =============================================================================
