@@ -7,6 +7,10 @@ read_db $::env(BLOCK_DIR)/3_place.odb
 source flow/approved.tcl
 source flow/site_gaps.tcl
 
+# Placement leaves one-site gaps, which legalization closes here, so that
+# the tree is built on the final places of the registers.
+detailed_placement
+
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -161,6 +165,9 @@ while {[llength $front]} {
     }
     set front $next
 }
+
+# Tree and bank buffers legalized
+detailed_placement
 
 # =============================================================================
 # Constraints after the tree
