@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# Makefile  Build of the EoIB slice from netlist to placement
+# Makefile  Build of the EoIB slice from netlist to GDS
 # -----------------------------------------------------------------------------
 
 SHELL          := /bin/bash
@@ -15,13 +15,19 @@ DONT_USE       ?= build/cells/dont_use.txt
 OPENROAD       ?= openroad
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+CLOCK_CELLS    ?= build/cells/clock_cells.txt
+VIEW_CORNERS   := slow typical fast
 
-export NETLIST SDC DONT_USE NUM_THREADS PLATFORM_DIR BLOCK_DIR
+# Placement runs at NUM_THREADS, the stages after it at BACKEND_THREADS. Both
+# are pinned, since the tools give the same result only at the same count.
+BACKEND_THREADS ?= 8
 
-.PHONY: all synth floorplan place cts route finish signoff check_floorplan \
+export NETLIST SDC DONT_USE NUM_THREADS PLATFORM_DIR BLOCK_DIR CLOCK_CELLS
+
+.PHONY: all synth floorplan place cts route finish eco views signoff check_floorplan \
         check_floorplan_cases clean_layout scan_shift scan_shift_bad FORCE
 
-all: place
+all: eco
 
 # =============================================================================
 # Synthesis
@@ -52,6 +58,12 @@ define openroad_stage
 	@mkdir -p $(BLOCK_DIR)/logs
 	$(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS) flow/$(1).tcl \
 	    2>&1 | tee $(BLOCK_DIR)/logs/$(2).log
+endef
+
+define backend_stage
+	@mkdir -p $(BLOCK_DIR)/logs
+	NUM_THREADS=$(BACKEND_THREADS) $(OPENROAD) -no_init -no_splash -exit -threads $(BACKEND_THREADS) \
+	    flow/$(1).tcl 2>&1 | tee $(BLOCK_DIR)/logs/$(2).log
 endef
 
 KIT_SCRIPTS := flow/kit.tcl flow/approved.tcl flow/ports.tcl $(DONT_USE)
@@ -91,9 +103,149 @@ place: $(BLOCK_DIR)/3_place.odb
 # Later stages
 # =============================================================================
 
-cts route finish signoff:
-	@echo "$@: this stage has no script yet" >&2
-	@exit 1
+TIMED_INPUTS := $(sort $(wildcard constraints/*.sdc) $(SDC)) flow/corners.tcl \
+                flow/approved.tcl flow/site_gaps.tcl $(DONT_USE)
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+CTS_INPUTS := $(BLOCK_DIR)/3_place.odb $(TIMED_INPUTS) $(CLOCK_CELLS) flow/cts.tcl flow/clock_twins.tcl
+
+$(BLOCK_DIR)/stamps/cts: $(CTS_INPUTS) FORCE
+	$(call stamp,$(PLATFORM_DIR) $(BACKEND_THREADS))
+
+$(BLOCK_DIR)/4_cts.odb: $(BLOCK_DIR)/stamps/cts
+	$(call backend_stage,cts,4_cts)
+
+cts: $(BLOCK_DIR)/4_cts.odb
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+ROUTE_INPUTS := $(BLOCK_DIR)/4_cts.odb $(TIMED_INPUTS) flow/route.tcl
+
+$(BLOCK_DIR)/stamps/route: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(PLATFORM_DIR) $(BACKEND_THREADS))
+
+$(BLOCK_DIR)/5_route.odb: $(BLOCK_DIR)/stamps/route
+	$(call backend_stage,route,5_route)
+
+route: $(BLOCK_DIR)/5_route.odb
+
+# =============================================================================
+# Fill, final database, GDS and parasitics
+# =============================================================================
+
+FINISH_INPUTS := $(BLOCK_DIR)/5_route.odb flow/kit.tcl flow/finish.tcl flow/fillers.tcl flow/outputs.tcl
+
+$(BLOCK_DIR)/stamps/finish: $(FINISH_INPUTS) FORCE
+	$(call stamp,$(PLATFORM_DIR) $(BACKEND_THREADS))
+
+$(BLOCK_DIR)/6_final.odb: $(BLOCK_DIR)/stamps/finish
+	$(call backend_stage,finish,6_final)
+
+finish: $(BLOCK_DIR)/6_final.odb
+
+# =============================================================================
+# ECO
+# =============================================================================
+
+# The ECO rewrites final/ when it changes the layout, and passes the
+# database through when there is nothing to fix.
+ECO_INPUTS := $(BLOCK_DIR)/6_final.odb $(TIMED_INPUTS) $(CLOCK_CELLS) flow/eco.tcl flow/clock_twins.tcl flow/fillers.tcl flow/outputs.tcl \
+              scripts/layout_picture.py
+
+$(BLOCK_DIR)/stamps/eco: $(ECO_INPUTS) FORCE
+	$(call stamp,$(PLATFORM_DIR) $(BACKEND_THREADS))
+
+$(BLOCK_DIR)/7_eco.odb: $(BLOCK_DIR)/stamps/eco
+	$(call backend_stage,eco,7_eco)
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(BLOCK_DIR)/final/$(BLOCK).def \
+	    $(BLOCK_DIR)/final/$(BLOCK).png
+
+eco: $(BLOCK_DIR)/7_eco.odb
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+# One session a corner: with several loaded, the fast model gets the slow
+# clock-to-output.
+$(BLOCK_DIR)/views/$(BLOCK)_%.lib: $(BLOCK_DIR)/7_eco.odb flow/views.tcl $(TIMED_INPUTS)
+	@mkdir -p $(BLOCK_DIR)/logs
+	VIEW_CORNER=$* NUM_THREADS=$(BACKEND_THREADS) $(OPENROAD) -no_init -no_splash -exit \
+	    -threads $(BACKEND_THREADS) flow/views.tcl 2>&1 | tee $(BLOCK_DIR)/logs/views_$*.log
+
+views: $(foreach corner,$(VIEW_CORNERS),$(BLOCK_DIR)/views/$(BLOCK)_$(corner).lib)
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# The whole sign-off run on the final layout, then the project's own checks
+# of what it does not measure, each with a spoiled input that must fail. The
+# sign-off command's verdict is its own; this target fails on FAIL or ERROR
+# and on any own check that misses.
+OWN_DIR   := build/own
+OWN_STEPS := cells_synth cells_final cells_bad scan_shift_final scan_shift_final_bad \
+             four_state four_state_bad floorplan floorplan_cases routing_layers routing_layers_bad
+FINAL_DIR := $(BLOCK_DIR)/final
+
+own_cells_synth: synth
+	$(MAKE) --no-print-directory check-cells
+
+own_cells_final: $(BLOCK_DIR)/7_eco.odb
+	python3 scripts/check_cells.py --odb $(FINAL_DIR)/$(BLOCK).odb --report $(OWN_DIR)/cells_final.rpt
+
+own_cells_bad:
+	$(MAKE) --no-print-directory check-cells-bad
+
+own_scan_shift_final: $(BLOCK_DIR)/7_eco.odb
+	python3 scripts/scan_shift_sim.py --netlist $(FINAL_DIR)/$(BLOCK).v \
+	    --chains $(BLOCK_DIR)/scan_chains.txt --out $(OWN_DIR)/scan_shift
+
+own_scan_shift_final_bad: $(BLOCK_DIR)/7_eco.odb
+	! python3 scripts/scan_shift_sim.py --spoiled --netlist $(FINAL_DIR)/$(BLOCK).v \
+	    --chains $(BLOCK_DIR)/scan_chains.txt --out $(OWN_DIR)/scan_shift_bad
+
+own_four_state:
+	python3 scripts/four_state_sim.py --out $(OWN_DIR)/four_state
+
+own_four_state_bad:
+	! python3 scripts/four_state_sim.py --spoiled --out $(OWN_DIR)/four_state_bad
+
+own_floorplan: check_floorplan
+
+own_floorplan_cases: check_floorplan_cases
+
+own_routing_layers: $(BLOCK_DIR)/7_eco.odb
+	ODB=$(FINAL_DIR)/$(BLOCK).odb $(OPENROAD) -no_init -no_splash -exit scripts/check_routing_layers.tcl
+
+# An M8 segment added to one signal net must fail
+own_routing_layers_bad: $(BLOCK_DIR)/7_eco.odb
+	! ODB=$(FINAL_DIR)/$(BLOCK).odb SPOIL=1 $(OPENROAD) -no_init -no_splash -exit \
+	    scripts/check_routing_layers.tcl
+
+.PHONY: own signoff_run $(addprefix own_,$(OWN_STEPS))
+own:
+	@mkdir -p $(OWN_DIR); passed=0; failed=0; missed=""; \
+	for step in $(OWN_STEPS); do \
+	    echo "=== own: $$step"; \
+	    if $(MAKE) --no-print-directory own_$$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	[ -z "$$missed" ] || echo "failed own checks:$$missed"; \
+	echo "own: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff_run: $(BLOCK_DIR)/7_eco.odb
+	signoff run signoff/$(BLOCK).toml
+
+signoff: $(BLOCK_DIR)/7_eco.odb
+	@status=0; $(MAKE) --no-print-directory signoff_run || status=1; \
+	$(MAKE) --no-print-directory own || status=1; exit $$status
 
 # =============================================================================
 # Floorplan and scan check

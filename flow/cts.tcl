@@ -135,36 +135,8 @@ foreach bank $banks {
 # Clock cells
 # =============================================================================
 
-# The tree builder repairs long clock wires with any flavour, and its dummy
-# loads come in any flavour too. No SLVT cell may sit on a clock net, so
-# every buffer, inverter and clock gate there takes its LVT twin.
-set front [list [[$block findBTerm clk] getNet] [[$block findBTerm ref_clk] getNet]]
-while {[llength $front]} {
-    set next {}
-    foreach net $front {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|ICG)} $master]} {
-                continue
-            }
-            if {[lsearch -exact $clock_cells $master] < 0} {
-                regsub {_(R|SL)$} $master _L twin
-                if {[lsearch -exact $clock_cells $twin] < 0} {
-                    error "cts: [$inst getName] ($master) has no twin on the clock cell list"
-                }
-                $inst swapMaster [[ord::get_db] findMaster $twin]
-                puts "Clock cells: [$inst getName] from $master to $twin"
-            }
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend next [$output getNet]
-                }
-            }
-        }
-    }
-    set front $next
-}
+source flow/clock_twins.tcl
+clock_twins $clock_cells cts
 
 # Tree and bank buffers legalized
 detailed_placement

@@ -14,11 +14,25 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_max_fanout 20 [current_design]
 
+# Repair rebuilds the parasitics of each net it changes from global route
+# trees (RSZ-0074 and a crash without them), so a global route comes first.
+# The extracted parasitics are read over its estimates and time the rest.
+global_route
+estimate_parasitics -global_routing
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(BLOCK_DIR)/6_final.$corner.spef
 }
 
 set block [ord::get_db_block]
+
+# Setup repair at global route gives clock buffers other flavours, so every
+# clock cell takes its LVT twin again before timing; no wire changes.
+set handle [open $::env(CLOCK_CELLS)]
+set clock_cells [read $handle]
+close $handle
+source flow/clock_twins.tcl
+clock_twins $clock_cells eco
+
 set reports $::env(BLOCK_DIR)/reports
 file mkdir $reports
 
@@ -59,14 +73,12 @@ foreach inst [$block getInsts] {
     dict set places [$inst getName] [$inst getLocation]
 }
 
-# Repair rebuilds the parasitics of each net it touches from global route
-# trees, which a session started from the routed database lacks (RSZ-0074).
-# A global route gives them, and leaves the wires and the SPEF alone. Setup
-# is mended by sizing, Vt and pin swaps, which move the fewest wires.
-global_route
+# Setup is mended by sizing and Vt swaps alone, which keep every
+# connection, so only the nets of changed cells need new wires.
 global_route -start_incremental
 if {$setup_slack < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -skip_buffering -verbose
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal \
+        -skip_gate_cloning -skip_pin_swap -verbose
 }
 if {$hold_slack < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -verbose
@@ -127,12 +139,8 @@ puts "ECO: $violations violations after detailed route"
 # Fill
 # =============================================================================
 
-filler_placement {
-    DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-    DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L
-    TAPCELL_WITH_FILLER_ASAP7_75t_L TAPCELL_WITH_FILLER_ASAP7_75t_R
-    TAPCELL_WITH_FILLER_ASAP7_75t_SL
-}
+source flow/fillers.tcl
+filler_placement $filler_cells
 global_connect
 check_placement -verbose
 

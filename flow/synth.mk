@@ -13,7 +13,7 @@ SYNTH_SDC   = $(wildcard constraints/*.sdc)
 # ============================================================================
 # Approved cells
 # ============================================================================
-$(CELLS_DIR)/dont_use.txt $(CELLS_DIR)/cells.json: scripts/approved_cells.py
+$(CELLS_DIR)/dont_use.txt $(CELLS_DIR)/cells.json $(CELLS_DIR)/clock_cells.txt &: scripts/approved_cells.py
 	$(PYTHON) scripts/approved_cells.py --out $(CELLS_DIR)
 
 .PHONY: cells

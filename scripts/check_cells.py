@@ -356,7 +356,9 @@ def parse_def(path):
         words = statement.split()
         if not words:
             continue
-        if words[0] == "END" and len(words) > 1 and words[1] == section:
+        # Any section's end, read or not (VIAS, NONDEFAULTRULES), may share
+        # a statement with the next section's start
+        if words[0] == "END" and len(words) > 1:
             section = None
             words = words[2:]
             if not words:

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # eoib_slice.toml  Sign-off configuration of the EoIB slice
 # ----------------------------------------------------------------------------
-include = "signoff/eoib_slice.limits.toml"
+include = ["signoff/eoib_slice.limits.toml", "signoff/eoib_slice.sources.toml"]
 design  = "design.json"
 
 [files]
