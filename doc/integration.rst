@@ -160,10 +160,16 @@ the chip connects them to its bumps from above.
 6.2 Feed Points
 ---------------
 
-The feed points used for the IR analysis will be chosen with the power-grid
-run, from the chip's bump points over the block. They are not fixed yet. The
-chip must feed the block at those points, or the block's drop must be
-analysed again.
+The IR analysis feeds the block at the points under the chip's bumps. The
+bumps over the block stand on a 44 um grid, in a checkerboard of ``VDD`` and
+``VSS``, with the first row and the first column 22 um in from the die's
+lower left corner: 8 columns by 4 rows, 16 bumps of each rail. Each bump has
+a 16 um square pad. A rail is fed on every M9 stripe of its net that passes
+under one of its pads, at four heights 4 um apart across the pad, which is
+120 points for ``VDD`` and 96 for ``VSS``. The points are generated from
+the final database by ``scripts/bump_sources.tcl`` into the sign-off
+configuration's feed-point file. The chip must place its bumps on this grid,
+or the block's drop must be analysed again with the chip's own points.
 
 6.3 IR Budget
 -------------

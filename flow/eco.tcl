@@ -16,12 +16,12 @@ set_max_fanout 20 [current_design]
 
 # Repair rebuilds the parasitics of each net it changes from global route
 # trees (RSZ-0074 and a crash without them), so a global route comes first.
-# The extracted parasitics are read over its estimates and time the rest.
+# Repair cannot work over read SPEF (EST-0104, also after estimating again),
+# so the ECO times on global route estimates, which read setup 30 ps worse
+# than the extracted parasitics in the first pass. The extracted figures
+# come from the sign-off run.
 global_route
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BLOCK_DIR)/6_final.$corner.spef
-}
 
 set block [ord::get_db_block]
 

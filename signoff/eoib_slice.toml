@@ -63,12 +63,6 @@ from   = ["rst_n", "ref_rst_n"]
 modes  = ["func"]
 reason = "Asynchronous assertion, release through the two stages of reset_sync"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "ref_rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so each reset pin drives the timed stage of its reset_sync as a plain input"
-
 # ============================================================================
 # Power
 # ============================================================================
@@ -87,3 +81,12 @@ reason = "mgmt issues a TABLE_WRITE whose LID is 0 as a delete, so the engine ne
 module = "table_engine"
 text   = ["if (head_kind == KIND_BAD) begin"]
 reason = "mgmt answers unknown opcodes and a TABLE_READ of a way at or above WAYS with status 2 itself and never issues them, so no operation of kind KIND_BAD enters the queue."
+
+# ============================================================================
+# Outline at RTL freeze
+# ============================================================================
+# Die 353.16 x 176.58 um (core 344.52 x 172.26 um) at 52% starting
+# utilization, from the frozen netlist; the block must not grow past it.
+[[goal]]
+figure = "die_area_um2"
+max    = 62361.0
