@@ -186,8 +186,8 @@ views: $(foreach corner,$(VIEW_CORNERS),$(BLOCK_DIR)/views/$(BLOCK)_$(corner).li
 
 # The whole sign-off run on the final layout, then the project's own checks
 # of what it does not measure, each with a spoiled input that must fail. The
-# sign-off command's verdict is its own; this target fails on FAIL or ERROR
-# and on any own check that misses.
+# sign-off command's verdict is its own; this target fails on FAIL or ERROR,
+# on a failed ECO and on any own check that misses.
 OWN_DIR   := build/own
 OWN_STEPS := cells_synth cells_final cells_bad scan_shift_final scan_shift_final_bad \
              four_state four_state_bad floorplan floorplan_cases routing_layers routing_layers_bad
@@ -196,17 +196,17 @@ FINAL_DIR := $(BLOCK_DIR)/final
 own_cells_synth: synth
 	$(MAKE) --no-print-directory check-cells
 
-own_cells_final: $(BLOCK_DIR)/7_eco.odb
+own_cells_final: $(BLOCK_DIR)/6_final.odb
 	python3 scripts/check_cells.py --odb $(FINAL_DIR)/$(BLOCK).odb --report $(OWN_DIR)/cells_final.rpt
 
 own_cells_bad:
 	$(MAKE) --no-print-directory check-cells-bad
 
-own_scan_shift_final: $(BLOCK_DIR)/7_eco.odb
+own_scan_shift_final: $(BLOCK_DIR)/6_final.odb
 	python3 scripts/scan_shift_sim.py --netlist $(FINAL_DIR)/$(BLOCK).v \
 	    --chains $(BLOCK_DIR)/scan_chains.txt --out $(OWN_DIR)/scan_shift
 
-own_scan_shift_final_bad: $(BLOCK_DIR)/7_eco.odb
+own_scan_shift_final_bad: $(BLOCK_DIR)/6_final.odb
 	! python3 scripts/scan_shift_sim.py --spoiled --netlist $(FINAL_DIR)/$(BLOCK).v \
 	    --chains $(BLOCK_DIR)/scan_chains.txt --out $(OWN_DIR)/scan_shift_bad
 
@@ -220,11 +220,11 @@ own_floorplan: check_floorplan
 
 own_floorplan_cases: check_floorplan_cases
 
-own_routing_layers: $(BLOCK_DIR)/7_eco.odb
+own_routing_layers: $(BLOCK_DIR)/6_final.odb
 	ODB=$(FINAL_DIR)/$(BLOCK).odb $(OPENROAD) -no_init -no_splash -exit scripts/check_routing_layers.tcl
 
 # An M8 segment added to one signal net must fail
-own_routing_layers_bad: $(BLOCK_DIR)/7_eco.odb
+own_routing_layers_bad: $(BLOCK_DIR)/6_final.odb
 	! ODB=$(FINAL_DIR)/$(BLOCK).odb SPOIL=1 $(OPENROAD) -no_init -no_splash -exit \
 	    scripts/check_routing_layers.tcl
 
@@ -240,11 +240,14 @@ own:
 	echo "own: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-signoff_run: $(BLOCK_DIR)/7_eco.odb
+signoff_run: $(BLOCK_DIR)/6_final.odb
 	signoff run signoff/$(BLOCK).toml
 
-signoff: $(BLOCK_DIR)/7_eco.odb
-	@status=0; $(MAKE) --no-print-directory signoff_run || status=1; \
+# The ECO rewrites final/ only when it ends; if it stops, the sign-off run
+# and the own checks judge the finished layout, and the target fails.
+signoff: $(BLOCK_DIR)/6_final.odb
+	@status=0; $(MAKE) --no-print-directory eco || { echo "signoff: the ECO stage failed"; status=1; }; \
+	$(MAKE) --no-print-directory signoff_run || status=1; \
 	$(MAKE) --no-print-directory own || status=1; exit $$status
 
 # =============================================================================
