@@ -33,6 +33,13 @@ and 31 GB at its peak, from 22,045 violations at the first iteration to none
 at the seventh. check_antennas found nothing (ASAP7 has no antenna rules).
 Fill placed 120,524 filler and decap cells.
 
+A variant of the tree stage that put buffers ahead of every clock gate,
+until the gated registers' median arrival met the free ones' (from 58.9 ps
+ahead to 6.9), ran on a copy of the same placement. Its setup repair reached
+-2.1 ps, but hold repair then faced 4,294 endpoints at up to -67.2 ps and had
+brought the worst only to -48.1 ps after 1,580 iterations when the machine
+stopped the run. It was not kept, and has not been run again.
+
 3. Sign-off
 ===========
 
@@ -91,10 +98,10 @@ were not written.
 6. Layout
 =========
 
-``2026-12-22-final.png`` shows the final layout: six ways of two banks along
-the north edge, the four buffer banks two at each end of the south half, the
-hub and age banks in the middle of the logic, and the hold and clock buffers
-(orange) densest in the table engine and the ways' compare logic.
+``2026-12-22-final.png`` shows the final layout: macros in blue, flip-flops
+in orange and the other standard cells and fill in green. The six ways of
+two banks stand along the north edge, the four buffer banks two at each end
+of the south half, and the hub and age banks in the middle of the logic.
 
 7. Not checked
 ==============

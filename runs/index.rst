@@ -108,3 +108,48 @@ where both were run. A blank cell was not measured in that run.
      - 
      - 
      - ``2026-12-22-signoff-first.rst``
+   * - Clock tree, first pass (gate leveling tried on a copy, not kept)
+     - Clock tree
+     - -30.5
+     - -330.4
+     - -4.9
+     - 
+     - 
+     - 33,194
+     - ``2026-12-22-first-pass.rst``
+   * - Global route, first pass
+     - Global route
+     - -78.1
+     - -900.7
+     - -13.8
+     - 0
+     - 
+     - 33,303
+     - ``2026-12-22-first-pass.rst``
+   * - Detailed route, fill and GDS, first pass
+     - GDS
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 34,140
+     - ``2026-12-22-first-pass.rst``
+   * - Whole sign-off run on the first pass
+     - Sign-off
+     - -69.5
+     - -1,068
+     - -41.1 (shift), -6.1 (func)
+     - 
+     - 0
+     - 62,361 (die)
+     - ``2026-12-22-first-pass.rst``
+   * - ECO on a copy of the first pass
+     - Stopped (EST-0104)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-22-first-pass.rst``
