@@ -82,11 +82,5 @@ module = "table_engine"
 text   = ["if (head_kind == KIND_BAD) begin"]
 reason = "mgmt answers unknown opcodes and a TABLE_READ of a way at or above WAYS with status 2 itself and never issues them, so no operation of kind KIND_BAD enters the queue."
 
-# ============================================================================
-# Outline at RTL freeze
-# ============================================================================
-# Die 353.16 x 176.58 um (core 344.52 x 172.26 um) at 52% starting
-# utilization, from the frozen netlist; the block must not grow past it.
-[[goal]]
-figure = "die_area_um2"
-max    = 62361.0
+# The outline at RTL freeze (die area at most 62,361 um2) is a goal of the
+# locked limits file.

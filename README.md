@@ -8,7 +8,7 @@ The block is **not signed off**. The first pass runs from RTL to a routed, fille
 
 ## RTL freeze
 
-The RTL is frozen at commit `922e666`, with `WAYS` = 6 (18 macros, 3,072 entries). Synthesis gives 51,425 cells, and the final layout holds 64,117 placed cells (taps included, fill excluded). At 52% starting utilization the core is 344.52 x 172.26 um (59,347 um2) and the die 353.16 x 176.58 um (62,361 um2). The die area is a goal in the sign-off configuration. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit `922e666`, with `WAYS` = 6 (18 macros, 3,072 entries). Synthesis gives 51,425 cells, and the final layout holds 64,117 placed cells (taps included, fill excluded). At 52% starting utilization the core is 344.52 x 172.26 um (59,347 um2) and the die 353.16 x 176.58 um (62,361 um2). The die area is a goal of the locked limits. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
