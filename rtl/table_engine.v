@@ -101,34 +101,47 @@ module table_engine #(
 
     // Queue
     reg  [7:0]      slot_valid;
-    reg  [7:0]      slot_latest;
+    reg  [7:0]      slot_repeat;
     reg  [7:0]      head;
     reg  [7:0]      tail;
     wire [127:0]    slot_payload [0:7];
     wire [2:0]      slot_kind [0:7];
-    wire [7:0]      slot_same_key;
-    wire [7:0]      slot_newest;
-    wire [7:0]      slot_update;
-    reg  [71:0]     newest_data;
+    wire [8:0]      slot_index [0:7];
+    wire [7:0]      slot_equal;
+    wire [7:0]      slot_placed;
     wire            full;
+    wire            push;
+    reg             dequeue;
 
     // Queue input
-    reg             learn_pending;
-    reg  [127:0]    learn_entry;
+    reg             stage_valid;
+    reg             stage_learn;
+    reg             stage_repeat;
+    reg  [127:0]    stage_payload;
+    reg  [2:0]      stage_kind;
+    reg  [8:0]      stage_index;
+    wire            stage_clk;
+    wire            stage_free;
+    wire            stage_load;
+    wire            stage_drop;
     wire            learn_capture;
-    wire            learn_clk;
+    wire [127:0]    learn_entry;
     reg  [2:0]      op_kind;
     wire [127:0]    op_payload;
+    wire [8:0]      op_table_index;
+    wire            op_ready_now;
     wire            op_accept;
+    wire            discard;
+    wire            learn_accept;
+    wire            learn_lost;
+    wire            age_accept;
+    wire            accept;
     wire [127:0]    candidate_payload;
     wire [2:0]      candidate_kind;
+    wire [8:0]      candidate_index;
     wire            candidate_keyed;
-    wire            discard;
-    wire            learn_enqueue;
-    wire            learn_drop;
-    wire            age_enqueue;
-    wire            enqueue;
-    reg             dequeue;
+    wire            candidate_age;
+    wire            stage_placed;
 
     // Aging
     reg  [23:0]     age_ticks;
@@ -143,10 +156,8 @@ module table_engine #(
     reg  [127:0]    head_payload;
     reg  [2:0]      head_kind;
     wire            head_valid;
-    wire [8:0]      head_key_index;
-    wire [8:0]      head_read_index;
     wire [2:0]      head_read_way;
-    wire [8:0]      head_index;
+    reg  [8:0]      head_index;
     wire            half;
     wire            head_table_kind;
     wire            head_keyed;
@@ -190,20 +201,6 @@ module table_engine #(
     // Queue input
     // ------------------------------------------------------------------------
 
-    // Learn register
-    assign learn_capture = learn_valid & cfg_learn & init_done;
-
-    clock_gate u_learn_gate (
-        .clk         (clk),
-        .enable      (learn_capture),
-        .test_enable (scan_en),
-        .gated_clk   (learn_clk)
-    );
-
-    always @(posedge learn_clk) begin
-        learn_entry <= {learn_key, learn_lid, learn_qpn, learn_qkey};
-    end
-
     // Management operation
     always @(*) begin
         case ({5'd0, op_code})
@@ -218,24 +215,82 @@ module table_engine #(
 
     // Table writes and deletes carry the entry. The other operations pack
     // hub, way and index around the hub entry, where the head decode expects them.
-    assign op_payload = (op_kind == KIND_WRITE || op_kind == KIND_DELETE)
-                      ? op_entry
-                      : {op_hub, 44'd0, op_way, op_index, op_hub_entry};
+    assign op_payload     = (op_kind == KIND_WRITE || op_kind == KIND_DELETE)
+                          ? op_entry
+                          : {op_hub, 44'd0, op_way, op_index, op_hub_entry};
+    assign op_table_index = (op_kind == KIND_WRITE || op_kind == KIND_DELETE)
+                          ? table_index(op_entry[127:72])
+                          : op_index;
 
-    // Candidate for the tail slot
-    // One slot is filled per cycle: a learn first, since it cannot wait,
-    // then a management operation, then a due aging step.
-    assign full              = &slot_valid;
-    assign op_ready          = init_done & ~learn_pending & ~full;
-    assign op_accept         = op_valid & op_ready;
-    assign candidate_payload = learn_pending ? learn_entry : op_payload;
-    assign candidate_kind    = learn_pending ? KIND_LEARN : (op_accept ? op_kind : KIND_AGE);
-    assign candidate_keyed   = learn_pending | (op_accept & (op_kind == KIND_WRITE || op_kind == KIND_DELETE));
+    // Repeated learns
+    // A learn equal to a queued learn or write of its key is discarded only
+    // while that operation still decides the key's way. Any later keyed
+    // operation at the same index, or any later aging step, clears the slot's
+    // repeat flag, because applying the repeat after it could place the key
+    // again or refresh its counter.
+    assign learn_capture = learn_valid & cfg_learn & init_done;
+    assign learn_entry   = {learn_key, learn_lid, learn_qpn, learn_qkey};
+    assign discard       = learn_capture & (|(slot_valid & slot_repeat & slot_equal));
 
-    assign learn_enqueue = learn_pending & ~discard & ~full;
-    assign learn_drop    = learn_pending & ~discard & full;
-    assign age_enqueue   = age_pending & ~learn_pending & ~full & ~op_accept;
-    assign enqueue       = learn_enqueue | op_accept | age_enqueue;
+    // Stage register
+    // One operation is accepted per cycle: a learn first, since it cannot
+    // wait, then a management operation, then a due aging step. The stage
+    // pushes it into the tail slot in the next cycle, so every slot clock
+    // gate is enabled from registers. A learn that finds no slot is dropped,
+    // and any other operation waits in the stage.
+    assign full       = &slot_valid;
+    assign push       = stage_valid & ~full;
+    assign stage_drop = stage_valid & full & stage_learn;
+    assign stage_free = ~stage_valid | ~full | stage_learn;
+
+    assign op_ready_now = init_done & ~learn_capture & stage_free;
+    assign op_ready     = op_ready_now;
+    assign op_accept    = op_valid & op_ready_now;
+    assign learn_accept = learn_capture & ~discard & stage_free;
+    assign learn_lost   = learn_capture & ~discard & ~stage_free;
+    assign age_accept   = age_pending & ~learn_capture & ~op_valid & stage_free;
+    assign accept       = learn_accept | op_accept | age_accept;
+
+    assign candidate_payload = learn_capture ? learn_entry : op_payload;
+    assign candidate_kind    = learn_capture ? KIND_LEARN : (op_valid ? op_kind : KIND_AGE);
+    assign candidate_index   = learn_capture ? table_index(learn_key) : op_table_index;
+    assign candidate_keyed   = learn_accept | (op_accept & (op_kind == KIND_WRITE || op_kind == KIND_DELETE));
+    assign candidate_age     = age_accept;
+
+    // The stage loads whenever it is free and something is offered, and is
+    // valid only for an accepted operation.
+    assign stage_load = (learn_capture | op_valid | age_pending) & stage_free;
+
+    clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (stage_load),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+    );
+
+    always @(posedge stage_clk) begin
+        stage_payload <= candidate_payload;
+        stage_kind    <= candidate_kind;
+        stage_index   <= candidate_index;
+    end
+
+    assign stage_placed = candidate_age | (candidate_keyed & (stage_index == candidate_index));
+
+    always @(posedge clk) begin
+        if (rst) begin
+            stage_valid  <= 1'b0;
+            stage_learn  <= 1'b0;
+            stage_repeat <= 1'b0;
+        end else begin
+            if (accept) begin
+                stage_valid  <= 1'b1;
+                stage_learn  <= learn_accept;
+                stage_repeat <= learn_accept | (op_accept & (op_kind == KIND_WRITE));
+            end else if (stage_free) begin
+                stage_valid  <= 1'b0;
+            end
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Queue slots
@@ -246,79 +301,58 @@ module table_engine #(
             wire         slot_clk;
             reg  [127:0] payload;
             reg  [2:0]   kind;
+            reg  [8:0]   index;
 
             clock_gate u_slot_gate (
                 .clk         (clk),
-                .enable      (enqueue & tail[s]),
+                .enable      (stage_valid & tail[s] & ~slot_valid[s]),
                 .test_enable (scan_en),
                 .gated_clk   (slot_clk)
             );
 
             always @(posedge slot_clk) begin
-                payload <= candidate_payload;
-                kind    <= candidate_kind;
+                payload <= stage_payload;
+                kind    <= stage_kind;
+                index   <= stage_index;
             end
 
             assign slot_payload[s] = payload;
             assign slot_kind[s]    = kind;
+            assign slot_index[s]   = index;
 
-            // Operations on the candidate's key
-            assign slot_same_key[s] = slot_valid[s]
-                                    & (kind == KIND_LEARN || kind == KIND_WRITE || kind == KIND_DELETE)
-                                    & (payload[127:72] == candidate_payload[127:72]);
-            assign slot_newest[s]   = slot_same_key[s] & slot_latest[s];
-            assign slot_update[s]   = kind != KIND_DELETE;
+            // Repeat of this slot's learn or write, and a later operation
+            // that may place an entry at its index
+            assign slot_equal[s]  = payload == learn_entry;
+            assign slot_placed[s] = candidate_age | (candidate_keyed & (index == candidate_index));
         end
     endgenerate
 
-    // Duplicate learns
-    // Only the newest operation on a key carries its latest flag, so at most
-    // one slot is selected here.
-    always @(*) begin : newest_select
-        integer i;
-        newest_data = 72'd0;
-        for (i = 0; i < 8; i = i + 1) begin
-            newest_data = newest_data | ({72{slot_newest[i]}} & slot_payload[i][71:0]);
-        end
-    end
-
-    assign discard = learn_pending & (|(slot_newest & slot_update)) & (newest_data == candidate_payload[71:0]);
-
-    // Occupancy and latest flags
+    // Occupancy and repeat flags
     always @(posedge clk) begin : occupancy
         integer i;
         if (rst) begin
             slot_valid  <= 8'd0;
-            slot_latest <= 8'd0;
+            slot_repeat <= 8'd0;
             head        <= 8'd1;
             tail        <= 8'd1;
         end else begin
             for (i = 0; i < 8; i = i + 1) begin
-                if (enqueue && tail[i]) begin
+                if (push && tail[i]) begin
                     slot_valid[i]  <= 1'b1;
-                    slot_latest[i] <= candidate_keyed;
+                    slot_repeat[i] <= stage_repeat & ~stage_placed;
                 end else if (dequeue && head[i]) begin
                     slot_valid[i]  <= 1'b0;
-                    slot_latest[i] <= 1'b0;
-                end else if (enqueue && candidate_keyed && slot_same_key[i]) begin
-                    slot_latest[i] <= 1'b0;
+                    slot_repeat[i] <= 1'b0;
+                end else if (slot_placed[i]) begin
+                    slot_repeat[i] <= 1'b0;
                 end
             end
-            if (enqueue) begin
+            if (push) begin
                 tail <= {tail[6:0], tail[7]};
             end
             if (dequeue) begin
                 head <= {head[6:0], head[7]};
             end
-        end
-    end
-
-    // Learn register valid
-    always @(posedge clk) begin
-        if (rst) begin
-            learn_pending <= 1'b0;
-        end else begin
-            learn_pending <= learn_capture;
         end
     end
 
@@ -345,7 +379,7 @@ module table_engine #(
             end
             if (cfg_age && tick && init_done && age_ticks_next >= cfg_age_period) begin
                 age_pending <= 1'b1;
-            end else if (age_enqueue) begin
+            end else if (age_accept) begin
                 age_pending <= 1'b0;
             end
         end
@@ -359,18 +393,17 @@ module table_engine #(
         integer i;
         head_payload = 128'd0;
         head_kind    = 3'd0;
+        head_index   = 9'd0;
         for (i = 0; i < 8; i = i + 1) begin
             head_payload = head_payload | ({128{head[i]}} & slot_payload[i]);
             head_kind    = head_kind    | ({3{head[i]}} & slot_kind[i]);
+            head_index   = head_index   | ({9{head[i]}} & slot_index[i]);
         end
     end
 
     assign head_valid      = |(head & slot_valid);
-    assign head_key_index  = table_index(head_payload[127:72]);
-    assign head_read_index = head_payload[72:64];
     assign head_read_way   = head_payload[75:73];
     assign head_indexed    = (head_kind == KIND_READ) | (head_kind == KIND_BAD);
-    assign head_index      = head_indexed ? head_read_index : head_key_index;
     assign half            = head_index[8];
     assign head_keyed      = (head_kind == KIND_LEARN) | (head_kind == KIND_WRITE) | (head_kind == KIND_DELETE);
     assign head_table_kind = head_keyed | (head_kind == KIND_READ);
@@ -611,7 +644,7 @@ module table_engine #(
         end else begin
             done_valid        <= 1'b0;
             event_learns      <= 1'b0;
-            event_learn_drops <= learn_drop;
+            event_learn_drops <= stage_drop | learn_lost;
             event_aged_out    <= 5'd0;
             if (dequeue) begin
                 done_valid  <= (head_kind != KIND_LEARN) & (head_kind != KIND_AGE);
