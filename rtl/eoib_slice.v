@@ -144,6 +144,8 @@ module eoib_slice #(
     wire [1:0]      engine_half_free;
     wire            engine_table_read;
     wire            engine_table_half;
+    wire [55:0]     engine_read_key;
+    wire [71:0]     engine_compare_data;
     wire [7:0]      engine_table_address;
     wire [WAYS-1:0] engine_table_write0;
     wire [WAYS-1:0] engine_table_write1;
@@ -191,6 +193,8 @@ module eoib_slice #(
         .engine_half_free      (engine_half_free),
         .engine_table_read     (engine_table_read),
         .engine_table_half     (engine_table_half),
+        .engine_read_key       (engine_read_key),
+        .engine_compare_data   (engine_compare_data),
         .engine_table_address  (engine_table_address),
         .engine_table_write0   (engine_table_write0),
         .engine_table_write1   (engine_table_write1),
@@ -253,6 +257,8 @@ module eoib_slice #(
         .engine_half_free      (engine_half_free),
         .engine_table_read     (engine_table_read),
         .engine_table_half     (engine_table_half),
+        .engine_read_key       (engine_read_key),
+        .engine_compare_data   (engine_compare_data),
         .engine_table_address  (engine_table_address),
         .engine_table_write0   (engine_table_write0),
         .engine_table_write1   (engine_table_write1),

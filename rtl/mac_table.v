@@ -31,6 +31,8 @@ module mac_table #(
     output wire [1:0]      engine_half_free,
     input  wire            engine_table_read,
     input  wire            engine_table_half,
+    input  wire [55:0]     engine_read_key,
+    input  wire [71:0]     engine_compare_data,
     input  wire [7:0]      engine_table_address,
     input  wire [WAYS-1:0] engine_table_write0,
     input  wire [WAYS-1:0] engine_table_write1,
@@ -112,8 +114,11 @@ module mac_table #(
     assign write_data    = engine_table_clear ? 128'd0 : engine_table_entry;
 
     // Key for the way comparators
+    // The engine may read one operation while it writes another, so the key
+    // of its read, the data of its compare and the entry it writes come on
+    // separate buses.
     assign key_load = lookup_valid | engine_table_read;
-    assign key      = lookup_valid ? lookup_key : engine_table_entry[127:72];
+    assign key      = lookup_valid ? lookup_key : engine_read_key;
     assign key_bank = lookup_valid ? lookup_index[8] : engine_table_half;
 
     // Lookup pipeline
@@ -154,7 +159,7 @@ module mac_table #(
                 .hit            (way_hit[g]),
                 .hit_data       (way_hit_data[g]),
                 .engine_capture (engine_compare),
-                .engine_data    (engine_table_entry[71:0]),
+                .engine_data    (engine_compare_data),
                 .engine_match   (engine_way_match[g]),
                 .engine_empty   (engine_way_empty[g]),
                 .engine_same    (engine_way_same[g]),

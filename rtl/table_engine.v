@@ -49,6 +49,8 @@ module table_engine #(
     input  wire [1:0]      engine_half_free,
     output wire            engine_table_read,
     output wire            engine_table_half,
+    output wire [55:0]     engine_read_key,
+    output wire [71:0]     engine_compare_data,
     output wire [7:0]      engine_table_address,
     output reg  [WAYS-1:0] engine_table_write0,
     output reg  [WAYS-1:0] engine_table_write1,
@@ -86,17 +88,15 @@ module table_engine #(
     localparam [2:0] KIND_BAD       = 3'd7;
 
     // Engine states
-    localparam [2:0] STATE_INIT     = 3'd0;
-    localparam [2:0] STATE_IDLE     = 3'd1;
-    localparam [2:0] STATE_COMPARE  = 3'd2;
-    localparam [2:0] STATE_WRITE    = 3'd3;
-    localparam [2:0] STATE_HUB      = 3'd4;
-    localparam [2:0] STATE_HUB_WAIT = 3'd5;
+    localparam [1:0] STATE_INIT     = 2'd0;
+    localparam [1:0] STATE_RUN      = 2'd1;
+    localparam [1:0] STATE_HUB      = 2'd2;
+    localparam [1:0] STATE_HUB_WAIT = 2'd3;
 
     localparam [WAYS-1:0] ALL_WAYS  = {WAYS{1'b1}};
     localparam [3:0]      WAY_COUNT = WAYS;
 
-    reg  [2:0]      state;
+    reg  [1:0]      state;
     reg  [7:0]      init_count;
 
     // Queue
@@ -152,18 +152,43 @@ module table_engine #(
     wire            age_capture;
     wire            age_clk;
 
+    // Operations in flight
+    reg  [1:0]      flight;
+    reg             compare_pending;
+    reg  [7:0]      compare_slot;
+    reg  [7:0]      next;
+    reg  [7:0]      oldest_address;
+    reg  [7:0]      second_address;
+    reg             oldest_held;
+    reg  [WAYS-1:0] read_select;
+    wire            oldest_ready;
+    wire            hold_load;
+    wire            hazard;
+    wire            issue;
+    wire            retire;
+    wire            serial_start;
+
+    // Next operation
+    reg  [55:0]     next_key;
+    reg  [2:0]      next_read_way;
+    reg  [2:0]      next_kind;
+    reg  [8:0]      next_index;
+    reg  [71:0]     compare_data;
+    wire            next_valid;
+    wire            next_table;
+    wire            next_age;
+    wire [7:0]      next_address;
+
     // Head operation
     reg  [127:0]    head_payload;
     reg  [2:0]      head_kind;
+    reg  [8:0]      head_index;
     wire            head_valid;
     wire [2:0]      head_read_way;
-    reg  [8:0]      head_index;
     wire            half;
-    wire            head_table_kind;
-    wire            head_keyed;
     wire            head_indexed;
-    wire            issue_table;
-    wire            issue_age;
+    wire            head_hub;
+    wire [7:0]      write_address;
 
     // Placement decision
     reg  [1:0]      counter [0:WAYS-1];
@@ -188,12 +213,35 @@ module table_engine #(
     reg  [WAYS-1:0] clear0;
     reg  [WAYS-1:0] clear1;
 
-    // Write stage
-    reg             entry_write;
-    reg             age_write;
-    reg  [31:0]     age_write_word;
-    reg             write_allowed;
-    wire            write_go;
+    // Decision from the way results and the age word
+    reg             live_entry;
+    reg  [WAYS-1:0] live_write0;
+    reg  [WAYS-1:0] live_write1;
+    reg             live_age_write;
+    reg  [31:0]     live_age_word;
+
+    // Decision held for a waiting head
+    wire            hold_clk;
+    reg  [WAYS-1:0] held_write0;
+    reg  [WAYS-1:0] held_write1;
+    reg             held_age_write;
+    reg  [31:0]     held_age_word;
+    reg  [2:0]      held_way;
+    reg             held_found;
+    reg  [1:0]      held_counter;
+    reg  [4:0]      held_aged;
+
+    // Decision in force
+    wire [WAYS-1:0] write0;
+    wire [WAYS-1:0] write1;
+    wire            age_write;
+    wire [31:0]     age_write_word;
+    wire [2:0]      decided_way;
+    wire            found;
+    wire [1:0]      decided_counter;
+    wire [4:0]      decided_aged;
+    wire            writes;
+    wire            tables_free;
 
     genvar          s;
 
@@ -386,34 +434,69 @@ module table_engine #(
     end
 
     // ------------------------------------------------------------------------
-    // Head operation
+    // Head and next operations
     // ------------------------------------------------------------------------
 
+    // The head is the oldest operation not yet applied. The next operation is
+    // the first one not yet issued, which is the head while nothing is in
+    // flight.
     always @(*) begin : head_select
         integer i;
-        head_payload = 128'd0;
-        head_kind    = 3'd0;
-        head_index   = 9'd0;
+        head_payload  = 128'd0;
+        head_kind     = 3'd0;
+        head_index    = 9'd0;
+        next_key      = 56'd0;
+        next_read_way = 3'd0;
+        next_kind     = 3'd0;
+        next_index    = 9'd0;
+        compare_data  = 72'd0;
         for (i = 0; i < 8; i = i + 1) begin
-            head_payload = head_payload | ({128{head[i]}} & slot_payload[i]);
-            head_kind    = head_kind    | ({3{head[i]}} & slot_kind[i]);
-            head_index   = head_index   | ({9{head[i]}} & slot_index[i]);
+            head_payload  = head_payload  | ({128{head[i]}} & slot_payload[i]);
+            head_kind     = head_kind     | ({3{head[i]}} & slot_kind[i]);
+            head_index    = head_index    | ({9{head[i]}} & slot_index[i]);
+            next_key      = next_key      | ({56{next[i]}} & slot_payload[i][127:72]);
+            next_read_way = next_read_way | ({3{next[i]}} & slot_payload[i][75:73]);
+            next_kind     = next_kind     | ({3{next[i]}} & slot_kind[i]);
+            next_index    = next_index    | ({9{next[i]}} & slot_index[i]);
+            compare_data  = compare_data  | ({72{compare_slot[i]}} & slot_payload[i][71:0]);
         end
     end
 
-    assign head_valid      = |(head & slot_valid);
-    assign head_read_way   = head_payload[75:73];
-    assign head_indexed    = (head_kind == KIND_READ) | (head_kind == KIND_BAD);
-    assign half            = head_index[8];
-    assign head_keyed      = (head_kind == KIND_LEARN) | (head_kind == KIND_WRITE) | (head_kind == KIND_DELETE);
-    assign head_table_kind = head_keyed | (head_kind == KIND_READ);
+    assign head_valid    = |(head & slot_valid);
+    assign head_read_way = head_payload[75:73];
+    assign head_indexed  = (head_kind == KIND_READ) | (head_kind == KIND_BAD);
+    assign head_hub      = (head_kind == KIND_HUB_WRITE) | (head_kind == KIND_HUB_READ);
+    assign half          = head_index[8];
+    assign write_address = (head_kind == KIND_AGE) ? age_address : head_index[7:0];
 
-    // Read stage
-    assign issue_table = (state == STATE_IDLE) & head_valid & head_table_kind & engine_read_free;
-    assign issue_age   = (state == STATE_IDLE) & head_valid & (head_kind == KIND_AGE);
+    assign next_valid   = |(next & slot_valid);
+    assign next_table   = (next_kind == KIND_LEARN) | (next_kind == KIND_WRITE) |
+                          (next_kind == KIND_DELETE) | (next_kind == KIND_READ);
+    assign next_age     = next_kind == KIND_AGE;
+    assign next_address = next_age ? age_address : next_index[7:0];
+
+    // ------------------------------------------------------------------------
+    // Issue: table and age reads
+    // ------------------------------------------------------------------------
+
+    // Two operations may be in flight, on different age addresses. A table
+    // read needs a cycle without a lookup, because the key copies and
+    // comparators of the ways are shared. An aging step reads the age bank
+    // alone. Hub operations and bad reads run alone, once the pipeline is
+    // empty.
+    assign hazard       = (flight != 2'd0) & (oldest_address == next_address);
+    assign issue        = (state == STATE_RUN) & next_valid & (flight != 2'd2) & ~hazard &
+                          (next_age | (next_table & engine_read_free));
+    assign serial_start = (state == STATE_RUN) & (flight == 2'd0) & head_valid & (head_hub | (head_kind == KIND_BAD));
+
+    // The head has its way results and age word one cycle after its compare.
+    // They are overwritten at the end of the next operation's compare, so
+    // the head's decision is held then, in case the head still waits.
+    assign oldest_ready = (flight == 2'd2) | ((flight == 2'd1) & ~compare_pending);
+    assign hold_load    = (flight == 2'd2) & compare_pending & ~oldest_held;
 
     // Age word, taken from the bank one cycle after the read
-    assign age_capture = state == STATE_COMPARE;
+    assign age_capture = compare_pending;
 
     clock_gate u_age_gate (
         .clk         (clk),
@@ -489,40 +572,78 @@ module table_engine #(
     end
 
     // ------------------------------------------------------------------------
-    // Write stage
+    // Decision
     // ------------------------------------------------------------------------
 
     always @(*) begin
-        entry_write    = 1'b0;
-        age_write      = 1'b0;
-        age_write_word = age_word;
-        write_allowed  = 1'b1;
+        live_entry     = 1'b0;
+        live_write0    = {WAYS{1'b0}};
+        live_write1    = {WAYS{1'b0}};
+        live_age_write = 1'b0;
+        live_age_word  = age_word;
         case (head_kind)
             KIND_LEARN, KIND_WRITE: begin
-                entry_write    = ~(any_match & chosen_same);
-                age_write      = chosen_counter != 2'd3;
-                age_write_word = age_word | chosen_field;
-                write_allowed  = ~entry_write | engine_half_free[half];
+                live_entry     = ~(any_match & chosen_same);
+                live_age_write = chosen_counter != 2'd3;
+                live_age_word  = age_word | chosen_field;
             end
             KIND_DELETE: begin
-                entry_write    = any_match;
-                age_write      = any_match & (chosen_counter != 2'd0);
-                age_write_word = age_word & ~chosen_field;
-                write_allowed  = ~any_match | engine_half_free[half];
+                live_entry     = any_match;
+                live_age_write = any_match & (chosen_counter != 2'd0);
+                live_age_word  = age_word & ~chosen_field;
             end
             KIND_AGE: begin
-                entry_write    = (|clear0) | (|clear1);
-                age_write      = age_word != 32'd0;
-                age_write_word = aged_word;
-                write_allowed  = (~(|clear0) | engine_half_free[0]) & (~(|clear1) | engine_half_free[1]);
+                live_write0    = clear0;
+                live_write1    = clear1;
+                live_age_write = age_word != 32'd0;
+                live_age_word  = aged_word;
             end
             default: begin
-                entry_write    = 1'b0;
+                live_entry     = 1'b0;
             end
         endcase
+        if (live_entry) begin
+            live_write0 = half ? {WAYS{1'b0}} : chosen;
+            live_write1 = half ? chosen : {WAYS{1'b0}};
+        end
     end
 
-    assign write_go = (state == STATE_WRITE) & write_allowed;
+    clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (hold_load),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clk)
+    );
+
+    always @(posedge hold_clk) begin
+        held_write0    <= live_write0;
+        held_write1    <= live_write1;
+        held_age_write <= live_age_write;
+        held_age_word  <= live_age_word;
+        held_way       <= chosen_way;
+        held_found     <= any_match;
+        held_counter   <= read_counter;
+        held_aged      <= aged_count;
+    end
+
+    assign write0          = oldest_held ? held_write0    : live_write0;
+    assign write1          = oldest_held ? held_write1    : live_write1;
+    assign age_write       = oldest_held ? held_age_write : live_age_write;
+    assign age_write_word  = oldest_held ? held_age_word  : live_age_word;
+    assign decided_way     = oldest_held ? held_way       : chosen_way;
+    assign found           = oldest_held ? held_found     : any_match;
+    assign decided_counter = oldest_held ? held_counter   : read_counter;
+    assign decided_aged    = oldest_held ? held_aged      : aged_count;
+
+    // ------------------------------------------------------------------------
+    // Retire: table and age writes
+    // ------------------------------------------------------------------------
+
+    // A read takes the banks ahead of a write. The head then waits, which
+    // costs no more than a cycle, because a third operation cannot issue.
+    assign writes      = (|write0) | (|write1) | age_write;
+    assign tables_free = (~(|write0) | engine_half_free[0]) & (~(|write1) | engine_half_free[1]);
+    assign retire      = oldest_ready & tables_free & ~(issue & writes);
 
     always @(*) begin
         engine_table_write0 = {WAYS{1'b0}};
@@ -530,13 +651,9 @@ module table_engine #(
         if (state == STATE_INIT) begin
             engine_table_write0 = ALL_WAYS;
             engine_table_write1 = ALL_WAYS;
-        end else if (write_go && head_kind == KIND_AGE) begin
-            engine_table_write0 = clear0;
-            engine_table_write1 = clear1;
-        end else if (write_go && entry_write && !half) begin
-            engine_table_write0 = chosen;
-        end else if (write_go && entry_write && half) begin
-            engine_table_write1 = chosen;
+        end else if (retire) begin
+            engine_table_write0 = write0;
+            engine_table_write1 = write1;
         end
     end
 
@@ -547,8 +664,7 @@ module table_engine #(
     always @(*) begin
         dequeue = 1'b0;
         case (state)
-            STATE_IDLE:     dequeue = head_valid & (head_kind == KIND_BAD);
-            STATE_WRITE:    dequeue = write_allowed;
+            STATE_RUN:      dequeue = retire | (serial_start & (head_kind == KIND_BAD));
             STATE_HUB:      dequeue = engine_hub_free & (head_kind == KIND_HUB_WRITE);
             STATE_HUB_WAIT: dequeue = 1'b1;
             default:        dequeue = 1'b0;
@@ -566,39 +682,68 @@ module table_engine #(
                 STATE_INIT: begin
                     init_count <= init_count + 8'd1;
                     if (init_count == 8'd255) begin
-                        state     <= STATE_IDLE;
+                        state     <= STATE_RUN;
                         init_done <= 1'b1;
                     end
                 end
-                STATE_IDLE: begin
-                    if (issue_table || issue_age) begin
-                        state <= STATE_COMPARE;
-                    end else if (head_valid && (head_kind == KIND_HUB_WRITE || head_kind == KIND_HUB_READ)) begin
+                STATE_RUN: begin
+                    if (serial_start && head_hub) begin
                         state <= STATE_HUB;
                     end
-                end
-                STATE_COMPARE: begin
-                    state <= STATE_WRITE;
-                end
-                STATE_WRITE: begin
-                    if (write_allowed) begin
-                        state <= STATE_IDLE;
-                    end
-                    if (write_allowed && head_kind == KIND_AGE) begin
+                    if (retire && head_kind == KIND_AGE) begin
                         age_address <= age_address + 8'd1;
                     end
                 end
                 STATE_HUB: begin
                     if (engine_hub_free && head_kind == KIND_HUB_WRITE) begin
-                        state <= STATE_IDLE;
+                        state <= STATE_RUN;
                     end else if (engine_hub_free) begin
                         state <= STATE_HUB_WAIT;
                     end
                 end
                 default: begin
-                    state <= STATE_IDLE;
+                    state <= STATE_RUN;
                 end
             endcase
+        end
+    end
+
+    // Pipeline occupancy
+    always @(posedge clk) begin
+        if (rst) begin
+            flight          <= 2'd0;
+            compare_pending <= 1'b0;
+            compare_slot    <= 8'd0;
+            next            <= 8'd1;
+            oldest_address  <= 8'd0;
+            second_address  <= 8'd0;
+            oldest_held     <= 1'b0;
+            read_select     <= {WAYS{1'b0}};
+        end else begin
+            flight          <= flight + {1'b0, issue} - {1'b0, retire};
+            compare_pending <= issue;
+            if (issue) begin
+                compare_slot <= next;
+            end
+            if (issue || (dequeue && !retire)) begin
+                next <= {next[6:0], next[7]};
+            end
+            if (issue && next_kind == KIND_READ) begin
+                read_select <= ALL_WAYS & ({{(WAYS-1){1'b0}}, 1'b1} << next_read_way);
+            end
+            if (retire) begin
+                oldest_address <= (issue || flight == 2'd1) ? next_address : second_address;
+            end else if (issue && flight == 2'd0) begin
+                oldest_address <= next_address;
+            end
+            if (issue && flight != 2'd0) begin
+                second_address <= next_address;
+            end
+            if (retire) begin
+                oldest_held <= 1'b0;
+            end else if (hold_load) begin
+                oldest_held <= 1'b1;
+            end
         end
     end
 
@@ -606,17 +751,19 @@ module table_engine #(
     // Bank ports
     // ------------------------------------------------------------------------
 
-    assign engine_table_read    = issue_table;
-    assign engine_table_half    = half;
+    assign engine_table_read    = issue & next_table;
+    assign engine_table_half    = next_index[8];
+    assign engine_read_key      = next_key;
+    assign engine_compare_data  = compare_data;
     assign engine_table_address = (state == STATE_INIT) ? init_count :
-                                  (head_kind == KIND_AGE) ? age_address :
-                                                            head_index[7:0];
+                                  issue                 ? next_address :
+                                                          write_address;
     assign engine_table_entry   = head_payload;
     assign engine_table_clear   = (state == STATE_INIT) | (head_kind == KIND_DELETE) | (head_kind == KIND_AGE);
-    assign engine_table_select  = ALL_WAYS & ({{(WAYS-1){1'b0}}, 1'b1} << head_read_way);
+    assign engine_table_select  = read_select;
 
-    assign engine_age_enable     = (state == STATE_INIT) | issue_table | issue_age | (write_go & age_write);
-    assign engine_age_write      = (state == STATE_INIT) | (write_go & age_write);
+    assign engine_age_enable     = (state == STATE_INIT) | issue | (retire & age_write);
+    assign engine_age_write      = (state == STATE_INIT) | (retire & age_write);
     assign engine_age_address    = engine_table_address;
     assign engine_age_write_data = (state == STATE_INIT) ? 32'd0 : age_write_word;
 
@@ -649,20 +796,20 @@ module table_engine #(
             if (dequeue) begin
                 done_valid  <= (head_kind != KIND_LEARN) & (head_kind != KIND_AGE);
                 done_status <= STATUS_DONE;
-                done_age    <= read_counter;
+                done_age    <= decided_counter;
                 done_index  <= head_index;
-                done_way    <= head_indexed ? head_read_way : chosen_way;
+                done_way    <= head_indexed ? head_read_way : decided_way;
                 if (head_kind == KIND_BAD) begin
                     done_status <= STATUS_BAD;
-                end else if (head_kind == KIND_DELETE && !any_match) begin
+                end else if (head_kind == KIND_DELETE && !found) begin
                     done_status <= STATUS_NOT_FOUND;
                     done_way    <= 3'd0;
                 end
                 if (head_kind == KIND_LEARN) begin
-                    event_learns <= entry_write | age_write;
+                    event_learns <= writes;
                 end
                 if (head_kind == KIND_AGE) begin
-                    event_aged_out <= aged_count;
+                    event_aged_out <= decided_aged;
                 end
             end
         end
