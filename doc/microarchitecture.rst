@@ -196,3 +196,78 @@ learns never arrive faster than the engine applies them.
 ``age_timebase`` counts ``ref_clk`` to 16, toggles a flip-flop at each wrap,
 and passes the toggle through ``sync_bit`` into ``clk``. Its output ``tick``
 is a one-cycle ``clk`` pulse at each change of the synchronized toggle.
+
+4. Table engine
+===============
+
+4.1 Queue input
+---------------
+
+``table_engine`` accepts at most one operation per cycle into a stage
+register, in the order of priority learn, management operation, aging step.
+The stage pushes the operation into the tail slot of the eight-slot queue in
+the next cycle. A learn that finds the queue full there is dropped and counted
+in ``LEARN_DROPS``, and so is a learn that arrives while the stage holds
+another operation. A management operation or an aging step that finds the
+queue full waits in the stage, which keeps ``op_ready`` low meanwhile, so
+neither waits behind a stream of learns.
+
+Each slot holds the operation, its kind and its 9-bit index, which is
+computed before the stage. The clock gate of slot ``s`` is enabled by
+``stage_valid``, ``tail[s]`` and the inverted ``slot_valid[s]``, three
+register outputs, so the enable meets the gate's earlier clock with one gate
+of logic.
+
+4.2 Discarded learns
+--------------------
+
+A learn is compared with every slot in the cycle it arrives. It is discarded
+when a slot holds a learn or a management write of the same key and equal
+LID, QPN and Q_Key, and that slot's repeat flag is still set. The flag is set
+when the learn or write is accepted and cleared when a later learn, write or
+delete at the same index, or any later aging step, is accepted. Such an
+operation could evict the key or lower its counter, and the repeat would then
+change the table. A discard therefore never changes the result of applying
+the accepted learns one at a time in order. This rule is narrower than the
+one given in the interface specification, section 4.2, which discards against
+the newest operation on the key whatever follows it.
+
+4.3 Pipeline
+------------
+
+An operation is issued, compared and then written. At most two operations
+are in flight, and they have different age addresses, so that the effect is
+that of applying them one at a time in queue order. The stages are given in
+the following table for an operation issued in cycle ``t``.
+
+======= ========================================================================
+Cycle   Action
+======= ========================================================================
+t       Issue. Table read of the index's half (learn, write, delete, read) and
+        age read (every kind). A table read needs a cycle without a lookup
+t+1     Compare in the ways. The age word is registered in the engine
+t+2     Decision from the way results and the age word. Table and age writes,
+        when the banks allow, and the operation leaves the queue
+======= ========================================================================
+
+The next operation may issue from cycle ``t+1`` on, while the head compares
+or waits to write. A read takes the table and age banks ahead of a write, and
+the head then writes one cycle later, because a third operation cannot issue
+while two are in flight. The next compare overwrites the way results and the
+age word, so in that cycle the head's decision (write enables, age word, way,
+counter and aged count) is loaded into hold registers and used until the head
+leaves the queue. Hub operations run alone once the pipeline is empty, as
+before. Lookups keep their priority on every bank half (specification,
+section 5.3).
+
+With a lookup and a learn in every three-cycle slot, the learn uses one cycle
+of the age bank for its read and one for its write, and the third cycle is
+left for aging steps and management operations. A learn that writes a new
+entry in the half of the slot's lookup still takes all three cycles of that
+half (specification, section 5.4).
+
+``mac_table`` takes the key of an engine read on ``engine_read_key[55:0]``
+and the data of the engine compare on ``engine_compare_data[71:0]``, because
+a read, a compare and a write of different operations can fall in one cycle.
+``engine_table_entry`` carries only the entry written, and
+``engine_table_select`` is registered when a table read issues.
