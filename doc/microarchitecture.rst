@@ -251,9 +251,9 @@ t+2     Decision from the way results and the age word. Table and age writes,
 ======= ========================================================================
 
 The next operation may issue from cycle ``t+1`` on, while the head compares
-or waits to write. A read takes the table and age banks ahead of a write, and
-the head then writes one cycle later, because a third operation cannot issue
-while two are in flight. The next compare overwrites the way results and the
+or waits to write. A read takes the table and age banks ahead of a write. The
+head then waits, but for one cycle at most on account of reads, because a
+third operation cannot issue while two are in flight. The next compare overwrites the way results and the
 age word, so in that cycle the head's decision (write enables, age word, way,
 counter and aged count) is loaded into hold registers and used until the head
 leaves the queue. Hub operations run alone once the pipeline is empty, as
