@@ -143,6 +143,7 @@ module eoib_slice #(
     wire            engine_read_free;
     wire [1:0]      engine_half_free;
     wire            engine_table_read;
+    wire            engine_key_load;
     wire            engine_table_half;
     wire [55:0]     engine_read_key;
     wire [71:0]     engine_compare_data;
@@ -192,6 +193,7 @@ module eoib_slice #(
         .engine_read_free      (engine_read_free),
         .engine_half_free      (engine_half_free),
         .engine_table_read     (engine_table_read),
+        .engine_key_load       (engine_key_load),
         .engine_table_half     (engine_table_half),
         .engine_read_key       (engine_read_key),
         .engine_compare_data   (engine_compare_data),
@@ -256,6 +258,7 @@ module eoib_slice #(
         .engine_read_free      (engine_read_free),
         .engine_half_free      (engine_half_free),
         .engine_table_read     (engine_table_read),
+        .engine_key_load       (engine_key_load),
         .engine_table_half     (engine_table_half),
         .engine_read_key       (engine_read_key),
         .engine_compare_data   (engine_compare_data),

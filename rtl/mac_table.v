@@ -30,6 +30,7 @@ module mac_table #(
     output wire            engine_read_free,
     output wire [1:0]      engine_half_free,
     input  wire            engine_table_read,
+    input  wire            engine_key_load,
     input  wire            engine_table_half,
     input  wire [55:0]     engine_read_key,
     input  wire [71:0]     engine_compare_data,
@@ -117,7 +118,7 @@ module mac_table #(
     // The engine may read one operation while it writes another, so the key
     // of its read, the data of its compare and the entry it writes come on
     // separate buses.
-    assign key_load = lookup_valid | engine_table_read;
+    assign key_load = lookup_valid | engine_key_load;
     assign key      = lookup_valid ? lookup_key : engine_read_key;
     assign key_bank = lookup_valid ? lookup_index[8] : engine_table_half;
 

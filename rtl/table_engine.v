@@ -48,6 +48,7 @@ module table_engine #(
     input  wire            engine_read_free,
     input  wire [1:0]      engine_half_free,
     output wire            engine_table_read,
+    output wire            engine_key_load,
     output wire            engine_table_half,
     output wire [55:0]     engine_read_key,
     output wire [71:0]     engine_compare_data,
@@ -752,6 +753,11 @@ module table_engine #(
     // ------------------------------------------------------------------------
 
     assign engine_table_read    = issue & next_table;
+
+    // The ways' key copies load whenever an operation waits, issued or not.
+    // A copy is compared only in the cycle after a read, so a load without
+    // a read is never used, and the clock-gate enable stays two levels deep.
+    assign engine_key_load      = (state == STATE_RUN) & next_valid;
     assign engine_table_half    = next_index[8];
     assign engine_read_key      = next_key;
     assign engine_compare_data  = compare_data;
