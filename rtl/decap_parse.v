@@ -61,13 +61,19 @@ module decap_parse (
     localparam [1:0] KIND_MGMT    = 2'd3;
 
     // ------------------------------------------------------------------------
-    // Input register and skid entry
+    // Skid entries and input register
     // ------------------------------------------------------------------------
-    reg          skid_valid;
-    reg  [255:0] skid_data;
-    reg  [7:0]   skid_words;
-    reg          skid_last;
-    reg          skid_bad;
+    // Two skid entries keep in_ready registered and still take every beat
+    // through a one-cycle wait, so such a wait never reaches the buffer banks.
+    reg  [1:0]   skid_count;
+    reg  [255:0] skid_data_0;
+    reg  [7:0]   skid_words_0;
+    reg          skid_last_0;
+    reg          skid_bad_0;
+    reg  [255:0] skid_data_1;
+    reg  [7:0]   skid_words_1;
+    reg          skid_last_1;
+    reg          skid_bad_1;
 
     reg          front_valid;
     reg  [255:0] front_data;
@@ -79,12 +85,18 @@ module decap_parse (
     reg          front_requested;
 
     wire         take;
+    wire         skid_empty;
+    wire         skid_pop;
+    wire         skid_push;
+    wire         skid_load_0;
+    wire         skid_load_1;
     wire         front_move;
     wire         front_free;
     wire         front_load;
-    wire         skid_load;
+    wire         middle_free;
     wire         front_clk;
-    wire         skid_clk;
+    wire         skid_clk_0;
+    wire         skid_clk_1;
     wire [7:0]   in_words;
 
     // One keep bit per word
@@ -95,38 +107,57 @@ module decap_parse (
         end
     endgenerate
 
-    assign in_ready   = ~skid_valid;
-    assign take       = in_valid & ~skid_valid;
-    assign front_free = ~front_valid | front_move;
-    assign front_load = front_free & (skid_valid | take);
-    assign skid_load  = ~front_free & take;
+    assign in_ready    = ~skid_count[1];
+    assign take        = in_valid & ~skid_count[1];
+    assign skid_empty  = skid_count == 2'd0;
+    assign front_free  = ~front_valid | front_move;
+    assign front_load  = front_free & (~skid_empty | take);
+    assign skid_pop    = front_free & ~skid_empty;
+    assign skid_push   = take & ~(front_free & skid_empty);
+
+    // Entry 0 is the older one
+    assign skid_load_0 = (skid_push & (skid_empty | (skid_count == 2'd1 & skid_pop)))
+                       | (skid_pop & skid_count == 2'd2);
+    assign skid_load_1 = skid_push & skid_count == 2'd1 & ~skid_pop;
 
     always @(posedge clk) begin
         if (rst) begin
             front_valid <= 1'b0;
-            skid_valid  <= 1'b0;
+            skid_count  <= 2'd0;
         end else begin
             if (front_free) begin
-                front_valid <= skid_valid | take;
-                skid_valid  <= 1'b0;
-            end else if (take) begin
-                skid_valid  <= 1'b1;
+                front_valid <= ~skid_empty | take;
             end
+            skid_count <= skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
         end
     end
 
-    clock_gate u_skid_gate (
+    clock_gate u_skid_gate_0 (
         .clk         (clk),
-        .enable      (skid_load),
+        .enable      (skid_load_0),
         .test_enable (scan_en),
-        .gated_clk   (skid_clk)
+        .gated_clk   (skid_clk_0)
     );
 
-    always @(posedge skid_clk) begin
-        skid_data <= in_data;
-        skid_words <= in_words;
-        skid_last <= in_last;
-        skid_bad  <= in_bad;
+    always @(posedge skid_clk_0) begin
+        skid_data_0  <= skid_count == 2'd2 ? skid_data_1  : in_data;
+        skid_words_0 <= skid_count == 2'd2 ? skid_words_1 : in_words;
+        skid_last_0  <= skid_count == 2'd2 ? skid_last_1  : in_last;
+        skid_bad_0   <= skid_count == 2'd2 ? skid_bad_1   : in_bad;
+    end
+
+    clock_gate u_skid_gate_1 (
+        .clk         (clk),
+        .enable      (skid_load_1),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk_1)
+    );
+
+    always @(posedge skid_clk_1) begin
+        skid_data_1  <= in_data;
+        skid_words_1 <= in_words;
+        skid_last_1  <= in_last;
+        skid_bad_1   <= in_bad;
     end
 
     clock_gate u_front_gate (
@@ -137,10 +168,10 @@ module decap_parse (
     );
 
     always @(posedge front_clk) begin
-        front_data <= skid_valid ? skid_data : in_data;
-        front_words <= skid_valid ? skid_words : in_words;
-        front_last <= skid_valid ? skid_last : in_last;
-        front_bad  <= skid_valid ? skid_bad  : in_bad;
+        front_data  <= skid_empty ? in_data  : skid_data_0;
+        front_words <= skid_empty ? in_words : skid_words_0;
+        front_last  <= skid_empty ? in_last  : skid_last_0;
+        front_bad   <= skid_empty ? in_bad   : skid_bad_0;
     end
 
     // ------------------------------------------------------------------------
@@ -149,7 +180,6 @@ module decap_parse (
     wire front_first;
     wire front_global_now;
     wire front_hub_beat;
-    wire route_free;
 
     assign front_first      = front_count == 3'd0;
     assign front_global_now = front_first ? front_data[9:8] == LNH_GRH : front_global;
@@ -159,7 +189,7 @@ module decap_parse (
     assign hub_req_number = front_global_now ? front_data[63:56] : front_data[255:248];
 
     // The request may go out while the beat waits here, so it is sent once
-    assign front_move = front_valid & route_free & (~front_hub_beat | front_requested | hub_req_ready);
+    assign front_move = front_valid & middle_free & (~front_hub_beat | front_requested | hub_req_ready);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -186,6 +216,52 @@ module decap_parse (
     end
 
     // ------------------------------------------------------------------------
+    // Middle register
+    // ------------------------------------------------------------------------
+    // The hub entry arrives two cycles after the request, so the hub beat
+    // passes one register between the request and the route register. A GRH
+    // packet's hub beat is also its first payload beat.
+    reg          middle_valid;
+    reg  [255:0] middle_data;
+    reg  [7:0]   middle_words;
+    reg          middle_last;
+    reg          middle_bad;
+    reg  [2:0]   middle_count;
+    reg          middle_global;
+    wire         middle_move;
+    wire         middle_clk;
+    wire         route_free;
+
+    assign middle_move = middle_valid & route_free;
+    assign middle_free = ~middle_valid | middle_move;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            middle_valid <= 1'b0;
+        end else if (front_move) begin
+            middle_valid <= 1'b1;
+        end else if (middle_move) begin
+            middle_valid <= 1'b0;
+        end
+    end
+
+    clock_gate u_middle_gate (
+        .clk         (clk),
+        .enable      (front_move),
+        .test_enable (scan_en),
+        .gated_clk   (middle_clk)
+    );
+
+    always @(posedge middle_clk) begin
+        middle_data   <= front_data;
+        middle_words  <= front_words;
+        middle_last   <= front_last;
+        middle_bad    <= front_bad;
+        middle_count  <= front_count;
+        middle_global <= front_global_now;
+    end
+
+    // ------------------------------------------------------------------------
     // ICRC
     // ------------------------------------------------------------------------
     wire check_valid;
@@ -195,12 +271,12 @@ module decap_parse (
         .clk         (clk),
         .rst         (rst),
         .scan_en     (scan_en),
-        .stall       (~front_move),
-        .beat_valid  (front_valid),
-        .beat_first  (front_first),
-        .beat_last   (front_last),
-        .beat_words  (front_words),
-        .beat_data   (front_data),
+        .stall       (~middle_move),
+        .beat_valid  (middle_valid),
+        .beat_first  (middle_count == 3'd0),
+        .beat_last   (middle_last),
+        .beat_words  (middle_words),
+        .beat_data   (middle_data),
         .check_valid (check_valid),
         .check_good  (check_good)
     );
@@ -220,7 +296,7 @@ module decap_parse (
     always @(posedge clk) begin
         if (rst) begin
             route_valid <= 1'b0;
-        end else if (front_move) begin
+        end else if (middle_move) begin
             route_valid <= 1'b1;
         end else if (route_move) begin
             route_valid <= 1'b0;
@@ -229,17 +305,17 @@ module decap_parse (
 
     clock_gate u_route_gate (
         .clk         (clk),
-        .enable      (front_move),
+        .enable      (middle_move),
         .test_enable (scan_en),
         .gated_clk   (route_clk)
     );
 
     always @(posedge route_clk) begin
-        route_data   <= front_data;
-        route_last   <= front_last;
-        route_bad    <= front_bad;
-        route_count  <= front_count;
-        route_global <= front_global_now;
+        route_data   <= middle_data;
+        route_last   <= middle_last;
+        route_bad    <= middle_bad;
+        route_count  <= middle_count;
+        route_global <= middle_global;
     end
 
     // Beat roles
@@ -456,41 +532,52 @@ module decap_parse (
     // ------------------------------------------------------------------------
     // Hub responses
     // ------------------------------------------------------------------------
-    // Up to two responses can be waiting: the one of the packet in the route
-    // register and the one of the packet behind it. An empty queue passes the
+    // One response can wait for each packet that has a beat in the front,
+    // middle or route register, three at most. An empty queue passes the
     // response straight through.
     reg  [1:0]  queue_count;
     reg  [15:0] queue_pkey_0;
     reg  [15:0] queue_pkey_1;
+    reg  [15:0] queue_pkey_2;
     reg         queue_enabled_0;
     reg         queue_enabled_1;
+    reg         queue_enabled_2;
     wire        response_enabled;
     wire        queue_pop;
+    wire        queue_empty;
+    wire        queue_push;
+    wire        queue_shift;
+    wire [1:0]  queue_level;
     wire        queue_load_0;
     wire        queue_load_1;
+    wire        queue_load_2;
     wire        queue_clk_0;
     wire        queue_clk_1;
+    wire        queue_clk_2;
     wire        decision_known;
     wire [15:0] hub_pkey;
     wire        hub_enabled;
     wire        pkey_match;
 
     assign response_enabled = hub_rsp_entry[63:48] != 16'd0;
-    assign decision_known   = queue_count != 2'd0 | hub_rsp_valid;
-    assign hub_pkey         = queue_count != 2'd0 ? queue_pkey_0    : hub_rsp_entry[47:32];
-    assign hub_enabled      = queue_count != 2'd0 ? queue_enabled_0 : response_enabled;
+    assign queue_empty      = queue_count == 2'd0;
+    assign decision_known   = ~queue_empty | hub_rsp_valid;
+    assign hub_pkey         = queue_empty ? hub_rsp_entry[47:32] : queue_pkey_0;
+    assign hub_enabled      = queue_empty ? response_enabled    : queue_enabled_0;
 
-    assign queue_load_0 = (hub_rsp_valid & (queue_count == 2'd0 ? ~queue_pop : queue_count == 2'd1 & queue_pop))
-                        | (queue_count == 2'd2 & queue_pop);
-    assign queue_load_1 = hub_rsp_valid & (queue_count == 2'd1 & ~queue_pop | queue_count == 2'd2);
+    // A response popped in its arrival cycle is never stored
+    assign queue_shift  = queue_pop & ~queue_empty;
+    assign queue_push   = hub_rsp_valid & ~(queue_pop & queue_empty);
+    assign queue_level  = queue_count - {1'b0, queue_shift};
+    assign queue_load_0 = (queue_shift & queue_count != 2'd1) | (queue_push & queue_level == 2'd0);
+    assign queue_load_1 = (queue_shift & queue_count == 2'd3) | (queue_push & queue_level == 2'd1);
+    assign queue_load_2 = queue_push & queue_level == 2'd2;
 
     always @(posedge clk) begin
         if (rst) begin
             queue_count <= 2'd0;
-        end else if (hub_rsp_valid & ~queue_pop) begin
-            queue_count <= queue_count + 2'd1;
-        end else if (~hub_rsp_valid & queue_pop) begin
-            queue_count <= queue_count - 2'd1;
+        end else begin
+            queue_count <= queue_level + {1'b0, queue_push};
         end
     end
 
@@ -502,8 +589,8 @@ module decap_parse (
     );
 
     always @(posedge queue_clk_0) begin
-        queue_pkey_0    <= queue_count == 2'd2 ? queue_pkey_1    : hub_rsp_entry[47:32];
-        queue_enabled_0 <= queue_count == 2'd2 ? queue_enabled_1 : response_enabled;
+        queue_pkey_0    <= queue_shift & queue_count != 2'd1 ? queue_pkey_1    : hub_rsp_entry[47:32];
+        queue_enabled_0 <= queue_shift & queue_count != 2'd1 ? queue_enabled_1 : response_enabled;
     end
 
     clock_gate u_queue_gate_1 (
@@ -514,8 +601,20 @@ module decap_parse (
     );
 
     always @(posedge queue_clk_1) begin
-        queue_pkey_1    <= hub_rsp_entry[47:32];
-        queue_enabled_1 <= response_enabled;
+        queue_pkey_1    <= queue_shift & queue_count == 2'd3 ? queue_pkey_2    : hub_rsp_entry[47:32];
+        queue_enabled_1 <= queue_shift & queue_count == 2'd3 ? queue_enabled_2 : response_enabled;
+    end
+
+    clock_gate u_queue_gate_2 (
+        .clk         (clk),
+        .enable      (queue_load_2),
+        .test_enable (scan_en),
+        .gated_clk   (queue_clk_2)
+    );
+
+    always @(posedge queue_clk_2) begin
+        queue_pkey_2    <= hub_rsp_entry[47:32];
+        queue_enabled_2 <= response_enabled;
     end
 
     // P_Key match
@@ -542,9 +641,10 @@ module decap_parse (
         end
     end
 
-    // A packet waits in front of the route register while a management
-    // request still owns the field registers
-    assign route_block    = route_first & mgmt_hold;
+    // A packet waits in the route register while a management request
+    // still owns the field registers. It may leave in the cycle in which
+    // mgmt takes the request, because mgmt captures the fields at that edge.
+    assign route_block    = route_first & mgmt_hold & ~(req_valid & req_ready);
     assign needs_decision = route_payload | (route_last & route_after_hub);
     assign route_move     = route_valid & ~route_block & (~needs_decision | (decision_known & out_ready));
     assign route_free     = ~route_valid | route_move;
