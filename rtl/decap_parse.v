@@ -729,10 +729,10 @@ module decap_parse (
         end else begin
             learn_valid             <= finish_forward & good & ~end_forced & ~source_mac[40] & cfg_learn;
             event_decap_frames      <= finish_forward;
-            event_decap_drop_pkey   <= finish & end_kind == KIND_PKEY;
-            event_decap_drop_header <= finish & end_kind == KIND_HEADER;
+            event_decap_drop_pkey   <= finish & end_kind == KIND_PKEY & ~end_forced;
+            event_decap_drop_header <= finish & end_kind == KIND_HEADER & ~end_forced;
             event_decap_icrc_errors <= (finish_forward | finish_mgmt) & ~good & ~end_forced;
-            event_decap_bad         <= (finish_forward | finish_mgmt) & end_forced;
+            event_decap_bad         <= finish & end_forced;
 
             // Management hand-over
             if (finish_mgmt & good & ~end_forced) begin
