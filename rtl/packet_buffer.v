@@ -44,6 +44,8 @@ module packet_buffer #(
     wire         write_ready;
     wire [255:0] write_data;
     wire         write_bad;
+    wire         buffer_empty;
+    wire         start_open;
 
     // ========================================================================
     // Write side
@@ -56,20 +58,19 @@ module packet_buffer #(
             reg       padding;
             reg       discarding;
             reg [7:0] remaining;
-            reg [1:0] since_start;
 
             wire [7:0] expected     = beats_after_first(packet_words(in_data));
             wire       at_last      = first ? (expected == 8'd0) : (remaining == 8'd1);
             wire       pad_at_last  = (remaining == 8'd1);
-            wire       start_open   = ~first | (since_start == 2'd2);
-            wire       take         = in_valid & write_ready & ~padding & ~discarding & start_open;
+            wire       write_open   = ~first | ~buffer_empty | start_open;
+            wire       take         = in_valid & write_ready & ~padding & ~discarding & write_open;
             wire       pad_take     = padding & write_ready;
 
-            // A packet starts at most every third cycle, the rate at which
-            // the table engine applies learns. Short packets at line rate
-            // would otherwise overflow the learn queue.
-            assign in_ready    = discarding | (write_ready & ~padding & start_open);
-            assign write_valid = padding | (in_valid & ~discarding & start_open);
+            // A first beat that would bypass the banks waits here for its
+            // start. Any other first beat goes to the banks and is spaced as
+            // it leaves them.
+            assign in_ready    = discarding | (write_ready & ~padding & write_open);
+            assign write_valid = padding | (in_valid & ~discarding & write_open);
             assign write_data  = padding ? 256'd0 : in_data;
             assign write_bad   = padding ? pad_at_last : (at_last & (in_bad | ~in_last));
 
@@ -79,14 +80,7 @@ module packet_buffer #(
                     padding     <= 1'b0;
                     discarding  <= 1'b0;
                     remaining   <= 8'd0;
-                    since_start <= 2'd2;
                 end else begin
-                    // Packet start spacing
-                    if (take & first)
-                        since_start <= 2'd0;
-                    else if (since_start != 2'd2)
-                        since_start <= since_start + 2'd1;
-
                     // Excess beats up to tlast
                     if (discarding & in_valid & in_last)
                         discarding <= 1'b0;
@@ -138,15 +132,18 @@ module packet_buffer #(
     reg  [7:0]  read_pointer;
     reg  [255:0] bad_bits;
 
-    wire         bypass    = ~draining & (count == 9'd0) & out_ready;
+    reg          first_out;
+    wire         start_held = first_out & ~start_open;
+    wire         bypass     = ~draining & buffer_empty & out_ready;
     wire         bank_write;
-    wire         consume   = draining & read_pending & out_ready;
+    wire         consume    = draining & read_pending & out_ready & ~start_held;
     wire [7:0]   read_next = consume ? (read_pointer + 8'd1) : read_pointer;
     wire         bank_read = draining & (consume ? (count > 9'd1) : (count != 9'd0));
 
     wire [255:0] bank_data;
 
-    assign write_ready = ~draining & ~count[8];
+    assign buffer_empty = count == 9'd0;
+    assign write_ready  = ~draining & ~count[8];
     assign bank_write  = write_valid & write_ready & ~bypass;
 
     wire       bank_enable  = bank_write | bank_read;
@@ -200,11 +197,10 @@ module packet_buffer #(
     // Read side
     // ========================================================================
 
-    reg        first_out;
     reg  [7:0] remaining_out;
     reg  [2:0] last_words;
 
-    assign out_valid = draining ? read_pending : (write_valid & (count == 9'd0));
+    assign out_valid = draining ? read_pending & ~start_held : write_valid & buffer_empty;
     assign out_data  = draining ? bank_data : write_data;
     assign out_bad   = draining ? bad_bits[read_pointer] : write_bad;
 
@@ -239,5 +235,35 @@ module packet_buffer #(
             end
         end
     end
+
+    // ========================================================================
+    // Start spacing
+    // ========================================================================
+
+    // The ib_rx_ buffer starts a packet at most every third cycle, the rate
+    // at which the table engine applies learns. Starts are spaced at the
+    // output, so a drain of short packets does not overflow the learn queue.
+    generate
+        if (FORCE_LENGTH != 0) begin : spacing
+
+            reg [1:0] since_start;
+
+            assign start_open = since_start == 2'd2;
+
+            always @(posedge clk) begin
+                if (rst)
+                    since_start <= 2'd2;
+                else if (out_valid & out_ready & first_out)
+                    since_start <= 2'd0;
+                else if (since_start != 2'd2)
+                    since_start <= since_start + 2'd1;
+            end
+
+        end else begin : no_spacing
+
+            assign start_open = 1'b1;
+
+        end
+    endgenerate
 
 endmodule
