@@ -108,6 +108,30 @@ also returns a lookup credit to ``encap_parse``. ``encap_align`` holds
 length). The ICRC verdict follows on ``end_valid`` and ``end_bad``, and
 ``decap_align`` holds the last frame beat until it arrives.
 
+A beat passes three registers in ``decap_parse``, which are given in the
+following table. The hub beat is the first beat without a GRH and the third
+with one, where it is also the first payload beat. Its hub entry arrives two
+cycles after the request, when the beat reaches the route register, so the
+forward decision never waits at line rate.
+
+=========== ==================================================================
+Register    Function
+=========== ==================================================================
+front       Hub request, sent once while the hub beat waits here
+middle      Feeds ``icrc_check``, whose verdict comes two cycles after the last beat leaves
+route       Header checks, field capture, forward decision, beats to ``decap_align``
+=========== ==================================================================
+
+Two skid entries sit in front of the front register, and ``in_ready`` is
+high while at least one is free. A one-cycle wait anywhere behind them is
+therefore absorbed without any beat going to the ``ib_rx_`` buffer banks.
+Up to three hub responses wait in a queue, one for each packet with a beat
+in the three registers. A packet behind a management request waits in the
+route register until ``mgmt`` takes the request, and leaves in that cycle.
+
+A packet that the buffer forced to its PktLen counts in ``DECAP_BAD`` when
+it finishes, whatever its kind, and in no drop or ICRC counter.
+
 3.6 Learn (``decap_parse`` to ``table_engine``)
 -----------------------------------------------
 
@@ -187,8 +211,11 @@ unit, named ``event_`` and the counter in lower case (``event_encap_packets``).
 ``FORCE_LENGTH`` makes the write side force each packet to its PktLen. A bad
 bit for each of the 256 addresses is kept in flip-flops beside the banks, so
 that ``out_bad`` holds on a packet that went through the banks. The
-``ib_rx_`` instance starts at most one packet every three cycles, so that
-learns never arrive faster than the engine applies them.
+``ib_rx_`` instance starts at most one packet every three cycles at its
+output, so that learns never arrive faster than the engine applies them,
+also while the banks drain after ``eth_tx_`` backpressure. While the buffer
+is empty a first beat waits at the input for its start. Otherwise it is
+written to the banks and waits as it is read out.
 
 3.11 Time base
 --------------
