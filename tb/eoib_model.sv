@@ -704,15 +704,16 @@ package eoib_model;
       if (request && (body < 28 || get_bytes(p, bth + 2, 2) != MGMT_PKEY || get_bytes(p, bth + 12, 4) != MGMT_QKEY))
         header_ok = 0;
 
+      // A forced packet counts in DECAP_BAD alone, whatever else it fails
       if (!header_ok) begin
-        count(REG_DECAP_DROP_HEADER);
+        count(o.forced ? REG_DECAP_BAD : REG_DECAP_DROP_HEADER);
         o.kind = DECAP_HEADER_DROP;
         return o;
       end
 
       hub = get_bytes(p, bth + 23, 1);
       if (data && (hubs[hub][63:48] == 16'd0 || !pkey_match(get_bytes(p, bth + 2, 2), hubs[hub][47:32]))) begin
-        count(REG_DECAP_DROP_PKEY);
+        count(o.forced ? REG_DECAP_BAD : REG_DECAP_DROP_PKEY);
         o.kind = DECAP_PKEY_DROP;
         return o;
       end

@@ -1138,6 +1138,16 @@ module eoib_slice_tb;
       value = get_bytes(r.result, 4, 4);
     endtask
 
+    // A read whose value the run judges itself, for counters that the model
+    // cannot predict
+    static task read_captured(bit [7:0] address, output bit [31:0] value);
+      mgmt_request r = new_request(OP_REG_READ);
+      r.operands[0] = address;
+      r.capture     = 1'b1;
+      perform(r);
+      value = get_bytes(r.result, 4, 4);
+    endtask
+
     static task reg_write(bit [7:0] address, bit [31:0] value);
       mgmt_request r = new_request(OP_REG_WRITE);
       r.operands[0] = address;
@@ -2213,6 +2223,32 @@ module eoib_slice_tb;
       send_to(t, 61);
     endtask
 
+    // PktLen 8 with tlast on the second beat: the buffer cuts the packet to
+    // one beat and marks it bad, and what is left also fails the length check
+    static task forced_short(station s);
+      bytes_t    p = build_packet(remote_header(s), make_frame(unknown_mac(), s.mac, 14));
+      bit [31:0] bad_before;
+      bit [31:0] header_before;
+      bit [31:0] bad_after;
+      bit [31:0] header_after;
+
+      read_captured(REG_DECAP_BAD, bad_before);
+      read_captured(REG_DECAP_DROP_HEADER, header_before);
+      p[4] = 8'h00;
+      p[5] = 8'h08;
+      send_packet(reseal(p), 2);
+      quiesce();
+      read_captured(REG_DECAP_BAD, bad_after);
+      read_captured(REG_DECAP_DROP_HEADER, header_after);
+      note($sformatf("forced packet of PktLen 8: DECAP_BAD %0d to %0d, DECAP_DROP_HEADER %0d to %0d", bad_before,
+                     bad_after, header_before, header_after));
+      if (bad_after != bad_before + 1 || header_after != header_before)
+        fail($sformatf("forced packet counted %0d in DECAP_BAD and %0d in DECAP_DROP_HEADER, expected 1 and 0",
+                       bad_after - bad_before, header_after - header_before));
+      model.regs[REG_DECAP_BAD]         = bad_after;
+      model.regs[REG_DECAP_DROP_HEADER] = header_after;
+    endtask
+
     static task run_errors();
       station s;
       station spare;
@@ -2228,6 +2264,7 @@ module eoib_slice_tb;
       end
       s     = new_station(8'd1, 810);
       spare = new_station(8'd1, 811);
+      forced_short(s);
 
       // Plain, then through both buffers' banks
       for (int round = 0; round < 3; round++) begin
