@@ -240,6 +240,7 @@ module eoib_slice_tb;
   longint          ib_ready_low_cycles;
   longint          eth_first_edge;
   longint          ib_first_edge;
+  longint          ib_rx_start_edges [$];
   int              eth_cut_beats [3];
   int              ib_cut_beats [3];
   int              eth_reset_beats;
@@ -524,6 +525,7 @@ module eoib_slice_tb;
       end
       else if (ib_beat == 0) begin
         decap_outcome o = model.decap_accept(ib_item.bytes, ib_item.beats);
+        ib_rx_start_edges.push_back(cycle + 1);
         if (reset_window)
           first_after_reset(ib_first_edge);
         case (o.kind)
@@ -1781,7 +1783,36 @@ module eoib_slice_tb;
       foreach (remotes[i])
         send_to(remotes[i], 40 + i);
       check_counters();
+
+      // Back-to-back flooded packets with a GRH, five beats each at length 60
+      eth_idle_percent = 0;
+      ib_rx_start_edges.delete();
+      eth_frame_edges.delete();
+      for (int i = 0; i < 160; i++)
+        send_packet(packet_from(remotes[i % 4], make_frame(48'hFFFF_FFFF_FFFF, remotes[i % 4].mac, 60), 1));
+      quiesce();
+      grh_rate();
+      check_counters();
     endtask
+
+    // Cycles per packet over the middle of a run of equal packets, at the
+    // ib_rx input and on eth_tx, against max(3, 5) cycles
+    static function void grh_rate();
+      real ib_rate;
+      real eth_rate;
+      if (ib_rx_start_edges.size() < 160 || eth_frame_edges.size() < 160) begin
+        fail("back-to-back GRH packets incomplete");
+        return;
+      end
+      ib_rate  = real'(ib_rx_start_edges[140] - ib_rx_start_edges[20]) / 120;
+      eth_rate = real'(eth_frame_edges[140] - eth_frame_edges[20]) / 120;
+      $display("FIGURE decap_grh_cycles_per_packet %0.3f", ib_rate);
+      $display("FIGURE decap_grh_cycles_per_frame %0.3f", eth_rate);
+      if (ib_rate > 5.0)
+        fail($sformatf("back-to-back GRH packets of five beats take %0.3f cycles each at ib_rx, limit 5", ib_rate));
+      if (eth_rate > 5.0)
+        fail($sformatf("back-to-back GRH packets of five beats take %0.3f cycles each on eth_tx, limit 5", eth_rate));
+    endfunction
 
     // --------------------------------------------------------------------------
     // learn_age
