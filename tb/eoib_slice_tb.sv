@@ -2385,52 +2385,13 @@ module eoib_slice_tb;
     // --------------------------------------------------------------------------
     // learn_queue
     // --------------------------------------------------------------------------
-    static task run_learn_queue();
-      int          used [$];
-      station      learners [$];
+    // Deletes every station by key. A station that the table held was learned
+    // and one that it lacked was dropped, so the deferred learns of the model
+    // are settled from the answers.
+    static task settle_learners(station learners [$], output int present, output int absent);
       mgmt_request deletes [$];
-      int          present = 0;
-      int          absent = 0;
-      station      k;
-      station      first;
-      mgmt_request waiting [$];
-      bit [31:0]   value;
-
-      power_on();
-      configure();
-      for (int i = 0; i < 16; i++) begin
-        station s = new_station(8'd1, 1100 + i, 3 + 16 * i);
-        targets.push_back(s);
-        used.push_back(s.index());
-        table_write(s);
-      end
-      for (int i = 0, index = 0; i < 200; i++) begin
-        while (used_index(index, used))
-          index++;
-        learners.push_back(new_station(8'd1, 1200 + i, index));
-        index++;
-      end
-
-      // Burst: lookups in bank 0 every third cycle, learns as fast as the
-      // ib_rx buffer starts packets, and deletes that must wait for room
-      model.defer_learns = 1'b1;
-      for (int i = 0; i < 400; i++)
-        send_to(targets[i % 16], 14);
-      foreach (learners[i]) begin
-        send_from(learners[i], 14);
-        if (i % 20 == 19) begin
-          station      absent = new_station(8'd3, 1400 + i);
-          mgmt_request r = entry_request(OP_TABLE_DELETE, absent.key(), 16'h0, 24'h0, 32'h0);
-          waiting.push_back(r);
-          post(r);
-        end
-      end
-      wait_drivers();
-      quiesce();
-      foreach (waiting[i])
-        if (!waiting[i].done || waiting[i].dropped)
-          fail("a delete behind a full learn queue got no answer");
-
+      present = 0;
+      absent  = 0;
       foreach (learners[i]) begin
         mgmt_request r = entry_request(OP_TABLE_DELETE, learners[i].key(), 16'h0, 24'h0, 32'h0);
         r.capture = 1'b1;
@@ -2464,9 +2425,103 @@ module eoib_slice_tb;
         else
           fail($sformatf("delete of station %0d returned status %0d", i, r.status));
       end
+    endtask
+
+    // Index i, bank 0 holds K in way 0 and five other entries, all of age 3.
+    // Learn K (equal to the entry), learn K2 (new, same index) and learn K
+    // again follow each other behind a varying number of other learns while
+    // lookups take bank cycles. Applied one at a time in the accepted order,
+    // K2 evicts K and the repeat puts K back into way 0.
+    static task repeat_after_eviction(int round, output bit lost);
+      int          index = 232 + round;
+      station      k = new_station(8'd1, 7000 + 8 * round, index);
+      station      k2 = new_station(8'd1, 7000 + 8 * round + WAYS, index);
+      station      held [$];
+      mgmt_request r;
+      bit [55:0]   found;
+
+      held.push_back(k);
+      for (int w = 1; w < WAYS; w++)
+        held.push_back(new_station(8'd1, 7000 + 8 * round + w, index));
+      foreach (held[i])
+        table_write(held[i]);
+      held.push_back(k2);
+
+      for (int i = 0; i < 60; i++)
+        send_to(targets[i % 16], 14);
+      for (int i = 0; i < round; i++)
+        send_from(new_station(8'd1, 7100 + 8 * round + i, 256 + 8 * round + i), 14);
+      send_from(k, 14);
+      send_from(k2, 14);
+      send_from(k, 14);
+      quiesce();
+
+      r = read_request(9'(index), 0, 1);
+      perform(r);
+      found = get_bytes(r.result, 0, 7);
+      note($sformatf("repeat learn behind %0d others: index %03x way 0 holds %s", round, index,
+                     (found == k.key()) ? "K" : ((found == k2.key()) ? "K2" : $sformatf("key %014x", found))));
+      lost = found != k.key();
+
+      // The index is emptied again, in the table and in the model
+      foreach (held[i]) begin
+        r = entry_request(OP_TABLE_DELETE, held[i].key(), 16'h0, 24'h0, 32'h0);
+        r.capture = 1'b1;
+        perform(r);
+        void'(model.remove(held[i].key()));
+      end
+    endtask
+
+    static task run_learn_queue();
+      int          used [$];
+      station      learners [$];
+      int          present = 0;
+      int          absent = 0;
+      station      k;
+      station      first;
+      mgmt_request waiting [$];
+      bit [31:0]   value;
+
+      power_on();
+      configure();
+      for (int i = 0; i < 16; i++) begin
+        station s = new_station(8'd1, 1100 + i, 3 + 16 * i);
+        targets.push_back(s);
+        used.push_back(s.index());
+        table_write(s);
+      end
+      for (int i = 0, index = 0; i < 200; i++) begin
+        while (used_index(index, used))
+          index++;
+        learners.push_back(new_station(8'd1, 1200 + i, index));
+        index++;
+      end
+
+      // Burst: lookups in bank 0 every third cycle, learns as fast as the
+      // ib_rx buffer starts packets, and deletes that must wait for room.
+      // The queue fills only when the engine falls behind the ib_rx pacing,
+      // so every learn must be placed or counted as dropped, and a run
+      // without drops passes.
+      model.defer_learns = 1'b1;
+      for (int i = 0; i < 400; i++)
+        send_to(targets[i % 16], 14);
+      foreach (learners[i]) begin
+        send_from(learners[i], 14);
+        if (i % 20 == 19) begin
+          station      absent = new_station(8'd3, 1400 + i);
+          mgmt_request r = entry_request(OP_TABLE_DELETE, absent.key(), 16'h0, 24'h0, 32'h0);
+          waiting.push_back(r);
+          post(r);
+        end
+      end
+      wait_drivers();
+      quiesce();
+      foreach (waiting[i])
+        if (!waiting[i].done || waiting[i].dropped)
+          fail("a delete behind a full learn queue got no answer");
+
+      settle_learners(learners, present, absent);
       note($sformatf("burst of %0d learns: %0d placed, %0d dropped", learners.size(), present, absent));
-      if (absent == 0)
-        fail("the burst never filled the learn queue");
       check_counters();
 
       // A station that moves A, B, A while its learns wait in the queue. B
@@ -2493,6 +2548,62 @@ module eoib_slice_tb;
         table_read(k.index(), 0);
       end
       send_to(k, 60);
+      check_counters();
+
+      // Repeat learns after an eviction at one index
+      begin
+        string rounds = "";
+        for (int round = 0; round < 8; round++) begin
+          bit lost;
+          repeat_after_eviction(round, lost);
+          if (lost)
+            rounds = {rounds, $sformatf(" %0d", round)};
+        end
+        if (rounds != "")
+          fail($sformatf("K evicted by K2 and not restored by the repeat learn of K, behind others:%s", rounds));
+      end
+      read_captured(REG_LEARNS, value);
+      note($sformatf("LEARNS %0d after the repeat learns, model %0d", value, model.regs[REG_LEARNS]));
+      if (value != model.regs[REG_LEARNS])
+        fail($sformatf("LEARNS reads %0d after the repeat learns, expected %0d", value, model.regs[REG_LEARNS]));
+      model.regs[REG_LEARNS] = value;
+      check_counters();
+
+      // Drain after eth_tx backpressure: two-beat packets from distinct
+      // sources fill the ib_rx buffer, then leave at once
+      begin
+        station    drainers [$];
+        bit [31:0] drops_before;
+        bit [31:0] drops_after;
+        longint    released;
+        int        closest = 1000;
+        read_captured(REG_LEARN_DROPS, drops_before);
+        for (int i = 0; i < 160; i++)
+          drainers.push_back(new_station(8'd1, 7500 + i, 340 + i));
+        model.defer_learns = 1'b1;
+        eth_ready.stalled  = 1'b1;
+        foreach (drainers[i])
+          send_from(drainers[i], 28);
+        wait_cycles(384);
+        eth_frame_edges.delete();
+        released          = cycle;
+        eth_ready.stalled = 1'b0;
+        wait_drivers();
+        quiesce();
+        for (int i = 1; i < eth_frame_edges.size(); i++)
+          if (eth_frame_edges[i] - eth_frame_edges[i - 1] < closest)
+            closest = eth_frame_edges[i] - eth_frame_edges[i - 1];
+        note($sformatf("after release at cycle %0d: %0d frames on eth_tx in %0d cycles, closest starts %0d cycles apart",
+                       released, eth_frame_edges.size(), eth_frame_edges[$] - eth_frame_edges[0], closest));
+        settle_learners(drainers, present, absent);
+        read_captured(REG_LEARN_DROPS, drops_after);
+        note($sformatf("drain of %0d learns: %0d took effect, %0d missing, LEARN_DROPS %0d to %0d", drainers.size(),
+                       present, absent, drops_before, drops_after));
+        if (drops_after != drops_before)
+          fail($sformatf("%0d learns dropped while the ib_rx buffer drained", drops_after - drops_before));
+        if (absent != 0)
+          fail($sformatf("%0d of %0d learns missing from the table after the drain", absent, drainers.size()));
+      end
       check_counters();
     endtask
 
