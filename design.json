@@ -76,7 +76,8 @@
       "+test=learn_queue",
       "+test=reset_core",
       "+test=reset_ref",
-      "+test=table_order"
+      "+test=table_order",
+      "+test=table_load"
     ]
   },
   "spec": "doc/specification.rst",

@@ -85,6 +85,7 @@ module eoib_slice_tb;
     bit       capture;
     bit       done;
     bit       dropped;
+    longint   sent_edge;
     longint   done_edge;
     bit [7:0] status;
     bytes_t   result;
@@ -257,6 +258,9 @@ module eoib_slice_tb;
   bit              drivers_paused;
   station targets [$];
   bit background_on;
+  bit requests_on;
+  bit requests_running;
+  int answer_times [$];
 
   // aging observations
   typedef bit [8:0] index_list [$];
@@ -546,6 +550,8 @@ module eoib_slice_tb;
             drop_request(ib_item.request);
         endcase
       end
+      if (!ingress_cut() && ib_item.request != null && ib_beat == ib_item.beats - 1)
+        ib_item.request.sent_edge = cycle + 1;
       ib_accepts++;
       ib_last_accept = cycle;
       ib_presenting  = 1'b0;
@@ -3079,6 +3085,170 @@ module eoib_slice_tb;
       check_counters();
     endtask
 
+    // --------------------------------------------------------------------------
+    // table_load
+    // --------------------------------------------------------------------------
+    // Management requests of three kinds in turn, one at a time. The answer
+    // time runs from the edge that takes the last request beat on ib_rx to the
+    // edge that passes the last response beat on ib_tx.
+    static task answer_one(int number);
+      mgmt_request r;
+      case (number % 3)
+        0: r = read_request(9'(random_range(0, 511)), random_range(0, WAYS - 1), 1);
+        1: begin
+          station absent = new_station(8'd3, 6000 + number);
+          r = entry_request(OP_TABLE_DELETE, absent.key(), 16'h0, 24'h0, 32'h0);
+        end
+        default: begin
+          r = new_request(OP_REG_READ);
+          r.operands[0] = REG_LEARN_DROPS;
+          r.capture     = 1'b1;
+        end
+      endcase
+      post(r);
+      wait_done(r);
+      if (!r.dropped)
+        answer_times.push_back(int'(r.done_edge - r.sent_edge));
+    endtask
+
+    // Requests spaced well apart, since each one holds the decapsulator for a
+    // few cycles and so gives the engine room
+    static task request_stream();
+      requests_running = 1'b1;
+      for (int n = 0; requests_on; n++) begin
+        answer_one(n);
+        wait_cycles(random_range(150, 250));
+      end
+      requests_running = 1'b0;
+    endtask
+
+    static function int longest(int values [$]);
+      int result = 0;
+      foreach (values[i])
+        if (values[i] > result)
+          result = values[i];
+      return result;
+    endfunction
+
+    static task run_table_load();
+      int        used [$];
+      int        free [$];
+      int        serial = 1000;
+      int        sent = 0;
+      int        idle_answer;
+      int        loaded_answer;
+      int        bound;
+      int        steps;
+      int        low;
+      int        high;
+      longint    enable_low;
+      longint    enable_high;
+      longint    disable_low;
+      longint    disable_high;
+      longint    first_edge;
+      longint    last_edge;
+      real       tick_cycles = 102.4 / period_ns;
+      bit [31:0] drops;
+      bit [31:0] learns;
+
+      power_on();
+      configure();
+      learn_witnesses();
+      for (int i = 0; i < 48; i++) begin
+        station s = new_station(8'd1, 100 + i, (11 + 10 * i) % 512);
+        targets.push_back(s);
+        used.push_back(s.index());
+        table_write(s);
+      end
+
+      // At most three learns per free index, so that none evicts a witness
+      for (int i = 0; i < 512; i++)
+        if (!used_index(i, used))
+          free.push_back(i);
+
+      // Answer time on an idle slice
+      answer_times.delete();
+      for (int n = 0; n < 6; n++)
+        answer_one(n);
+      idle_answer = longest(answer_times);
+      quiesce();
+
+      // Aging at every tick, both directions at full rate, a new source on
+      // every ib_rx packet and management requests throughout
+      answer_times.delete();
+      ib_packet_edges.delete();
+      eth_frame_edges.delete();
+      ib_rx_start_edges.delete();
+      model.defer_learns = 1'b1;
+      enable_low = cycle;
+      reg_write(REG_AGE_PERIOD, 32'd1);
+      enable_high = cycle;
+      requests_on = 1'b1;
+      fork
+        request_stream();
+      join_none
+      for (int i = 0; i < 1200; i++) begin
+        station s = new_station(8'd1, serial++, free[(37 * i) % free.size()]);
+        while (eth_queue.size() > 3 || ib_queue.size() > 3)
+          @(posedge strobe);
+        send_to(targets[i % 48], 60);
+        send_from(s, 60);
+        sent++;
+      end
+      wait_drivers();
+      requests_on = 1'b0;
+      while (requests_running)
+        @(posedge strobe);
+      disable_low = cycle;
+      reg_write(REG_CONTROL, 32'd1);
+      disable_high = cycle;
+      quiesce();
+
+      first_edge = (ib_packet_edges[0] > eth_frame_edges[0]) ? ib_packet_edges[0] : eth_frame_edges[0];
+      last_edge  = (ib_packet_edges[$] < eth_frame_edges[$]) ? ib_packet_edges[$] : eth_frame_edges[$];
+      note($sformatf("loaded window of %0d cycles: %0d packets on ib_tx, %0d frames on eth_tx, %0d management answers",
+                     last_edge - first_edge, ib_packet_edges.size(), eth_frame_edges.size(), answer_times.size()));
+      note($sformatf("ib_rx took %0d packets in %0d cycles", ib_rx_start_edges.size(),
+                     ib_rx_start_edges[$] - ib_rx_start_edges[0]));
+
+      // The specification gives no bound on a management answer. The one
+      // used here is the idle answer time, plus a full queue of eight
+      // operations at one slot of three cycles each, plus one unicast packet
+      // of three beats ahead of the response on ib_tx.
+      loaded_answer = longest(answer_times);
+      bound         = idle_answer + 8 * 3 + 3;
+      note($sformatf("management answer time: idle %0d cycles, under load up to %0d cycles, bound %0d",
+                     idle_answer, loaded_answer, bound));
+      if (loaded_answer > bound)
+        fail($sformatf("management answer took %0d cycles under load, bound %0d (idle %0d)", loaded_answer, bound,
+                       idle_answer));
+
+      // Aging steps made in the window
+      observations.delete();
+      observe(witness_indexes(), 1);
+      steps = find_pointer();
+      low   = int'((disable_low - enable_high) / tick_cycles) - 2;
+      high  = int'((disable_high - enable_low) / tick_cycles) + 2;
+      note($sformatf("%0d aging steps under load, %0d to %0d allowed by the ticks in the window", steps, low, high));
+      if (steps < low || steps > high)
+        fail($sformatf("%0d aging steps under load in a window that allows %0d to %0d", steps, low, high));
+      if (steps > 0 && !explain(steps, 1, 1))
+        fail("table after the loaded window does not match the sweep");
+
+      // Every learn of the window placed
+      read_captured(REG_LEARN_DROPS, drops);
+      read_captured(REG_LEARNS, learns);
+      note($sformatf("%0d learns sent in the window: LEARN_DROPS %0d, LEARNS %0d (model %0d)", sent, drops, learns,
+                     model.regs[REG_LEARNS]));
+      if (drops != 0)
+        fail($sformatf("%0d learns dropped at full rate with aging and management", drops));
+      if (learns != model.regs[REG_LEARNS])
+        fail($sformatf("LEARNS reads %0d, expected %0d", learns, model.regs[REG_LEARNS]));
+      model.regs[REG_LEARN_DROPS] = drops;
+      model.regs[REG_LEARNS]      = learns;
+      check_counters();
+    endtask
+
     // ==========================================================================
     // Verdict
     // ==========================================================================
@@ -3214,6 +3384,8 @@ module eoib_slice_tb;
     ib_stale_data     = 0;
     drivers_paused    = 1'b0;
     background_on     = 1'b0;
+    requests_on       = 1'b0;
+    requests_running  = 1'b0;
     ib_stale_responses = 0;
     eth_stale_frames  = 0;
     ib_current_response = null;
@@ -3270,6 +3442,7 @@ module eoib_slice_tb;
     case (test_name)
       "learn_age":   watchdog_ns = 150000;
       "reset_ref",
+      "table_load",
       "table_order": watchdog_ns = 60000;
       default:       watchdog_ns = 30000;
     endcase
@@ -3295,6 +3468,7 @@ module eoib_slice_tb;
       "reset_core":   bench::run_reset_core();
       "reset_ref":    bench::run_reset_ref();
       "table_order":  bench::run_table_order();
+      "table_load":   bench::run_table_load();
       default:        bench::fail({"unknown test ", test_name});
     endcase
     bench::finish_run();
