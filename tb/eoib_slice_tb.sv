@@ -1973,6 +1973,65 @@ module eoib_slice_tb;
       for (int i = 0; i < 16; i++)
         send_to(witnesses[(model.age_pointer + 16 * i) % 256], 60);
       check_counters();
+      exact_steps();
+    endtask
+
+    // Aging steps counted exactly. At AGE_PERIOD 8 a window of 8m+2 ticks
+    // plus the two management round trips stays inside [8m, 8m+7] ticks, so
+    // it holds exactly m steps, which must continue the sweep where it
+    // stopped.
+    static task exact_steps();
+      int        period = 8;
+      int        wanted = 8;
+      int        pointer;
+      int        steps;
+      int        low;
+      int        high;
+      longint    enable_low;
+      longint    enable_high;
+      longint    disable_low;
+      longint    disable_high;
+      index_list indexes;
+      real       tick_cycles = 102.4 / period_ns;
+
+      reg_write(REG_CONTROL, 32'd1);
+      reg_write(REG_AGE_PERIOD, period);
+      pointer = model.age_pointer;
+      for (int d = -2; d < wanted + 6; d++) begin
+        int a = (pointer + d + AGE_ADDRESSES) % AGE_ADDRESSES;
+        indexes.push_back(9'(a));
+        if (model.slices[a].entry[0][71:56] == 16'd0 || !model.slices[a].known[0]) begin
+          send_from(new_station(8'd1, 4800 + a, a), 14);
+          pace_learns();
+        end
+      end
+      quiesce();
+
+      enable_low = cycle;
+      reg_write(REG_CONTROL, 32'd3);
+      enable_high = cycle;
+      while (cycle - enable_high < longint'((period * wanted + 2) * tick_cycles))
+        @(posedge strobe);
+      disable_low = cycle;
+      reg_write(REG_CONTROL, 32'd1);
+      disable_high = cycle;
+      quiesce();
+
+      low  = int'($floor((disable_low - enable_high) / tick_cycles));
+      high = int'($ceil((disable_high - enable_low) / tick_cycles));
+      if (low / period != wanted || high / period != wanted)
+        fail($sformatf("window of %0d to %0d ticks does not decide the step count at AGE_PERIOD %0d", low, high, period));
+      observations.delete();
+      observe(indexes, 1);
+      steps = find_pointer();
+      note($sformatf("%0d aging steps from address %02x in %0d to %0d ticks at AGE_PERIOD %0d, %0d expected", steps,
+                     model.age_pointer, low, high, period, wanted));
+      if (steps != wanted || model.age_pointer != pointer)
+        fail($sformatf("%0d aging steps from address %02x, expected exactly %0d from %02x", steps, model.age_pointer,
+                       wanted, pointer));
+      if (steps > 0 && !explain(steps, 1, 1))
+        fail("table after the exact aging window does not match the sweep");
+      check_counters();
     endtask
 
     // --------------------------------------------------------------------------
