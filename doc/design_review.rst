@@ -187,3 +187,125 @@ The reviews could not check the bank clock skew against the way result
 registers, the strap pitches against the 10 um channels, the minimum port
 delays or the port adapter's bit order. These are settled in the design, and
 the timing, power-grid and floorplan runs show them.
+
+A later review of the RTL at its freeze worked further cases through the
+design and found the faults in the following table. Each has a bench run that
+fails on the frozen RTL.
+
+.. list-table:: Faults found at the RTL freeze
+   :header-rows: 1
+   :widths: 5 42 8 25 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - L1
+     - The table engine takes three cycles for every operation, and at full
+       rate learns also come every three cycles. An aging step or a
+       management operation is then never made up while traffic lasts. With
+       a new source on every packet in both directions at length 60,
+       ``AGE_PERIOD`` 1 and a management request every 150 to 250 cycles, the
+       queue is full after about 800 cycles and learns are dropped.
+     - serious
+     - Open
+     - ``table_load``: ``LEARN_DROPS`` must stay 0, and management answers
+       must come within the idle answer time plus 27 cycles (a full queue of
+       eight operations and one packet ahead on ``ib_tx_``)
+   * - L2
+     - Back-to-back flooded packets with a GRH, five beats each at length 60,
+       take eight cycles each at ``ib_rx_`` and on ``eth_tx_``, not the
+       max(3, 5) cycles of the specification, section 4.1.
+     - serious
+     - Open
+     - ``flood``: FIGURE ``decap_grh_cycles_per_packet`` and
+       ``decap_grh_cycles_per_frame``, limit 5
+   * - L3
+     - The ``ib_rx_`` buffer spaces packet starts where it writes them, not
+       where it reads them. After ``eth_tx_tready`` has been low for 384
+       cycles under two-beat packets from distinct sources, the buffer drains
+       them back to back and learns come faster than one a slot, so some are
+       dropped.
+     - minor
+     - Open
+     - ``learn_queue``, drain window: no learn dropped, every source in the
+       table
+   * - L4
+     - Index ``i`` holds K in way 0 and five other entries, all of age 3. With
+       learn K (equal to the entry) and then learn K2 (new, same index)
+       queued, a repeat learn of K is discarded. K2 then evicts K, which the
+       repeat, applied in the order accepted, would have put back.
+     - minor
+     - Open. The discard rule of the interface specification, section 4.2,
+       gives the outcome of the frozen RTL and must be restated with the fix.
+     - ``learn_queue``, repeat window: K in way 0 after each of eight rounds,
+       and ``LEARNS`` as the model counts it
+   * - L5
+     - A packet that the ``ib_rx_`` buffer forced to its PktLen and that then
+       fails a header check counts in ``DECAP_DROP_HEADER`` and not in
+       ``DECAP_BAD``. A packet of PktLen 8 whose ``tlast`` comes on beat 2 is
+       such a case.
+     - minor
+     - Open
+     - ``errors``: the forced packet counts 1 in ``DECAP_BAD`` and 0 in
+       ``DECAP_DROP_HEADER``
+
+Some behaviour is shown at the ports only in part, or not at all. The
+following table gives, for each such point, the run that shows what the ports
+can show and the reason for the rest.
+
+.. list-table:: Limits of the bench
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Point
+     - Run, or reason why no port shows it
+   * - Learn queue full
+     - A full queue needs an engine that falls behind the ``ib_rx_`` pacing.
+       Per slot a table half serves at most a lookup, a learn read and a
+       learn write, and the age bank keeps a cycle, so an engine that keeps
+       the schedule of the specification, section 5.4, never fills the queue
+       from the ports in a run of reasonable length. ``learn_queue``
+       therefore counts the drops of its burst and checks that every learn
+       was placed or counted, and passes without drops.
+   * - Repeat-learn discard
+     - A discard that follows the order of acceptance changes nothing in the
+       table, and its only trace in the registers, a learn not counted in
+       ``LEARN_DROPS``, needs a full queue. The repeat window of
+       ``learn_queue`` shows a wrong discard in the table and in ``LEARNS``.
+   * - Aging step count
+     - ``learn_age`` ends with a window at ``AGE_PERIOD`` 8 whose length is
+       placed so that the uncertain ends of the two management writes fall
+       inside one period. It must hold exactly 8 steps, continuing the sweep
+       where it stopped. The windows at ``AGE_PERIOD`` 1 and 2 keep a margin
+       of 2 steps, because a management round trip there spans a tick.
+   * - Bytes past ``tkeep``
+     - Neither specification states what the bytes past ``tkeep`` hold on
+       ``eth_tx_`` or ``ib_tx_``, so the bench does not check them.
+   * - ``sync_bit`` first stage with its reset held off
+     - The synchronized toggle then reaches ``clk`` one cycle sooner after a
+       core reset. Every tick before the table initialization ends is
+       ignored, so no port shows it.
+   * - ``decap_parse`` offering header beats to ``decap_align``
+     - ``decap_align`` wants no header beat, because its frame count is zero
+       between packets and the flush of a GRH packet holds its input. A taken
+       header beat only reloads the GRH carry, which the next GRH packet
+       loads again before using it.
+   * - ``decap_align`` writing a verdict entry in every cycle
+     - The entry written is the next free one of a four-entry ring, which is
+       read only when the ring is full. The last beat of a frame leaves only
+       with its verdict and the next frame waits behind it, so at most one
+       verdict is pending.
+   * - ``mac_table`` taking bank 1 for every lookup
+     - An engine write into bank 1 then also waits for a lookup in bank 0.
+       The engine falls into step with the lookups after one lost cycle, and
+       the specification fixes no cycle timing for engine operations. On the
+       frozen RTL ``table_load`` drops 23 learns with it against 22 without.
+   * - Hub bank enabled in every cycle
+     - The idle reads reload the hub read register one cycle after each true
+       read, and every reader takes that register before the reload.
+
+For the five mutants in the last rows, every run with ``+trace`` gave the same
+port transfers with the mutant as without it, ``table_load`` aside for the
+``mac_table`` mutant.
