@@ -85,6 +85,7 @@ module eoib_slice_tb;
     bit       capture;
     bit       done;
     bit       dropped;
+    longint   sent_edge;
     longint   done_edge;
     bit [7:0] status;
     bytes_t   result;
@@ -240,6 +241,7 @@ module eoib_slice_tb;
   longint          ib_ready_low_cycles;
   longint          eth_first_edge;
   longint          ib_first_edge;
+  longint          ib_rx_start_edges [$];
   int              eth_cut_beats [3];
   int              ib_cut_beats [3];
   int              eth_reset_beats;
@@ -256,6 +258,9 @@ module eoib_slice_tb;
   bit              drivers_paused;
   station targets [$];
   bit background_on;
+  bit requests_on;
+  bit requests_running;
+  int answer_times [$];
 
   // aging observations
   typedef bit [8:0] index_list [$];
@@ -524,6 +529,7 @@ module eoib_slice_tb;
       end
       else if (ib_beat == 0) begin
         decap_outcome o = model.decap_accept(ib_item.bytes, ib_item.beats);
+        ib_rx_start_edges.push_back(cycle + 1);
         if (reset_window)
           first_after_reset(ib_first_edge);
         case (o.kind)
@@ -544,6 +550,8 @@ module eoib_slice_tb;
             drop_request(ib_item.request);
         endcase
       end
+      if (!ingress_cut() && ib_item.request != null && ib_beat == ib_item.beats - 1)
+        ib_item.request.sent_edge = cycle + 1;
       ib_accepts++;
       ib_last_accept = cycle;
       ib_presenting  = 1'b0;
@@ -1134,6 +1142,16 @@ module eoib_slice_tb;
     static task reg_read(bit [7:0] address, output bit [31:0] value);
       mgmt_request r = new_request(OP_REG_READ);
       r.operands[0] = address;
+      perform(r);
+      value = get_bytes(r.result, 4, 4);
+    endtask
+
+    // A read whose value the run judges itself, for counters that the model
+    // cannot predict
+    static task read_captured(bit [7:0] address, output bit [31:0] value);
+      mgmt_request r = new_request(OP_REG_READ);
+      r.operands[0] = address;
+      r.capture     = 1'b1;
       perform(r);
       value = get_bytes(r.result, 4, 4);
     endtask
@@ -1771,7 +1789,36 @@ module eoib_slice_tb;
       foreach (remotes[i])
         send_to(remotes[i], 40 + i);
       check_counters();
+
+      // Back-to-back flooded packets with a GRH, five beats each at length 60
+      eth_idle_percent = 0;
+      ib_rx_start_edges.delete();
+      eth_frame_edges.delete();
+      for (int i = 0; i < 160; i++)
+        send_packet(packet_from(remotes[i % 4], make_frame(48'hFFFF_FFFF_FFFF, remotes[i % 4].mac, 60), 1));
+      quiesce();
+      grh_rate();
+      check_counters();
     endtask
+
+    // Cycles per packet over the middle of a run of equal packets, at the
+    // ib_rx input and on eth_tx, against max(3, 5) cycles
+    static function void grh_rate();
+      real ib_rate;
+      real eth_rate;
+      if (ib_rx_start_edges.size() < 160 || eth_frame_edges.size() < 160) begin
+        fail("back-to-back GRH packets incomplete");
+        return;
+      end
+      ib_rate  = real'(ib_rx_start_edges[140] - ib_rx_start_edges[20]) / 120;
+      eth_rate = real'(eth_frame_edges[140] - eth_frame_edges[20]) / 120;
+      $display("FIGURE decap_grh_cycles_per_packet %0.3f", ib_rate);
+      $display("FIGURE decap_grh_cycles_per_frame %0.3f", eth_rate);
+      if (ib_rate > 5.0)
+        fail($sformatf("back-to-back GRH packets of five beats take %0.3f cycles each at ib_rx, limit 5", ib_rate));
+      if (eth_rate > 5.0)
+        fail($sformatf("back-to-back GRH packets of five beats take %0.3f cycles each on eth_tx, limit 5", eth_rate));
+    endfunction
 
     // --------------------------------------------------------------------------
     // learn_age
@@ -1925,6 +1972,65 @@ module eoib_slice_tb;
       // Lookups of aged and live stations
       for (int i = 0; i < 16; i++)
         send_to(witnesses[(model.age_pointer + 16 * i) % 256], 60);
+      check_counters();
+      exact_steps();
+    endtask
+
+    // Aging steps counted exactly. At AGE_PERIOD 8 a window of 8m+2 ticks
+    // plus the two management round trips stays inside [8m, 8m+7] ticks, so
+    // it holds exactly m steps, which must continue the sweep where it
+    // stopped.
+    static task exact_steps();
+      int        period = 8;
+      int        wanted = 8;
+      int        pointer;
+      int        steps;
+      int        low;
+      int        high;
+      longint    enable_low;
+      longint    enable_high;
+      longint    disable_low;
+      longint    disable_high;
+      index_list indexes;
+      real       tick_cycles = 102.4 / period_ns;
+
+      reg_write(REG_CONTROL, 32'd1);
+      reg_write(REG_AGE_PERIOD, period);
+      pointer = model.age_pointer;
+      for (int d = -2; d < wanted + 6; d++) begin
+        int a = (pointer + d + AGE_ADDRESSES) % AGE_ADDRESSES;
+        indexes.push_back(9'(a));
+        if (model.slices[a].entry[0][71:56] == 16'd0 || !model.slices[a].known[0]) begin
+          send_from(new_station(8'd1, 4800 + a, a), 14);
+          pace_learns();
+        end
+      end
+      quiesce();
+
+      enable_low = cycle;
+      reg_write(REG_CONTROL, 32'd3);
+      enable_high = cycle;
+      while (cycle - enable_high < longint'((period * wanted + 2) * tick_cycles))
+        @(posedge strobe);
+      disable_low = cycle;
+      reg_write(REG_CONTROL, 32'd1);
+      disable_high = cycle;
+      quiesce();
+
+      low  = int'($floor((disable_low - enable_high) / tick_cycles));
+      high = int'($ceil((disable_high - enable_low) / tick_cycles));
+      if (low / period != wanted || high / period != wanted)
+        fail($sformatf("window of %0d to %0d ticks does not decide the step count at AGE_PERIOD %0d", low, high, period));
+      observations.delete();
+      observe(indexes, 1);
+      steps = find_pointer();
+      note($sformatf("%0d aging steps from address %02x in %0d to %0d ticks at AGE_PERIOD %0d, %0d expected", steps,
+                     model.age_pointer, low, high, period, wanted));
+      if (steps != wanted || model.age_pointer != pointer)
+        fail($sformatf("%0d aging steps from address %02x, expected exactly %0d from %02x", steps, model.age_pointer,
+                       wanted, pointer));
+      if (steps > 0 && !explain(steps, 1, 1))
+        fail("table after the exact aging window does not match the sweep");
       check_counters();
     endtask
 
@@ -2213,6 +2319,32 @@ module eoib_slice_tb;
       send_to(t, 61);
     endtask
 
+    // PktLen 8 with tlast on the second beat: the buffer cuts the packet to
+    // one beat and marks it bad, and what is left also fails the length check
+    static task forced_short(station s);
+      bytes_t    p = build_packet(remote_header(s), make_frame(unknown_mac(), s.mac, 14));
+      bit [31:0] bad_before;
+      bit [31:0] header_before;
+      bit [31:0] bad_after;
+      bit [31:0] header_after;
+
+      read_captured(REG_DECAP_BAD, bad_before);
+      read_captured(REG_DECAP_DROP_HEADER, header_before);
+      p[4] = 8'h00;
+      p[5] = 8'h08;
+      send_packet(reseal(p), 2);
+      quiesce();
+      read_captured(REG_DECAP_BAD, bad_after);
+      read_captured(REG_DECAP_DROP_HEADER, header_after);
+      note($sformatf("forced packet of PktLen 8: DECAP_BAD %0d to %0d, DECAP_DROP_HEADER %0d to %0d", bad_before,
+                     bad_after, header_before, header_after));
+      if (bad_after != bad_before + 1 || header_after != header_before)
+        fail($sformatf("forced packet counted %0d in DECAP_BAD and %0d in DECAP_DROP_HEADER, expected 1 and 0",
+                       bad_after - bad_before, header_after - header_before));
+      model.regs[REG_DECAP_BAD]         = bad_after;
+      model.regs[REG_DECAP_DROP_HEADER] = header_after;
+    endtask
+
     static task run_errors();
       station s;
       station spare;
@@ -2228,6 +2360,7 @@ module eoib_slice_tb;
       end
       s     = new_station(8'd1, 810);
       spare = new_station(8'd1, 811);
+      forced_short(s);
 
       // Plain, then through both buffers' banks
       for (int round = 0; round < 3; round++) begin
@@ -2317,52 +2450,13 @@ module eoib_slice_tb;
     // --------------------------------------------------------------------------
     // learn_queue
     // --------------------------------------------------------------------------
-    static task run_learn_queue();
-      int          used [$];
-      station      learners [$];
+    // Deletes every station by key. A station that the table held was learned
+    // and one that it lacked was dropped, so the deferred learns of the model
+    // are settled from the answers.
+    static task settle_learners(station learners [$], output int present, output int absent);
       mgmt_request deletes [$];
-      int          present = 0;
-      int          absent = 0;
-      station      k;
-      station      first;
-      mgmt_request waiting [$];
-      bit [31:0]   value;
-
-      power_on();
-      configure();
-      for (int i = 0; i < 16; i++) begin
-        station s = new_station(8'd1, 1100 + i, 3 + 16 * i);
-        targets.push_back(s);
-        used.push_back(s.index());
-        table_write(s);
-      end
-      for (int i = 0, index = 0; i < 200; i++) begin
-        while (used_index(index, used))
-          index++;
-        learners.push_back(new_station(8'd1, 1200 + i, index));
-        index++;
-      end
-
-      // Burst: lookups in bank 0 every third cycle, learns as fast as the
-      // ib_rx buffer starts packets, and deletes that must wait for room
-      model.defer_learns = 1'b1;
-      for (int i = 0; i < 400; i++)
-        send_to(targets[i % 16], 14);
-      foreach (learners[i]) begin
-        send_from(learners[i], 14);
-        if (i % 20 == 19) begin
-          station      absent = new_station(8'd3, 1400 + i);
-          mgmt_request r = entry_request(OP_TABLE_DELETE, absent.key(), 16'h0, 24'h0, 32'h0);
-          waiting.push_back(r);
-          post(r);
-        end
-      end
-      wait_drivers();
-      quiesce();
-      foreach (waiting[i])
-        if (!waiting[i].done || waiting[i].dropped)
-          fail("a delete behind a full learn queue got no answer");
-
+      present = 0;
+      absent  = 0;
       foreach (learners[i]) begin
         mgmt_request r = entry_request(OP_TABLE_DELETE, learners[i].key(), 16'h0, 24'h0, 32'h0);
         r.capture = 1'b1;
@@ -2396,9 +2490,103 @@ module eoib_slice_tb;
         else
           fail($sformatf("delete of station %0d returned status %0d", i, r.status));
       end
+    endtask
+
+    // Index i, bank 0 holds K in way 0 and five other entries, all of age 3.
+    // Learn K (equal to the entry), learn K2 (new, same index) and learn K
+    // again follow each other behind a varying number of other learns while
+    // lookups take bank cycles. Applied one at a time in the accepted order,
+    // K2 evicts K and the repeat puts K back into way 0.
+    static task repeat_after_eviction(int round, output bit lost);
+      int          index = 232 + round;
+      station      k = new_station(8'd1, 7000 + 8 * round, index);
+      station      k2 = new_station(8'd1, 7000 + 8 * round + WAYS, index);
+      station      held [$];
+      mgmt_request r;
+      bit [55:0]   found;
+
+      held.push_back(k);
+      for (int w = 1; w < WAYS; w++)
+        held.push_back(new_station(8'd1, 7000 + 8 * round + w, index));
+      foreach (held[i])
+        table_write(held[i]);
+      held.push_back(k2);
+
+      for (int i = 0; i < 60; i++)
+        send_to(targets[i % 16], 14);
+      for (int i = 0; i < round; i++)
+        send_from(new_station(8'd1, 7100 + 8 * round + i, 256 + 8 * round + i), 14);
+      send_from(k, 14);
+      send_from(k2, 14);
+      send_from(k, 14);
+      quiesce();
+
+      r = read_request(9'(index), 0, 1);
+      perform(r);
+      found = get_bytes(r.result, 0, 7);
+      note($sformatf("repeat learn behind %0d others: index %03x way 0 holds %s", round, index,
+                     (found == k.key()) ? "K" : ((found == k2.key()) ? "K2" : $sformatf("key %014x", found))));
+      lost = found != k.key();
+
+      // The index is emptied again, in the table and in the model
+      foreach (held[i]) begin
+        r = entry_request(OP_TABLE_DELETE, held[i].key(), 16'h0, 24'h0, 32'h0);
+        r.capture = 1'b1;
+        perform(r);
+        void'(model.remove(held[i].key()));
+      end
+    endtask
+
+    static task run_learn_queue();
+      int          used [$];
+      station      learners [$];
+      int          present = 0;
+      int          absent = 0;
+      station      k;
+      station      first;
+      mgmt_request waiting [$];
+      bit [31:0]   value;
+
+      power_on();
+      configure();
+      for (int i = 0; i < 16; i++) begin
+        station s = new_station(8'd1, 1100 + i, 3 + 16 * i);
+        targets.push_back(s);
+        used.push_back(s.index());
+        table_write(s);
+      end
+      for (int i = 0, index = 0; i < 200; i++) begin
+        while (used_index(index, used))
+          index++;
+        learners.push_back(new_station(8'd1, 1200 + i, index));
+        index++;
+      end
+
+      // Burst: lookups in bank 0 every third cycle, learns as fast as the
+      // ib_rx buffer starts packets, and deletes that must wait for room.
+      // The queue fills only when the engine falls behind the ib_rx pacing,
+      // so every learn must be placed or counted as dropped, and a run
+      // without drops passes.
+      model.defer_learns = 1'b1;
+      for (int i = 0; i < 400; i++)
+        send_to(targets[i % 16], 14);
+      foreach (learners[i]) begin
+        send_from(learners[i], 14);
+        if (i % 20 == 19) begin
+          station      absent = new_station(8'd3, 1400 + i);
+          mgmt_request r = entry_request(OP_TABLE_DELETE, absent.key(), 16'h0, 24'h0, 32'h0);
+          waiting.push_back(r);
+          post(r);
+        end
+      end
+      wait_drivers();
+      quiesce();
+      foreach (waiting[i])
+        if (!waiting[i].done || waiting[i].dropped)
+          fail("a delete behind a full learn queue got no answer");
+
+      settle_learners(learners, present, absent);
       note($sformatf("burst of %0d learns: %0d placed, %0d dropped", learners.size(), present, absent));
-      if (absent == 0)
-        fail("the burst never filled the learn queue");
       check_counters();
 
       // A station that moves A, B, A while its learns wait in the queue. B
@@ -2425,6 +2613,62 @@ module eoib_slice_tb;
         table_read(k.index(), 0);
       end
       send_to(k, 60);
+      check_counters();
+
+      // Repeat learns after an eviction at one index
+      begin
+        string rounds = "";
+        for (int round = 0; round < 8; round++) begin
+          bit lost;
+          repeat_after_eviction(round, lost);
+          if (lost)
+            rounds = {rounds, $sformatf(" %0d", round)};
+        end
+        if (rounds != "")
+          fail($sformatf("K evicted by K2 and not restored by the repeat learn of K, behind others:%s", rounds));
+      end
+      read_captured(REG_LEARNS, value);
+      note($sformatf("LEARNS %0d after the repeat learns, model %0d", value, model.regs[REG_LEARNS]));
+      if (value != model.regs[REG_LEARNS])
+        fail($sformatf("LEARNS reads %0d after the repeat learns, expected %0d", value, model.regs[REG_LEARNS]));
+      model.regs[REG_LEARNS] = value;
+      check_counters();
+
+      // Drain after eth_tx backpressure: two-beat packets from distinct
+      // sources fill the ib_rx buffer, then leave at once
+      begin
+        station    drainers [$];
+        bit [31:0] drops_before;
+        bit [31:0] drops_after;
+        longint    released;
+        int        closest = 1000;
+        read_captured(REG_LEARN_DROPS, drops_before);
+        for (int i = 0; i < 160; i++)
+          drainers.push_back(new_station(8'd1, 7500 + i, 340 + i));
+        model.defer_learns = 1'b1;
+        eth_ready.stalled  = 1'b1;
+        foreach (drainers[i])
+          send_from(drainers[i], 28);
+        wait_cycles(384);
+        eth_frame_edges.delete();
+        released          = cycle;
+        eth_ready.stalled = 1'b0;
+        wait_drivers();
+        quiesce();
+        for (int i = 1; i < eth_frame_edges.size(); i++)
+          if (eth_frame_edges[i] - eth_frame_edges[i - 1] < closest)
+            closest = eth_frame_edges[i] - eth_frame_edges[i - 1];
+        note($sformatf("after release at cycle %0d: %0d frames on eth_tx in %0d cycles, closest starts %0d cycles apart",
+                       released, eth_frame_edges.size(), eth_frame_edges[$] - eth_frame_edges[0], closest));
+        settle_learners(drainers, present, absent);
+        read_captured(REG_LEARN_DROPS, drops_after);
+        note($sformatf("drain of %0d learns: %0d took effect, %0d missing, LEARN_DROPS %0d to %0d", drainers.size(),
+                       present, absent, drops_before, drops_after));
+        if (drops_after != drops_before)
+          fail($sformatf("%0d learns dropped while the ib_rx buffer drained", drops_after - drops_before));
+        if (absent != 0)
+          fail($sformatf("%0d of %0d learns missing from the table after the drain", absent, drainers.size()));
+      end
       check_counters();
     endtask
 
@@ -2900,6 +3144,170 @@ module eoib_slice_tb;
       check_counters();
     endtask
 
+    // --------------------------------------------------------------------------
+    // table_load
+    // --------------------------------------------------------------------------
+    // Management requests of three kinds in turn, one at a time. The answer
+    // time runs from the edge that takes the last request beat on ib_rx to the
+    // edge that passes the last response beat on ib_tx.
+    static task answer_one(int number);
+      mgmt_request r;
+      case (number % 3)
+        0: r = read_request(9'(random_range(0, 511)), random_range(0, WAYS - 1), 1);
+        1: begin
+          station absent = new_station(8'd3, 6000 + number);
+          r = entry_request(OP_TABLE_DELETE, absent.key(), 16'h0, 24'h0, 32'h0);
+        end
+        default: begin
+          r = new_request(OP_REG_READ);
+          r.operands[0] = REG_LEARN_DROPS;
+          r.capture     = 1'b1;
+        end
+      endcase
+      post(r);
+      wait_done(r);
+      if (!r.dropped)
+        answer_times.push_back(int'(r.done_edge - r.sent_edge));
+    endtask
+
+    // Requests spaced well apart, since each one holds the decapsulator for a
+    // few cycles and so gives the engine room
+    static task request_stream();
+      requests_running = 1'b1;
+      for (int n = 0; requests_on; n++) begin
+        answer_one(n);
+        wait_cycles(random_range(150, 250));
+      end
+      requests_running = 1'b0;
+    endtask
+
+    static function int longest(int values [$]);
+      int result = 0;
+      foreach (values[i])
+        if (values[i] > result)
+          result = values[i];
+      return result;
+    endfunction
+
+    static task run_table_load();
+      int        used [$];
+      int        free [$];
+      int        serial = 1000;
+      int        sent = 0;
+      int        idle_answer;
+      int        loaded_answer;
+      int        bound;
+      int        steps;
+      int        low;
+      int        high;
+      longint    enable_low;
+      longint    enable_high;
+      longint    disable_low;
+      longint    disable_high;
+      longint    first_edge;
+      longint    last_edge;
+      real       tick_cycles = 102.4 / period_ns;
+      bit [31:0] drops;
+      bit [31:0] learns;
+
+      power_on();
+      configure();
+      learn_witnesses();
+      for (int i = 0; i < 48; i++) begin
+        station s = new_station(8'd1, 100 + i, (11 + 10 * i) % 512);
+        targets.push_back(s);
+        used.push_back(s.index());
+        table_write(s);
+      end
+
+      // At most three learns per free index, so that none evicts a witness
+      for (int i = 0; i < 512; i++)
+        if (!used_index(i, used))
+          free.push_back(i);
+
+      // Answer time on an idle slice
+      answer_times.delete();
+      for (int n = 0; n < 6; n++)
+        answer_one(n);
+      idle_answer = longest(answer_times);
+      quiesce();
+
+      // Aging at every tick, both directions at full rate, a new source on
+      // every ib_rx packet and management requests throughout
+      answer_times.delete();
+      ib_packet_edges.delete();
+      eth_frame_edges.delete();
+      ib_rx_start_edges.delete();
+      model.defer_learns = 1'b1;
+      enable_low = cycle;
+      reg_write(REG_AGE_PERIOD, 32'd1);
+      enable_high = cycle;
+      requests_on = 1'b1;
+      fork
+        request_stream();
+      join_none
+      for (int i = 0; i < 1200; i++) begin
+        station s = new_station(8'd1, serial++, free[(37 * i) % free.size()]);
+        while (eth_queue.size() > 3 || ib_queue.size() > 3)
+          @(posedge strobe);
+        send_to(targets[i % 48], 60);
+        send_from(s, 60);
+        sent++;
+      end
+      wait_drivers();
+      requests_on = 1'b0;
+      while (requests_running)
+        @(posedge strobe);
+      disable_low = cycle;
+      reg_write(REG_CONTROL, 32'd1);
+      disable_high = cycle;
+      quiesce();
+
+      first_edge = (ib_packet_edges[0] > eth_frame_edges[0]) ? ib_packet_edges[0] : eth_frame_edges[0];
+      last_edge  = (ib_packet_edges[$] < eth_frame_edges[$]) ? ib_packet_edges[$] : eth_frame_edges[$];
+      note($sformatf("loaded window of %0d cycles: %0d packets on ib_tx, %0d frames on eth_tx, %0d management answers",
+                     last_edge - first_edge, ib_packet_edges.size(), eth_frame_edges.size(), answer_times.size()));
+      note($sformatf("ib_rx took %0d packets in %0d cycles", ib_rx_start_edges.size(),
+                     ib_rx_start_edges[$] - ib_rx_start_edges[0]));
+
+      // The specification gives no bound on a management answer. The one
+      // used here is the idle answer time, plus a full queue of eight
+      // operations at one slot of three cycles each, plus one unicast packet
+      // of three beats ahead of the response on ib_tx.
+      loaded_answer = longest(answer_times);
+      bound         = idle_answer + 8 * 3 + 3;
+      note($sformatf("management answer time: idle %0d cycles, under load up to %0d cycles, bound %0d",
+                     idle_answer, loaded_answer, bound));
+      if (loaded_answer > bound)
+        fail($sformatf("management answer took %0d cycles under load, bound %0d (idle %0d)", loaded_answer, bound,
+                       idle_answer));
+
+      // Aging steps made in the window
+      observations.delete();
+      observe(witness_indexes(), 1);
+      steps = find_pointer();
+      low   = int'((disable_low - enable_high) / tick_cycles) - 2;
+      high  = int'((disable_high - enable_low) / tick_cycles) + 2;
+      note($sformatf("%0d aging steps under load, %0d to %0d allowed by the ticks in the window", steps, low, high));
+      if (steps < low || steps > high)
+        fail($sformatf("%0d aging steps under load in a window that allows %0d to %0d", steps, low, high));
+      if (steps > 0 && !explain(steps, 1, 1))
+        fail("table after the loaded window does not match the sweep");
+
+      // Every learn of the window placed
+      read_captured(REG_LEARN_DROPS, drops);
+      read_captured(REG_LEARNS, learns);
+      note($sformatf("%0d learns sent in the window: LEARN_DROPS %0d, LEARNS %0d (model %0d)", sent, drops, learns,
+                     model.regs[REG_LEARNS]));
+      if (drops != 0)
+        fail($sformatf("%0d learns dropped at full rate with aging and management", drops));
+      if (learns != model.regs[REG_LEARNS])
+        fail($sformatf("LEARNS reads %0d, expected %0d", learns, model.regs[REG_LEARNS]));
+      model.regs[REG_LEARN_DROPS] = drops;
+      model.regs[REG_LEARNS]      = learns;
+      check_counters();
+    endtask
+
     // ==========================================================================
     // Verdict
     // ==========================================================================
@@ -3035,6 +3443,8 @@ module eoib_slice_tb;
     ib_stale_data     = 0;
     drivers_paused    = 1'b0;
     background_on     = 1'b0;
+    requests_on       = 1'b0;
+    requests_running  = 1'b0;
     ib_stale_responses = 0;
     eth_stale_frames  = 0;
     ib_current_response = null;
@@ -3091,6 +3501,7 @@ module eoib_slice_tb;
     case (test_name)
       "learn_age":   watchdog_ns = 150000;
       "reset_ref",
+      "table_load",
       "table_order": watchdog_ns = 60000;
       default:       watchdog_ns = 30000;
     endcase
@@ -3116,6 +3527,7 @@ module eoib_slice_tb;
       "reset_core":   bench::run_reset_core();
       "reset_ref":    bench::run_reset_ref();
       "table_order":  bench::run_table_order();
+      "table_load":   bench::run_table_load();
       default:        bench::fail({"unknown test ", test_name});
     endcase
     bench::finish_run();
