@@ -110,7 +110,8 @@ TIMED_INPUTS := $(sort $(wildcard constraints/*.sdc) $(SDC)) flow/corners.tcl \
 # Clock tree
 # =============================================================================
 
-CTS_INPUTS := $(BLOCK_DIR)/3_place.odb $(TIMED_INPUTS) $(CLOCK_CELLS) flow/cts.tcl flow/clock_twins.tcl
+CTS_INPUTS := $(BLOCK_DIR)/3_place.odb $(TIMED_INPUTS) $(CLOCK_CELLS) flow/cts.tcl flow/clock_twins.tcl \
+              flow/ports.tcl flow/scan.tcl flow/scan_order.tcl
 
 $(BLOCK_DIR)/stamps/cts: $(CTS_INPUTS) FORCE
 	$(call stamp,$(PLATFORM_DIR) $(BACKEND_THREADS))
@@ -204,11 +205,11 @@ own_cells_bad:
 
 own_scan_shift_final: $(BLOCK_DIR)/6_final.odb
 	python3 scripts/scan_shift_sim.py --netlist $(FINAL_DIR)/$(BLOCK).v \
-	    --chains $(BLOCK_DIR)/scan_chains.txt --out $(OWN_DIR)/scan_shift
+	    --chains $(BLOCK_DIR)/4_scan_chains.txt --out $(OWN_DIR)/scan_shift
 
 own_scan_shift_final_bad: $(BLOCK_DIR)/6_final.odb
 	! python3 scripts/scan_shift_sim.py --spoiled --netlist $(FINAL_DIR)/$(BLOCK).v \
-	    --chains $(BLOCK_DIR)/scan_chains.txt --out $(OWN_DIR)/scan_shift_bad
+	    --chains $(BLOCK_DIR)/4_scan_chains.txt --out $(OWN_DIR)/scan_shift_bad
 
 own_four_state:
 	python3 scripts/four_state_sim.py --out $(OWN_DIR)/four_state

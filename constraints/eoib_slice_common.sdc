@@ -106,12 +106,21 @@ if {[info exists test_value] && $test_value} {
     set_input_delay {*}$core      -min 0             [get_ports rst_n]
     set_input_delay {*}$reference -max $ref_budget [get_ports ref_rst_n]
     set_input_delay {*}$reference -min 0             [get_ports ref_rst_n]
-} else {
+} elseif {[info exists test_value]} {
     # Outside test mode both resets are asserted asynchronously and reach
     # only their synchronizers. Bound them from the pin to one core period.
     set_max_delay 1000 -ignore_clock_latency -from $resets
     # Removal of the asynchronous resets is resolved by the second stage
     set_false_path -hold -from $resets
+} else {
+    # The flow times both modes at once: the func bound above for setup,
+    # and hold into the timed reset stages as shift mode states it, so that
+    # hold repair sees the bypass path. Removal at the asynchronous stages
+    # stays untimed, as in func.
+    set_input_delay  {*}$core      0 [get_ports rst_n]
+    set_input_delay  {*}$reference 0 [get_ports ref_rst_n]
+    set_max_delay 1000 -ignore_clock_latency -from $resets
+    set_false_path -hold -from $resets -to [get_cells -filter "ref_name =~ DFFASR*" *]
 }
 
 # ============================================================================

@@ -7,6 +7,38 @@ read_db $::env(BLOCK_DIR)/6_final.odb
 source flow/approved.tcl
 source flow/site_gaps.tcl
 
+set block [ord::get_db_block]
+set reports $::env(BLOCK_DIR)/reports
+file mkdir $reports
+
+# =============================================================================
+# Database edits ahead of timing
+# =============================================================================
+
+# Every edit made through the database alone comes before the parasitics are
+# estimated: one made after them left the resizer in an inconsistent state
+# (EST-0104 in repair_timing, seen in the first pass and in a trial on the
+# tree database). The clock cells keep their LVT twins, which the tree stage
+# marked dont_touch; any swap found here is reported.
+set handle [open $::env(CLOCK_CELLS)]
+set clock_cells [read $handle]
+close $handle
+source flow/clock_twins.tcl
+set twins [clock_twins $clock_cells eco]
+
+remove_fillers
+
+set masters {}
+set places {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [$inst getLocation]
+}
+
+# =============================================================================
+# Timing on the extracted parasitics
+# =============================================================================
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -14,33 +46,16 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_max_fanout 20 [current_design]
 
-# Repair rebuilds the parasitics of each net it changes from global route
-# trees (RSZ-0074 and a crash without them), so a global route comes first.
-# Repair cannot work over read SPEF (EST-0104, also after estimating again),
-# so the ECO times on global route estimates, which read setup 30 ps worse
-# than the extracted parasitics in the first pass. The extracted figures
-# come from the sign-off run.
+# Repair builds the parasitics of each net it changes from global route
+# trees, so the routed nets get guides first. Every other net keeps the
+# extracted values of the finish stage.
 global_route
 estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BLOCK_DIR)/6_final.$corner.spef
+}
 
-set block [ord::get_db_block]
-
-# Setup repair at global route gives clock buffers other flavours, so every
-# clock cell takes its LVT twin again before timing; no wire changes.
-set handle [open $::env(CLOCK_CELLS)]
-set clock_cells [read $handle]
-close $handle
-source flow/clock_twins.tcl
-clock_twins $clock_cells eco
-
-set reports $::env(BLOCK_DIR)/reports
-file mkdir $reports
-
-# =============================================================================
-# Violations
-# =============================================================================
-
-# Margins in ps, zero unless the run asks for more.
+# Margins in ps, zero unless the run asks for more
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : 0}]
 
@@ -52,33 +67,25 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
-    puts [format "ECO: nothing to fix, setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "ECO: setup %.1f ps against %s, hold %.1f ps against %s, %d slew and capacitance misses" \
+    $setup_slack $setup_margin $hold_slack $hold_margin $electrical]
+if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $electrical == 0 && $twins == 0} {
+    puts "ECO: nothing to fix"
     file copy -force $::env(BLOCK_DIR)/6_final.odb $::env(BLOCK_DIR)/7_eco.odb
     exit
 }
-puts [format "ECO: setup %.1f ps against %s, hold %.1f ps against %s" \
-    $setup_slack $setup_margin $hold_slack $hold_margin]
 
 # =============================================================================
 # Edits
 # =============================================================================
 
-remove_fillers
-
-set masters {}
-set places {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    dict set places [$inst getName] [$inst getLocation]
-}
-
-# Setup is mended by sizing and Vt swaps alone, which keep every
-# connection, so only the nets of changed cells need new wires.
 global_route -start_incremental
+if {$electrical > 0} {
+    repair_design
+}
 if {$setup_slack < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal \
-        -skip_gate_cloning -skip_pin_swap -verbose
+    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
 }
 if {$hold_slack < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -verbose

@@ -27,14 +27,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The outline is sized from the synthesized cells, before scan and repair.
-# The side margins are twice the top and bottom ones, so that the die is 2:1
-# like the core.
-set utilization   0.52
+# The outline was sized from the synthesized cells at RTL freeze (52%
+# utilization, 638 rows) and stays fixed since. The side margins are twice
+# the top and bottom ones, so that the die is 2:1 like the core.
 set row_height    0.270
 set margin_y      2.160
 set margin_x      [expr {2 * $margin_y}]
-set rows          [expr {round(sqrt(($cell_area + $macro_area) / $utilization / 2.0) / $row_height)}]
+set rows          638
 set core_height   [expr {$rows * $row_height}]
 set core_width    [expr {2.0 * $core_height}]
 set die_width     [expr {$core_width + 2.0 * $margin_x}]

@@ -45,7 +45,11 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 8 -verbose
+
+# Hold buffers strung on a long net broke the slew limit at SS in the
+# first pass (41 pins, worst 567 ps), so electrical repair follows them.
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
