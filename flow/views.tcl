@@ -1,20 +1,114 @@
 # -----------------------------------------------------------------------------
-# views.tcl  Hand-off views of the final block at one corner
+# views.tcl  Hand-off views of the final block, one session each
 # -----------------------------------------------------------------------------
 
-# One corner a session. With several loaded, the fast model takes the slow
-# clock-to-output and hides hold misses at the top.
-set corner $::env(VIEW_CORNER)
-set timing_corners [dict create $corner [dict get {slow SS typical TT fast FF} $corner]]
-source flow/corners.tcl
-
-set final $::env(BLOCK_DIR)/final
-set views $::env(BLOCK_DIR)/views
+# VIEW names the session: a corner (slow, typical, fast) writes its timing
+# model and parasitics, a mode (func, shift) its resolved constraints, and
+# abstract the LEF, GDS and netlists. With several corners loaded, the fast
+# model takes the slow clock-to-output and hides hold misses at the top.
+set view   $::env(VIEW)
+set final  $::env(BLOCK_DIR)/final
+set views  $::env(BLOCK_DIR)/views
+set design $final/eoib_slice.odb
 file mkdir $views
-read_db $final/eoib_slice.odb
+
+# The kit has one extraction corner, so the slow and fast files hold the
+# same values, and the typical view takes the slow one.
+set spef_of {slow slow typical slow fast fast}
+
+# =============================================================================
+# Abstract, layout and netlists
+# =============================================================================
+
+if {$view eq "abstract"} {
+    read_db $design
+    set block [ord::get_db_block]
+
+    # pdngen makes pins of the M9 stripes alone. The M8 stripes of each
+    # rail become pins too, in this session only; the database is not
+    # written back.
+    foreach name {VDD VSS} {
+        set bterm [$block findBTerm $name]
+        set net   [$block findNet $name]
+        if {$bterm eq "NULL" || $net eq "NULL"} {
+            error "views: no supply pin $name"
+        }
+        set added 0
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} {
+                    continue
+                }
+                set pin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $pin [$box getTechLayer] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                $pin setPlacementStatus FIRM
+                incr added
+            }
+        }
+        if {$added == 0} {
+            error "views: $name has no M8 stripe"
+        }
+        puts "Views: $name has [llength [$bterm getBPins]] pins with $added on M8"
+    }
+    write_abstract_lef -bloat_occupied_layers $views/eoib_slice.lef
+
+    # The layout is the file that DRC and LVS read.
+    file copy -force $final/eoib_slice.gds $views/eoib_slice.gds
+
+    # Logical netlist as sign-off reads it, and the physical one with fill,
+    # decap, taps and supply connections.
+    file copy -force $final/eoib_slice.v $views/eoib_slice.v
+    write_verilog -include_pwr_gnd $views/eoib_slice_physical.v
+    exit
+}
+
+# =============================================================================
+# Constraints by mode
+# =============================================================================
+
+if {$view in {func shift}} {
+    set timing_corners {slow SS}
+    source flow/corners.tcl
+    read_db $design
+
+    # Parasitics ahead of the constraints, so that the reference pin for the
+    # mean clock arrival is chosen on the extracted tree.
+    read_spef $final/eoib_slice.slow.spef
+    set ::clock_tree_built 1
+    read_sdc constraints/eoib_slice_$view.sdc
+    set_propagated_clock [all_clocks]
+
+    set written $views/eoib_slice_$view.sdc
+    write_sdc -no_timestamp -digits 4 $written.body
+    set handle [open $written.body]
+    set body [read $handle]
+    close $handle
+    file delete $written.body
+    if {[regexp -line {^\s*source\s|/opt/} $body]} {
+        error "views: $written still reads a file"
+    }
+    set handle [open $written w]
+    puts $handle "# Mode $view, resolved from constraints/eoib_slice_$view.sdc on the final database."
+    puts $handle "# Times in ps, capacitance in fF. The reasons for the exceptions stand in the source."
+    puts -nonewline $handle $body
+    close $handle
+    exit
+}
+
+# =============================================================================
+# Timing model and parasitics of one corner
+# =============================================================================
+
+if {![dict exists $spef_of $view]} {
+    error "views: unknown view $view"
+}
+set timing_corners [dict create $view [dict get {slow SS typical TT fast FF} $view]]
+source flow/corners.tcl
+read_db $design
 
 # write_timing_model counts the driving cell of the clock port into every
-# arc, so the views are written without the ports' driving cells.
+# arc, so the constraints are read without the ports' driving cells.
 rename set_driving_cell set_driving_cell_of_sdc
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
@@ -23,26 +117,9 @@ rename set_driving_cell {}
 rename set_driving_cell_of_sdc set_driving_cell
 
 set_propagated_clock [all_clocks]
-set spef $final/eoib_slice.[expr {$corner eq "typical" ? "slow" : $corner}].spef
+set spef $final/eoib_slice.[dict get $spef_of $view].spef
 read_spef $spef
 
-# =============================================================================
-# Timing model
-# =============================================================================
-
-write_timing_model -library_name eoib_slice_$corner -cell_name eoib_slice \
-    $views/eoib_slice_$corner.lib
-file copy -force $spef $views/eoib_slice_$corner.spef
-
-# =============================================================================
-# Abstract, netlist and constraints
-# =============================================================================
-
-# These do not depend on the corner, and are written with the slow view.
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/eoib_slice.lef
-    file copy -force $final/eoib_slice.v $views/eoib_slice.v
-    foreach sdc [glob constraints/eoib_slice_*.sdc] {
-        file copy -force $sdc $views/[file tail $sdc]
-    }
-}
+write_timing_model -library_name eoib_slice_$view -cell_name eoib_slice \
+    $views/eoib_slice_$view.lib
+file copy -force $spef $views/eoib_slice_$view.spef
