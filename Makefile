@@ -24,7 +24,7 @@ BACKEND_THREADS ?= 8
 
 export NETLIST SDC DONT_USE NUM_THREADS PLATFORM_DIR BLOCK_DIR CLOCK_CELLS
 
-.PHONY: all synth floorplan place cts route finish eco views signoff check_floorplan \
+.PHONY: all synth floorplan place cts route finish eco views reports signoff check_floorplan \
         check_floorplan_cases clean_layout scan_shift scan_shift_bad FORCE
 
 all: eco
@@ -171,14 +171,49 @@ eco: $(BLOCK_DIR)/7_eco.odb
 # Hand-off views
 # =============================================================================
 
-# One session a corner: with several loaded, the fast model gets the slow
-# clock-to-output.
-$(BLOCK_DIR)/views/$(BLOCK)_%.lib: $(BLOCK_DIR)/7_eco.odb flow/views.tcl $(TIMED_INPUTS)
-	@mkdir -p $(BLOCK_DIR)/logs
-	VIEW_CORNER=$* NUM_THREADS=$(BACKEND_THREADS) $(OPENROAD) -no_init -no_splash -exit \
-	    -threads $(BACKEND_THREADS) flow/views.tcl 2>&1 | tee $(BLOCK_DIR)/logs/views_$*.log
+# One session a corner, since with several loaded the fast model gets the
+# slow clock-to-output, and one session a mode for the resolved SDC.
+VIEWS_DIR    := $(BLOCK_DIR)/views
+VIEW_THREADS ?= 3
+VIEW_INPUTS  := $(BLOCK_DIR)/7_eco.odb flow/views.tcl $(TIMED_INPUTS)
+VIEW_FILES   := $(BLOCK).gds $(BLOCK).lef $(BLOCK).v $(BLOCK)_physical.v \
+                $(foreach corner,$(VIEW_CORNERS),$(BLOCK)_$(corner).lib $(BLOCK)_$(corner).spef) \
+                $(BLOCK)_func.sdc $(BLOCK)_shift.sdc
 
-views: $(foreach corner,$(VIEW_CORNERS),$(BLOCK_DIR)/views/$(BLOCK)_$(corner).lib)
+define view_session
+	@mkdir -p $(BLOCK_DIR)/logs $(VIEWS_DIR)
+	VIEW=$(1) NUM_THREADS=$(VIEW_THREADS) $(OPENROAD) -no_init -no_splash -exit \
+	    -threads $(VIEW_THREADS) flow/views.tcl 2>&1 | tee $(BLOCK_DIR)/logs/views_$(1).log
+endef
+
+$(VIEWS_DIR)/$(BLOCK)_%.lib: $(VIEW_INPUTS)
+	$(call view_session,$*)
+
+$(VIEWS_DIR)/$(BLOCK)_%.sdc: $(VIEW_INPUTS)
+	$(call view_session,$*)
+
+$(VIEWS_DIR)/$(BLOCK).lef: $(VIEW_INPUTS)
+	$(call view_session,abstract)
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(BLOCK)_$(corner).lib) \
+       $(VIEWS_DIR)/$(BLOCK)_func.sdc $(VIEWS_DIR)/$(BLOCK)_shift.sdc $(VIEWS_DIR)/$(BLOCK).lef
+	cd $(VIEWS_DIR) && ls -l $(VIEW_FILES)
+
+# =============================================================================
+# Cell list and Vt mix
+# =============================================================================
+
+# Every netlist that the build writes against the approved list, and the Vt
+# mix of the final one. The synthesized netlist with three barred cells in
+# its place must fail.
+REPORTS_DIR := $(BLOCK_DIR)/reports
+
+reports: $(CELLS_DIR)/cells.json
+	python3 scripts/vt_mix_report.py --block-dir $(BLOCK_DIR) --out $(REPORTS_DIR)/cells_vt.rpt
+	! python3 scripts/vt_mix_report.py --netlist synth=tests/cases/bad_cells.v --signoff synth \
+	    --out $(REPORTS_DIR)/bad/cells_vt.rpt > /dev/null
+	grep -q "^synth .*FAIL (SLVT cell on a clock net: 1; barred cell: AND-OR" \
+	    $(REPORTS_DIR)/bad/cells_vt.rpt
 
 # =============================================================================
 # Sign-off
