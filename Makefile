@@ -212,7 +212,7 @@ reports: $(CELLS_DIR)/cells.json
 	python3 scripts/vt_mix_report.py --block-dir $(BLOCK_DIR) --out $(REPORTS_DIR)/cells_vt.rpt
 	! python3 scripts/vt_mix_report.py --netlist synth=tests/cases/bad_cells.v --signoff synth \
 	    --out $(REPORTS_DIR)/bad/cells_vt.rpt > /dev/null
-	grep -q "^synth .*FAIL (SLVT cell on a clock net: 1; barred cell: AND-OR" \
+	grep -q "^synth .*FAIL (SLVT cell on a clock net: 1; .* 9 inputs: 1; .*fractional drive: 1)" \
 	    $(REPORTS_DIR)/bad/cells_vt.rpt
 
 # =============================================================================

@@ -107,13 +107,14 @@ def main():
             failed = True
         rows.append((label, shown, count.group(1) if count else "-", result))
         if label == args.signoff:
-            signoff = (path, status, text, captured)
+            signoff = (shown, status, text, captured)
 
     lines = ["Approved-cell check and Vt mix of eoib_slice", ""]
     lines.append(f"Cell list: {args.cells}, derived by scripts/approved_cells.py "
                  "from the installed libraries")
     lines.append("")
-    lines.append(f"Netlists under {args.block_dir}")
+    if not args.netlist:
+        lines.append(f"Netlists under {args.block_dir}")
     lines.append(f"{'netlist':8s} {'file':24s} {'instances':>10s}  result")
     for label, shown, count, result in rows:
         lines.append(f"{label:8s} {shown:24s} {count:>10s}  {result}")
