@@ -190,11 +190,12 @@ the timing, power-grid and floorplan runs show them.
 
 A later review of the RTL at its freeze worked further cases through the
 design and found the faults in the following table. Each has a bench run that
-fails on the frozen RTL.
+fails on the frozen RTL and passes on the fixed one, and the figures before
+and after the fix come from those runs.
 
 .. list-table:: Faults found at the RTL freeze
    :header-rows: 1
-   :widths: 5 42 8 25 20
+   :widths: 5 34 8 33 20
 
    * - No.
      - Failing case
@@ -209,7 +210,14 @@ fails on the frozen RTL.
        ``AGE_PERIOD`` 1 and a management request every 150 to 250 cycles, the
        queue is full after about 800 cycles and learns are dropped.
      - serious
-     - Open
+     - Two operations in flight on different age addresses. The next read
+       issues while the oldest compares or waits to write, reads take the
+       banks ahead of a waiting write, and the waiting decision is held in
+       registers. Hub operations run alone. A stage register feeds the queue.
+       ``LEARN_DROPS`` 22 before, 0 after. Answers within 39 of a 43-cycle
+       bound before (idle 16), within 20 of 45 after (idle 18). A learn that
+       writes a new entry in the lookups' half still fills it, so the
+       ``learn_queue`` burst places 163 of 200 (155 before)
      - ``table_load``: ``LEARN_DROPS`` must stay 0, and management answers
        must come within the idle answer time plus 27 cycles (a full queue of
        eight operations and one packet ahead on ``ib_tx_``)
@@ -218,7 +226,12 @@ fails on the frozen RTL.
        take eight cycles each at ``ib_rx_`` and on ``eth_tx_``, not the
        max(3, 5) cycles of the specification, section 4.1.
      - serious
-     - Open
+     - A middle register between the hub request and the route register, so
+       the hub entry arrives with the beat. ICRC check fed from it, three
+       hub responses queued, two skid entries. 8.000 cycles per packet
+       before, 5.000 after. A beat now takes at least 6 cycles from
+       ``ib_rx_`` to ``eth_tx_``, 5 before (port traces of ``sizes``), which
+       the specification does not limit
      - ``flood``: FIGURE ``decap_grh_cycles_per_packet`` and
        ``decap_grh_cycles_per_frame``, limit 5
    * - L3
@@ -228,7 +241,8 @@ fails on the frozen RTL.
        them back to back and learns come faster than one a slot, so some are
        dropped.
      - minor
-     - Open
+     - Packet starts spaced at the buffer output, one per slot. 35 of 160
+       learns dropped in the drain before, none after
      - ``learn_queue``, drain window: no learn dropped, every source in the
        table
    * - L4
@@ -237,8 +251,11 @@ fails on the frozen RTL.
        queued, a repeat learn of K is discarded. K2 then evicts K, which the
        repeat, applied in the order accepted, would have put back.
      - minor
-     - Open. The discard rule of the interface specification, section 4.2,
-       gives the outcome of the frozen RTL and must be restated with the fix.
+     - A repeat flag on each queue slot. A learn is discarded only against a
+       slot of equal 128 bits whose flag is set, and a later learn, write or
+       delete at its index, or any aging step, clears the flag. The rule is
+       restated in the interface specification, section 4.2. K lost in the
+       rounds with 3 to 7 learns ahead before, kept in all eight after
      - ``learn_queue``, repeat window: K in way 0 after each of eight rounds,
        and ``LEARNS`` as the model counts it
    * - L5
@@ -247,7 +264,9 @@ fails on the frozen RTL.
        ``DECAP_BAD``. A packet of PktLen 8 whose ``tlast`` comes on beat 2 is
        such a case.
      - minor
-     - Open
+     - A forced packet counts in ``DECAP_BAD`` at every finish and in no drop
+       or ICRC counter, as the interface specification, section 2.4, now
+       states. Counted 0 and 1 before, 1 and 0 after
      - ``errors``: the forced packet counts 1 in ``DECAP_BAD`` and 0 in
        ``DECAP_DROP_HEADER``
 
@@ -262,13 +281,11 @@ can show and the reason for the rest.
    * - Point
      - Run, or reason why no port shows it
    * - Learn queue full
-     - A full queue needs an engine that falls behind the ``ib_rx_`` pacing.
-       Per slot a table half serves at most a lookup, a learn read and a
-       learn write, and the age bank keeps a cycle, so an engine that keeps
-       the schedule of the specification, section 5.4, never fills the queue
-       from the ports in a run of reasonable length. ``learn_queue``
-       therefore counts the drops of its burst and checks that every learn
-       was placed or counted, and passes without drops.
+     - The burst of ``learn_queue`` fills the queue, because every learn
+       writes a new entry in the bank half of every lookup (specification,
+       section 5.4). Which learns are dropped depends on engine cycle timing
+       that the specification does not fix, so the run checks only that
+       every learn was placed or counted in ``LEARN_DROPS``.
    * - Repeat-learn discard
      - A discard that follows the order of acceptance changes nothing in the
        table, and its only trace in the registers, a learn not counted in
@@ -281,8 +298,11 @@ can show and the reason for the rest.
        where it stopped. The windows at ``AGE_PERIOD`` 1 and 2 keep a margin
        of 2 steps, because a management round trip there spans a tick.
    * - Bytes past ``tkeep``
-     - Neither specification states what the bytes past ``tkeep`` hold on
-       ``eth_tx_`` or ``ib_tx_``, so the bench does not check them.
+     - The interface specification, section 1, makes them zero on ``ib_tx_``
+       and undefined on ``eth_tx_``. No run checks the zeros. The port
+       traces (``+trace``) of ``workload``, ``sizes``, ``errors``,
+       ``flood``, ``mgmt`` and ``backpressure`` were read, and every one of
+       their 2,402 last beats on ``ib_tx_`` had them zero.
    * - ``sync_bit`` first stage with its reset held off
      - The synchronized toggle then reaches ``clk`` one cycle sooner after a
        core reset. Every tick before the table initialization ends is

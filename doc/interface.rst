@@ -109,6 +109,10 @@ Every output stream follows AXI4-Stream: once ``tvalid`` is high, the beat and
 and of one byte on ``eth_tx_``. The closing beat after a reset (section 7) is
 the one exception.
 
+The bytes past ``tkeep`` on the last beat are zero on ``ib_tx_``. On
+``eth_tx_`` they are undefined, because they can hold the pad, the ICRC or
+other bytes of the received packet, and the MAC must ignore them.
+
 2. Frame and packet formats
 ===========================
 
@@ -242,7 +246,8 @@ Ethernet FCS is. The CRC-32 of zlib gives the same value.
 
 A packet on ``ib_rx_`` is a data packet when its DestQP is ``DATA_QPN`` or
 0xFFFFFF, and a management request when its DestQP is 0x000001. It is dropped
-and counted in ``DECAP_DROP_HEADER`` when any of these checks fail:
+and counted in ``DECAP_DROP_HEADER`` when any of these checks fail, unless the
+``ib_rx_`` buffer forced it to its PktLen (see below):
 
 - LVer is 0, LNH is 2 or 3, and with a GRH IPVer is 6 and NxtHdr is 0x1B;
 - OpCode is 0x64 and TVer is 0;
@@ -258,11 +263,17 @@ set. A management request must carry P_Key 0xFFFF and Q_Key 0x80010000, or it
 is dropped and counted in ``DECAP_DROP_HEADER``.
 
 The frame of an accepted data packet leaves on ``eth_tx_`` cut-through. Its
-last beat is held until the ICRC has been checked. A failed ICRC, or a packet
-that the ``ib_rx_`` buffer forced to its PktLen, asserts ``eth_tx_tuser`` on
-that beat. A forced packet counts in ``DECAP_BAD`` alone, and any other packet
-whose ICRC fails in ``DECAP_ICRC_ERRORS``. A management request that fails
-either way is dropped with the same count.
+last beat is held until the ICRC has been checked. A failed ICRC asserts
+``eth_tx_tuser`` on that beat and counts in ``DECAP_ICRC_ERRORS``. A
+management request whose ICRC fails is dropped with the same count.
+
+A packet that the ``ib_rx_`` buffer forced to its PktLen (section 6) counts
+once in ``DECAP_BAD`` when it finishes, whatever its kind and whichever check
+it fails. It never counts in ``DECAP_DROP_HEADER``, ``DECAP_DROP_PKEY`` or
+``DECAP_ICRC_ERRORS``. A forced data packet that passes the header and P_Key
+checks is forwarded with ``eth_tx_tuser`` asserted on its last beat and also
+counts in ``DECAP_FRAMES``. A forced packet that fails a check is dropped, and
+so is every forced management request.
 
 Only a data packet with a good ICRC, not forced to length, whose source MAC
 has its group bit clear, is learned, and only while ``CONTROL.LEARN`` is set.
@@ -355,18 +366,24 @@ multicast LID is 0 is disabled.
 The table engine is the only writer of the tables. It takes operations from
 one queue of eight entries, in the order in which they were accepted: learns
 from the decapsulator, table writes, deletes and reads from management, and
-aging steps. It applies them one at a time. A learn or a management write
-first reads every way at its index and the age word, then writes:
+aging steps. The effect is that of applying them one at a time in that order.
+A learn or a management write first reads every way at its index and the age
+word, then writes:
 
 - the way that holds the key, else the lowest empty way, else the way with the
   lowest age counter (the lowest way among equals);
 - the entry, only if it is new or changed, with its counter set to 3;
 - the age word, only if the counter was not already 3.
 
-At most one way holds a key. A learn is discarded before the queue, and not
-counted, when the newest queued or executing operation for the same key is a
-learn or a write of equal LID, QPN and Q_Key. Any other learn that finds the
-queue full is dropped and counted in ``LEARN_DROPS``.
+At most one way holds a key. A learn is discarded before the queue, and
+counted nowhere, when a learn or table write in the queue, executing or not,
+carries the same 128 bits (key, LID, QPN and Q_Key) and neither an aging step
+nor a learn, table write or table delete at the same index has been accepted
+after it. Applied in its turn, the discarded learn would have found its entry
+in place with counter 3 and written nothing. A learn equal to an older one is
+therefore kept whenever an operation in between could evict the key or lower
+its counter. Any other learn that finds the queue full is dropped and counted
+in ``LEARN_DROPS``.
 
 An aging step is queued once every ``AGE_PERIOD`` ticks of the time base
 while ``CONTROL.AGE`` is set. It reads the next age word, in address order,
@@ -399,8 +416,9 @@ therefore 64 bytes without a GRH (PktLen 16). Bytes after the operand field,
 before the pad and ICRC, are ignored.
 
 The command word holds the opcode in byte 0, a tag in byte 1, the status in
-byte 2 (0 in a request) and 0 in byte 3. Each request whose ICRC is good gets
-exactly one response, in request order, on ``ib_tx_``. The response has the
+byte 2 (0 in a request) and 0 in byte 3. Each request that passes the checks
+of section 2.4, has a good ICRC and was not forced to its PktLen gets exactly
+one response, in request order, on ``ib_tx_``. The response has the
 headers of section 2.2, the command word with the status filled in, and the
 28 operand bytes of the request with the results written into them.
 Responses leave between data packets, ahead of the next frame. The status
@@ -538,27 +556,27 @@ Counters wrap at 2^32.
      - ``DECAP_FRAMES``
      - RC
      - 0
-     - Frames sent on ``eth_tx_``
+     - Frames sent on ``eth_tx_``, forced packets included
    * - 0x16
      - ``DECAP_DROP_PKEY``
      - RC
      - 0
-     - Packets dropped on P_Key or a disabled hub
+     - Packets dropped on P_Key or a disabled hub, forced packets excepted
    * - 0x17
      - ``DECAP_DROP_HEADER``
      - RC
      - 0
-     - Packets dropped on a header check
+     - Packets dropped on a header check, forced packets excepted
    * - 0x18
      - ``DECAP_ICRC_ERRORS``
      - RC
      - 0
-     - Packets whose ICRC failed, management requests included
+     - Packets whose ICRC failed, management requests included, forced packets excepted
    * - 0x19
      - ``DECAP_BAD``
      - RC
      - 0
-     - Packets forced to their PktLen by the ``ib_rx_`` buffer
+     - Packets forced to their PktLen by the ``ib_rx_`` buffer, each counted once whether forwarded or dropped
    * - 0x1A
      - ``LEARNS``
      - RC
@@ -586,10 +604,10 @@ encapsulated packets and the ``ib_rx_`` buffer received ones. Beats bypass the
 banks while a buffer is empty and its output accepts. When the output stalls,
 beats go to the banks, and the buffer then drains ahead of new input, which
 waits. Backpressure on either output never loses or reorders a beat. The
-``ib_rx_`` buffer starts at most one packet every three cycles, which paces
-learns to the rate at which the table engine applies them. A stream of
-packets shorter than three beats therefore holds ``ib_rx_tready`` low for part
-of the time.
+``ib_rx_`` buffer starts at most one packet every three cycles at its output,
+also while it drains after ``eth_tx_`` backpressure, which paces learns to
+the rate at which the table engine applies them. A stream of packets shorter
+than three beats therefore holds ``ib_rx_tready`` low for part of the time.
 
 The ``ib_rx_`` buffer forces every packet to the PktLen in its LRH: beats past
 PktLen are discarded up to ``tlast``, and a packet whose ``tlast`` comes early

@@ -116,6 +116,10 @@ stage 5, and the payload is delayed by the same amount to meet the header in
 stage 6. The figure is measured by the ``workload`` run, which prints
 ``FIGURE encap_latency_cycles``.
 
+This specification sets no limit on the latency of the decapsulator, whose
+frames leave cut-through with the last beat held for the ICRC verdict
+(interface specification, section 2.4).
+
 4. Throughput
 =============
 
@@ -140,7 +144,10 @@ to 28 have two beats, so a stream of them holds ``ib_rx_tready`` low part of
 the time. The ``workload`` run sends unicast hits of length 60 in both
 directions at once with learning on and prints ``FIGURE
 encap_cycles_per_frame`` and ``FIGURE decap_cycles_per_frame``, each limited
-to 3.
+to 3. The ``flood`` run sends back-to-back flooded packets with a GRH, five
+beats each at length 60, and prints ``FIGURE decap_grh_cycles_per_packet`` at
+``ib_rx_`` and ``FIGURE decap_grh_cycles_per_frame`` on ``eth_tx_``, each
+limited to 5.
 
 4.2 Line Rate
 -------------
@@ -231,11 +238,13 @@ Lookups have priority over every other bank access. Each bank half (index bit
 8) is arbitrated on its own, so an engine access runs beside a lookup in the
 other half. ``table_engine`` is the only writer of the tables. It takes
 learns, management operations and aging steps from one queue of eight
-entries, and keeps at most one operation in flight per age address (index
-bits 7:0), because indexes ``i`` and ``i+256`` share one age word and the age
-bank has no write mask. The effect is that of applying the operations one at a
-time in the order accepted. The rules for learns, discards and drops are given
-in the interface specification, section 4.2.
+entries. Up to two operations are in flight, the next one reading while the
+oldest compares or waits to write, but never two on the same age address
+(index bits 7:0), because indexes ``i`` and ``i+256`` share one age word and
+the age bank has no write mask. Hub operations run alone. The effect is that
+of applying the operations one at a time in the order accepted. The rules for
+learns, discards and drops are given in the interface specification, section
+4.2.
 
 5.4 Bank Bandwidth
 ------------------
@@ -258,13 +267,37 @@ The worst case for a table half counts a lookup and a learn in the same half.
 The entry write happens only for a new or changed entry. A refresh writes the
 age word alone, and nothing when the counter is already 3, so in sustained
 traffic every bank keeps at least one cycle in each slot for aging steps and
-management access. A learn that writes a new entry takes the last cycle of its
-half when a lookup falls there too. Such learns come only from stations not
-yet in the table, and the queue absorbs a burst of them. A learn equal to the
-newest queued or executing operation for its key is discarded before the
-queue. The ``workload`` run checks that no learn is dropped at full rate, and
-the ``learn_queue`` run fills the queue with distinct sources and checks the
-drop count.
+management access. A learn that exactly repeats a queued learn or write, with
+no aging step and no other operation at its index accepted in between, is
+discarded before the queue (interface specification, section 4.2).
+
+The bench holds the design to two figures under the heaviest load that the
+ports can bring, given in the following table. In the ``table_load`` run both
+directions run at full rate at length 60, every ``ib_rx_`` packet carries a
+new source, ``AGE_PERIOD`` is 1, so that an aging step follows every tick,
+and a management request follows each answer after 150 to 250 cycles.
+Because no period ages more often than 1, the first figure holds at any
+``AGE_PERIOD``. The answer bound is the idle answer time, measured at the
+start of the run, plus eight queued operations of one three-cycle slot each
+and one three-beat packet ahead of the response on ``ib_tx_``.
+
+=================================== ===================================== ==================
+Figure                              Limit                                 ``table_load``
+=================================== ===================================== ==================
+Learns dropped (``LEARN_DROPS``)    0                                     0
+Management answer time              Idle answer time + 8 x 3 + 3 cycles   20 cycles, idle 18,
+                                                                          bound 45
+=================================== ===================================== ==================
+
+A learn that writes a new entry takes the last cycle of its half when a
+lookup falls there too. When every learn does so, the half is busy in all
+three cycles of every slot and the queue absorbs only a burst. Such learns
+come only from stations not yet in the table. The ``learn_queue`` run sends a
+burst of 200 new sources, all in the bank half of the lookups, and checks
+that every learn is placed or counted in ``LEARN_DROPS``. It places 163 and
+drops 37. The same run drains the ``ib_rx_`` buffer back to back after
+``eth_tx_tready`` has been low for 384 cycles, and no learn may be dropped
+there.
 
 A hub read takes the hub bank ahead of a lookup that asks for it in the same
 cycle. The lookup's hub entry is then read one cycle later, straight into the
