@@ -255,9 +255,8 @@ when the learn or write is accepted and cleared when a later learn, write or
 delete at the same index, or any later aging step, is accepted. Such an
 operation could evict the key or lower its counter, and the repeat would then
 change the table. A discard therefore never changes the result of applying
-the accepted learns one at a time in order. This rule is narrower than the
-one given in the interface specification, section 4.2, which discards against
-the newest operation on the key whatever follows it.
+the accepted learns one at a time in order. The interface specification,
+section 4.2, states the same rule.
 
 4.3 Pipeline
 ------------
