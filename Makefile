@@ -226,7 +226,8 @@ reports: $(CELLS_DIR)/cells.json
 # on a failed ECO and on any own check that misses.
 OWN_DIR   := build/own
 OWN_STEPS := cells_synth cells_final cells_bad scan_shift_final scan_shift_final_bad \
-             four_state four_state_bad floorplan floorplan_cases routing_layers routing_layers_bad
+             four_state four_state_bad floorplan floorplan_cases routing_layers routing_layers_bad \
+             reports
 FINAL_DIR := $(BLOCK_DIR)/final
 
 own_cells_synth: synth
@@ -253,6 +254,8 @@ own_four_state_bad:
 	! python3 scripts/four_state_sim.py --spoiled --out $(OWN_DIR)/four_state_bad
 
 own_floorplan: check_floorplan
+
+own_reports: reports
 
 own_floorplan_cases: check_floorplan_cases
 
