@@ -124,6 +124,44 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Pins beside a new or moved cell can lose their access points (DRT-1231 on
+# an untouched scan enable pin in the first round), so the nets of the
+# cells within two microns of one are routed again too.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {2 * $dbu}]
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+            || [dict get $places $name] ne [$inst getLocation]} {
+        set box [$inst getBBox]
+        lappend changed [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach near $changed {
+        lassign $near near_x0 near_y0 near_x1 near_y1
+        if {$x1 >= $near_x0 && $x0 <= $near_x1 && $y1 >= $near_y0 && $y0 <= $near_y1} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+                    dict set touched [$net getName] $net
+                    incr neighbours
+                }
+            }
+            break
+        }
+    }
+}
+puts "ECO: $neighbours nets of neighbouring cells routed again"
+
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -133,9 +171,41 @@ dict for {name net} $touched {
 puts "ECO: $added cells added, [dict size $touched] nets to route again"
 
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-detailed_route \
-    -output_drc $reports/eco_drc.rpt \
-    -verbose 1
+
+# The router can still stop on a pin of an untouched net that an ECO cell
+# left without an access point. That net loses its wires too, and the
+# router runs again.
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
+        break
+    }
+    # The error carries only its number; the pin is on the log's last lines.
+    set pin ""
+    set log $::env(BLOCK_DIR)/logs/7_eco.log
+    if {[file exists $log]} {
+        set handle [open $log]
+        foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]] {
+            set pin $name
+        }
+        close $handle
+    }
+    if {$attempt >= 3 || $pin eq ""} {
+        error "ECO: detailed route stopped: $message"
+    }
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    puts "ECO: $pin has no access point, [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -start_incremental
+    global_route -end_incremental
+}
 
 set handle [open $reports/eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $handle]]

@@ -153,3 +153,39 @@ where both were run. A blank cell was not measured in that run.
      - 
      - 
      - ``2026-12-22-first-pass.rst``
+   * - Clock tree trials on the first-pass placement: delay buffers off the register tree, leaf nets split
+     - Clock tree (before repair)
+     - -115.1
+     - -12,404
+     - -55.5
+     - 
+     - 
+     - 
+     - ``2026-12-22-closure-1.rst``
+   * - Closure round 1: review fixes, clock tree after repair
+     - Clock tree
+     - 3.8
+     - 0
+     - 2.1
+     - 
+     - 
+     - 33,447
+     - ``2026-12-22-closure-1.rst``
+   * - Closure round 1, global route after repair
+     - Global route
+     - -1.7
+     - -2.5
+     - 2.2
+     - 0
+     - 
+     - 33,595
+     - ``2026-12-22-closure-1.rst``
+   * - Closure round 1, detailed route and fill
+     - GDS
+     - -39.0 (flow SPEF)
+     - -391.2
+     - -3.0
+     - 0
+     - 0 (router)
+     - 
+     - ``2026-12-22-closure-1.rst``
