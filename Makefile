@@ -139,7 +139,7 @@ route: $(BLOCK_DIR)/5_route.odb
 # Fill, final database, GDS and parasitics
 # =============================================================================
 
-FINISH_INPUTS := $(BLOCK_DIR)/5_route.odb flow/kit.tcl flow/finish.tcl flow/fillers.tcl flow/outputs.tcl
+FINISH_INPUTS := $(BLOCK_DIR)/5_route.odb flow/kit.tcl flow/finish.tcl flow/fillers.tcl flow/outputs.tcl flow/supplies.tcl
 
 $(BLOCK_DIR)/stamps/finish: $(FINISH_INPUTS) FORCE
 	$(call stamp,$(PLATFORM_DIR) $(BACKEND_THREADS))
@@ -155,7 +155,7 @@ finish: $(BLOCK_DIR)/6_final.odb
 
 # The ECO rewrites final/ when it changes the layout, and passes the
 # database through when there is nothing to fix.
-ECO_INPUTS := $(BLOCK_DIR)/6_final.odb $(TIMED_INPUTS) $(CLOCK_CELLS) flow/eco.tcl flow/clock_twins.tcl flow/fillers.tcl flow/outputs.tcl \
+ECO_INPUTS := $(BLOCK_DIR)/6_final.odb $(TIMED_INPUTS) $(CLOCK_CELLS) flow/eco.tcl flow/clock_twins.tcl flow/fillers.tcl flow/outputs.tcl flow/supplies.tcl \
               scripts/layout_picture.py
 
 $(BLOCK_DIR)/stamps/eco: $(ECO_INPUTS) FORCE

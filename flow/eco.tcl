@@ -24,6 +24,7 @@ set handle [open $::env(CLOCK_CELLS)]
 set clock_cells [read $handle]
 close $handle
 source flow/clock_twins.tcl
+source flow/supplies.tcl
 set twins [clock_twins $clock_cells eco]
 
 remove_fillers
@@ -33,6 +34,38 @@ set places {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
     dict set places [$inst getName] [$inst getLocation]
+}
+
+# An output port must be driven by a buffer of its own. The tree stage's
+# chain order moved three scan outputs onto flop outputs that also feed
+# logic, and each gets its buffer here.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]} {
+        continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        continue
+    }
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] port_buffer_$name]
+    set port_net [odb::dbNet_create $block port_net_$name]
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [expr {[$box yMin] + round(2.0 * [$block getDbUnitsPerMicron])}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    incr port_buffers
+    puts "ECO: [$bterm getName] drove logic, buffer added"
 }
 
 # =============================================================================
@@ -70,7 +103,8 @@ set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "ECO: setup %.1f ps against %s, hold %.1f ps against %s, %d slew and capacitance misses" \
     $setup_slack $setup_margin $hold_slack $hold_margin $electrical]
-if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $electrical == 0 && $twins == 0} {
+if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $electrical == 0 && $twins == 0
+        && $port_buffers == 0} {
     puts "ECO: nothing to fix"
     file copy -force $::env(BLOCK_DIR)/6_final.odb $::env(BLOCK_DIR)/7_eco.odb
     exit
@@ -126,17 +160,19 @@ foreach inst [$block getInsts] {
 }
 # Pins beside a new or moved cell can lose their access points (DRT-1231 on
 # an untouched scan enable pin in the first round), so the nets of the
-# cells within two microns of one are routed again too.
+# cells beside one, within a micron along its row and in the rows above and
+# below, are routed again too.
 set dbu [$block getDbUnitsPerMicron]
-set reach [expr {2 * $dbu}]
+set reach   [expr {$dbu}]
+set reach_y [expr {round(0.27 * $dbu)}]
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
             || [dict get $places $name] ne [$inst getLocation]} {
         set box [$inst getBBox]
-        lappend changed [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        lappend changed [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach_y}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach_y}]]
     }
 }
 set neighbours 0
@@ -218,7 +254,7 @@ puts "ECO: $violations violations after detailed route"
 
 source flow/fillers.tcl
 filler_placement $filler_cells
-global_connect
+connect_supplies
 check_placement -verbose
 
 write_db $::env(BLOCK_DIR)/7_eco.odb

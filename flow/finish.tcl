@@ -10,8 +10,9 @@ read_db $::env(BLOCK_DIR)/5_route.odb
 # =============================================================================
 
 source flow/fillers.tcl
+source flow/supplies.tcl
 filler_placement $filler_cells
-global_connect
+connect_supplies
 
 # =============================================================================
 # Checks
