@@ -37,8 +37,8 @@ foreach inst [$block getInsts] {
 }
 
 # An output port must be driven by a buffer of its own. The tree stage's
-# chain order moved three scan outputs onto flop outputs that also feed
-# logic, and each gets its buffer here.
+# chain order moved the scan outputs onto flop outputs that also feed
+# logic, and each gets its buffer here, beside the flop.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -57,8 +57,7 @@ foreach bterm [$block getBTerms] {
     set name [string map {[ _ ] _} [$bterm getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] port_buffer_$name]
     set port_net [odb::dbNet_create $block port_net_$name]
-    set box [$bterm getBBox]
-    $buffer setLocation [$box xMin] [expr {[$box yMin] + round(2.0 * [$block getDbUnitsPerMicron])}]
+    $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
     $bterm disconnect
@@ -66,6 +65,11 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm Y] connect $port_net
     incr port_buffers
     puts "ECO: [$bterm getName] drove logic, buffer added"
+}
+
+# Global route needs the new buffers on legal sites.
+if {$port_buffers > 0} {
+    detailed_placement
 }
 
 # =============================================================================
