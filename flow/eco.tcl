@@ -83,11 +83,13 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_max_fanout 20 [current_design]
 
-# Repair builds the parasitics of each net it changes from global route
-# trees, so the routed nets get guides first. Every other net keeps the
-# extracted values of the finish stage.
+# The routed nets get guides first, for the incremental route after the
+# edits. Repair estimates each net that it changes from its placement,
+# since building such a net from the guides stopped on a net inside one
+# routing cell (RSZ-0074). Every other net keeps the extracted values of the
+# finish stage.
 global_route
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(BLOCK_DIR)/6_final.$corner.spef
 }
