@@ -48,7 +48,8 @@ File                           Content
 ``eoib_slice_shift.sdc``       final database
 ============================== ================================================================
 
-No view has been built from a final database yet. The commands ran on a
+The twelve views were written from the layout of closure round 1, on which
+no ECO has run, by the sessions of ``flow/views.tcl``. The read-back below ran on a
 trial database after the clock tree, with parasitics estimated from the
 placement.
 
@@ -291,8 +292,21 @@ Pin           Period         Use
 
 If ``ref_clk`` stops, aging pauses and nothing else is affected. The clock
 insertion delay from the ``clk`` pin to the port registers, at SS and FF,
-and the skew among the port registers are to be measured on the final
-database. The Liberty views include the insertion delay in their arcs.
+and the skew among the port registers were measured by the whole sign-off
+run on the layout of closure round 1 (*Run record: closure round 1, review
+fixes and clock tree*), as given in the following table. The Liberty views
+include the insertion delay in their arcs.
+
+============================ ========= ========= =========
+Figure                       SS        TT        FF
+============================ ========= ========= =========
+``clk`` mean arrival         347.8 ps  262.9 ps  216.1 ps
+``ref_clk`` mean arrival     62.5 ps   46.1 ps   37.1 ps
+============================ ========= ========= =========
+
+The port registers of ``clk`` lie within 38.0 ps of each other, against the
+specification's 50 ps. One register clock pin inside the block
+(``u_mgmt.state[3]``) reads 85.9 ps of slew at TT against 60 ps.
 
 4.2 Resets
 ----------
@@ -404,16 +418,17 @@ macro active (3 mW for each 256x128 bank and 2 mW for each smaller macro) and
 the standard cells at the activity of the ``workload`` run. The drop of the
 chip's grid from its bumps to the feed points adds to the block's, so the
 3% is shared between the two levels. The figures in the following table come
-from the whole sign-off run of the first pass (*Run record: first pass from
-placement to GDS*). Those of the final database are still to be measured.
+from the whole sign-off runs of the first pass (*Run record: first pass from
+placement to GDS*) and of closure round 1 (*Run record: closure round 1,
+review fixes and clock tree*). No ECO has changed the round 1 layout.
 
 =============================== ====================== ==========================
-Figure                          First pass             Final database
+Figure                          First pass             Closure round 1
 =============================== ====================== ==========================
-Block drop, worst rail          1.90% (13.3 mV)        to be measured
-Left to the chip's grid         1.10% (7.7 mV)         to be measured
-Power at the workload           127.4 mW               to be measured
-Of it in the banks              102.9 mW               to be measured
+Block drop, worst rail          1.90% (13.3 mV)        2.00% (14.0 mV)
+Left to the chip's grid         1.10% (7.7 mV)         1.00% (7.0 mV)
+Power at the workload           127.4 mW               127.4 mW
+Of it in the banks              102.9 mW               102.9 mW
 =============================== ====================== ==========================
 
 The block's sign-off holds its own drop to 3%, so the chip must budget its

@@ -122,3 +122,110 @@ The bank inputs fell by nine tenths, with the banks no longer behind their
 registers. The scan inputs halved at the tree, but global route added 772,
 since its hold margin went from 5 to 8 ps and most SI paths are a bare
 flop-to-flop wire within a few picoseconds of either margin.
+
+4. Detailed route, fill and sign-off
+====================================
+
+Detailed route took 90 minutes in all for the route stage (eight threads,
+31 GB at its peak) and ended with no violation. The whole sign-off run was
+``signoff run signoff/eoib_slice.toml --record`` on the finished layout
+(``final/`` of ``make finish`` at commit ``3de070f``, which only adds the
+supply connection of the dont_touch clock cells to the stage of
+``aa530cb``), with its figures in ``runs/signoff.csv``. It ended::
+
+   SIGNOFF OPEN eoib_slice (not signed off): 24 passed; open: slack, clocks, electrical
+
+===========================  =====================  =========================
+Figure                       First pass             Round 1
+===========================  =====================  =========================
+Setup, SS func               -69.5 ps, 92 endpoints  -39.0 ps, 35 endpoints
+Setup TNS, SS func           -1,068 ps              -391 ps
+Hold, FF func                -6.1 ps, 5 endpoints   -3.0 ps, 2 endpoints
+Hold, shift                  -41.1 ps               +5.8 ps at SS
+Port register skew           60.4 ps                38.0 ps (limit 50)
+Clock slew at TT             90.2 ps, 64 pins       85.9 ps, 1 pin
+Data slew at SS              41 pins, 567 ps        58 pins, 395 ps
+SLVT cells on clock nets     8                      0
+IR drop                      1.90%                  2.00% (14.0 mV)
+Power at the workload        127.4 mW               127.4 mW
+DRC, router violations       0, 0                   0, 0
+Placed cells                 64,117                 63,757
+===========================  =====================  =========================
+
+The supply pins of the 2,348 clock buffers and inverters were on no net in
+the first try of this run (``grid`` failed and ``ir`` could not count their
+current): ``global_connect`` passes over dont_touch cells. The finish and
+ECO stages now lift the mark for the connection, and both checks passed.
+
+The one clock pin over the slew limit, ``u_mgmt.state[3]``, sits 28 um from
+the leaf buffer that drives its ten neighbours; its leaf net read under the
+split bound at placement. The three scan outputs without a port buffer come
+from the chain order of the tree stage, which connects ``scan_out`` to the
+last flop's output after port buffering.
+
+5. ECO
+======
+
+The ECO now makes every database edit before the parasitics are estimated.
+A trial on the tree database showed the cause of the first pass's EST-0104:
+a master swap after ``estimate_parasitics`` made ``repair_timing`` stop,
+and estimating again after the swap let it run. With that order the ECO
+read the finish stage's SPEF (the same figures as sign-off's extraction:
+-39.0 ps and -3.0 ps) and repaired setup to +1.9 ps and hold to +0.02 ps
+with 11 resized cells, one pin swap, one hold buffer and, for slew, 17
+buffers and 12 resized cells. Its router did not finish in any try:
+
+=====================  =====================================================
+Try                    Outcome
+=====================  =====================================================
+1                      Stopped after 15 minutes with DRT-1231 on
+                       ``u_table_engine.slot[0].payload[61]/SE``, an
+                       untouched scan enable pin
+2                      Stopped by hand after a bug in the neighbour rule
+                       (cells within 2 um in y took 15 rows)
+3                      Port buffers placed at the pins stopped repair_design
+                       with RSZ-0074 (net6495, a net inside one routing cell)
+4                      Same RSZ-0074 with the buffers beside their drivers
+5                      Repair ran on placement estimates over the SPEF; 1,831
+                       nets rerouted; 31,089 violations after the first
+                       optimization pass, then killed for memory when the
+                       sign-off run started beside it
+=====================  =====================================================
+
+The fifth try legalized the 16 port buffers with a full
+``detailed_placement`` ahead of the router, which is the likely cause of the
+jump from about 1,600 violations in the first try to 31,089. It was not
+run again. No ECO has changed this layout.
+
+6. Views and reports
+====================
+
+``flow/views.tcl`` wrote all twelve views from the finished layout, one
+OpenROAD session for each corner and mode. The cell report
+(``scripts/vt_mix_report.py``) passed the synthesized netlist and the tree,
+routed and final databases, and failed for want of ``7_eco.odb``::
+
+   synth    synth/1_synth.v               54499  PASS
+   cts      4_cts.odb                     71407  PASS
+   route    5_route.odb                   73243  PASS
+   final    final/eoib_slice.odb         194993  PASS
+   eco      7_eco.odb                         -  FAIL (missing)
+   SLVT share 8.8 % against at most 28 %: PASS
+   Cells on clock nets: 14,140 LVT, 24 RVT, 0 SLVT, 18 macros
+
+7. Not run
+==========
+
+- ``make signoff`` from a clean checkout was started at commit ``21440e9``
+  and stopped in its route stage, since two detailed routes do not fit in
+  48 GB beside each other and the ECO needed the router.
+- The read-back of the views at a trivial top was not run on this layout.
+- The own checks of ``make own`` other than the cell report were not run on
+  this layout.
+
+8. Layout
+=========
+
+``2026-12-22-closure-1.png`` shows the finished layout of this round, drawn
+from its DEF: macros in blue, flip-flops in orange and the other standard
+cells and fill in green.

@@ -189,3 +189,21 @@ where both were run. A blank cell was not measured in that run.
      - 0 (router)
      - 
      - ``2026-12-22-closure-1.rst``
+   * - Whole sign-off run on closure round 1
+     - Sign-off
+     - -39.0
+     - -391
+     - -3.0 (func), +5.8 (shift)
+     - 
+     - 0
+     - 62,361 (die)
+     - ``2026-12-22-closure-1.rst``
+   * - ECO on closure round 1, five tries
+     - Stopped in detailed route
+     - +1.9 (after repair)
+     - 0
+     - 0.0
+     - 
+     - 31,089 (router, try 5)
+     - 
+     - ``2026-12-22-closure-1.rst``
