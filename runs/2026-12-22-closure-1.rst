@@ -220,8 +220,20 @@ routed and final databases, and failed for want of ``7_eco.odb``::
   and stopped in its route stage, since two detailed routes do not fit in
   48 GB beside each other and the ECO needed the router.
 - The read-back of the views at a trivial top was not run on this layout.
-- The own checks of ``make own`` other than the cell report were not run on
-  this layout.
+- Of the own checks of ``make own``, only the cell report, the routing layer
+  check and the scan shift simulation ran on this layout.
+
+The routing layer check passed (65,549 signal and clock nets, every wire on
+M1 to M7). The scan shift simulation of the final netlist, with the chain
+order of ``4_scan_chains.txt``, shifted the pattern through all 16 chains
+after exactly their lengths, but **failed** its structural trace::
+
+   scan_shift:   netlist: scan_out[11] comes from scan_out[11], not u_mac_table.engine_read_entry[31]$_DFF_P_
+   scan_shift: FAIL, the netlist does not stitch the chains as the chain file lists them
+
+The same failure names ``scan_out[13]`` and ``scan_out[15]``. These are the
+three ports without a buffer: the netlist drives each by an ``assign`` from a
+net that also feeds logic, which the trace does not follow.
 
 8. Layout
 =========

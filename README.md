@@ -35,7 +35,8 @@ The figures come from the whole sign-off run on closure round 1 (`runs/2026-12-2
 | DRC, routing, LVS | clean | 0 DRC, 0 router violations, LVS traced clean (no ASAP7 deck: wires to pins) | round 1, sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | round 1, sign-off |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | round 1, sign-off |
-| Signal layers | M1 to M7 | every routed signal and clock wire on M1 to M7 | `scripts/check_routing_layers.tcl`, first pass |
+| Signal layers | M1 to M7 | every routed signal and clock wire on M1 to M7 | `scripts/check_routing_layers.tcl`, round 1 |
+| Scan chains | 16 chains shift through | all 16 shift their pattern, but the structural trace **fails** on `scan_out[11]`, `[13]` and `[15]` (no port buffer) | `scripts/scan_shift_sim.py`, round 1 |
 
 ## Tools
 
