@@ -29,6 +29,90 @@ set twins [clock_twins $clock_cells eco]
 
 remove_fillers
 
+# A register clock pin over the slew bound gets the nearest other leaf net
+# of the free register tree. In the first routed round one register
+# (u_mgmt.state[3]) sat 28 um from the leaf buffer of its ten neighbours,
+# and the router took its clock wire 90 um round on M2 and M3: 91 ps of slew
+# at SS, against 49 ps for the next pin. The pins are found on the finish
+# stage's parasitics, which timing reads again once the edits are made.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BLOCK_DIR)/6_final.$corner.spef
+}
+
+# The register tree's leaf net above a register, or NULL where a clock gate
+# sits above it or the tree is not clk's
+proc free_leaf_net {iterm} {
+    set leaf [$iterm getNet]
+    set net $leaf
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set master [[[$driver getInst] getMaster] getName]
+        if {![regexp {^(BUF|INV|CKINV)} $master]} {
+            return "NULL"
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "clk"} {
+            return $leaf
+        }
+    }
+    return "NULL"
+}
+
+# Slew bound at SS in ps. The limit is 60 ps at TT, where this pin read
+# 85.9 ps against 91.4 ps at SS here.
+set clock_slew_bound 55
+set free_leaves {}
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        set net [free_leaf_net $clock_pin]
+        if {$net ne "NULL"} {
+            dict set free_leaves [$net getName] $net
+        }
+    }
+}
+set clock_moves 0
+set clock_nets {}
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+    set slew [get_property $pin slew_max]
+    if {$slew <= $clock_slew_bound} {
+        continue
+    }
+    set old [free_leaf_net $clock_pin]
+    if {$old eq "NULL"} {
+        error "ECO: [$inst getName] has $slew ps of clock slew behind a clock gate"
+    }
+    lassign [$clock_pin getAvgXY] ok pin_x pin_y
+    set nearest 1e12
+    dict for {name net} $free_leaves {
+        if {$net eq $old} {
+            continue
+        }
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $nearest} {
+            set nearest $distance
+            set leaf $net
+        }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $leaf
+    dict set clock_nets [$old getName] $old
+    dict set clock_nets [$leaf getName] $leaf
+    incr clock_moves
+    puts [format "ECO: %s/CLK at %.1f ps of slew from %s to %s, %.1f um from its buffer" \
+        [$inst getName] $slew [$old getName] [$leaf getName] [expr {double($nearest) / [$block getDbUnitsPerMicron]}]]
+}
+
 set masters {}
 set places {}
 foreach inst [$block getInsts] {
@@ -67,18 +151,27 @@ foreach bterm [$block getBTerms] {
     puts "ECO: [$bterm getName] drove logic, buffer added"
 }
 
-# Global route needs the new buffers on legal sites.
+# Global route needs the new buffers on legal sites. Every other cell is
+# locked, since a full legalization here moved cells that the router then
+# had to reach again.
 if {$port_buffers > 0} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 }
 
 # =============================================================================
 # Timing on the extracted parasitics
 # =============================================================================
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_max_fanout 20 [current_design]
@@ -94,9 +187,11 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(BLOCK_DIR)/6_final.$corner.spef
 }
 
-# Margins in ps, zero unless the run asks for more
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
-set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : 0}]
+# Margins in ps. Every wire is routed again after the edits (see below),
+# which moves slack by a few picoseconds either way; a full reroute from
+# the same guides stayed within 7 ps in the sign-off tool's notes.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : 3}]
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -110,7 +205,7 @@ set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_v
 puts [format "ECO: setup %.1f ps against %s, hold %.1f ps against %s, %d slew and capacitance misses" \
     $setup_slack $setup_margin $hold_slack $hold_margin $electrical]
 if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $electrical == 0 && $twins == 0
-        && $port_buffers == 0} {
+        && $port_buffers == 0 && $clock_moves == 0} {
     puts "ECO: nothing to fix"
     file copy -force $::env(BLOCK_DIR)/6_final.odb $::env(BLOCK_DIR)/7_eco.odb
     exit
@@ -146,108 +241,39 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Nets of every new, resized or moved cell lose their wires.
+# Every net loses its wires and is routed again from the guides. Rerouting
+# only the nets of changed cells, with their neighbours, stopped twice in the
+# first routed round with DRT-1231 on a scan enable pin between two flops
+# that no edit had moved (u_table_engine.slot[0].payload[61]/SE), and the
+# router's retry in the same session started from the aborted pass's 6,351
+# violations. A full detailed route from the guides finds every pin's
+# access again, as the route stage did.
 set added 0
-set touched {}
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name]} {
         incr added
-    } elseif {[dict get $masters $name] eq [[$inst getMaster] getName]
-            && [dict get $places $name] eq [$inst getLocation]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-# Pins beside a new or moved cell can lose their access points (DRT-1231 on
-# an untouched scan enable pin in the first round), so the nets of the
-# cells beside one, within a micron along its row and in the rows above and
-# below, are routed again too.
-set dbu [$block getDbUnitsPerMicron]
-set reach   [expr {$dbu}]
-set reach_y [expr {round(0.27 * $dbu)}]
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]
             || [dict get $places $name] ne [$inst getLocation]} {
-        set box [$inst getBBox]
-        lappend changed [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach_y}] \
-            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach_y}]]
+        incr changed
     }
 }
-set neighbours 0
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set x0 [$box xMin]
-    set y0 [$box yMin]
-    set x1 [$box xMax]
-    set y1 [$box yMax]
-    foreach near $changed {
-        lassign $near near_x0 near_y0 near_x1 near_y1
-        if {$x1 >= $near_x0 && $x0 <= $near_x1 && $y1 >= $near_y0 && $y0 <= $near_y1} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-                    dict set touched [$net getName] $net
-                    incr neighbours
-                }
-            }
-            break
-        }
-    }
-}
-puts "ECO: $neighbours nets of neighbouring cells routed again"
-
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "ECO: $added cells added, [dict size $touched] nets to route again"
-
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-
-# The router can still stop on a pin of an untouched net that an ECO cell
-# left without an access point. That net loses its wires too, and the
-# router runs again.
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
-        break
-    }
-    # The error carries only its number; the pin is on the log's last lines.
-    set pin ""
-    set log $::env(BLOCK_DIR)/logs/7_eco.log
-    if {[file exists $log]} {
-        set handle [open $log]
-        foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]] {
-            set pin $name
-        }
-        close $handle
-    }
-    if {$attempt >= 3 || $pin eq ""} {
-        error "ECO: detailed route stopped: $message"
-    }
-    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ ""} $inst_name]]
-    }
-    set iterm [$inst findITerm $pin_name]
-    set net [$iterm getNet]
-    puts "ECO: $pin has no access point, [$net getName] routed again"
-    if {[$net getWire] ne "NULL"} {
+set rerouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr rerouted
     }
-    global_route -start_incremental
-    global_route -end_incremental
 }
+puts "ECO: $added cells added, $changed resized or moved, $clock_moves clock pins moved, $rerouted nets to route again"
+
+detailed_route \
+    -output_drc $reports/eco_drc.rpt \
+    -output_maze $reports/eco_maze.log \
+    -drc_report_iter_step 10 \
+    -verbose 1
 
 set handle [open $reports/eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $handle]]
@@ -265,3 +291,15 @@ check_placement -verbose
 
 write_db $::env(BLOCK_DIR)/7_eco.odb
 source flow/outputs.tcl
+
+# Timing on the extraction that outputs.tcl has just written, for the log
+foreach corner {slow fast} {
+    read_spef -corner $corner $final/eoib_slice.$corner.spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts [format "ECO: after routing, setup %.1f ps and hold %.1f ps on the extracted parasitics" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
