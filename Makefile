@@ -280,7 +280,7 @@ own:
 	[ $$failed -eq 0 ]
 
 signoff_run: $(BLOCK_DIR)/6_final.odb
-	signoff run signoff/$(BLOCK).toml
+	signoff run signoff/$(BLOCK).toml --record
 
 # The ECO rewrites final/ only when it ends; if it stops, the sign-off run
 # and the own checks judge the finished layout, and the target fails.
