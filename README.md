@@ -52,10 +52,10 @@ The project needs the installed `signoff` command, which is its sign-off: `signo
 | `make check-cells` | The approved-cell check and Vt mix of the synthesized netlist |
 | `make check_floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make cts`, `make route`, `make finish` | Clock tree with two-corner repair, global and detailed route, then fill, final database, netlist, DEF, GDS and SPEF under `build/eoib_slice/final/` |
-| `make eco` | The scripted ECO on the routed database: repair on the extracted parasitics, incremental route, fill, and the final files written again |
+| `make eco` | The scripted ECO on the routed database: port buffers, the clock pin over the slew bound moved to a nearer leaf, repair on the extracted parasitics with 5 ps of setup and 3 ps of hold margin, every wire routed again from the guides, fill, and the final files written again |
 | `make views` | Hand-off views from the final database: GDS, LEF, Liberty at SS, TT and FF, SPEF, netlists with and without the physical-only cells, and resolved SDC by mode, one OpenROAD session each |
 | `make reports` | The approved-cell check of every netlist that the build writes and the Vt mix at sign-off, into `build/eoib_slice/reports/cells_vt.rpt`; a netlist with three barred cells must fail |
-| `make signoff` | Rebuilds to GDS, runs the ECO, the whole sign-off and then the own checks (`make own`, the cell report among them); fails on a failed ECO, a FAIL verdict or a missed own check |
+| `make signoff` | Rebuilds to GDS, runs the ECO, the whole sign-off (its figures recorded in `runs/signoff.csv`) and then the own checks (`make own`, the cell report among them); fails on a failed ECO, a FAIL verdict or a missed own check |
 
 A stage is redone when the content of its inputs changes. `build/` may be a link to a cache folder.
 
