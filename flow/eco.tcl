@@ -120,9 +120,12 @@ foreach inst [$block getInsts] {
     dict set places [$inst getName] [$inst getLocation]
 }
 
-# An output port must be driven by a buffer of its own. The tree stage's
-# chain order moved the scan outputs onto flop outputs that also feed
-# logic, and each gets its buffer here, beside the flop.
+# An output port must be driven by a buffer of its own. The buffer sits
+# beside the port's old driver, so it drives the wire to the pin: a BUFx2
+# there, upsized to BUFx3 by repair, gave 344 ps of slew at SS in round 2.
+# The tree stage's chain order left scan outputs on nets that also feed
+# logic, and each such port gets its buffer here.
+set port_buffer_cell BUFx6f_ASAP7_75t_R
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -138,9 +141,18 @@ foreach bterm [$block getBTerms] {
     if {$loads == 0} {
         continue
     }
+    # The port's net takes the port's name, which the written netlist gives
+    # the port itself. A net that already has it is renamed first: in
+    # round 2 the new net kept another name, and the netlist then joined the
+    # old net to the port, which gave 13 ports two drivers and a loop
+    # through their buffer (found by the sign-off run's structure, equiv
+    # and gate-level checks).
     set name [string map {[ _ ] _} [$bterm getName]]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] port_buffer_$name]
-    set port_net [odb::dbNet_create $block port_net_$name]
+    if {[$net getName] eq [$bterm getName]} {
+        $net rename port_source_$name
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] port_buffer_$name]
+    set port_net [odb::dbNet_create $block [$bterm getName]]
     $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
@@ -188,9 +200,10 @@ foreach corner {slow fast} {
 }
 
 # Margins in ps. Every wire is routed again after the edits (see below),
-# which moves slack by a few picoseconds either way; a full reroute from
-# the same guides stayed within 7 ps in the sign-off tool's notes.
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+# which moves slack by a few picoseconds either way: in round 2 setup went
+# from +5.0 ps before routing to -2.0 ps after it, and hold from +3.0 to
+# +2.2 ps.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 12}]
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : 3}]
 
 report_worst_slack -max -digits 1
