@@ -13,8 +13,9 @@ in-band on the InfiniBand ingress. The die is 353.16 x 176.58 um. Its behaviour
 at the ports is specified in *EoIB Gateway Forwarding Slice: Interface*, and
 its budgets in *EoIB Gateway Forwarding Slice: Specification*.
 
-The block is not signed off. The open items at release are listed in
-section 10.
+The block is not signed off: setup misses by 3.6 ps on two paths into a
+table bank and 17 data pins are over the slew limit at SS. The open items
+at release are listed in section 10.
 
 2. Hand-Off Views
 =================
@@ -48,10 +49,10 @@ File                           Content
 ``eoib_slice_shift.sdc``       final database
 ============================== ================================================================
 
-The twelve views were written from the layout of closure round 1, on which
-no ECO has run, by the sessions of ``flow/views.tcl``. The read-back below ran on a
-trial database after the clock tree, with parasitics estimated from the
-placement.
+The twelve views were written by ``make views`` in a clean checkout at
+commit ``c689700``, from the final database that ``make signoff`` built there
+(*Run record: closure round 2, ECO on the routed block*). The read-back
+below ran on those views and that database.
 
 2.2 Timing Models
 -----------------
@@ -75,8 +76,31 @@ have through their reset gate. Hold at the chip's receivers of the block's outpu
 should therefore be timed on the netlist and SPEF. The differences are
 measured by ``scripts/readback.py``, which reads the LEF and each model under
 a top that holds one slice and compares one input and one output port with
-the block's own timing. Its figures for the final database are still to be
-measured.
+the block's own timing. Its figures for the final database are given in the
+following table, as the block's own timing (the final database and its SPEF)
+and the view's (the LEF and Liberty of the corner under a trivial top), both
+from the ``clk`` pin with no delay outside the block.
+
+========= ================= ====================== =========== ========== ===========
+Corner    Port              Figure                 Block (ps)  View (ps)  Difference
+========= ================= ====================== =========== ========== ===========
+SS        ``eth_rx_tvalid`` setup                  112.8       90.4       -22.4
+SS        ``eth_rx_tvalid`` hold                   247.2       225.5      -21.7
+SS        ``ib_tx_tvalid``  clock to output, max   548.4       521.6      -26.8
+SS        ``ib_tx_tvalid``  clock to output, min   468.9       512.4      +43.5
+TT        ``eth_rx_tvalid`` setup                  51.4        35.2       -16.2
+TT        ``eth_rx_tvalid`` hold                   203.8       187.2      -16.6
+TT        ``ib_tx_tvalid``  clock to output, max   405.5       385.6      -19.9
+TT        ``ib_tx_tvalid``  clock to output, min   352.0       384.0      +32.0
+FF        ``eth_rx_tvalid`` setup                  20.1        7.4        -12.7
+FF        ``eth_rx_tvalid`` hold                   180.5       166.8      -13.7
+FF        ``ib_tx_tvalid``  clock to output, max   324.9       308.8      -16.1
+FF        ``ib_tx_tvalid``  clock to output, min   283.1       308.2      +25.1
+========= ================= ====================== =========== ========== ===========
+
+The views give the input checks and the latest output change 13 to 27 ps
+earlier than the block's own timing, and the earliest output change 25 to
+44 ps later. The LEF read back with 1,226 port bits.
 
 2.3 Constraints
 ---------------
@@ -293,20 +317,20 @@ Pin           Period         Use
 If ``ref_clk`` stops, aging pauses and nothing else is affected. The clock
 insertion delay from the ``clk`` pin to the port registers, at SS and FF,
 and the skew among the port registers were measured by the whole sign-off
-run on the layout of closure round 1 (*Run record: closure round 1, review
-fixes and clock tree*), as given in the following table. The Liberty views
+run of the clean checkout (*Run record: closure round 2, ECO on the routed
+block*), as given in the following table. The Liberty views
 include the insertion delay in their arcs.
 
 ============================ ========= ========= =========
 Figure                       SS        TT        FF
 ============================ ========= ========= =========
-``clk`` mean arrival         347.8 ps  262.9 ps  216.1 ps
-``ref_clk`` mean arrival     62.5 ps   46.1 ps   37.1 ps
+``clk`` mean arrival         347.3 ps  263.1 ps  216.5 ps
+``ref_clk`` mean arrival     62.4 ps   46.0 ps   37.1 ps
 ============================ ========= ========= =========
 
-The port registers of ``clk`` lie within 38.0 ps of each other, against the
-specification's 50 ps. One register clock pin inside the block
-(``u_mgmt.state[3]``) reads 85.9 ps of slew at TT against 60 ps.
+The port registers of ``clk`` lie within 38.7 ps of each other at SS (30.6 ps
+at TT, 27.1 ps at FF), against the specification's 50 ps. The clock slew is
+44.4 ps at most at TT, against 60 ps.
 
 4.2 Resets
 ----------
@@ -419,17 +443,19 @@ the standard cells at the activity of the ``workload`` run. The drop of the
 chip's grid from its bumps to the feed points adds to the block's, so the
 3% is shared between the two levels. The figures in the following table come
 from the whole sign-off runs of the first pass (*Run record: first pass from
-placement to GDS*) and of closure round 1 (*Run record: closure round 1,
-review fixes and clock tree*). No ECO has changed the round 1 layout.
+placement to GDS*), of closure round 1 (*Run record: closure round 1,
+review fixes and clock tree*) and of the clean checkout of closure round 2
+(*Run record: closure round 2, ECO on the routed block*), which is the
+released layout.
 
-=============================== ====================== ==========================
-Figure                          First pass             Closure round 1
-=============================== ====================== ==========================
-Block drop, worst rail          1.90% (13.3 mV)        2.00% (14.0 mV)
-Left to the chip's grid         1.10% (7.7 mV)         1.00% (7.0 mV)
-Power at the workload           127.4 mW               127.4 mW
-Of it in the banks              102.9 mW               102.9 mW
-=============================== ====================== ==========================
+=============================== ================= ================= =================
+Figure                          First pass        Closure round 1   Closure round 2
+=============================== ================= ================= =================
+Block drop, worst rail          1.90% (13.3 mV)   2.00% (14.0 mV)   2.00% (14.0 mV)
+Left to the chip's grid         1.10% (7.7 mV)    1.00% (7.0 mV)    1.00% (7.0 mV)
+Power at the workload           127.4 mW          127.4 mW          127.4 mW
+Of it in the banks              102.9 mW          102.9 mW          102.9 mW
+=============================== ================= ================= =================
 
 The block's sign-off holds its own drop to 3%, so the chip must budget its
 grid from the measured figure and not from that limit.
@@ -440,15 +466,17 @@ grid from the measured figure and not from that limit.
 The block has full mux-D scan with 16 chains, chain ``i`` from ``scan_in[i]``
 to ``scan_out[i]``, shifted at 100 MHz with both clocks at that rate. The
 chains are given in the following table, as written by the placement stage
-into ``build/eoib_slice/scan_chains.txt``. No chain mixes clocks, so no chain
+into ``build/eoib_slice/scan_chains.txt`` and reordered by clock arrival in
+the tree stage into ``build/eoib_slice/4_scan_chains.txt``, with the same
+lengths. Each ``scan_out`` pin is driven by a buffer of its own. No chain mixes clocks, so no chain
 needs a lockup latch.
 
 ============= =========== ==================================
 Chains        Clock       Length (flip-flops)
 ============= =========== ==================================
-0 to 14       ``clk``     732 (chains 0, 1, 3, 5, 6, 8, 10,
-                          11, 13), 733 (chains 2, 4, 7, 9,
-                          12, 14)
+0 to 14       ``clk``     781 (chains 0, 2, 4, 6, 8, 10,
+                          12), 782 (chains 1, 3, 5, 7, 9,
+                          11, 13, 14)
 15            ``ref_clk`` 7
 ============= =========== ==================================
 
@@ -490,13 +518,11 @@ through a bank, since every stream port is registered beside the pins.
 
 The following are open at release:
 
-- The block is not signed off. Setup and hold slack, clock slew, port
-  register skew and data slew miss their limits in the first pass, and the
-  scripted ECO has not yet changed the layout.
-- The hand-off views have not been built from a final database, and the
-  read-back figures, the clock insertion delay and skew at the port
-  registers, the IR drop and the power of the final database are to be
-  measured.
+- The block is not signed off. Setup misses by 3.6 ps at SS on two paths
+  from ``u_table_engine.head[5]`` into the way 0 bank's ``wd_in[9]``, which
+  are timed on the bank's typical-only model. 17 data pins are over the 320
+  ps slew limit at SS (worst 368.7 ps), 7 at TT and 3 at FF. Hold, clock
+  slew and port register skew pass.
 - The Liberty views carry no on-chip variation, and give each output's
   earliest change from its latest path (section 2.2).
 - The SDC views name a register pin inside the block as the reference of the

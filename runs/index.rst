@@ -207,3 +207,75 @@ where both were run. A blank cell was not measured in that run.
      - 31,089 (router, try 5)
      - 
      - ``2026-12-22-closure-1.rst``
+   * - Closure round 2: ECO before routing, trial on the round 1 database
+     - ECO, before detailed route
+     - 5.0
+     - 0
+     - 3.0
+     - 
+     - 
+     - 
+     - ``2026-12-23-closure-2.rst``
+   * - Closure round 2: whole ECO, trial on the round 1 database
+     - Stopped (out of memory beside the clean checkout's route)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-23-closure-2.rst``
+   * - Closure round 2, clean checkout: route stage
+     - Detailed route
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 
+     - ``2026-12-23-closure-2.rst``
+   * - Closure round 2, clean checkout: first ECO (full reroute)
+     - GDS
+     - -2.0 (flow SPEF)
+     - -2.0
+     - 2.2
+     - 0
+     - 0 (router)
+     - 
+     - ``2026-12-23-closure-2.rst``
+   * - Whole sign-off run on the first ECO
+     - Sign-off (FAIL: port buffer nets, setup, slew)
+     - -2.0
+     - -2.0
+     - 2.2 (func and shift)
+     - 
+     - 0
+     - 62,361 (die)
+     - ``2026-12-23-closure-2.rst``
+   * - Closure round 2, clean checkout: second ECO (port nets named, setup margin 12 ps)
+     - GDS
+     - -3.6 (flow SPEF)
+     - -4.9
+     - 1.8
+     - 0
+     - 0 (router)
+     - 
+     - ``2026-12-23-closure-2.rst``
+   * - Whole sign-off run of the clean checkout's ``make signoff``
+     - Sign-off (OPEN with setup and slew pending)
+     - -3.6
+     - -4.9
+     - 1.8 (func and shift)
+     - 
+     - 0
+     - 62,361 (die)
+     - ``2026-12-23-closure-2.rst``
+   * - Views and read-back of the clean checkout
+     - Views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-23-closure-2.rst``

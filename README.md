@@ -1,42 +1,42 @@
 # Nahanni-EoIB gateway forwarding slice
 
-`eoib_slice` joins one 200 GbE MAC to the InfiniBand fabric, one slice per port of the fabric I/O gateway. The encapsulator looks up {virtual hub, destination MAC} in an exact-match table emulated in SRAM and sends each Ethernet frame as an InfiniBand UD SEND packet with LRH, optional GRH, BTH, DETH, EoIB header and ICRC. The decapsulator checks ICRC and P_Key, strips the headers and learns the source station. Configuration arrives in-band as packets to a management QP. The block is one flat level on ASAP7 at 1.0 GHz, with 63,757 placed standard cells and 18 SRAM macros (six table ways of two banks, four packet-buffer banks, the age bank and the hub bank).
+`eoib_slice` joins one 200 GbE MAC to the InfiniBand fabric, one slice per port of the fabric I/O gateway. The encapsulator looks up {virtual hub, destination MAC} in an exact-match table emulated in SRAM and sends each Ethernet frame as an InfiniBand UD SEND packet with LRH, optional GRH, BTH, DETH, EoIB header and ICRC. The decapsulator checks ICRC and P_Key, strips the headers and learns the source station. Configuration arrives in-band as packets to a management QP. The block is one flat level on ASAP7 at 1.0 GHz, with 63,805 placed standard cells and 18 SRAM macros (six table ways of two banks, four packet-buffer banks, the age bank and the hub bank).
 
-![Layout of closure round 1](runs/2026-12-22-closure-1.png)
+![Layout of closure round 2](runs/2026-12-23-closure-2.png)
 
-The block is **not signed off**. The whole sign-off run on the layout of closure round 1 (`runs/2026-12-22-closure-1.rst`) ends `SIGNOFF OPEN`: 24 checks pass, and slack, clocks and electrical stand in `signoff/pending` with their figures. Setup misses by 39.0 ps at SS on 35 endpoints and hold by 3.0 ps at FF on 2, one register clock pin is over the clock slew limit, and 58 data pins are over the slew limit at SS. The scripted ECO repairs the timing misses on the same parasitics (+1.9 ps setup, +0.02 ps hold), but its router has not yet finished on this layout, so no ECO has changed it. `make signoff` from a clean checkout has not been run on this commit.
+The block is **not signed off**. `make signoff` from a clean checkout (closure round 2, `runs/2026-12-23-closure-2.rst`; stages of commit `85c0ecd`, ECO and sign-off of commit `c689700`) built the block. The whole sign-off run on that build, with setup and slew on the pending list, ends `SIGNOFF OPEN`: 25 checks pass, and slack and electrical are open. The sign-off run inside that `make signoff` ended `SIGNOFF FAIL` with the same figures, since setup was not yet on the list. Setup misses by 3.6 ps at SS on 2 of 25,868 endpoints, both paths into a table bank that is timed on its typical-only model, and 17 data pins are over the slew limit at SS (7 at TT, 3 at FF). Hold, clocks, structure, equivalence, gate-level simulation, power, IR, DRC, LVS and routing pass, and every own check passes.
 
 ## RTL freeze
 
-The RTL was frozen at commit `922e666`, with `WAYS` = 6 (18 macros, 3,072 entries), at 51,425 synthesized cells. Five faults found by a review after the freeze (rows L1 to L5 of the design review) changed the table engine, the decapsulator and the `ib_rx_` packet buffer, each with a directed test that failed on the frozen RTL. Synthesis now gives 54,499 cells. The outline stays fixed at the freeze's: core 344.52 x 172.26 um (59,347 um2), die 353.16 x 176.58 um (62,361 um2), the die area goal of the locked limits, so the starting utilization is 52.8%. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit `922e666`, with `WAYS` = 6 (18 macros, 3,072 entries), at 51,425 synthesized cells. Five faults found by a review after the freeze (rows L1 to L5 of the design review) changed the table engine, the decapsulator and the `ib_rx_` packet buffer, each with a directed test that failed on the frozen RTL. Synthesis now gives 54,499 cells (54,481 standard cells and 18 macros). The outline stays fixed at the freeze's: core 344.52 x 172.26 um (59,347 um2), die 353.16 x 176.58 um (62,361 um2), the die area goal of the locked limits, so the starting utilization is 52.8%. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The figures come from the whole sign-off run on closure round 1 (`runs/2026-12-22-closure-1.rst`, stages of commit `aa530cb` with the finish stage of `3de070f`, figures in `runs/signoff.csv`) unless the last column names another run.
+The figures come from the whole sign-off run of `make signoff` in a clean checkout at commit `c689700` (closure round 2, `runs/2026-12-23-closure-2.rst`, figures in `runs/signoff.csv`) unless the last column names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, mode `func` | 1.0 GHz, WNS >= 0 | **-39.0 ps** WNS, 35 of 25,868 endpoints, 391 ps TNS (fakeram timing is an estimate) | round 1, sign-off |
-| Hold, mode `func`, fast corner | >= 0 | **-3.0 ps**, 2 endpoints into the age bank | round 1, sign-off |
-| Hold, mode `shift` | >= 0 | +5.8 ps at SS, -3.0 ps at FF (the same two endpoints) | round 1, sign-off |
+| Core clock, slow corner, mode `func` | 1.0 GHz, WNS >= 0 | **-3.6 ps** WNS, 2 of 25,868 endpoints, 4.9 ps TNS, both into a table bank (fakeram timing is an estimate) | round 2, sign-off |
+| Hold, mode `func`, fast corner | >= 0 | +1.8 ps | round 2, sign-off |
+| Hold, mode `shift` | >= 0 | +8.0 ps at SS, +1.8 ps at FF | round 2, sign-off |
 | Encapsulation throughput | <= 3.0 cycles per frame | 3.000 | bench `workload` |
 | Decapsulation throughput | <= 3.0 cycles per frame; max(3, n) with a GRH | 3.000; 5.000 for five-beat GRH packets | bench `workload`, `flood` |
 | Encapsulation latency | <= 10 cycles | 8 | bench `workload` |
 | Learns at full rate | none dropped | none dropped with a new source on every packet and AGE_PERIOD 1 | bench `table_load` |
-| Cells | about 50,000 (ceiling 100,000) | 54,499 synthesized, 63,757 placed with taps, tree and hold buffers | round 1, sign-off |
+| Cells | about 50,000 (ceiling 100,000) | 54,481 synthesized standard cells, 63,805 placed with taps, tree, repair and hold buffers | round 2, sign-off |
 | Outline | 2:1, die area at most 62,361 um2 | die 353.16 x 176.58 um, 62,361 um2, 52.8% starting utilization | `make floorplan` |
-| Approved cell list, every instance | all on the list | synthesized, tree, routed and final netlists pass; no SLVT cell on a clock net | `make reports`, round 1 |
-| SLVT share | <= 28% | 8.8% of the final standard cells | `make reports`, round 1 |
-| Port register skew | <= 50 ps | 38.0 ps | round 1, sign-off |
-| Clock slew | <= 60 ps | **85.9 ps** at TT on 1 of 11,736 register clock pins | round 1, sign-off |
-| Data slew | <= 320 ps | **58 pins over** at SS, worst 395 ps; 1 pin over capacitance at FF | round 1, sign-off |
-| Static IR drop per rail | <= 3% | 2.00% (14.0 mV), fed at the bump points of the integration notes | round 1, sign-off |
-| Power at the workload | reported | 127.4 mW, 102.9 mW of it the macros' stated power | round 1, sign-off |
-| DRC, routing, LVS | clean | 0 DRC, 0 router violations, LVS traced clean (no ASAP7 deck: wires to pins) | round 1, sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | round 1, sign-off |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | round 1, sign-off |
-| Signal layers | M1 to M7 | every routed signal and clock wire on M1 to M7 | `scripts/check_routing_layers.tcl`, round 1 |
-| Scan chains | 16 chains shift through | all 16 shift their pattern, but the structural trace **fails** on `scan_out[11]`, `[13]` and `[15]` (no port buffer) | `scripts/scan_shift_sim.py`, round 1 |
+| Approved cell list, every instance | all on the list | synthesized, tree, routed, ECO and final netlists pass; no SLVT cell on a clock net | `make reports`, round 2 |
+| SLVT share | <= 28% | 8.8% of the final standard cells | `make reports`, round 2 |
+| Port register skew | <= 50 ps | 38.7 ps | round 2, sign-off |
+| Clock slew | <= 60 ps | 44.4 ps at TT | round 2, sign-off |
+| Data slew | <= 320 ps | **17 pins over** at SS, worst 368.7 ps; 7 over at TT, 3 at FF | round 2, sign-off |
+| Static IR drop per rail | <= 3% | 2.00% (14.0 mV), fed at the bump points of the integration notes | round 2, sign-off |
+| Power at the workload | reported | 127.4 mW, 102.9 mW of it the macros' stated power | round 2, sign-off |
+| DRC, routing, LVS | clean | 0 DRC, 0 router violations, LVS traced clean (no ASAP7 deck: wires to pins) | round 2, sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | round 2, sign-off |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | round 2, sign-off |
+| Signal layers | M1 to M7 | every routed signal and clock wire on M1 to M7 | `scripts/check_routing_layers.tcl`, round 2 |
+| Scan chains | 16 chains shift through | all 16 shift their pattern and trace to their ports | `scripts/scan_shift_sim.py`, round 2 |
 
 ## Tools
 
@@ -67,7 +67,7 @@ A stage is redone when the content of its inputs changes. `build/` may be a link
 - `scripts/check_floorplan.tcl`: starting utilization against 52%, the 2:1 outline, keep-outs, pin sides and order, macro orientation, scan chains, routing layer settings.
 - `scripts/check_routing_layers.tcl`: every routed signal and clock wire on M1 to M7 (a copy with an M8 segment fails).
 - `scripts/four_state_sim.py`: in Icarus, no control output is unknown after reset.
-- `scripts/scan_shift_sim.py`: in Icarus, a pattern shifts through all 16 chains and leaves each after exactly its length (732 or 733 flops, 7 on `ref_clk`), with the inversion of the QN-only scan flops; run on the placed netlist in CI and on the final netlist in `make signoff`.
+- `scripts/scan_shift_sim.py`: in Icarus, a pattern shifts through all 16 chains and leaves each after exactly its length (781 or 782 flops, 7 on `ref_clk`), with the inversion of the QN-only scan flops; run on the placed netlist in CI and on the final netlist in `make signoff`.
 - `scripts/vt_mix_report.py` (`make reports`): the cell check on every netlist that the build writes (synthesized, after the tree, routed, final, after the ECO) and the Vt mix at sign-off, with the count of cells on clock nets by Vt; a missing netlist fails it.
 - `scripts/bump_sources.tcl` generates the IR feed points (`signoff/eoib_slice.sources.toml`) from the final database; it is a generator, not a check.
 
@@ -77,7 +77,16 @@ The fab's list is derived at build time by `scripts/approved_cells.py` from the 
 
 ## Hand-off
 
-`make views` wrote all twelve views from the layout of closure round 1 (`runs/2026-12-22-closure-1.rst`). They have not been built from a clean checkout, and the read-back at a trivial top has run only on a trial database after the clock tree (integration notes, section 2). No release has been made: the block is not signed off, and `make signoff` from a clean checkout has not been run.
+`make views`, run in the clean checkout after its `make signoff`, wrote all twelve views from the final database of closure round 2 (integration notes, section 2). They were read back once at a trivial top in OpenROAD, one corner a session: the LEF gives 1,226 port bits, and the Liberty arcs of `eth_rx_tvalid` and `ib_tx_tvalid` come within 12.7 to 26.8 ps of the block's own timing, earlier in the model, except the earliest output change, which the model gives 25 to 44 ps late (`runs/2026-12-23-closure-2.rst`, section 6).
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It hands off the block as built by `make signoff` from a clean checkout at `c689700`; the commits after it change only the pending rows, the documents and `runs/`. The verdict of that run, with the pending rows of this release, is `SIGNOFF OPEN`: **the block is not signed off**. `signoff run signoff/eoib_slice.toml --release` bars any open item, so it was not run. The open items are:
+
+- Setup at SS in `func`: -3.6 ps on 2 of 25,868 endpoints (4.9 ps in all), `u_table_engine.head[5]` into the way 0 bank's `wd_in[9]`, a path timed on the bank's typical-only model under a 10% derate.
+- Data slew: 17 pins over 320 ps at SS (worst 368.7 ps at `_72339_/A1`, the far load of a routed net that detours on M2 and M3), 7 at TT, 3 at FF.
+
+The views are the GDS, a LEF abstract, Liberty at SS, TT and FF, SPEF, the final netlist with and without the physical-only cells, and SDC by mode; the integration notes say what each carries and what rests on the banks' typical-only models.
 
 ## Layout
 
