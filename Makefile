@@ -24,10 +24,10 @@ BACKEND_THREADS ?= 8
 
 export NETLIST SDC DONT_USE NUM_THREADS PLATFORM_DIR BLOCK_DIR CLOCK_CELLS
 
-.PHONY: all synth floorplan place cts route finish eco views reports signoff check_floorplan \
+.PHONY: all synth floorplan place cts route finish eco eco_final views reports signoff check_floorplan \
         check_floorplan_cases clean_layout scan_shift scan_shift_bad FORCE
 
-all: eco
+all: eco_final
 
 # =============================================================================
 # Synthesis
@@ -169,6 +169,31 @@ $(BLOCK_DIR)/7_eco.odb: $(BLOCK_DIR)/stamps/eco
 eco: $(BLOCK_DIR)/7_eco.odb
 
 # =============================================================================
+# Final ECO
+# =============================================================================
+
+# Flavour swaps for slew and setup, and buffers for far loads, on the ECO's
+# routed database and its own extraction, with every other wire kept. The
+# extraction runs in a session of its own, since it drops the router's
+# patches from the database in memory. The stage rewrites final/.
+ECO_FINAL_INPUTS := $(BLOCK_DIR)/7_eco.odb $(TIMED_INPUTS) flow/extract.tcl flow/eco_final.tcl \
+                    flow/fillers.tcl flow/outputs.tcl flow/supplies.tcl scripts/layout_picture.py
+
+$(BLOCK_DIR)/stamps/eco_final: $(ECO_FINAL_INPUTS) FORCE
+	$(call stamp,$(PLATFORM_DIR) $(BACKEND_THREADS))
+
+$(BLOCK_DIR)/8_eco_final.odb: $(BLOCK_DIR)/stamps/eco_final
+	@mkdir -p $(BLOCK_DIR)/logs
+	ODB=$(BLOCK_DIR)/7_eco.odb SPEF_PREFIX=$(BLOCK_DIR)/7_eco NUM_THREADS=$(BACKEND_THREADS) \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(BACKEND_THREADS) flow/extract.tcl \
+	    2>&1 | tee $(BLOCK_DIR)/logs/7_eco_extract.log
+	$(call backend_stage,eco_final,8_eco_final)
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(BLOCK_DIR)/final/$(BLOCK).def \
+	    $(BLOCK_DIR)/final/$(BLOCK).png
+
+eco_final: $(BLOCK_DIR)/8_eco_final.odb
+
+# =============================================================================
 # Hand-off views
 # =============================================================================
 
@@ -176,7 +201,7 @@ eco: $(BLOCK_DIR)/7_eco.odb
 # slow clock-to-output, and one session a mode for the resolved SDC.
 VIEWS_DIR    := $(BLOCK_DIR)/views
 VIEW_THREADS ?= 3
-VIEW_INPUTS  := $(BLOCK_DIR)/7_eco.odb flow/views.tcl $(TIMED_INPUTS)
+VIEW_INPUTS  := $(BLOCK_DIR)/8_eco_final.odb flow/views.tcl $(TIMED_INPUTS)
 VIEW_FILES   := $(BLOCK).gds $(BLOCK).lef $(BLOCK).v $(BLOCK)_physical.v \
                 $(foreach corner,$(VIEW_CORNERS),$(BLOCK)_$(corner).lib $(BLOCK)_$(corner).spef) \
                 $(BLOCK)_func.sdc $(BLOCK)_shift.sdc
@@ -282,10 +307,11 @@ own:
 signoff_run: $(BLOCK_DIR)/6_final.odb
 	signoff run signoff/$(BLOCK).toml --record
 
-# The ECO rewrites final/ only when it ends; if it stops, the sign-off run
-# and the own checks judge the finished layout, and the target fails.
+# Each ECO stage rewrites final/ only when it ends; if one stops, the
+# sign-off run and the own checks judge the last layout written, and the
+# target fails.
 signoff: $(BLOCK_DIR)/6_final.odb
-	@status=0; $(MAKE) --no-print-directory eco || { echo "signoff: the ECO stage failed"; status=1; }; \
+	@status=0; $(MAKE) --no-print-directory eco_final || { echo "signoff: an ECO stage failed"; status=1; }; \
 	$(MAKE) --no-print-directory signoff_run || status=1; \
 	$(MAKE) --no-print-directory own || status=1; exit $$status
 

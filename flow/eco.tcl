@@ -228,10 +228,13 @@ if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $electrical 
 # Edits
 # =============================================================================
 
+# Repair works to 80% of the slew limit (256 ps at SS). The full reroute
+# below takes some long nets round detours: in round 2, 17 far loads of nets
+# that repair had passed came out 0.2 to 48.7 ps over the 320 ps limit, up
+# to 15% over it.
+set slew_margin 20
 global_route -start_incremental
-if {$electrical > 0} {
-    repair_design
-}
+repair_design -slew_margin $slew_margin
 if {$setup_slack < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
 }

@@ -23,6 +23,7 @@ STAGES = [
     ("route", "5_route.odb"),
     ("final", "final/eoib_slice.odb"),
     ("eco", "7_eco.odb"),
+    ("eco_final", "8_eco_final.odb"),
 ]
 
 
