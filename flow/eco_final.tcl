@@ -398,4 +398,4 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
 report_check_types -max_slew -max_capacitance -violators
-report_state "after routing, on the extracted parasitics"
+report_state "at the end, on the extracted parasitics"
