@@ -24,7 +24,7 @@ at release are listed in section 10.
 ---------
 
 The views are built from the final database by ``make views`` into
-``build/eoib_slice/views/``, after ``make eco`` has written the final layout
+``build/eoib_slice/views/``, after ``make eco_final`` has written the final layout
 to ``build/eoib_slice/final/``. Each timing corner and each mode is written in
 an OpenROAD session of its own, and the LEF, GDS and netlists in one more. The
 files are given in the following table.

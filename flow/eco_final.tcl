@@ -14,9 +14,10 @@
 #      one by one; a swap stands only if it gains at the endpoint, loses no
 #      setup elsewhere and leaves hold at or above its floor.
 #   3. A pin still over the buffer bound is a far load of a long net. Those
-#      loads get a buffer of their own halfway along the way to them, and
-#      only the nets whose pins changed lose their wires before the block is
-#      routed again.
+#      loads are planned a buffer of their own halfway along the way to
+#      them, with only the changed nets losing their wires before the block
+#      is routed again; the plan is reported and, for now, not carried out
+#      (see below).
 
 source flow/corners.tcl
 read_db $::env(BLOCK_DIR)/7_eco.odb
@@ -303,8 +304,15 @@ foreach miss [slew_misses $buffer_bound] {
         [expr {$farthest / 2.0 / $dbu}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
+# The buffers are planned and reported, but not added. In the clean
+# checkout of closure round 3 the one buffer (for _72339_/A1) cost a detailed
+# route of the whole block that did not converge: 556 violations after its
+# first pass, 525 after its second and third, at 5 to 11 minutes a pass on
+# eight threads and 31 GB; it was stopped in its fourth. Such a pin stays
+# open.
+set add_slew_buffers 0
 set buffers 0
-if {[dict size $plans] > 0} {
+if {$add_slew_buffers && [dict size $plans] > 0} {
     source $platform_dir/setRC.tcl
     set_routing_layers -signal M2-M7 -clock M4-M7
     remove_fillers

@@ -52,10 +52,11 @@ The project needs the installed `signoff` command, which is its sign-off: `signo
 | `make check-cells` | The approved-cell check and Vt mix of the synthesized netlist |
 | `make check_floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make cts`, `make route`, `make finish` | Clock tree with two-corner repair, global and detailed route, then fill, final database, netlist, DEF, GDS and SPEF under `build/eoib_slice/final/` |
-| `make eco` | The scripted ECO on the routed database: port buffers, the clock pin over the slew bound moved to a nearer leaf, repair on the extracted parasitics with 5 ps of setup and 3 ps of hold margin, every wire routed again from the guides, fill, and the final files written again |
+| `make eco` | The scripted ECO on the routed database: port buffers, the clock pin over the slew bound moved to a nearer leaf, repair on the extracted parasitics with 12 ps of setup and 3 ps of hold margin and slew to 80% of its limit, every wire routed again from the guides, fill, and the final files written again |
+| `make eco_final` | The final ECO on the ECO's routed database and its own extraction: drivers of pins over 300 ps of slew and data cells on setup paths under 5 ps take their SLVT twins, which keeps every wire, while hold stays at its floor; a pin still over 315 ps gets a buffer for its far loads and the block is routed again; the final files are written again |
 | `make views` | Hand-off views from the final database: GDS, LEF, Liberty at SS, TT and FF, SPEF, netlists with and without the physical-only cells, and resolved SDC by mode, one OpenROAD session each |
 | `make reports` | The approved-cell check of every netlist that the build writes and the Vt mix at sign-off, into `build/eoib_slice/reports/cells_vt.rpt`; a netlist with three barred cells must fail |
-| `make signoff` | Rebuilds to GDS, runs the ECO, the whole sign-off (its figures recorded in `runs/signoff.csv`) and then the own checks (`make own`, the cell report among them); fails on a failed ECO, a FAIL verdict or a missed own check |
+| `make signoff` | Rebuilds to GDS, runs both ECO stages, the whole sign-off (its figures recorded in `runs/signoff.csv`) and then the own checks (`make own`, the cell report among them); fails on a failed ECO stage, a FAIL verdict or a missed own check |
 
 A stage is redone when the content of its inputs changes. `build/` may be a link to a cache folder.
 
@@ -68,7 +69,7 @@ A stage is redone when the content of its inputs changes. `build/` may be a link
 - `scripts/check_routing_layers.tcl`: every routed signal and clock wire on M1 to M7 (a copy with an M8 segment fails).
 - `scripts/four_state_sim.py`: in Icarus, no control output is unknown after reset.
 - `scripts/scan_shift_sim.py`: in Icarus, a pattern shifts through all 16 chains and leaves each after exactly its length (781 or 782 flops, 7 on `ref_clk`), with the inversion of the QN-only scan flops; run on the placed netlist in CI and on the final netlist in `make signoff`.
-- `scripts/vt_mix_report.py` (`make reports`): the cell check on every netlist that the build writes (synthesized, after the tree, routed, final, after the ECO) and the Vt mix at sign-off, with the count of cells on clock nets by Vt; a missing netlist fails it.
+- `scripts/vt_mix_report.py` (`make reports`): the cell check on every netlist that the build writes (synthesized, after the tree, routed, final, after each ECO stage) and the Vt mix at sign-off, with the count of cells on clock nets by Vt; a missing netlist fails it.
 - `scripts/bump_sources.tcl` generates the IR feed points (`signoff/eoib_slice.sources.toml`) from the final database; it is a generator, not a check.
 
 ## Approved cell list
