@@ -49,10 +49,11 @@ File                           Content
 ``eoib_slice_shift.sdc``       final database
 ============================== ================================================================
 
-The twelve views were written by ``make views`` in a clean checkout at
-commit ``c689700``, from the final database that ``make signoff`` built there
-(*Run record: closure round 2, ECO on the routed block*). The read-back
-below ran on those views and that database.
+The twelve views were written by ``make views`` in the clean checkout of
+closure round 3, from the final database that ``make signoff`` built there
+(*Run record: closure round 3, final ECO by flavour*). The read-back below
+ran on the views and database of closure round 2 (*Run record: closure round
+2, ECO on the routed block*), and was not run again on round 3's.
 
 2.2 Timing Models
 -----------------
@@ -317,14 +318,14 @@ Pin           Period         Use
 If ``ref_clk`` stops, aging pauses and nothing else is affected. The clock
 insertion delay from the ``clk`` pin to the port registers, at SS and FF,
 and the skew among the port registers were measured by the whole sign-off
-run of the clean checkout (*Run record: closure round 2, ECO on the routed
-block*), as given in the following table. The Liberty views
+run of the clean checkout of closure round 3 (*Run record: closure round 3,
+final ECO by flavour*), as given in the following table. The Liberty views
 include the insertion delay in their arcs.
 
 ============================ ========= ========= =========
 Figure                       SS        TT        FF
 ============================ ========= ========= =========
-``clk`` mean arrival         347.3 ps  263.1 ps  216.5 ps
+``clk`` mean arrival         347.4 ps  263.3 ps  216.8 ps
 ``ref_clk`` mean arrival     62.4 ps   46.0 ps   37.1 ps
 ============================ ========= ========= =========
 
@@ -518,11 +519,10 @@ through a bank, since every stream port is registered beside the pins.
 
 The following are open at release:
 
-- The block is not signed off. Setup misses by 3.6 ps at SS on two paths
-  from ``u_table_engine.head[5]`` into the way 0 bank's ``wd_in[9]``, which
-  are timed on the bank's typical-only model. 17 data pins are over the 320
-  ps slew limit at SS (worst 368.7 ps), 7 at TT and 3 at FF. Hold, clock
-  slew and port register skew pass.
+- The block is not signed off. One data pin, ``_72339_/A1``, is over the
+  320 ps slew limit at every corner (371.1 ps at SS). Setup (+5.1 ps at SS),
+  hold (+2.8 ps at FF), clock slew and port register skew pass (*Run record:
+  closure round 3, final ECO by flavour*).
 - The Liberty views carry no on-chip variation, and give each output's
   earliest change from its latest path (section 2.2).
 - The SDC views name a register pin inside the block as the reference of the

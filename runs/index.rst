@@ -279,3 +279,57 @@ where both were run. A blank cell was not measured in that run.
      - 
      - 
      - ``2026-12-23-closure-2.rst``
+   * - Closure round 3: final ECO trial with buffers, on round 2's ECO database (stopped in its second route pass)
+     - Route (stopped)
+     - 6.3 (before routing)
+     - 0.0
+     - 1.8
+     - 
+     - 906 (first pass)
+     - 
+     - ``2026-12-23-closure-3.rst``
+   * - Closure round 3: final ECO trial by flavour only, on round 2's ECO database
+     - GDS
+     - 6.3 (flow SPEF)
+     - 0.0
+     - 1.8
+     - 
+     - 0 (no routing)
+     - 
+     - ``2026-12-23-closure-3.rst``
+   * - Closure round 3, clean checkout: ECO with slew repaired to 80% of the limit
+     - GDS
+     - 1.0 (flow SPEF)
+     - 0.0
+     - 2.8
+     - 0
+     - 0 (router)
+     - 
+     - ``2026-12-23-closure-3.rst``
+   * - Closure round 3, clean checkout: final ECO with one buffer (route stopped in its fourth pass)
+     - Route (stopped)
+     - 5.1 (before routing)
+     - 0.0
+     - 2.8
+     - 
+     - 525 (third pass)
+     - 
+     - ``2026-12-23-closure-3.rst``
+   * - Closure round 3, clean checkout: final ECO by flavour (5 swaps)
+     - GDS
+     - 5.1 (flow SPEF)
+     - 0.0
+     - 2.8
+     - 
+     - 0 (no routing)
+     - 
+     - ``2026-12-23-closure-3.rst``
+   * - Whole sign-off run of the clean checkout's ``make signoff``
+     - Sign-off (OPEN with electrical pending)
+     - 5.1
+     - 0.0
+     - 2.8 (func and shift)
+     - 
+     - 0
+     - 62,361 (die)
+     - ``2026-12-23-closure-3.rst``

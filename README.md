@@ -1,10 +1,10 @@
 # Nahanni-EoIB gateway forwarding slice
 
-`eoib_slice` joins one 200 GbE MAC to the InfiniBand fabric, one slice per port of the fabric I/O gateway. The encapsulator looks up {virtual hub, destination MAC} in an exact-match table emulated in SRAM and sends each Ethernet frame as an InfiniBand UD SEND packet with LRH, optional GRH, BTH, DETH, EoIB header and ICRC. The decapsulator checks ICRC and P_Key, strips the headers and learns the source station. Configuration arrives in-band as packets to a management QP. The block is one flat level on ASAP7 at 1.0 GHz, with 63,805 placed standard cells and 18 SRAM macros (six table ways of two banks, four packet-buffer banks, the age bank and the hub bank).
+`eoib_slice` joins one 200 GbE MAC to the InfiniBand fabric, one slice per port of the fabric I/O gateway. The encapsulator looks up {virtual hub, destination MAC} in an exact-match table emulated in SRAM and sends each Ethernet frame as an InfiniBand UD SEND packet with LRH, optional GRH, BTH, DETH, EoIB header and ICRC. The decapsulator checks ICRC and P_Key, strips the headers and learns the source station. Configuration arrives in-band as packets to a management QP. The block is one flat level on ASAP7 at 1.0 GHz, with 63,897 placed standard cells and 18 SRAM macros (six table ways of two banks, four packet-buffer banks, the age bank and the hub bank).
 
-![Layout of closure round 2](runs/2026-12-23-closure-2.png)
+![Layout of closure round 3](runs/2026-12-23-closure-3.png)
 
-The block is **not signed off**. `make signoff` from a clean checkout (closure round 2, `runs/2026-12-23-closure-2.rst`; stages of commit `85c0ecd`, ECO and sign-off of commit `c689700`) built the block. The whole sign-off run on that build, with setup and slew on the pending list, ends `SIGNOFF OPEN`: 25 checks pass, and slack and electrical are open. The sign-off run inside that `make signoff` ended `SIGNOFF FAIL` with the same figures, since setup was not yet on the list. Setup misses by 3.6 ps at SS on 2 of 25,868 endpoints, both paths into a table bank that is timed on its typical-only model, and 17 data pins are over the slew limit at SS (7 at TT, 3 at FF). Hold, clocks, structure, equivalence, gate-level simulation, power, IR, DRC, LVS and routing pass, and every own check passes.
+The block is **not signed off**. `make signoff` from a clean checkout (closure round 3, `runs/2026-12-23-closure-3.rst`; started empty at commit `a14b33d`, with the ECO scripts of `a19f2a4` and `e747a8a` and the pending list of `53205a3` taken in before the stages that they feed) ends `SIGNOFF OPEN`: 26 checks pass and electrical is open. One data pin, `_72339_/A1`, is over the 320 ps slew limit at every corner (371.1 ps at SS), the far load of a long net whose buffer would need a whole-block detailed route that did not converge. Setup (+5.1 ps at SS), hold (+2.8 ps at FF), clocks, structure, equivalence, gate-level simulation, power, IR, DRC, LVS and routing pass, and every own check passes.
 
 ## RTL freeze
 
@@ -12,31 +12,31 @@ The RTL was frozen at commit `922e666`, with `WAYS` = 6 (18 macros, 3,072 entrie
 
 ## Targets and results
 
-The figures come from the whole sign-off run of `make signoff` in a clean checkout at commit `c689700` (closure round 2, `runs/2026-12-23-closure-2.rst`, figures in `runs/signoff.csv`) unless the last column names another run.
+The figures come from the whole sign-off run of `make signoff` in the clean checkout of closure round 3 at commit `53205a3` (`runs/2026-12-23-closure-3.rst`, figures in `runs/signoff.csv`) unless the last column names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, mode `func` | 1.0 GHz, WNS >= 0 | **-3.6 ps** WNS, 2 of 25,868 endpoints, 4.9 ps TNS, both into a table bank (fakeram timing is an estimate) | round 2, sign-off |
-| Hold, mode `func`, fast corner | >= 0 | +1.8 ps | round 2, sign-off |
-| Hold, mode `shift` | >= 0 | +8.0 ps at SS, +1.8 ps at FF | round 2, sign-off |
+| Core clock, slow corner, mode `func` | 1.0 GHz, WNS >= 0 | +5.1 ps WNS (bank paths are timed on the typical-only model, an estimate) | round 3, sign-off |
+| Hold, mode `func`, fast corner | >= 0 | +2.8 ps | round 3, sign-off |
+| Hold, mode `shift` | >= 0 | +10.5 ps at SS, +2.8 ps at FF | round 3, sign-off |
 | Encapsulation throughput | <= 3.0 cycles per frame | 3.000 | bench `workload` |
 | Decapsulation throughput | <= 3.0 cycles per frame; max(3, n) with a GRH | 3.000; 5.000 for five-beat GRH packets | bench `workload`, `flood` |
 | Encapsulation latency | <= 10 cycles | 8 | bench `workload` |
 | Learns at full rate | none dropped | none dropped with a new source on every packet and AGE_PERIOD 1 | bench `table_load` |
-| Cells | about 50,000 (ceiling 100,000) | 54,481 synthesized standard cells, 63,805 placed with taps, tree, repair and hold buffers | round 2, sign-off |
+| Cells | about 50,000 (ceiling 100,000) | 54,481 synthesized standard cells, 63,897 placed with taps, tree, repair and hold buffers | round 3, sign-off |
 | Outline | 2:1, die area at most 62,361 um2 | die 353.16 x 176.58 um, 62,361 um2, 52.8% starting utilization | `make floorplan` |
-| Approved cell list, every instance | all on the list | synthesized, tree, routed, ECO and final netlists pass; no SLVT cell on a clock net | `make reports`, round 2 |
-| SLVT share | <= 28% | 8.8% of the final standard cells | `make reports`, round 2 |
-| Port register skew | <= 50 ps | 38.7 ps | round 2, sign-off |
-| Clock slew | <= 60 ps | 44.4 ps at TT | round 2, sign-off |
-| Data slew | <= 320 ps | **17 pins over** at SS, worst 368.7 ps; 7 over at TT, 3 at FF | round 2, sign-off |
-| Static IR drop per rail | <= 3% | 2.00% (14.0 mV), fed at the bump points of the integration notes | round 2, sign-off |
-| Power at the workload | reported | 127.4 mW, 102.9 mW of it the macros' stated power | round 2, sign-off |
-| DRC, routing, LVS | clean | 0 DRC, 0 router violations, LVS traced clean (no ASAP7 deck: wires to pins) | round 2, sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | round 2, sign-off |
+| Approved cell list, every instance | all on the list | synthesized, tree, routed, both ECO and final netlists pass; no SLVT cell on a clock net | `make reports`, round 3 |
+| SLVT share | <= 28% | 8.8% of the final standard cells | `make reports`, round 3 |
+| Port register skew | <= 50 ps | 38.5 ps | round 3, sign-off |
+| Clock slew | <= 60 ps | 43.6 ps at TT | round 3, sign-off |
+| Data slew | <= 320 ps | **1 pin over** at every corner, `_72339_/A1`: 371.1 ps at SS, 357.5 at TT, 351.7 at FF | round 3, sign-off |
+| Static IR drop per rail | <= 3% | 2.00% (14.0 mV), fed at the bump points of the integration notes | round 3, sign-off |
+| Power at the workload | reported | 127.4 mW, 102.9 mW of it the macros' stated power | round 3, sign-off |
+| DRC, routing, LVS | clean | 0 DRC, 0 router violations, LVS traced clean (no ASAP7 deck: wires to pins) | round 3, sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | round 3, sign-off |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | round 2, sign-off |
-| Signal layers | M1 to M7 | every routed signal and clock wire on M1 to M7 | `scripts/check_routing_layers.tcl`, round 2 |
-| Scan chains | 16 chains shift through | all 16 shift their pattern and trace to their ports | `scripts/scan_shift_sim.py`, round 2 |
+| Signal layers | M1 to M7 | every routed signal and clock wire on M1 to M7 | `scripts/check_routing_layers.tcl`, round 3 |
+| Scan chains | 16 chains shift through | all 16 shift their pattern and trace to their ports | `scripts/scan_shift_sim.py`, round 3 |
 
 ## Tools
 
@@ -78,14 +78,15 @@ The fab's list is derived at build time by `scripts/approved_cells.py` from the 
 
 ## Hand-off
 
-`make views`, run in the clean checkout after its `make signoff`, wrote all twelve views from the final database of closure round 2 (integration notes, section 2). They were read back once at a trivial top in OpenROAD, one corner a session: the LEF gives 1,226 port bits, and the Liberty arcs of `eth_rx_tvalid` and `ib_tx_tvalid` come within 12.7 to 26.8 ps of the block's own timing, earlier in the model, except the earliest output change, which the model gives 25 to 44 ps late (`runs/2026-12-23-closure-2.rst`, section 6).
+`make views`, run in the clean checkout of closure round 3 after its `make signoff`, wrote all twelve views from its final database in 1 min 26 s (integration notes, section 2). The read-back at a trivial top was not run again on these views; the one recorded ran on round 2's views (`runs/2026-12-23-closure-2.rst`, section 6), whose layout differs from round 3's by the ECO's repairs and the final ECO's five swaps.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit tagged `v1.0`. It hands off the block as built by `make signoff` from a clean checkout at `c689700`; the commits after it change only the pending rows, the documents and `runs/`. The verdict of that run, with the pending rows of this release, is `SIGNOFF OPEN`: **the block is not signed off**. `signoff run signoff/eoib_slice.toml --release` bars any open item, so it was not run. The open items are:
+Release 1.1 is the commit tagged `v1.1`. It hands off the block as built by `make signoff` in the clean checkout of closure round 3; the commits after `53205a3` change only documents and `runs/`. The verdict of that run is `SIGNOFF OPEN`: **the block is not signed off**. `signoff run signoff/eoib_slice.toml --release` bars any open item, so it was not run. The open item is:
 
-- Setup at SS in `func`: -3.6 ps on 2 of 25,868 endpoints (4.9 ps in all), `u_table_engine.head[5]` into the way 0 bank's `wd_in[9]`, a path timed on the bank's typical-only model under a 10% derate.
-- Data slew: 17 pins over 320 ps at SS (worst 368.7 ps at `_72339_/A1`, the far load of a routed net that detours on M2 and M3), 7 at TT, 3 at FF.
+- Data slew: 1 pin over 320 ps, `_72339_/A1` (371.1 ps at SS, 357.5 ps at TT, 351.7 ps at FF), the far load of `net9363`, 100 um from its BUFx5 driver on a wire that detours on M2 and M3. Three attempts missed it (section 4.3 of the record).
+
+Release 1.0 (tag `v1.0`, closure round 2) had setup open as well.
 
 The views are the GDS, a LEF abstract, Liberty at SS, TT and FF, SPEF, the final netlist with and without the physical-only cells, and SDC by mode; the integration notes say what each carries and what rests on the banks' typical-only models.
 
