@@ -232,9 +232,30 @@ if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $electrical 
 # below takes some long nets round detours: in round 2, 17 far loads of nets
 # that repair had passed came out 0.2 to 48.7 ps over the 320 ps limit, up
 # to 15% over it.
+#
+# Repair also bounds every branch from a driver to a load at 90 um of
+# placement (Steiner) length, so that a long branch gets a buffer of its own
+# here and the full reroute below routes it. Repair estimates a branch with
+# the signal wire's mean values (32.3 ohm/um), but the router takes a
+# branch that must pass the banks' blockages (M1 to M4) onto the lower
+# layers and round them. In round 3 the far load of net9363 (_72339_/A1,
+# 113 um of Steiner length east of its BUFx5 driver) passed below the
+# u_mac_table hub and age banks at y = 23 um: its routed path has 6.6 kohm,
+# the resistance of 143 um of M2, and read 380 ps at SS after the reroute.
+# The bound, from the lower layers' values at SS (M2: r = 46.2 ohm/um,
+# c = 0.185 fF/um; the extraction rules have one corner) and the 320 ps
+# limit:
+#   far-end slew S = ln 9 * r * c * Lr^2, where Lr is the routed length as
+#     M2 (the branch above: ln 9 * 6.6 kohm * 26.4 fF = 383 ps, against
+#     the 380 ps that timing read);
+#   Lr = 1.27 * L, the routed M2 length over the Steiner length
+#     (143 / 113 um on that branch);
+#   S <= 0.8 * 320 = 256 ps gives Lr <= 117 um and L <= 92 um, taken as
+#     90 um.
 set slew_margin 20
+set max_branch_um 90
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -max_wire_length $max_branch_um
 if {$setup_slack < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
 }
