@@ -385,6 +385,31 @@ therefore kept whenever an operation in between could evict the key or lower
 its counter. Any other learn that finds the queue full is dropped and counted
 in ``LEARN_DROPS``.
 
+A learn that finds its key in a way whose LID, QPN or Q_Key differs from its
+own is a station move. It rewrites the entry as any other learn does, and in
+register revision 0x01 it also counts in ``STATION_MOVES``. No other operation
+counts there: not a learn that finds its entry with equal data, not a learn of
+a new key (into an empty way or over the way that it evicts), not a learn
+discarded before the queue or dropped on a full queue, and not a management
+table write, delete or read. The entry is compared as the learn finds it when
+it is applied in its turn, so these cases follow:
+
+- A learn that restores an entry after a ``TABLE_WRITE`` changed its LID, QPN
+  or Q_Key counts, because the data differ.
+- A learn after an aging step or a ``TABLE_DELETE`` cleared the key is the
+  learn of a new key and does not count.
+- The decapsulator does not check the SLID, so a data packet with SLID 0 is
+  learned with LID 0. Such a learn writes an entry with LID 0, which is empty.
+  When it finds its key, the data differ, so it counts as a move and the key
+  leaves the table. When it does not, it writes the empty entry into the
+  lowest empty way, or over the way with the lowest counter, whose entry is
+  then lost, and it does not count. Either way it counts in ``LEARNS`` and
+  sets the way's counter to 3, and the aging sweep later counts that way in
+  ``AGED_OUT`` when the counter reaches 0.
+
+A move that meets a write clearing ``STATION_MOVES`` is kept, as section 5.2
+gives for every counter.
+
 An aging step is queued once every ``AGE_PERIOD`` ticks of the time base
 while ``CONTROL.AGE`` is set. It reads the next age word, in address order,
 decrements every nonzero counter, writes the word back and clears every entry
@@ -471,8 +496,19 @@ of a way at or above ``WAYS`` returns status 2.
 
 Registers are 32 bits wide, at the byte addresses in the following table. A
 write to a read-only register, or to an address that is not listed, returns
-status 2 and changes nothing. A write of any value to a counter clears it.
-Counters wrap at 2^32.
+status 2 and changes nothing. A write of any value to a counter clears it,
+and a read leaves it unchanged. Counters wrap at 2^32.
+
+An event that a counter takes in the same cycle as the write that clears it
+is kept, so the counter restarts from the count of that cycle (1, or for
+``AGED_OUT`` the number of entries that the aging step cleared) instead of 0.
+This holds for every counter. Every event is therefore counted exactly once,
+either in the value that the clear discards or in the count that follows it.
+
+The register map has two revisions, which ``ID`` bits 7:0 give. Revision 0x00
+is that of release 1.x. Revision 0x01 adds ``STATION_MOVES`` at 0x1D, which
+revision 0x00 does not list, so there a read or write of 0x1D returns status
+2. The revisions differ in nothing else.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -485,8 +521,8 @@ Counters wrap at 2^32.
    * - 0x00
      - ``ID``
      - RO
-     - 0xE01B0600
-     - Bits 15:8 hold ``WAYS`` (6)
+     - 0xE01B0600 (revision 0x00), 0xE01B0601 (revision 0x01)
+     - Bits 15:8 hold ``WAYS`` (6), bits 7:0 the revision
    * - 0x01
      - ``CONTROL``
      - RW
@@ -581,7 +617,7 @@ Counters wrap at 2^32.
      - ``LEARNS``
      - RC
      - 0
-     - Learns that wrote an entry or an age word
+     - Learns that wrote an entry or an age word, station moves included
    * - 0x1B
      - ``LEARN_DROPS``
      - RC
@@ -592,6 +628,11 @@ Counters wrap at 2^32.
      - RC
      - 0
      - Entries cleared by aging
+   * - 0x1D
+     - ``STATION_MOVES``
+     - RC
+     - 0
+     - Revision 0x01 only. Learns that found their key with a different LID, QPN or Q_Key (section 4.2)
 
 In the first word of ``MGID_PREFIX`` and of ``SGID``, bits 31:24 hold the
 lowest-numbered byte.

@@ -100,6 +100,16 @@ package eoib_model;
     bit [31:0] qkey;
   } lookup_result;
 
+  // A counter event as the model counts it, stamped with the edge of the
+  // port transfer that the model takes it from
+  typedef struct {
+    bit [7:0] address;
+    int       amount;
+    longint   stamp;
+  } counter_event;
+
+  typedef counter_event event_line[$];
+
   // One age address: slot 2w+b holds way w of bank b, as in the age word.
   typedef struct {
     bit [127:0] entry [SLOTS];
@@ -415,6 +425,9 @@ package eoib_model;
     bit          defer_learns;
     learn_record deferred [$];
     bit          aging_uncertain;
+    longint      now;
+    bit          logging;
+    event_line   events;
 
     function new();
       reset();
@@ -444,7 +457,9 @@ package eoib_model;
       age_pointer     = 0;
       defer_learns    = 1'b0;
       aging_uncertain = 1'b0;
+      logging         = 1'b0;
       deferred.delete();
+      events.delete();
     endfunction
 
     // ------------------------------------------------------------------------
@@ -475,7 +490,7 @@ package eoib_model;
       if (!listed(a) || a == REG_ID)
         return 0;
       if (counter(a))
-        regs[a] = '0;
+        clear_counter(a);
       else if (a == REG_MAX_FRAME)
         regs[a] = (value[11:0] > 12'd4092) ? 32'd4092 : {20'd0, value[11:0]};
       else
@@ -485,6 +500,31 @@ package eoib_model;
 
     function void count(bit [7:0] a, int amount = 1);
       regs[a] = regs[a] + amount;
+      if (logging && amount != 0)
+        events.push_back('{address: a, amount: amount, stamp: now});
+    endfunction
+
+    // A write that clears a counter keeps the events of its own cycle, so
+    // the counter restarts from their number.
+    function void clear_counter(bit [7:0] a, int kept = 0);
+      regs[a] = kept;
+    endfunction
+
+    // Counter a after a clear that fell in the cycle of the events stamped
+    // 'clearing' on the line, with the events after it counted on top
+    function bit [31:0] clear_on_line(bit [7:0] a, event_line line, longint clearing);
+      int kept = 0;
+      int later = 0;
+      foreach (line[i])
+        if (line[i].address == a) begin
+          if (line[i].stamp == clearing)
+            kept += line[i].amount;
+          else if (line[i].stamp > clearing)
+            later += line[i].amount;
+        end
+      clear_counter(a, kept);
+      regs[a] = regs[a] + later;
+      return regs[a];
     endfunction
 
     function bit [15:0] local_lid();

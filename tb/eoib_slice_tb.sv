@@ -85,6 +85,7 @@ module eoib_slice_tb;
     bit       capture;
     bit       done;
     bit       dropped;
+    longint   first_edge;
     longint   sent_edge;
     longint   done_edge;
     bit [7:0] status;
@@ -123,6 +124,13 @@ module eoib_slice_tb;
     function lookup_result result();
       return {1'b1, lid, qpn, qkey};
     endfunction
+  endclass
+
+  // One clear of a counter swept across a stream of its events
+  class clear_trial;
+    longint    clearing;
+    bit [31:0] value;
+    event_line line;
   endclass
 
   class observation;
@@ -261,6 +269,11 @@ module eoib_slice_tb;
   bit requests_on;
   bit requests_running;
   int answer_times [$];
+
+  // counter clears
+  station          clear_targets [$];
+  station          clear_remotes [$];
+  int              clear_serial;
 
   // aging observations
   typedef bit [8:0] index_list [$];
@@ -530,6 +543,8 @@ module eoib_slice_tb;
       else if (ib_beat == 0) begin
         decap_outcome o = model.decap_accept(ib_item.bytes, ib_item.beats);
         ib_rx_start_edges.push_back(cycle + 1);
+        if (ib_item.request != null)
+          ib_item.request.first_edge = cycle + 1;
         if (reset_window)
           first_after_reset(ib_first_edge);
         case (o.kind)
@@ -1153,6 +1168,8 @@ module eoib_slice_tb;
       r.operands[0] = address;
       r.capture     = 1'b1;
       perform(r);
+      if (r.dropped || r.status != STATUS_DONE)
+        fail($sformatf("read of register %02x got status %0d", address, r.status));
       value = get_bytes(r.result, 4, 4);
     endtask
 
@@ -2207,6 +2224,282 @@ module eoib_slice_tb;
         reg_write(a, 32'hFFFFFFFF);
         check_counters();
       end
+
+      // Clears that meet traffic
+      counter_clear_window();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // counter_clear
+    // --------------------------------------------------------------------------
+    static function string counter_name(bit [7:0] address);
+      case (address)
+        REG_ENCAP_PACKETS:     return "ENCAP_PACKETS";
+        REG_ENCAP_FLOODS:      return "ENCAP_FLOODS";
+        REG_ENCAP_DROP_LENGTH: return "ENCAP_DROP_LENGTH";
+        REG_ENCAP_DROP_HUB:    return "ENCAP_DROP_HUB";
+        REG_ENCAP_BAD:         return "ENCAP_BAD";
+        REG_DECAP_FRAMES:      return "DECAP_FRAMES";
+        REG_DECAP_DROP_PKEY:   return "DECAP_DROP_PKEY";
+        REG_DECAP_DROP_HEADER: return "DECAP_DROP_HEADER";
+        REG_DECAP_ICRC_ERRORS: return "DECAP_ICRC_ERRORS";
+        REG_DECAP_BAD:         return "DECAP_BAD";
+        REG_LEARNS:            return "LEARNS";
+        REG_LEARN_DROPS:       return "LEARN_DROPS";
+        REG_AGED_OUT:          return "AGED_OUT";
+        default:               return $sformatf("register %02x", address);
+      endcase
+    endfunction
+
+    static function mgmt_request clear_request(bit [7:0] address);
+      mgmt_request r = new_request(OP_REG_WRITE);
+      r.operands[0] = address;
+      return r;
+    endfunction
+
+    // Events on the line from 'boundary' on. A clear keeps the events of its
+    // own cycle, so those at the boundary count.
+    static function int events_from(event_line line, bit [7:0] address, longint boundary);
+      int total = 0;
+      foreach (line[i])
+        if (line[i].address == address && line[i].stamp >= boundary)
+          total += line[i].amount;
+      return total;
+    endfunction
+
+    // One frame or packet of each kind in turn, driving every counter but
+    // LEARN_DROPS and AGED_OUT
+    static function void mixed_pair(int n);
+      station    t = clear_targets[n % clear_targets.size()];
+      station    s = new_station(8'd1, clear_serial++, (7 * clear_serial) % 380);
+      bytes_t    p;
+      ib_header  h;
+
+      case (n % 8)
+        3:       send_frame(8'd1, make_frame(unknown_mac(), unknown_mac(), random_range(14, 120)));
+        4:       send_frame(8'd1, make_frame(t.mac, unknown_mac(), 13));
+        5:       send_frame(8'd9, make_frame(t.mac, unknown_mac(), 60));
+        6:       send_frame(8'd1, make_frame(t.mac, unknown_mac(), 100), 100, 2);
+        7:       send_frame(8'd1, make_frame(t.mac, unknown_mac(), 64), 1600, 2);
+        default: send_to(t, 60);
+      endcase
+
+      case (n % 6)
+        1: begin
+          station m = clear_remotes[random_range(0, clear_remotes.size() - 1)];
+          m.lid = m.lid ^ 16'h0100;
+          send_from(m, random_range(14, 80));
+        end
+        2: send_packet(packet_from(s, make_frame(unknown_mac(), s.mac, 40), 0, 16'h8002));
+        3: begin
+          h = remote_header(s);
+          h.opcode = 8'h65;
+          send_packet(build_packet(h, make_frame(unknown_mac(), s.mac, 40)));
+        end
+        4: begin
+          p = packet_from(s, make_frame(unknown_mac(), s.mac, 50));
+          p[40] = p[40] ^ 8'h01;
+          send_packet(p);
+        end
+        5: send_packet(packet_from(s, make_frame(unknown_mac(), s.mac, 100)), 3);
+        default: begin
+          clear_remotes.push_back(s);
+          send_from(s, random_range(14, 80));
+        end
+      endcase
+    endfunction
+
+    // Every counter cleared once among mixed traffic in both directions. An
+    // event stamped more than 100 cycles before the last beat of the write
+    // must be gone, and one stamped more than 16 cycles after its response
+    // must be counted. Those in between may fall on either side.
+    static task clear_in_traffic();
+      mgmt_request clears [$];
+      bit [7:0]    address = REG_ENCAP_PACKETS;
+      bit [31:0]   value;
+
+      // The first clear comes well over 100 cycles into the traffic, so that
+      // a clear that is lost shows in every counter.
+      model.events.delete();
+      model.logging = 1'b1;
+      for (int n = 0; n < 60 + 6 * (REG_AGED_OUT - REG_ENCAP_PACKETS + 2); n++) begin
+        mixed_pair(n);
+        if (n >= 60 && n % 6 == 5 && address <= REG_AGED_OUT) begin
+          mgmt_request r = clear_request(address);
+          clears.push_back(r);
+          post(r);
+          address++;
+        end
+        while (eth_queue.size() > 2 || ib_queue.size() > 2)
+          @(posedge strobe);
+      end
+      wait_drivers();
+      quiesce();
+      model.logging = 1'b0;
+
+      foreach (clears[i]) begin
+        bit [7:0] a = clears[i].operands[0];
+        int       low;
+        int       high;
+        wait_done(clears[i]);
+        if (clears[i].dropped || clears[i].status != STATUS_DONE) begin
+          fail($sformatf("clear of %s got status %0d", counter_name(a), clears[i].status));
+          continue;
+        end
+        low  = events_from(model.events, a, clears[i].done_edge + 17);
+        high = events_from(model.events, a, clears[i].sent_edge - 100);
+        read_captured(a, value);
+        note($sformatf("%s cleared in traffic: reads %0d, allowed %0d to %0d", counter_name(a), value, low, high));
+        if (value < low || value > high)
+          fail($sformatf("%s reads %0d after a clear in traffic, outside %0d to %0d", counter_name(a), value, low, high));
+        model.regs[a] = value;
+      end
+      check_counters();
+    endtask
+
+    static function void sweep_event(bit [7:0] address, int n);
+      station t = clear_targets[n % clear_targets.size()];
+      case (address)
+        REG_ENCAP_FLOODS:      send_frame(8'd1, make_frame(unknown_mac(), unknown_mac(), 60));
+        REG_ENCAP_DROP_LENGTH: send_frame(8'd1, make_frame(t.mac, unknown_mac(), 13));
+        REG_ENCAP_DROP_HUB:    send_frame(8'd9, make_frame(t.mac, unknown_mac(), 60));
+        REG_ENCAP_BAD:         send_frame(8'd1, make_frame(t.mac, unknown_mac(), 96), 60, 3);
+        default:               send_to(t, 60);
+      endcase
+    endfunction
+
+    // The write that clears the counter reaches ib_rx one cycle later in each
+    // trial, against a steady stream of the counter's events on eth_rx, so
+    // that over a period of the stream it meets an event in some trial.
+    static task clear_sweep(bit [7:0] address, int trials);
+      clear_trial list [$];
+
+      for (int j = 0; j < trials; j++) begin
+        clear_trial  t = new();
+        mgmt_request w = clear_request(address);
+        longint      first = 0;
+        longint      start = cycle;
+
+        quiesce();
+        model.events.delete();
+        model.logging = 1'b1;
+        for (int n = 0; n < 36; n++)
+          sweep_event(address, n);
+        while (first == 0) begin
+          foreach (model.events[i])
+            if (first == 0 && model.events[i].address == address)
+              first = model.events[i].stamp;
+          if (first == 0)
+            @(posedge strobe);
+          if (cycle - start > 2000) begin
+            fail($sformatf("no %s event in the sweep stream", counter_name(address)));
+            return;
+          end
+        end
+        while (cycle + 2 < first + 24 + j)
+          @(posedge strobe);
+        post(w);
+        wait_done(w);
+        wait_drivers();
+        quiesce();
+        model.logging = 1'b0;
+        read_captured(address, t.value);
+        t.clearing = w.first_edge;
+        foreach (model.events[i])
+          if (model.events[i].address == address)
+            t.line.push_back(model.events[i]);
+        list.push_back(t);
+      end
+      settle_sweep(address, list);
+    endtask
+
+    // The offset from the write to its clearing cycle on the event line is
+    // fitted over the trials, which holds while both latencies stay fixed.
+    // It is pinned only if an event lies on it in some trial and one just
+    // before it in another, so that some clear is shown to have met an
+    // event. The model then takes each clear in that cycle. At the ports a
+    // clear that lost its cycle's events would read like one a cycle later
+    // that keeps them, so the fit cannot tell the two apart.
+    static function void settle_sweep(bit [7:0] address, clear_trial list [$]);
+      int fits [$];
+      int met = 0;
+      int offset;
+
+      for (int k = -100; k <= 100; k++) begin
+        bit consistent = 1;
+        foreach (list[j])
+          if (events_from(list[j].line, address, list[j].clearing + k) != list[j].value)
+            consistent = 0;
+        if (consistent)
+          fits.push_back(k);
+      end
+
+      if (fits.size() != 1) begin
+        foreach (list[j]) begin
+          string offsets = "";
+          foreach (list[j].line[i])
+            if (list[j].line[i].stamp - list[j].clearing > -40 && list[j].line[i].stamp - list[j].clearing < 40)
+              offsets = {offsets, $sformatf(" %0d", list[j].line[i].stamp - list[j].clearing)};
+          note($sformatf("  trial %0d: %s reads %0d, %0d events, near the write at%s", j, counter_name(address),
+                         list[j].value, list[j].line.size(), offsets));
+        end
+        if (fits.size() == 0)
+          fail($sformatf("no single clearing cycle explains the %s reads after the sweep", counter_name(address)));
+        else
+          fail($sformatf("the %s sweep left %0d clearing cycles open (%0d to %0d), so no clear is shown to meet an event",
+                         counter_name(address), fits.size(), fits[0], fits[$]));
+        model.regs[address] = list[$].value;
+        return;
+      end
+
+      offset = fits[0];
+      foreach (list[j]) begin
+        bit [31:0] expected = model.clear_on_line(address, list[j].line, list[j].clearing + offset);
+        foreach (list[j].line[i])
+          if (list[j].line[i].stamp == list[j].clearing + offset) begin
+            met++;
+            break;
+          end
+        if (expected != list[j].value)
+          fail($sformatf("%s reads %0d after sweep trial %0d, model %0d", counter_name(address), list[j].value, j, expected));
+      end
+      note($sformatf("%s: clearing cycle %0d cycles after the write on the event line, %0d of %0d clears met an event",
+                     counter_name(address), offset, met, list.size()));
+      if (met == 0)
+        fail($sformatf("no %s clear met an event in its cycle", counter_name(address)));
+      model.regs[address] = list[$].value;
+    endfunction
+
+    static task counter_clear_window();
+      eth_idle_percent  = 0;
+      ib_idle_percent   = 0;
+      ib_ready.percent  = 100;
+      eth_ready.percent = 100;
+      clear_serial      = 8100;
+      reg_write(REG_CONTROL, 32'd1);
+      reg_write(REG_MAX_FRAME, 32'd1514);
+      hub_write(8'd9, 16'h0000, 16'h8009, 32'h00009999);
+      clear_targets.delete();
+      clear_remotes.delete();
+      for (int i = 0; i < 16; i++) begin
+        station s = new_station(8'd1, 8000 + i, 400 + i);
+        clear_targets.push_back(s);
+        table_write(s);
+      end
+
+      clear_in_traffic();
+      clear_sweep(REG_ENCAP_PACKETS, 6);
+      clear_sweep(REG_ENCAP_FLOODS, 6);
+      clear_sweep(REG_ENCAP_DROP_LENGTH, 6);
+      clear_sweep(REG_ENCAP_DROP_HUB, 6);
+      clear_sweep(REG_ENCAP_BAD, 6);
+      check_counters();
+    endtask
+
+    static task run_counter_clear();
+      power_on();
+      configure();
+      counter_clear_window();
     endtask
 
     // --------------------------------------------------------------------------
@@ -3378,6 +3671,7 @@ module eoib_slice_tb;
   end
 
   always @(posedge strobe) begin
+    model.now = cycle + 1;
     bench::track_reset();
     bench::check_ingress();
     if (trace)
@@ -3500,6 +3794,7 @@ module eoib_slice_tb;
     // Watchdog at about twice the length of each run
     case (test_name)
       "learn_age":   watchdog_ns = 150000;
+      "mgmt",
       "reset_ref",
       "table_load",
       "table_order": watchdog_ns = 60000;
@@ -3516,19 +3811,20 @@ module eoib_slice_tb;
 
     bench::self_test();
     case (test_name)
-      "workload":     bench::run_workload();
-      "sizes":        bench::run_sizes();
-      "flood":        bench::run_flood();
-      "learn_age":    bench::run_learn_age();
-      "mgmt":         bench::run_mgmt();
-      "errors":       bench::run_errors();
-      "backpressure": bench::run_backpressure();
-      "learn_queue":  bench::run_learn_queue();
-      "reset_core":   bench::run_reset_core();
-      "reset_ref":    bench::run_reset_ref();
-      "table_order":  bench::run_table_order();
-      "table_load":   bench::run_table_load();
-      default:        bench::fail({"unknown test ", test_name});
+      "workload":      bench::run_workload();
+      "sizes":         bench::run_sizes();
+      "flood":         bench::run_flood();
+      "learn_age":     bench::run_learn_age();
+      "mgmt":          bench::run_mgmt();
+      "errors":        bench::run_errors();
+      "backpressure":  bench::run_backpressure();
+      "learn_queue":   bench::run_learn_queue();
+      "reset_core":    bench::run_reset_core();
+      "reset_ref":     bench::run_reset_ref();
+      "table_order":   bench::run_table_order();
+      "table_load":    bench::run_table_load();
+      "counter_clear": bench::run_counter_clear();
+      default:         bench::fail({"unknown test ", test_name});
     endcase
     bench::finish_run();
   end
