@@ -200,10 +200,14 @@ eco_final: $(BLOCK_DIR)/8_eco_final.odb
 # One session a corner, since with several loaded the fast model gets the
 # slow clock-to-output, and one session a mode for the resolved SDC.
 VIEWS_DIR    := $(BLOCK_DIR)/views
+VIEW_FIGURES := $(BLOCK_DIR)/view_figures
 VIEW_THREADS ?= 3
 VIEW_INPUTS  := $(BLOCK_DIR)/8_eco_final.odb flow/views.tcl $(TIMED_INPUTS)
+VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(BLOCK)_$(corner).lib)
+EARLY_LIBS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(BLOCK)_$(corner)_early.lib)
 VIEW_FILES   := $(BLOCK).gds $(BLOCK).lef $(BLOCK).v $(BLOCK)_physical.v \
-                $(foreach corner,$(VIEW_CORNERS),$(BLOCK)_$(corner).lib $(BLOCK)_$(corner).spef) \
+                $(foreach corner,$(VIEW_CORNERS),$(BLOCK)_$(corner).lib $(BLOCK)_$(corner)_early.lib \
+                $(BLOCK)_$(corner).spef) \
                 $(BLOCK)_func.sdc $(BLOCK)_shift.sdc
 
 define view_session
@@ -212,8 +216,15 @@ define view_session
 	    -threads $(VIEW_THREADS) flow/views.tcl 2>&1 | tee $(BLOCK_DIR)/logs/views_$(1).log
 endef
 
-$(VIEWS_DIR)/$(BLOCK)_%.lib: $(VIEW_INPUTS)
+# A corner's session also measures the block's earliest and latest change
+# at each output, from which its hold model is written.
+$(VIEW_LIBS): $(VIEWS_DIR)/$(BLOCK)_%.lib: $(VIEW_INPUTS)
 	$(call view_session,$*)
+
+# Hold models, read with read_liberty -min beside the corner's model
+$(EARLY_LIBS): $(VIEWS_DIR)/$(BLOCK)_%_early.lib: $(VIEWS_DIR)/$(BLOCK)_%.lib scripts/early_view.py
+	python3 scripts/early_view.py --model $< --figures $(VIEW_FIGURES)/$(BLOCK)_$*_outputs.tsv \
+	    --library-name $(BLOCK)_$*_early --out $@
 
 $(VIEWS_DIR)/$(BLOCK)_%.sdc: $(VIEW_INPUTS)
 	$(call view_session,$*)
@@ -221,9 +232,27 @@ $(VIEWS_DIR)/$(BLOCK)_%.sdc: $(VIEW_INPUTS)
 $(VIEWS_DIR)/$(BLOCK).lef: $(VIEW_INPUTS)
 	$(call view_session,abstract)
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(BLOCK)_$(corner).lib) \
-       $(VIEWS_DIR)/$(BLOCK)_func.sdc $(VIEWS_DIR)/$(BLOCK)_shift.sdc $(VIEWS_DIR)/$(BLOCK).lef
+views: $(VIEW_LIBS) $(EARLY_LIBS) $(VIEWS_DIR)/$(BLOCK)_func.sdc $(VIEWS_DIR)/$(BLOCK)_shift.sdc \
+       $(VIEWS_DIR)/$(BLOCK).lef
 	cd $(VIEWS_DIR) && ls -l $(VIEW_FILES)
+
+# The views read under a top that holds one slice, against the final
+# database. A hold model with one table 1 ps late must fail.
+READBACK_DIR := $(BLOCK_DIR)/readback
+
+.PHONY: readback readback_bad
+readback: views
+	@mkdir -p $(READBACK_DIR)
+	@status=0; python3 scripts/readback.py --final $(BLOCK_DIR)/final --views $(VIEWS_DIR) --work $(READBACK_DIR) \
+	    --threads $(VIEW_THREADS) > $(READBACK_DIR)/readback.log 2>&1 || status=$$?; \
+	cat $(READBACK_DIR)/readback.log; exit $$status
+
+readback_bad: views
+	@mkdir -p $(READBACK_DIR)
+	! python3 scripts/readback.py --spoiled --corners fast --final $(BLOCK_DIR)/final --views $(VIEWS_DIR) \
+	    --work $(READBACK_DIR)/bad --threads $(VIEW_THREADS) > $(READBACK_DIR)/bad.log 2>&1
+	grep -q "^  miss: fast eth_rx_tready fall: .* later than the block" $(READBACK_DIR)/bad.log
+	grep -q "^readback: 1 of 1200 earliest output changes" $(READBACK_DIR)/bad.log
 
 # =============================================================================
 # Cell list and Vt mix

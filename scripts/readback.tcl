@@ -5,15 +5,19 @@
 # Usage, from the project's root, one session for each side and corner:
 #   SIDE=block CORNER=slow ODB=... SPEF=... VIEWS=... WORK=... openroad -exit scripts/readback.tcl
 #   SIDE=view  CORNER=slow VIEWS=... WORK=... openroad -exit scripts/readback.tcl
+#   SIDE=early CORNER=slow VIEWS=... WORK=... [EARLY_LIB=...] openroad -exit scripts/readback.tcl
 # INPUTS and OUTPUTS name the ports (default eth_rx_tvalid and ib_tx_tvalid).
-# Each figure is printed as "readback CORNER SIDE PORT FIGURE PS".
+# The view side reads the corner's model, the early side reads it with -max
+# and the hold model with -min. Each figure is printed as
+# "readback CORNER SIDE PORT FIGURE PS".
 
 set side   $::env(SIDE)
 set corner $::env(CORNER)
 set inputs  [expr {[info exists ::env(INPUTS)]  ? $::env(INPUTS)  : "eth_rx_tvalid"}]
 set outputs [expr {[info exists ::env(OUTPUTS)] ? $::env(OUTPUTS) : "ib_tx_tvalid"}]
-set period  1000
-set load    5
+set period     1000
+set ref_period 6400
+set load       5
 
 # Slack of the worst path, read at once, since a path end does not outlive
 # the next search.
@@ -47,6 +51,42 @@ proc port_figures {} {
         set early [path_slack -to [get_ports $port] -path_delay min]
         puts [format "readback %s %s %s clock_to_output_max %.1f" $corner $side $port $late]
         puts [format "readback %s %s %s clock_to_output_min %.1f" $corner $side $port $early]
+    }
+}
+
+# Earliest and latest change of every output from every clock, with no delay
+# outside the block. The figures of a side are printed under TAG.
+proc port_arrival {clock edge port min_max} {
+    set arrivals {}
+    foreach end [find_timing_paths -from $clock -${edge}_to $port -path_delay $min_max] {
+        lappend arrivals [get_property [lindex [get_property $end points] end] arrival]
+    }
+    return $arrivals
+}
+
+proc output_figures {tag} {
+    global corner
+    unset_output_delay [all_outputs]
+    foreach clock [all_clocks] {
+        set_output_delay 0 -clock $clock -add_delay [all_outputs]
+    }
+    foreach port [get_ports -filter "direction == output"] {
+        set name [get_full_name $port]
+        foreach edge {rise fall} {
+            set earliest {}
+            set latest {}
+            foreach clock [all_clocks] {
+                lappend earliest {*}[port_arrival $clock $edge $port min]
+                lappend latest {*}[port_arrival $clock $edge $port max]
+            }
+            if {$earliest eq "" || $latest eq ""} {
+                error "readback: no clocked path to $name ($edge) on the $tag side"
+            }
+            puts [format "readback %s %s %s earliest_%s %.3f" $corner $tag $name $edge \
+                [tcl::mathfunc::min {*}$earliest]]
+            puts [format "readback %s %s %s latest_%s %.3f" $corner $tag $name $edge \
+                [tcl::mathfunc::max {*}$latest]]
+        }
     }
 }
 
@@ -92,6 +132,7 @@ if {$side eq "block"} {
     read_sdc $constraints
     read_spef $::env(SPEF)
     port_figures
+    output_figures block
     exit
 }
 
@@ -102,7 +143,13 @@ if {$side eq "block"} {
 set platform_dir $::env(PLATFORM_DIR)
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $views/eoib_slice.lef
-read_liberty $views/eoib_slice_$corner.lib
+if {$side eq "early"} {
+    set early [expr {[info exists ::env(EARLY_LIB)] ? $::env(EARLY_LIB) : "$views/eoib_slice_${corner}_early.lib"}]
+    read_liberty -max $views/eoib_slice_$corner.lib
+    read_liberty -min $early
+} else {
+    read_liberty $views/eoib_slice_$corner.lib
+}
 
 set master [[ord::get_db] findMaster eoib_slice]
 if {$master eq "NULL"} {
@@ -139,13 +186,13 @@ foreach rail {VDD VSS} {
     if {![dict exists $supply_layers $rail]} {
         error "readback: the LEF has no $rail pin"
     }
-    puts "readback $corner view $rail layers [lsort [dict keys [dict get $supply_layers $rail]]]"
+    puts "readback $corner $side $rail layers [lsort [dict keys [dict get $supply_layers $rail]]]"
 }
 set bits 0
 foreach width [dict values $widths] {
     incr bits [expr {max($width, 1)}]
 }
-puts "readback $corner view signal_pins [dict size $widths] ports $bits bits"
+puts "readback $corner $side signal_pins [dict size $widths] ports $bits bits"
 
 set top $::env(WORK)/slice_top.v
 set handle [open $top w]
@@ -170,6 +217,23 @@ read_verilog $top
 link_design slice_top
 
 create_clock -name clk -period $period [get_ports clk]
-set_propagated_clock [get_clocks clk]
+create_clock -name ref_clk -period $ref_period [get_ports ref_clk]
+set_propagated_clock [all_clocks]
 set_load $load [all_outputs]
-port_figures
+if {$side eq "view"} {
+    port_figures
+}
+output_figures $side
+
+# The models carry no derates, so the chip's apply to their arcs. The block's
+# own early derate stands in for the chip's here.
+set handle [open $views/eoib_slice_func.sdc]
+set derates [regexp -all -inline -line {^set_timing_derate -early ([0-9.]+)$} [read $handle]]
+close $handle
+if {[llength $derates] != 2} {
+    error "readback: the func constraints have no single early derate"
+}
+set derate [lindex $derates 1]
+puts "readback $corner $side derate early $derate"
+set_timing_derate -early $derate
+output_figures ${side}_derated
