@@ -374,6 +374,12 @@ scan_shift_bad: $(BLOCK_DIR)/3_place.odb
 	! python3 scripts/scan_shift_sim.py --spoiled --out $(BLOCK_DIR)/scan_shift_bad
 
 # =============================================================================
+# Station-move ECO
+# =============================================================================
+
+include eco/eco1.mk
+
+# =============================================================================
 # Continuous integration
 # =============================================================================
 
@@ -381,10 +387,14 @@ scan_shift_bad: $(BLOCK_DIR)/3_place.odb
 # of them. The last line counts the steps in the form test runners use.
 CI_DIR   := build/ci
 CI_STEPS := function cells cells_bad place floorplan_check floorplan_cases early four_state four_state_bad \
-            scan_shift scan_shift_bad
+            scan_shift scan_shift_bad eco1_function
 
 ci_function:
 	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
+
+# The new level's lock, design and bench on the patched copies
+ci_eco1_function: eco1_rtl eco1_tb
+	signoff run signoff/$(ECO1).toml --only lock,design,bench --out $(CI_DIR)/eco1_function
 
 ci_cells: synth
 	$(MAKE) --no-print-directory check-cells

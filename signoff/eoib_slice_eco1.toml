@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------------
+# eoib_slice_eco1.toml  Sign-off configuration of the station-move ECO
+# ----------------------------------------------------------------------------
+include = ["signoff/eoib_slice_eco1.limits.toml", "signoff/eoib_slice.sources.toml"]
+design  = "eco/design_eco1.json"
+
+# The patched RTL, resynthesized, is the reference of equivalence. The layout
+# is the released one with the hand patch of flow/eco1.tcl.
+[files]
+synth = "build/eoib_slice_eco1/synth/1_synth.v"
+odb   = "build/eoib_slice_eco1/final/eoib_slice.odb"
+gds   = "build/eoib_slice_eco1/final/eoib_slice.gds"
+
+# ============================================================================
+# Frozen against the release
+# ============================================================================
+[frozen]
+start  = "build/eoib_slice/final/eoib_slice.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_mgmt.station_moves*", "u_table_engine.event_station_moves*", "FILLER*", "DECAP*"]
+reason = "The 34 registers of the counter and its event are new sinks of the register clock tree. Fill and decap cells are removed where the patch's cells are placed, and placed again round them."
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/eoib_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/eoib_slice_shift.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["eth_rx_tkeep", "ib_rx_tkeep"]
+reason = "Both ingress tkeep buses are ignored. Frame and packet lengths come from eth_rx_tuser and the LRH PktLen."
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "Scan flops and chains are stitched after placement. The RTL ties scan_out low and leaves scan_in unread."
+
+# ============================================================================
+# Crossings
+# ============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_timebase.ref_toggle"]
+reason = "Aging toggle from ref_clk, two-flop synchronizer in sync_bit"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ref_rst_n"]
+modes  = ["func"]
+reason = "Asynchronous assertion, release through the two stages of reset_sync"
+
+# ============================================================================
+# Power
+# ============================================================================
+[power]
+mode = "func"
+
+# ============================================================================
+# Coverage
+# ============================================================================
+[[coverage.exclude]]
+module = "table_engine"
+text   = ["op_kind = (op_entry[71:56] == 16'd0) ? KIND_DELETE : KIND_WRITE"]
+reason = "mgmt issues a TABLE_WRITE whose LID is 0 as a delete, so the engine never decodes a write with LID 0."
+
+[[coverage.exclude]]
+module = "table_engine"
+text   = ["if (head_kind == KIND_BAD) begin"]
+reason = "mgmt answers unknown opcodes and a TABLE_READ of a way at or above WAYS with status 2 itself and never issues them, so no operation of kind KIND_BAD enters the queue."
+
+# The outline at RTL freeze (die area at most 62,361 um2) is a goal of the
+# locked limits file.
