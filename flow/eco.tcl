@@ -42,13 +42,15 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(BLOCK_DIR)/6_final.$corner.spef
 }
 
-# The register tree's leaf net above a register, or NULL where a clock gate
-# sits above it or the tree is not clk's
-proc free_leaf_net {iterm} {
-    set leaf [$iterm getNet]
-    set net $leaf
+# The root above a register's leaf net: the clk port's net, or the output of
+# the clock gate that feeds its branch. Buffers and inverters are walked
+# through. NULL for any other tree.
+proc clock_root {net} {
     while {[set driver [$net getFirstOutput]] ne "NULL"} {
         set master [[[$driver getInst] getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            return $net
+        }
         if {![regexp {^(BUF|INV|CKINV)} $master]} {
             return "NULL"
         }
@@ -56,7 +58,7 @@ proc free_leaf_net {iterm} {
     }
     foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq "clk"} {
-            return $leaf
+            return $net
         }
     }
     return "NULL"
@@ -65,18 +67,26 @@ proc free_leaf_net {iterm} {
 # Slew bound at SS in ps. The limit is 60 ps at TT, where this pin read
 # 85.9 ps against 91.4 ps at SS here.
 set clock_slew_bound 55
-set free_leaves {}
+set leaves {}
 foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin ne "NULL" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-        set net [free_leaf_net $clock_pin]
-        if {$net ne "NULL"} {
-            dict set free_leaves [$net getName] $net
+        set net [$clock_pin getNet]
+        set root [clock_root $net]
+        if {$root ne "NULL"} {
+            dict set leaves [$net getName] [list $net $root]
         }
     }
 }
-set clock_moves 0
-set clock_nets {}
+
+# A leaf net whose every register is over the bound has its buffer moved to
+# the middle of its loads, since its wire is at fault. In round 4 the tree
+# left the buffer of clknet_4_5_0_u_decap_parse.learn_clk east of the age
+# bank, and the wire to its seven registers west of the bank read 64.0 to
+# 65.4 ps at SS. Any other pin over the bound moves to the nearest other
+# leaf net under the same root, so a register behind a clock gate stays
+# behind it.
+set slow_pins {}
 foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
@@ -84,34 +94,78 @@ foreach inst [$block getInsts] {
     }
     set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
     set slew [get_property $pin slew_max]
-    if {$slew <= $clock_slew_bound} {
-        continue
+    if {$slew > $clock_slew_bound} {
+        dict lappend slow_pins [[$clock_pin getNet] getName] [list $inst $clock_pin $slew]
     }
-    set old [free_leaf_net $clock_pin]
-    if {$old eq "NULL"} {
-        error "ECO: [$inst getName] has $slew ps of clock slew behind a clock gate"
+}
+
+set clock_moves 0
+set clock_nets {}
+set moved_clock_buffers {}
+dict for {name pins} $slow_pins {
+    if {![dict exists $leaves $name]} {
+        error "ECO: $name has clock pins over $clock_slew_bound ps and belongs to no known tree"
     }
-    lassign [$clock_pin getAvgXY] ok pin_x pin_y
-    set nearest 1e12
-    dict for {name net} $free_leaves {
-        if {$net eq $old} {
+    lassign [dict get $leaves $name] old root
+    set registers 0
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach iterm [$old getITerms] {
+        if {![$iterm isInputSignal]} {
             continue
         }
-        lassign [[[$net getFirstOutput] getInst] getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $nearest} {
-            set nearest $distance
-            set leaf $net
+        lassign [$iterm getAvgXY] ok x y
+        incr sum_x $x
+        incr sum_y $y
+        incr sinks
+        if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            incr registers
         }
     }
-    $clock_pin disconnect
-    $clock_pin connect $leaf
-    dict set clock_nets [$old getName] $old
-    dict set clock_nets [$leaf getName] $leaf
-    incr clock_moves
-    puts [format "ECO: %s/CLK at %.1f ps of slew from %s to %s, %.1f um from its buffer" \
-        [$inst getName] $slew [$old getName] [$leaf getName] [expr {double($nearest) / [$block getDbUnitsPerMicron]}]]
+    set driver [[$old getFirstOutput] getInst]
+    if {$registers == [llength $pins] && [regexp {^BUF} [[$driver getMaster] getName]]} {
+        lassign [$driver getLocation] from_x from_y
+        $driver setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+        $driver setPlacementStatus PLACED
+        lappend moved_clock_buffers [$driver getName]
+        dict set clock_nets $name $old
+        dict set clock_nets [[[$driver findITerm A] getNet] getName] [[$driver findITerm A] getNet]
+        puts [format "ECO: %s with %d registers at up to %.1f ps of slew, its buffer %s moved %.1f um to their middle" \
+            $name $registers [tcl::mathfunc::max {*}[lmap entry $pins {lindex $entry 2}]] [$driver getName] \
+            [expr {double(abs($sum_x / $sinks - $from_x) + abs($sum_y / $sinks - $from_y)) / [$block getDbUnitsPerMicron]}]]
+        continue
+    }
+    foreach entry $pins {
+        lassign $entry inst clock_pin slew
+        lassign [$clock_pin getAvgXY] ok pin_x pin_y
+        set nearest 1e12
+        set leaf "NULL"
+        dict for {candidate_name candidate} $leaves {
+            lassign $candidate net net_root
+            if {$net eq $old || $net_root ne $root || [$net getFirstOutput] eq "NULL"} {
+                continue
+            }
+            lassign [[[$net getFirstOutput] getInst] getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set leaf $net
+            }
+        }
+        if {$leaf eq "NULL"} {
+            error "ECO: [$inst getName] has $slew ps of clock slew and no other leaf net under [$root getName]"
+        }
+        $clock_pin disconnect
+        $clock_pin connect $leaf
+        dict set clock_nets [$old getName] $old
+        dict set clock_nets [$leaf getName] $leaf
+        incr clock_moves
+        puts [format "ECO: %s/CLK at %.1f ps of slew from %s to %s, %.1f um from its buffer" \
+            [$inst getName] $slew [$old getName] [$leaf getName] [expr {double($nearest) / [$block getDbUnitsPerMicron]}]]
+    }
 }
+set clock_moves [expr {$clock_moves + [llength $moved_clock_buffers]}]
 
 set masters {}
 set places {}
@@ -166,10 +220,11 @@ foreach bterm [$block getBTerms] {
 # Global route needs the new buffers on legal sites. Every other cell is
 # locked, since a full legalization here moved cells that the router then
 # had to reach again.
-if {$port_buffers > 0} {
+if {$port_buffers > 0 || [llength $moved_clock_buffers] > 0} {
     set locked {}
     foreach inst [$block getInsts] {
-        if {[dict exists $masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        if {[dict exists $masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+                && [$inst getName] ni $moved_clock_buffers} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
