@@ -378,6 +378,7 @@ scan_shift_bad: $(BLOCK_DIR)/3_place.odb
 # =============================================================================
 
 include eco/eco1.mk
+include eco/eco1_layout.mk
 
 # =============================================================================
 # Continuous integration

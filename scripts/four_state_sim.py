@@ -98,23 +98,72 @@ def spoil(directory):
     return target
 
 
+# In a netlist the egress tvalid flop takes its own output as next state, so
+# no reset reaches it.
+SPOILED_FLOP = "u_eth_tx.tvalid"
+
+
+def spoil_netlist(netlist, directory):
+    if not netlist.is_file():
+        stop(f"no netlist at {netlist}")
+    text = netlist.read_text()
+    pattern = r"^ \S+ \\?" + re.escape(SPOILED_FLOP) + r"\$\S* *\(.*?\);"
+    match = re.search(pattern, text, flags=re.S | re.M)
+    if not match:
+        stop(f"no flop {SPOILED_FLOP} in {netlist}")
+    output = re.search(r"\.QN\(([^()]*)\)", match.group(0))
+    if not output or not re.search(r"\.D\([^()]*\)", match.group(0)):
+        stop(f"{SPOILED_FLOP} in {netlist} has no D and QN connections")
+    edited = re.sub(r"\.D\([^()]*\)", lambda _: f".D({output.group(1)})", match.group(0))
+    directory.mkdir(parents=True, exist_ok=True)
+    target = directory / "spoiled_netlist.v"
+    target.write_text(text[:match.start()] + edited + text[match.end():])
+    return target
+
+
+# =============================================================================
+# Gate netlist
+# =============================================================================
+# The kit models exist for one threshold flavour only, so every cell is
+# renamed to its _L twin. Tap and filler cells have no ports and no model.
+def netlist_copy(netlist, out):
+    if not netlist.is_file():
+        stop(f"no netlist at {netlist}")
+    text = netlist.read_text()
+    if not re.search(r"^module\s+eoib_slice\b", text, flags=re.M):
+        stop(f"no module eoib_slice in {netlist}")
+    text = re.sub(r"_ASAP7_75t_(R|SL)\b", "_ASAP7_75t_L", text)
+    text = re.sub(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\s*\);\n", "", text, flags=re.M)
+    out.mkdir(parents=True, exist_ok=True)
+    copy = out / "netlist_sim.v"
+    copy.write_text(text)
+    macros = sorted(set(re.findall(r"^\s*(fakeram\w*)\s", text, flags=re.M)))
+    return copy, macros
+
+
 # =============================================================================
 # Simulation
 # =============================================================================
-def simulate(out, replacements):
+def simulate(out, replacements, netlist=None):
     design = json.loads(Path("design.json").read_text())
-    files = [Path(name) for name in design["files"]]
-    for replacement in replacements:
-        matches = [i for i, name in enumerate(files) if name.name == replacement.name]
-        if len(matches) != 1 or not replacement.is_file():
-            stop(f"{replacement} replaces no design file")
-        files[matches[0]] = replacement
+    if netlist is None:
+        files = [Path(name) for name in design["files"]]
+        for replacement in replacements:
+            matches = [i for i, name in enumerate(files) if name.name == replacement.name]
+            if len(matches) != 1 or not replacement.is_file():
+                stop(f"{replacement} replaces no design file")
+            files[matches[0]] = replacement
+        macros = design["macros"]
+        includes = [f"-I{name}" for name in design["inc"]]
+    else:
+        copy, macros = netlist_copy(netlist, out)
+        files = [copy]
+        includes = []
     for name in files + [BENCH]:
         if not name.is_file():
             stop(f"missing source {name}")
 
-    models = make_models(out / "models", design["macros"])
-    includes = [f"-I{name}" for name in design["inc"]]
+    models = make_models(out / "models", macros)
     image = out / "four_state.vvp"
     compile_log = out / "compile.log"
     sim_log = out / "sim.log"
@@ -167,16 +216,27 @@ def read_log(log):
     return found
 
 
-def report(found):
+# In a netlist scan_out is the last flop of each chain, a data flop that no
+# reset clears, while the RTL ties it low; a netlist run leaves it out.
+NETLIST_UNJUDGED = ("scan_out",)
+
+
+def report(found, unjudged=()):
     signals = {}
     for name, value, time in found["unknown"]:
         signals.setdefault(name, []).append(float(time))
     for name, times in signals.items():
-        print(f"four_state: {name} unknown in {len(times)} cycles, first at {times[0]:.1f} ns")
+        note = ", not judged in a netlist" if name in unjudged else ""
+        print(f"four_state: {name} unknown in {len(times)} cycles, first at {times[0]:.1f} ns{note}")
     for (macro,) in sorted(set(found["ram"])):
         print(f"four_state: note: {macro} saw an unknown write enable or address before reset had acted")
-    if found["pass"] and not found["unknown"]:
-        print(f"four_state: PASS, no control output unknown in {found['pass'][0][0]} cycles after reset")
+    judged = [name for name in signals if name not in unjudged]
+    if found["pass"]:
+        cycles = found["pass"][0][0]
+    else:
+        cycles = found["fail"][0][1]
+    if (found["pass"] or unjudged) and not judged:
+        print(f"four_state: PASS, no control output unknown in {cycles} cycles after reset")
         return True
     print("four_state: FAIL, control outputs unknown after reset")
     return False
@@ -190,28 +250,39 @@ def main():
     parser.add_argument("--out", default="build/eoib_slice/four_state", help="work folder")
     parser.add_argument("--replace", action="append", default=[], type=Path,
                         help="a copy of an RTL file to simulate in place of the file of that name")
+    parser.add_argument("--netlist", type=Path,
+                        help="flat gate netlist of eoib_slice to simulate with the kit models instead of the RTL")
     parser.add_argument("--spoiled", action="store_true",
-                        help=f"run on a copy of {SPOILED_FILE} without its tvalid reset; exits 1 only when the check "
-                             "finds that, and 0 otherwise, a tool error included")
+                        help=f"run on a copy of {SPOILED_FILE} without its tvalid reset (with --netlist, on a copy "
+                             f"of the netlist whose {SPOILED_FLOP} flop holds its own output); exits 1 only when "
+                             "the check finds that, and 0 otherwise, a tool error included")
     arguments = parser.parse_args()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
 
     # The spoiled run is used behind '!', so only the expected failure may
     # give a nonzero status. A run that could not complete shows nothing.
+    if arguments.netlist and arguments.replace:
+        stop("--replace works on the RTL, not with --netlist")
+    unjudged = NETLIST_UNJUDGED if arguments.netlist else ()
+
     if arguments.spoiled:
+        what = SPOILED_FLOP if arguments.netlist else SPOILED_FILE
         try:
-            copy = spoil(out / "spoiled")
-            found = simulate(out / "spoiled", arguments.replace + [copy])
+            if arguments.netlist:
+                found = simulate(out / "spoiled", [], spoil_netlist(arguments.netlist, out / "spoiled"))
+            else:
+                copy = spoil(out / "spoiled")
+                found = simulate(out / "spoiled", arguments.replace + [copy])
         except SystemExit:
-            print(f"four_state: the run on the spoiled {SPOILED_FILE} did not complete")
+            print(f"four_state: the run on the spoiled {what} did not complete")
             sys.exit(0)
-        passed = report(found)
+        passed = report(found, unjudged)
         caught = not passed and any(name in ("eth_tx_tvalid", "ib_tx_tvalid") for name, _, _ in found["unknown"])
-        print(f"four_state: spoiled {SPOILED_FILE} {'caught' if caught else 'NOT caught'}")
+        print(f"four_state: spoiled {what} {'caught' if caught else 'NOT caught'}")
         sys.exit(1 if caught else 0)
 
-    sys.exit(0 if report(simulate(out, arguments.replace)) else 1)
+    sys.exit(0 if report(simulate(out, arguments.replace, arguments.netlist), unjudged) else 1)
 
 
 if __name__ == "__main__":
