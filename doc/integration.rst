@@ -13,9 +13,10 @@ in-band on the InfiniBand ingress. The die is 353.16 x 176.58 um. Its behaviour
 at the ports is specified in *EoIB Gateway Forwarding Slice: Interface*, and
 its budgets in *EoIB Gateway Forwarding Slice: Specification*.
 
-The block is not signed off: setup misses by 3.6 ps on two paths into a
-table bank and 17 data pins are over the slew limit at SS. The open items
-at release are listed in section 10.
+The block is signed off at release 1.2 (*Run record: closure round 4, long
+branches bounded*): setup +5.0 ps at SS, hold +0.7 ps at FF, no data pin over
+the slew limit. The open items are listed in section 10. Figures elsewhere in
+these notes that name an earlier run are that run's.
 
 2. Hand-Off Views
 =================
@@ -38,8 +39,12 @@ File                           Content
 ``eoib_slice.lef``             Abstract: die outline, signal pins as placed, ``VDD`` and
                                ``VSS`` pins on M8 and M9, obstructions over every used layer
 ``eoib_slice_slow.lib``,       Timing model at SS, TT and FF, one corner loaded in each
-``eoib_slice_typical.lib``,    session
+``eoib_slice_typical.lib``,    session, for setup (``read_liberty -max``)
 ``eoib_slice_fast.lib``
+``eoib_slice_slow_early.lib``, Hold model of each corner (``read_liberty -min``). It equals
+``eoib_slice_typical_early``   the corner's model except that each output's clock-to-output
+``.lib``,                      arcs give the block's own earliest change (section 2.2)
+``eoib_slice_fast_early.lib``
 ``eoib_slice_slow.spef``,      Extracted parasitics. The kit has one extraction corner, so
 ``eoib_slice_typical.spef``,   the three files hold the same values
 ``eoib_slice_fast.spef``
@@ -67,41 +72,38 @@ arcs are clock-to-output delays from ``clk``, both with the clock insertion
 delay inside the block.
 
 The arcs carry no on-chip variation. The 5% derates of the block's
-constraints, and the 10% on the banks, are left out of the model, so the
+constraints, and the 10% on the banks, are left out of both models, so the
 chip's own derates apply to the clock-to-output delays. The input setup and
 hold checks are not derated at the top, and are optimistic by the derate on
-the paths behind them. Each output has one clock-to-output arc, taken from
-its latest path, so the model gives the earliest output change too late
-wherever an output also has a shorter path, as the ingress ``tready`` outputs
-have through their reset gate. Hold at the chip's receivers of the block's outputs
-should therefore be timed on the netlist and SPEF. The differences are
-measured by ``scripts/readback.py``, which reads the LEF and each model under
-a top that holds one slice and compares one input and one output port with
-the block's own timing. Its figures for the final database are given in the
-following table, as the block's own timing (the final database and its SPEF)
-and the view's (the LEF and Liberty of the corner under a trivial top), both
-from the ``clk`` pin with no delay outside the block.
+the paths behind them.
 
-========= ================= ====================== =========== ========== ===========
-Corner    Port              Figure                 Block (ps)  View (ps)  Difference
-========= ================= ====================== =========== ========== ===========
-SS        ``eth_rx_tvalid`` setup                  112.8       90.4       -22.4
-SS        ``eth_rx_tvalid`` hold                   247.2       225.5      -21.7
-SS        ``ib_tx_tvalid``  clock to output, max   548.4       521.6      -26.8
-SS        ``ib_tx_tvalid``  clock to output, min   468.9       512.4      +43.5
-TT        ``eth_rx_tvalid`` setup                  51.4        35.2       -16.2
-TT        ``eth_rx_tvalid`` hold                   203.8       187.2      -16.6
-TT        ``ib_tx_tvalid``  clock to output, max   405.5       385.6      -19.9
-TT        ``ib_tx_tvalid``  clock to output, min   352.0       384.0      +32.0
-FF        ``eth_rx_tvalid`` setup                  20.1        7.4        -12.7
-FF        ``eth_rx_tvalid`` hold                   180.5       166.8      -13.7
-FF        ``ib_tx_tvalid``  clock to output, max   324.9       308.8      -16.1
-FF        ``ib_tx_tvalid``  clock to output, min   283.1       308.2      +25.1
-========= ================= ====================== =========== ========== ===========
+``write_timing_model`` gives each output one clock-to-output arc, taken from
+its latest path, so the corner's model gives the earliest output change too
+late wherever an output also has a shorter path, as the ingress ``tready``
+outputs have through their reset gate. The tool has no option for the
+earliest path. The session that writes a corner's model therefore also
+measures, at the constrained 5 fF load and without derates, the block's own
+earliest and latest change at every output and edge, and
+``scripts/early_view.py`` writes the hold model from the corner's model by
+moving each output's delay tables so that they give the earliest change at
+5 fF. Every one of the 600 outputs is driven by a buffer of its own, so the
+earliest and the latest path share the stage that depends on the load, and
+the tables keep the tool's slope. A chip reads both files at each corner,
+the corner's model with ``read_liberty -max`` and the hold model with
+``read_liberty -min``.
 
-The views give the input checks and the latest output change 13 to 27 ps
-earlier than the block's own timing, and the earliest output change 25 to
-44 ps later. The LEF read back with 1,226 port bits.
+The views are checked by ``make readback`` (``scripts/readback.py``), which
+reads the LEF and the models of each corner under a top that holds one
+slice and compares them with the block's own timing (the final database and
+its SPEF), both from the ``clk`` pin with no delay outside the block. It
+compares one input and one output port with the corner's model, and the
+earliest change at every output, both edges, with the hold model, and it
+fails if the hold model is more than 0.5 ps later or 5.0 ps earlier than
+the block at any output. ``make readback_bad`` shows that a hold model with
+one table 1 ps late fails.
+On release 1.2's views, ``make readback`` and ``make readback_bad`` passed
+(*Run record: closure round 4, long branches bounded*). The table below is
+from an earlier run.
 
 2.3 Constraints
 ---------------
@@ -519,12 +521,7 @@ through a bank, since every stream port is registered beside the pins.
 
 The following are open at release:
 
-- The block is not signed off. One data pin, ``_72339_/A1``, is over the
-  320 ps slew limit at every corner (371.1 ps at SS). Setup (+5.1 ps at SS),
-  hold (+2.8 ps at FF), clock slew and port register skew pass (*Run record:
-  closure round 3, final ECO by flavour*).
-- The Liberty views carry no on-chip variation, and give each output's
-  earliest change from its latest path (section 2.2).
+- The Liberty views carry no on-chip variation (section 2.2).
 - The SDC views name a register pin inside the block as the reference of the
   port budgets (section 2.3).
 - The banks have typical-only models and no layout (section 9). LVS is traced

@@ -333,3 +333,12 @@ where both were run. A blank cell was not measured in that run.
      - 0
      - 62,361 (die)
      - ``2026-12-23-closure-3.rst``
+   * - Closure round 4, clean checkout: ECO with branches bounded at 90 um, final ECO, whole sign-off and ``--release``
+     - Sign-off (PASS)
+     - 5.0
+     - 0.0
+     - 0.7 (func and shift)
+     - 
+     - 0
+     - 62,361 (die)
+     - ``2026-12-23-closure-4.rst``

@@ -2,9 +2,9 @@
 
 `eoib_slice` joins one 200 GbE MAC to the InfiniBand fabric, one slice per port of the fabric I/O gateway. The encapsulator looks up {virtual hub, destination MAC} in an exact-match table emulated in SRAM and sends each Ethernet frame as an InfiniBand UD SEND packet with LRH, optional GRH, BTH, DETH, EoIB header and ICRC. The decapsulator checks ICRC and P_Key, strips the headers and learns the source station. Configuration arrives in-band as packets to a management QP. The block is one flat level on ASAP7 at 1.0 GHz, with 63,897 placed standard cells and 18 SRAM macros (six table ways of two banks, four packet-buffer banks, the age bank and the hub bank).
 
-![Layout of closure round 3](runs/2026-12-23-closure-3.png)
+![Layout of closure round 4](runs/2026-12-23-closure-4.png)
 
-The block is **not signed off**. `make signoff` from a clean checkout (closure round 3, `runs/2026-12-23-closure-3.rst`; started empty at commit `a14b33d`, with the ECO scripts of `a19f2a4` and `e747a8a` and the pending list of `53205a3` taken in before the stages that they feed) ends `SIGNOFF OPEN`: 26 checks pass and electrical is open. One data pin, `_72339_/A1`, is over the 320 ps slew limit at every corner (371.1 ps at SS), the far load of a long net whose buffer would need a whole-block detailed route that did not converge. Setup (+5.1 ps at SS), hold (+2.8 ps at FF), clocks, structure, equivalence, gate-level simulation, power, IR, DRC, LVS and routing pass, and every own check passes.
+The block is **signed off** at release 1.2. `make signoff` in the clean checkout of closure round 4 (`runs/2026-12-23-closure-4.rst`; built from an empty `build/` at `37197bf` to the finish stage, and from `bf0ae30` on, after the ECO stage stopped on a clock pin) ended `SIGNOFF PASS` with 27 checks passed and every own check passed (12 of 12), and `signoff run signoff/eoib_slice.toml --release` on that build ended `SIGNOFF PASS` with 28 passed. Setup is +5.0 ps at SS, hold +0.7 ps at FF, and no pin is over the slew limit.
 
 ## RTL freeze
 
@@ -80,13 +80,17 @@ The fab's list is derived at build time by `scripts/approved_cells.py` from the 
 
 `make views`, run in the clean checkout of closure round 3 after its `make signoff`, wrote all twelve views from its final database in 1 min 26 s (integration notes, section 2). The read-back at a trivial top was not run again on these views; the one recorded ran on round 2's views (`runs/2026-12-23-closure-2.rst`, section 6), whose layout differs from round 3's by the ECO's repairs and the final ECO's five swaps.
 
+## Release 1.2
+
+Release 1.2 is commit `bf0ae30` for the layout and sign-off, with the views of `0c87404` (whose flow stages up to sign-off equal `bf0ae30`'s). Its verdict is `SIGNOFF PASS` in `make signoff` and in `--release` (closure round 4). `make views` wrote the views with a hold model for each corner (`eoib_slice_CORNER_early.lib`), and `make readback` passed on them. The figures of the table above are round 3's where they name round 3; round 4's are in its record and in `runs/signoff.csv`.
+
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`. It hands off the block as built by `make signoff` in the clean checkout of closure round 3; the commits after `53205a3` change only documents and `runs/`. The verdict of that run is `SIGNOFF OPEN`: **the block is not signed off**. `signoff run signoff/eoib_slice.toml --release` bars any open item, so it was not run. The open item is:
+Release 1.1 is commit `729bb27`. It hands off the block as built by `make signoff` in the clean checkout of closure round 3; the commits after `53205a3` change only documents and `runs/`. The verdict of that run is `SIGNOFF OPEN`: **the block is not signed off**. `signoff run signoff/eoib_slice.toml --release` bars any open item, so it was not run. The open item is:
 
 - Data slew: 1 pin over 320 ps, `_72339_/A1` (371.1 ps at SS, 357.5 ps at TT, 351.7 ps at FF), the far load of `net9363`, 100 um from its BUFx5 driver on a wire that detours on M2 and M3. Three attempts missed it (section 4.3 of the record).
 
-Release 1.0 (tag `v1.0`, closure round 2) had setup open as well.
+Release 1.0 (commit `a14b33d`, closure round 2) had setup open as well.
 
 The views are the GDS, a LEF abstract, Liberty at SS, TT and FF, SPEF, the final netlist with and without the physical-only cells, and SDC by mode; the integration notes say what each carries and what rests on the banks' typical-only models.
 
