@@ -329,3 +329,109 @@ can show and the reason for the rest.
 For the five mutants in the last rows, every run with ``+trace`` gave the same
 port transfers with the mutant as without it, ``table_load`` aside for the
 ``mac_table`` mutant.
+
+Station-move ECO
+================
+
+The station-move ECO adds ``STATION_MOVES`` and register revision 0x01 to the
+released routed block by a gate patch, and is signed off as the level
+``eoib_slice_eco1``. The faults that the plan of the change can meet are
+listed in the following table with the run or check that covers each. Rows
+E5 to E9 are counting cases in which the rule of the interface
+specification, section 4.2, can be misread. Each is stated there, and the
+patched bench reads ``STATION_MOVES`` before and after the case.
+
+.. list-table:: Review of the station-move ECO
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The 34 new flops stitched into one scan chain make it 34 flops longer
+       than the other fourteen ``clk`` chains, and that chain sets the shift
+       length of every pattern. It also runs out to the patch and back,
+       between flops of different clock arrival, so shift hold can fail.
+     - serious
+     - The new flops go into the existing chains two or three to a chain,
+       each next to flops of its own clock-arrival bin.
+     - ``eco1_scan_shift`` on the ECO netlist, and the chain lengths in the
+       ECO stage's report (``eco1.rpt``)
+   * - E2
+     - A detailed route of the whole block took 7.0 and 16.4 ps of setup in
+       the two ECOs of closure round 2 and 11.8 ps in round 3 (their run
+       records), against the +5.0 ps that release 1.2 has at SS.
+     - serious
+     - Only the nets that the patch changed lose their wires and are routed
+       again, and no repair follows the route except flavour swaps, which
+       keep every wire. The router can still move a neighbour's wires,
+       which the frozen check counts.
+     - The run record of the level's route stage, and the ``nets_rerouted``
+       goal of the level's frozen check
+   * - E3
+     - A copy of the changed registers' fan-in cones from the resynthesized
+       netlist brings in the whole register read mux again. It undoes the
+       release's repair there and removes and moves cells that ``[frozen]``
+       keeps.
+     - serious
+     - A hand patch: the counter, a read leg for address 0x1D ahead of the
+       operand register, the address decode and status terms, and the
+       revision bits. The release's read mux is kept as it is.
+     - The frozen check of the level (placement and clock tree, with the
+       new registers and fill as the only exceptions)
+   * - E4
+     - A counter cleared in the cycle of one of its events keeps that event
+       in the RTL, while the reference model dropped it and the interface
+       specification stated neither outcome.
+     - minor
+     - The interface specification, section 5.2, keeps the event for every
+       counter, and the model keeps it.
+     - ``mgmt``, clear window: every counter cleared once in traffic within
+       its bounds. The sweeps of the five encapsulator counters on both
+       levels and of ``STATION_MOVES`` on the ECO level must fit one clearing
+       cycle and meet an event in it
+   * - E5
+     - A ``TABLE_WRITE`` changes the LID of a learned key, and the station's
+       next packet learns the old data back. Read as a station that did not
+       move, it would not count.
+     - minor
+     - It counts, because the learn finds other data in the entry.
+     - ``learn_queue``: restore after a table write counts 1, a learn equal
+       to the written data 0
+   * - E6
+     - A data packet with SLID 0 is learned with LID 0, which is an empty
+       entry.
+     - minor
+     - A held key counts as a move and leaves the table. An absent key does
+       not count, also where it overwrites the oldest way.
+     - ``learn_queue``: SLID 0 of a held key 1, of an absent key 0 and 0 at
+       a full index, with table reads and lookups
+   * - E7
+     - A learn after aging can find its key gone, or found with a counter
+       below 3 and equal data, so that it writes the age word alone.
+     - minor
+     - A key that aging cleared is a new key and does not count. A refresh
+       with equal data counts in ``LEARNS`` and not as a move.
+     - ``learn_age``: relearn of an aged-out witness 0 and of a live one 1,
+       refresh after aging 1 in ``LEARNS`` and 0 in ``STATION_MOVES``
+   * - E8
+     - Learns that change no entry could be taken as moves: equal data, a
+       new key into an empty way or by eviction, a repeat discarded before
+       the queue, and a move dropped on a full queue.
+     - minor
+     - None of them counts. A repeat is discarded only where it would have
+       found its own data in the entry.
+     - ``learn_queue``: one count for a move and its repeat, none for the
+       others, and in a burst with drops ``STATION_MOVES`` rises by the
+       moves whose entries were read back changed. The discard itself is
+       shown at the ports only in part (Limits of the bench)
+   * - E9
+     - A management ``TABLE_WRITE`` with other data changes an entry as a
+       move does.
+     - minor
+     - No management operation counts: table write, delete or read.
+     - ``learn_queue``: table writes of new keys and over held or learned
+       entries, a read and a delete count 0

@@ -398,6 +398,9 @@ it is applied in its turn, so these cases follow:
   or Q_Key counts, because the data differ.
 - A learn after an aging step or a ``TABLE_DELETE`` cleared the key is the
   learn of a new key and does not count.
+- A learn with equal data that finds the entry's counter below 3, because
+  aging steps have lowered it, writes the age word alone. It counts in
+  ``LEARNS`` and not in ``STATION_MOVES``.
 - The decapsulator does not check the SLID, so a data packet with SLID 0 is
   learned with LID 0. Such a learn writes an entry with LID 0, which is empty.
   When it finds its key, the data differ, so it counts as a move and the key

@@ -308,13 +308,20 @@ STATION_MOVES = r'''    // -----------------------------------------------------
 AGING = r'''
 
     // A witness that aged out is a new key when it is learned again, with
-    // any data, and a live one moves.
+    // any data, and a live one moves. A live witness whose counter fell
+    // below 3, learned again with equal data, has only its age word written,
+    // which counts in LEARNS and not as a move.
     static task relearn_after_aging();
       station    gone = null;
       station    live = null;
+      station    refreshed = null;
+      int        way = -1;
       bit [31:0] start;
       bit [31:0] relearned;
       bit [31:0] moved;
+      bit [31:0] learns_before;
+      bit [31:0] learns_after;
+      bit [31:0] after_refresh;
 
       foreach (witnesses[i]) begin
         if (gone == null && !model.lookup(witnesses[i].key()).hit)
@@ -341,5 +348,36 @@ AGING = r'''
                      start, relearned, moved));
       if (moved != relearned + 1)
         fail($sformatf("move of a live witness took STATION_MOVES from %0d to %0d", relearned, moved));
+      check_counters();
+
+      // Refresh with equal data
+      foreach (witnesses[i]) begin
+        bit [8:0] index = witnesses[i].index();
+        int       found = find_way(model.slices[index[7:0]], index[8], witnesses[i].key());
+        int       slot = 2 * found + index[8];
+        if (refreshed == null && found >= 0 && model.slices[index[7:0]].known[slot]
+            && model.slices[index[7:0]].age[slot] != 2'd3
+            && model.slices[index[7:0]].entry[slot] == make_entry(witnesses[i].key(), witnesses[i].lid,
+                                                                  witnesses[i].qpn, witnesses[i].qkey)) begin
+          refreshed = witnesses[i];
+          way       = found;
+        end
+      end
+      if (refreshed == null) begin
+        fail("no live witness with a counter below 3 for the refresh after aging");
+        return;
+      end
+      table_read(refreshed.index(), way);
+      read_captured(REG_LEARNS, learns_before);
+      send_from(refreshed, 14);
+      quiesce();
+      read_captured(REG_LEARNS, learns_after);
+      read_captured(REG_STATION_MOVES, after_refresh);
+      table_read(refreshed.index(), way);
+      note($sformatf("refresh after aging at index %03x way %0d: LEARNS %0d to %0d, STATION_MOVES %0d to %0d",
+                     refreshed.index(), way, learns_before, learns_after, moved, after_refresh));
+      if (learns_after != learns_before + 1 || after_refresh != moved)
+        fail($sformatf("refresh with equal data after aging counted %0d in LEARNS and %0d in STATION_MOVES, expected 1 and 0",
+                       learns_after - learns_before, after_refresh - moved));
       check_counters();
     endtask'''
