@@ -16,7 +16,8 @@ its budgets in *EoIB Gateway Forwarding Slice: Specification*.
 The block is signed off at release 1.2 (*Run record: closure round 4, long
 branches bounded*): setup +5.0 ps at SS, hold +0.7 ps at FF, no data pin over
 the slew limit. The open items are listed in section 10. Figures elsewhere in
-these notes that name an earlier run are that run's.
+these notes that name an earlier run are that run's. Section 11 gives what
+changes at register revision 0x01, the station-move ECO of release 1.3.
 
 2. Hand-Off Views
 =================
@@ -54,11 +55,10 @@ File                           Content
 ``eoib_slice_shift.sdc``       final database
 ============================== ================================================================
 
-The twelve views were written by ``make views`` in the clean checkout of
-closure round 3, from the final database that ``make signoff`` built there
-(*Run record: closure round 3, final ECO by flavour*). The read-back below
-ran on the views and database of closure round 2 (*Run record: closure round
-2, ECO on the routed block*), and was not run again on round 3's.
+The views of release 1.2 were written by ``make views`` in the clean
+checkout of closure round 4, from the final database that ``make signoff``
+built there, together with the hold models of section 2.2 (*Run record:
+closure round 4, long branches bounded*).
 
 2.2 Timing Models
 -----------------
@@ -102,8 +102,8 @@ fails if the hold model is more than 0.5 ps later or 5.0 ps earlier than
 the block at any output. ``make readback_bad`` shows that a hold model with
 one table 1 ps late fails.
 On release 1.2's views, ``make readback`` and ``make readback_bad`` passed
-(*Run record: closure round 4, long branches bounded*). The table below is
-from an earlier run.
+(*Run record: closure round 4, long branches bounded*). The figures of each
+output from that read-back were not kept.
 
 2.3 Constraints
 ---------------
@@ -317,11 +317,11 @@ Pin           Period         Use
                              10 ns in shift
 ============= ============== ============================================================
 
-If ``ref_clk`` stops, aging pauses and nothing else is affected. The clock
-insertion delay from the ``clk`` pin to the port registers, at SS and FF,
-and the skew among the port registers were measured by the whole sign-off
-run of the clean checkout of closure round 3 (*Run record: closure round 3,
-final ECO by flavour*), as given in the following table. The Liberty views
+If ``ref_clk`` stops, aging pauses and nothing else is affected. The mean
+clock insertion delay from each clock pin to its port registers is given in
+the following table for the layout of closure round 3. It was not measured
+again on release 1.2, whose layout departs from round 3's at the clock tree
+stage. The Liberty views
 include the insertion delay in their arcs.
 
 ============================ ========= ========= =========
@@ -331,9 +331,10 @@ Figure                       SS        TT        FF
 ``ref_clk`` mean arrival     62.4 ps   46.0 ps   37.1 ps
 ============================ ========= ========= =========
 
-The port registers of ``clk`` lie within 38.7 ps of each other at SS (30.6 ps
-at TT, 27.1 ps at FF), against the specification's 50 ps. The clock slew is
-44.4 ps at most at TT, against 60 ps.
+In the whole sign-off run of release 1.2 (*Run record: closure round 4,
+long branches bounded*), the port registers of ``clk`` lie within 39.6 ps of
+each other, against the specification's 50 ps, and the clock slew is
+45.6 ps at most, against 60 ps.
 
 4.2 Resets
 ----------
@@ -447,18 +448,21 @@ chip's grid from its bumps to the feed points adds to the block's, so the
 3% is shared between the two levels. The figures in the following table come
 from the whole sign-off runs of the first pass (*Run record: first pass from
 placement to GDS*), of closure round 1 (*Run record: closure round 1,
-review fixes and clock tree*) and of the clean checkout of closure round 2
-(*Run record: closure round 2, ECO on the routed block*), which is the
-released layout.
+review fixes and clock tree*), of the clean checkout of closure round 2
+(*Run record: closure round 2, ECO on the routed block*) and of the clean
+checkout of closure round 4 (*Run record: closure round 4, long branches
+bounded*), which is release 1.2.
 
-=============================== ================= ================= =================
-Figure                          First pass        Closure round 1   Closure round 2
-=============================== ================= ================= =================
-Block drop, worst rail          1.90% (13.3 mV)   2.00% (14.0 mV)   2.00% (14.0 mV)
-Left to the chip's grid         1.10% (7.7 mV)    1.00% (7.0 mV)    1.00% (7.0 mV)
-Power at the workload           127.4 mW          127.4 mW          127.4 mW
-Of it in the banks              102.9 mW          102.9 mW          102.9 mW
-=============================== ================= ================= =================
+=========================== =============== =============== =============== ===============
+Figure                      First pass      Round 1         Round 2         Round 4
+=========================== =============== =============== =============== ===============
+Block drop, worst rail      1.90% (13.3 mV) 2.00% (14.0 mV) 2.00% (14.0 mV) 2.06% (14.4 mV)
+Left to the chip's grid     1.10% (7.7 mV)  1.00% (7.0 mV)  1.00% (7.0 mV)  0.94% (6.6 mV)
+Power at the workload       127.4 mW        127.4 mW        127.4 mW        127.5 mW
+Of it in the banks          102.9 mW        102.9 mW        102.9 mW        102.9 mW
+=========================== =============== =============== =============== ===============
+
+The banks' share is the macros' stated power, the same in every run.
 
 The block's sign-off holds its own drop to 3%, so the chip must budget its
 grid from the measured figure and not from that limit.
@@ -526,3 +530,40 @@ The following are open at release:
   port budgets (section 2.3).
 - The banks have typical-only models and no layout (section 9). LVS is traced
   to the pins, since the kit has no LVS deck.
+
+11. Register Revision 0x01
+==========================
+
+Release 1.3 adds the station-move ECO, a gate patch on release 1.2's routed
+block that is signed off as the level ``eoib_slice_eco1``. The block then
+counts station moves in a new register, and ``ID`` gives register revision
+0x01 (*EoIB Gateway Forwarding Slice: Interface*, sections 4.2 and 5.2).
+What changes for the chip is given in the following table.
+
+============================ ============================== ====================================
+Item                         Revision 0x00 (release 1.2)    Revision 0x01 (release 1.3)
+============================ ============================== ====================================
+``ID`` (0x00)                0xE01B0600                     0xE01B0601
+Register 0x1D                Not listed, status 2           ``STATION_MOVES``, read and clear
+Ports, pins and pin order    Section 3                      Unchanged
+Outline                      Die 353.16 x 176.58 um         Unchanged
+``clk`` scan chains          Section 8                      34 flip-flops more in all
+Views                        Section 2.1                    Written again from the level's
+                                                            final database
+============================ ============================== ====================================
+
+Software tells the two levels apart by ``ID`` bits 7:0. No port is added or
+removed, and no pin changes its layer, shape or place. The level's sign-off
+holds its ports, pins, pin order and outline to those of release 1.2's final
+database. The chip's floorplan, its routing to the pins and its power
+connection therefore stay as they are.
+
+The patch adds cells and flip-flops on the register clock tree and routes
+their nets again, so every view is written again by ``make views`` from the
+level's final database, with the files and sessions of section 2.1, into
+``build/eoib_slice_eco1/views/``. The timing models are rebuilt for the
+level, and the chip must read them in place of release 1.2's. The new
+flip-flops join the ``clk`` chains two or three to a chain, so the test
+program must shift the level's chain lengths. The level's clock arrival and
+skew, port timing, power, IR drop and chain lengths will be given here from
+its whole sign-off run, which has not been made yet.
