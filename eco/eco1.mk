@@ -15,7 +15,7 @@ ECO1_TB         := $(patsubst %,$(ECO1_DIR)/%,$(sort $(wildcard tb/*)))
 # No fuzz, so every context line of a patch must match
 ECO1_PATCH      := patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=-
 
-.PHONY: eco1_rtl eco1_tb eco1_synth
+.PHONY: eco1_rtl eco1_tb eco1_synth eco1_reference eco1_reference_bad
 
 # =============================================================================
 # Patched copies
@@ -76,3 +76,38 @@ $(ECO1_SYNTH_DIR)/1_synth.v: $(ECO1_DIR)/stamps/synth
 	cp $(ECO1_SYNTH_DIR)/1_2_yosys.v $@
 
 eco1_synth: $(ECO1_SYNTH_DIR)/1_synth.v
+
+# =============================================================================
+# Equivalence reference
+# =============================================================================
+
+# The release's synthesis with the layout's gate patch spliced in at the taps
+# that the layout stage found, flops plain and without scan. The level's
+# layout descends from it, so equivalence against it stays decidable where
+# the resynthesis maps the untouched datapath afresh.
+ECO1_REFERENCE       := $(ECO1_SYNTH_DIR)/1_synth_reference.v
+ECO1_REFERENCE_TAPS  := $(ECO1_DIR)/eco1_taps.txt
+ECO1_REFERENCE_PATCH := $(ECO1_DIR)/patch/station_moves_patch.v
+ECO1_REFERENCE_BAD   := $(ECO1_DIR)/reference_bad
+ECO1_SPLICE           = REFERENCE_NETLIST=$(NETLIST) REFERENCE_PATCH=$(ECO1_REFERENCE_PATCH) \
+                        $(OPENROAD) -no_init -no_splash -exit eco/eco1_reference.tcl
+
+$(ECO1_DIR)/stamps/reference: $(NETLIST) $(ECO1_REFERENCE_TAPS) $(ECO1_REFERENCE_PATCH) eco/eco1_reference.tcl \
+                              eco/patch_import.tcl flow/kit.tcl FORCE
+	$(call stamp,$(PLATFORM_DIR))
+
+$(ECO1_REFERENCE): $(ECO1_DIR)/stamps/reference
+	@mkdir -p $(@D) $(ECO1_DIR)/logs
+	REFERENCE_TAPS=$(ECO1_REFERENCE_TAPS) REFERENCE_OUTPUT=$@ $(ECO1_SPLICE) 2>&1 | tee $(ECO1_DIR)/logs/eco1_reference.log
+
+eco1_reference: $(ECO1_REFERENCE)
+
+# A rewired pin given on another net of the netlist must stop the splice
+eco1_reference_bad: $(NETLIST) $(ECO1_REFERENCE_TAPS) $(ECO1_REFERENCE_PATCH)
+	@mkdir -p $(ECO1_REFERENCE_BAD)
+	awk 'NR == FNR { if ($$1 == "found_n") other = $$2; next } \
+	     $$1 == "rewire" && !done { $$3 = other; done = 1 } { print }' \
+	    $(ECO1_REFERENCE_TAPS) $(ECO1_REFERENCE_TAPS) > $(ECO1_REFERENCE_BAD)/eco1_taps.txt
+	! REFERENCE_TAPS=$(ECO1_REFERENCE_BAD)/eco1_taps.txt REFERENCE_OUTPUT=$(ECO1_REFERENCE_BAD)/1_synth_reference.v \
+	    $(ECO1_SPLICE) > $(ECO1_REFERENCE_BAD)/splice.log 2>&1
+	grep -q "^Error: .*ECO1 reference: .* is on .*, not " $(ECO1_REFERENCE_BAD)/splice.log

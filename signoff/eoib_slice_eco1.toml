@@ -4,10 +4,13 @@
 include = ["signoff/eoib_slice_eco1.limits.toml", "signoff/eoib_slice.sources.toml"]
 design  = "eco/design_eco1.json"
 
-# The patched RTL, resynthesized, is the reference of equivalence. The layout
-# is the released one with the hand patch of flow/eco1.tcl.
+# The reference of equivalence is the release's synthesis with the layout's
+# gate patch at its taps (make eco1_reference). Against the resynthesis of
+# the patched RTL, 354 ICRC and alignment registers stayed undecided, also
+# at three times the time-out, because ABC maps that datapath afresh there.
+# The rtl check compares the layout with the patched RTL itself.
 [files]
-synth = "build/eoib_slice_eco1/synth/1_synth.v"
+synth = "build/eoib_slice_eco1/synth/1_synth_reference.v"
 odb   = "build/eoib_slice_eco1/final/eoib_slice.odb"
 gds   = "build/eoib_slice_eco1/final/eoib_slice.gds"
 
