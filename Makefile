@@ -24,7 +24,7 @@ BACKEND_THREADS ?= 8
 
 export NETLIST SDC DONT_USE NUM_THREADS PLATFORM_DIR BLOCK_DIR CLOCK_CELLS
 
-.PHONY: all synth floorplan place cts route finish eco eco_final views reports signoff check_floorplan \
+.PHONY: all synth floorplan place cts route finish eco eco_final views release_views reports signoff check_floorplan \
         check_floorplan_cases clean_layout scan_shift scan_shift_bad FORCE
 
 all: eco_final
@@ -232,7 +232,10 @@ $(VIEWS_DIR)/$(BLOCK)_%.sdc: $(VIEW_INPUTS)
 $(VIEWS_DIR)/$(BLOCK).lef: $(VIEW_INPUTS)
 	$(call view_session,abstract)
 
-views: $(VIEW_LIBS) $(EARLY_LIBS) $(VIEWS_DIR)/$(BLOCK)_func.sdc $(VIEWS_DIR)/$(BLOCK)_shift.sdc \
+# The release's views, then the station-move ECO level's (eco1_views)
+views: release_views eco1_views
+
+release_views: $(VIEW_LIBS) $(EARLY_LIBS) $(VIEWS_DIR)/$(BLOCK)_func.sdc $(VIEWS_DIR)/$(BLOCK)_shift.sdc \
        $(VIEWS_DIR)/$(BLOCK).lef
 	cd $(VIEWS_DIR) && ls -l $(VIEW_FILES)
 
@@ -241,13 +244,13 @@ views: $(VIEW_LIBS) $(EARLY_LIBS) $(VIEWS_DIR)/$(BLOCK)_func.sdc $(VIEWS_DIR)/$(
 READBACK_DIR := $(BLOCK_DIR)/readback
 
 .PHONY: readback readback_bad
-readback: views
+readback: release_views
 	@mkdir -p $(READBACK_DIR)
 	@status=0; python3 scripts/readback.py --final $(BLOCK_DIR)/final --views $(VIEWS_DIR) --work $(READBACK_DIR) \
 	    --threads $(VIEW_THREADS) > $(READBACK_DIR)/readback.log 2>&1 || status=$$?; \
 	cat $(READBACK_DIR)/readback.log; exit $$status
 
-readback_bad: views
+readback_bad: release_views
 	@mkdir -p $(READBACK_DIR)
 	! python3 scripts/readback.py --spoiled --corners fast --final $(BLOCK_DIR)/final --views $(VIEWS_DIR) \
 	    --work $(READBACK_DIR)/bad --threads $(VIEW_THREADS) > $(READBACK_DIR)/bad.log 2>&1
@@ -338,11 +341,14 @@ signoff_run: $(BLOCK_DIR)/6_final.odb
 
 # Each ECO stage rewrites final/ only when it ends; if one stops, the
 # sign-off run and the own checks judge the last layout written, and the
-# target fails.
+# target fails. The station-move ECO level follows the release, from its
+# final database.
 signoff: $(BLOCK_DIR)/6_final.odb
 	@status=0; $(MAKE) --no-print-directory eco_final || { echo "signoff: an ECO stage failed"; status=1; }; \
 	$(MAKE) --no-print-directory signoff_run || status=1; \
-	$(MAKE) --no-print-directory own || status=1; exit $$status
+	$(MAKE) --no-print-directory own || status=1; \
+	$(MAKE) --no-print-directory eco1_signoff || status=1; \
+	echo "signoff: $$([ $$status -eq 0 ] && echo both levels passed || echo a level failed)"; exit $$status
 
 # =============================================================================
 # Floorplan and scan check
@@ -379,6 +385,7 @@ scan_shift_bad: $(BLOCK_DIR)/3_place.odb
 
 include eco/eco1.mk
 include eco/eco1_layout.mk
+include eco/eco1_signoff.mk
 
 # =============================================================================
 # Continuous integration
