@@ -41,7 +41,6 @@ file mkdir $reports
 read_db $source_db
 source flow/approved.tcl
 source flow/site_gaps.tcl
-source flow/fillers.tcl
 source flow/supplies.tcl
 
 set block [ord::get_db_block]
@@ -116,6 +115,16 @@ proc is_buffer {inst} {
 # Net at the output of the logic cell behind a chain of buffers
 proc source_net {net} {
     while {[set driver [$net getFirstOutput]] ne "NULL" && [is_buffer [$driver getInst]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+# Net behind the buffers that layout added, which the synthesis netlist has
+# on the same pins. Synthesis names every logic cell _N_.
+proc synthesis_net {net} {
+    while {[set driver [$net getFirstOutput]] ne "NULL" && [is_buffer [$driver getInst]]
+            && ![regexp {^_\d+_$} [[$driver getInst] getName]]} {
         set net [[[$driver getInst] findITerm A] getNet]
     }
     return $net
@@ -625,6 +634,24 @@ for {set bit 0} {$bit < 32} {incr bit} {
     dict set inputs "value_next\[$bit\]" [pin_net [lindex $value_flops $bit] D]
 }
 
+# Taps by their names in the synthesis netlist. The new flops hang on the
+# register tree, whose root is the clk port's net.
+set tap_names [dict create clk [[[$block findBTerm clk] getNet] getName]]
+dict for {port net} $inputs {
+    if {$net ne ""} {
+        dict set tap_names $port [[source_net $net] getName]
+    }
+}
+
+# The route stage reads its guides from this database. Every net is routed
+# globally before the edits, once the taps are chosen on the release's
+# timing, and the incremental global route that ends after them routes
+# again each net whose pins were added, removed or moved.
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -congestion_report_file $reports/congestion_eco1.rpt
+global_route -start_incremental
+
 set tap_buffer_cell BUFx2_ASAP7_75t_R
 set patch [patch_import $patch_netlist $inputs $prefix 4 $tap_buffer_cell]
 set new_insts [dict get $patch instances]
@@ -638,12 +665,15 @@ dict for {port net} $inputs {
 }
 
 # Read leg ahead of the operand flops, new decode into the gate and status
+set rewires {}
 for {set bit 0} {$bit < 32} {incr bit} {
     set d [[lindex $value_flops $bit] findITerm D]
+    lappend rewires [list $d [synthesis_net [$d getNet]] "value_d\[$bit\]"]
     $d disconnect
     $d connect [dict get $outputs "value_d\[$bit\]"]
 }
 foreach iterm $decode_loads {
+    lappend rewires [list $iterm [synthesis_net [$iterm getNet]] known_opcode_next]
     mark_changed [$iterm getNet]
     $iterm disconnect
     $iterm connect [dict get $outputs known_opcode_next]
@@ -1001,6 +1031,7 @@ proc nearest_enable {point} {
 set scan_buffer_cell BUFx2_ASAP7_75t_R
 set scan_buffers {}
 set scan_report {}
+set scan_taps {}
 foreach flop $new_flops {
     set chain [dict get $assigned [$flop getName]]
     set members [dict get $chains $chain members]
@@ -1018,6 +1049,7 @@ foreach flop $new_flops {
     # functional output, a buffer by the successor drives the detour.
     set si [$after findITerm SI]
     set scan_net [$si getNet]
+    set chain_net [$scan_net getName]
     set other_loads 0
     foreach iterm [$scan_net getITerms] {
         if {[$iterm isInputSignal] && $iterm ne $si} {
@@ -1055,6 +1087,7 @@ foreach flop $new_flops {
     dict set chains $chain length [expr {[llength $members] + 1}]
     lappend scan_report [list [$flop getName] $chain $index $flop_bin $arrival [$before getName] [$after getName] \
         [expr {double($detour) / $dbu}] $leaf $early]
+    lappend scan_taps [list [$flop getName] $chain $chain_net [$enable getName] [$after getName]]
 }
 set new_insts [concat $new_insts $scan_buffers]
 
@@ -1116,8 +1149,6 @@ proc known_cells {} {
     return $known
 }
 
-source $platform_dir/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 
 set known [known_cells]
@@ -1351,12 +1382,27 @@ worst_endpoints slow max 30 $reports/eco1_worst_setup.rpt
 worst_endpoints fast min 30 $reports/eco1_worst_hold.rpt
 
 # =============================================================================
-# Fill, supplies and wires
+# Guides, supplies and wires
 # =============================================================================
 
-filler_placement $filler_cells
+# Fill goes back in the route stage after the new wires are in, since the
+# decap cells carry M1 obstructions beside the new cells' pins.
+global_route -end_incremental -congestion_report_file $reports/congestion_eco1_incremental.rpt
 connect_supplies
 check_placement -verbose
+
+# Every changed net with two or more pins needs guides
+set unguided {}
+foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+            && [llength [$net getGuides]] == 0} {
+        lappend unguided $name
+    }
+}
+if {[llength $unguided] > 0} {
+    error "ECO1: [llength $unguided] changed nets have no guides, among them [lrange [lsort $unguided] 0 4]"
+}
 
 # Every changed net loses its wires, for the route of the changed nets
 set destroyed 0
@@ -1378,6 +1424,32 @@ puts "ECO1: [dict size $changed] changed nets, $destroyed of them lost their wir
 
 write_db $eco_dir/eco1.odb
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $eco_dir/eco1.v
+
+# Taps and rewired pins, for the equivalence reference
+proc plain {name} {
+    return [string map {\\ {}} $name]
+}
+set handle [open $eco_dir/eco1_taps.txt w]
+puts $handle "# Taps of the station-move patch, written by flow/eco1.tcl"
+puts $handle "# PORT NET                        input: its net in the synthesis netlist; output: its new net"
+puts $handle "# rewire INSTANCE/PIN OLD_NET PORT  a release pin moved from OLD_NET to a patch output"
+puts $handle "# scan FLOP CHAIN SI_NET SE_NET NEXT/SI"
+puts $handle "#                                 a new flop that shifts from SI_NET, which fed NEXT/SI, into NEXT/SI"
+dict for {port name} $tap_names {
+    puts $handle "$port [plain $name]"
+}
+dict for {port net} $outputs {
+    puts $handle "$port [plain [$net getName]]"
+}
+foreach rewire $rewires {
+    lassign $rewire iterm old port
+    puts $handle "rewire [plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] [plain [$old getName]] $port"
+}
+foreach item $scan_taps {
+    lassign $item flop chain chain_net enable after
+    puts $handle "scan [plain $flop] $chain [plain $chain_net] [plain $enable] [plain $after]/SI"
+}
+close $handle
 
 # =============================================================================
 # Figures
@@ -1409,12 +1481,6 @@ dict for {signature value} $fill_before {
         incr fill_removed
     }
 }
-set fill_added 0
-dict for {signature value} $fill_after {
-    if {![dict exists $fill_before $signature]} {
-        incr fill_added
-    }
-}
 
 set handle [open $reports/eco1.rpt w]
 puts $handle "# Station-move ECO, written by flow/eco1.tcl"
@@ -1428,7 +1494,6 @@ puts $handle [format "%-28s %d" "  hold buffers" [llength $hold_buffers]]
 puts $handle [format "%-28s %d" "Logic cells removed" $removed]
 puts $handle [format "%-28s %d" "Logic cells resized" $resized]
 puts $handle [format "%-28s %d" "Fill cells removed" $fill_removed]
-puts $handle [format "%-28s %d" "Fill cells added" $fill_added]
 puts $handle [format "%-28s %d" "Nets changed" [dict size $changed]]
 puts $handle [format "%-28s %d" "  of them new" [llength [lmap name [dict keys $changed] {expr {[dict exists $original_nets $name] ? [continue] : $name}}]]]
 puts $handle [format "%-28s %d" "Wires destroyed" $destroyed]
@@ -1460,7 +1525,7 @@ foreach inst $new_insts {
 }
 close $handle
 
-puts [format "ECO1: %d cells added, %d removed, %d resized; fill %d removed, %d added; %d nets changed" \
-    $added $removed $resized $fill_removed $fill_added [dict size $changed]]
+puts [format "ECO1: %d cells added, %d removed, %d resized; %d fill cells removed; %d nets changed" \
+    $added $removed $resized $fill_removed [dict size $changed]]
 puts [format "ECO1: setup %.1f ps and hold %.1f ps on the new paths, %.1f and %.1f ps in all (release %.1f and %.1f)" \
     $worst_setup $worst_hold $setup $hold $release_setup $release_hold]
