@@ -1404,7 +1404,9 @@ if {[llength $unguided] > 0} {
     error "ECO1: [llength $unguided] changed nets have no guides, among them [lrange [lsort $unguided] 0 4]"
 }
 
-# Every changed net loses its wires, for the route of the changed nets
+# Every changed net loses its wires, for the route of the changed nets. The
+# incremental global route has already dropped the wires of those it routed,
+# so the count here is of the rest.
 set destroyed 0
 set handle [open $eco_dir/eco1_changed_nets.txt w]
 puts $handle "# Nets whose pins changed in the station-move ECO, written by flow/eco1.tcl"

@@ -199,7 +199,12 @@ foreach net [$block getNets] {
 if {[llength $unguided] > 0} {
     error "ECO1 route: [llength $unguided] nets to route have no guides, among them [lrange [lsort $unguided] 0 4]"
 }
-set others [expr {[llength $to_route] - [llength $changed] - [llength $cleared]}]
+set others 0
+foreach name $to_route {
+    if {[lsearch -exact $changed $name] < 0 && [lsearch -exact $cleared $name] < 0} {
+        incr others
+    }
+}
 puts [format "ECO1 route: attempt %d, %d nets to route (%d changed, %d cleared for pin access, %d others), %d nets keep their wires" \
     $attempt [llength $to_route] [llength $changed] [llength $cleared] $others [dict size $signatures]]
 

@@ -24,6 +24,21 @@ except = ["u_mgmt.station_moves*", "u_table_engine.event_station_moves*", "FILLE
 reason = "The 34 registers of the counter and its event are new sinks of the register clock tree. Fill and decap cells are removed where the patch's cells are placed, and placed again round them."
 
 # ============================================================================
+# Goals of the ECO
+# ============================================================================
+# Cells: the patch's 215 cells, and at most half as many again for tap, scan,
+# repair and hold buffers (82 in the trial on the finish database).
+[[goal]]
+figure = "cells_added"
+max    = 322
+
+# Nets: the 411 nets whose pins the patch changes, and as many again for
+# neighbours whose wires the router moves while it routes them.
+[[goal]]
+figure = "nets_rerouted"
+max    = 822
+
+# ============================================================================
 # Modes
 # ============================================================================
 [[mode]]
