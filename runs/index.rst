@@ -342,3 +342,39 @@ where both were run. A blank cell was not measured in that run.
      - 0
      - 62,361 (die)
      - ``2026-12-23-closure-4.rst``
+   * - Release rebuild from an empty ``build/`` at ``43186ca``, stopped as the ECO stage began
+     - Finish
+     - -49.7 (finish SPEF)
+     - 
+     - -2.6
+     - 
+     - 0 (router)
+     - 62,361 (die)
+     - ``2026-12-24-eco1-trial.rst``
+   * - Station-move ECO trial on the rebuild's finish database: layout stage
+     - ECO layout
+     - -49.7 (estimates; new paths +21.7)
+     - 
+     - -2.6 (new paths +5.1)
+     - 
+     - 
+     - 
+     - ``2026-12-24-eco1-trial.rst``
+   * - Station-move ECO trial: route of the changed nets, every net guided (four threads)
+     - Route (stopped)
+     - 
+     - 
+     - 
+     - 
+     - 1,894 (first pass, 60%)
+     - 
+     - ``2026-12-24-eco1-trial.rst``
+   * - Station-move ECO trial: route of the changed nets, kept nets without guides (eight threads)
+     - Route (stopped)
+     - 
+     - 
+     - 
+     - 
+     - 3,627 (first pass)
+     - 
+     - ``2026-12-24-eco1-trial.rst``

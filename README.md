@@ -54,9 +54,14 @@ The project needs the installed `signoff` command, which is its sign-off: `signo
 | `make cts`, `make route`, `make finish` | Clock tree with two-corner repair, global and detailed route, then fill, final database, netlist, DEF, GDS and SPEF under `build/eoib_slice/final/` |
 | `make eco` | The scripted ECO on the routed database: port buffers, the clock pin over the slew bound moved to a nearer leaf, repair on the extracted parasitics with 12 ps of setup and 3 ps of hold margin and slew to 80% of its limit, every wire routed again from the guides, fill, and the final files written again |
 | `make eco_final` | The final ECO on the ECO's routed database and its own extraction: drivers of pins over 300 ps of slew and data cells on setup paths under 5 ps take their SLVT twins, which keeps every wire, while hold stays at its floor; a pin still over 315 ps gets a buffer for its far loads and the block is routed again; the final files are written again |
-| `make views` | Hand-off views from the final database: GDS, LEF, Liberty at SS, TT and FF, SPEF, netlists with and without the physical-only cells, and resolved SDC by mode, one OpenROAD session each |
+| `make views` | Hand-off views from the final database: GDS, LEF, Liberty at SS, TT and FF, SPEF, netlists with and without the physical-only cells, and resolved SDC by mode, one OpenROAD session each; the release's (`make release_views`) and then the station-move ECO level's (`make eco1_views`) |
 | `make reports` | The approved-cell check of every netlist that the build writes and the Vt mix at sign-off, into `build/eoib_slice/reports/cells_vt.rpt`; a netlist with three barred cells must fail |
-| `make signoff` | Rebuilds to GDS, runs both ECO stages, the whole sign-off (its figures recorded in `runs/signoff.csv`) and then the own checks (`make own`, the cell report among them); fails on a failed ECO stage, a FAIL verdict or a missed own check |
+| `make signoff` | Rebuilds to GDS, runs both ECO stages, the whole sign-off (its figures recorded in `runs/signoff.csv`) and then the own checks (`make own`, the cell report among them); then the same for the station-move ECO level (`make eco1_signoff`). Fails on a failed ECO stage, a FAIL verdict or a missed own check at either level |
+| `make eco1_rtl eco1_tb` | The patched copies of the RTL and testbench of the station-move ECO, from `eco/eoib_slice_eco1.rtl.patch` and `eco/eoib_slice_eco1.tb.patch`, in `build/eoib_slice_eco1/` |
+| `make eco1_layout` | The gate patch (`eco/station_moves_patch.v`) imported into a copy of the release's final database by `flow/eco1.tcl`: taps found and checked by function, new flops into the chains, repair and hold buffers on placement estimates |
+| `make eco1_route`, `make eco1_final` | Detailed route of the nets that the patch changed, every other wire kept (`flow/eco1_route.tcl`, up to three attempts for pins without access), then the release's extraction and final ECO on the level's folder, which write `build/eoib_slice_eco1/final/` |
+| `make eco1_reference` | The level's equivalence reference: the release's synthesis with the gate patch spliced in at the layout's taps (`eco/eco1_reference.tcl`) |
+| `make eco1_signoff` | The level's stages, its sign-off run (`signoff/eoib_slice_eco1.toml`) and its own checks |
 
 A stage is redone when the content of its inputs changes. `build/` may be a link to a cache folder.
 
@@ -79,6 +84,23 @@ The fab's list is derived at build time by `scripts/approved_cells.py` from the 
 ## Hand-off
 
 `make views`, run in the clean checkout of closure round 3 after its `make signoff`, wrote all twelve views from its final database in 1 min 26 s (integration notes, section 2). The read-back at a trivial top was not run again on these views; the one recorded ran on round 2's views (`runs/2026-12-23-closure-2.rst`, section 6), whose layout differs from round 3's by the ECO's repairs and the final ECO's five swaps.
+
+## Release 1.3 (not cut)
+
+Release 1.3 adds the station-move ECO: register `STATION_MOVES` at 0x1D and register revision 0x01 (`ID` reads 0xE01B0601), made as a gate patch on release 1.2's routed database and signed off as the level `eoib_slice_eco1` (`signoff/eoib_slice_eco1.toml`, with the block's locked limits, a `[frozen]` table against the release's final database and goals on cells added and nets rerouted). No commit is named as release 1.3 yet, and neither level has a verdict from a run of this release: **the ECO level is not signed off**.
+
+What stands:
+
+- The RTL and testbench change is a patch in `eco/` applied to copies. The patched bench passes 16 of 16 runs (`ci_eco1_function` in CI), and the release bench keeps its own 16, with the clear window of the interface specification, section 5.2, on both.
+- The counting cases that can be misread are settled in the interface specification, section 4.2, and tested (design review, rows E1 to E9).
+- The level's equivalence reference is the release's synthesis with the gate patch spliced in at the layout's taps (`make eco1_reference`). Against the resynthesis of the patched RTL, 354 ICRC and alignment registers stayed undecided, also at three times the time-out; against the reference, the patch as placed on the release's placed and tree databases was proved (`runs/2026-12-24-eco1-trial.rst`, section 4). The rtl check compares the layout with the patched RTL itself.
+- `make signoff` signs off both levels in turn, and `make views` writes both levels' views.
+
+What is open:
+
+- The release's final database was not rebuilt in the run of `runs/2026-12-24-eco1-trial.rst`: the rebuild from an empty `build/` at `43186ca` reached the finish stage and was stopped as its ECO stage began, since that stage's full reroute would have run past the time available.
+- The ECO's stages ran only as a trial on that finish database, ahead of the release's ECO, whose timing differs from release 1.2's. The layout stage passed there (297 cells added, 411 nets changed, `clk` chains 783 to 784 flops). The route of the changed nets was stopped in both forms tried: its first pass visits the whole die, about 30 GB and 30 minutes at eight threads, and left 3,627 violations for later passes.
+- No sign-off run of the level has been made, so its frozen figures, timing, views and own checks are not known, and the goals on cells added and nets rerouted are unproven.
 
 ## Release 1.2
 
