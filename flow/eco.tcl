@@ -311,8 +311,15 @@ set slew_margin 20
 set max_branch_um 90
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -max_wire_length $max_branch_um
+# Setup repair moves neither pins nor buffers away. On the finish database
+# rebuilt at 43186ca, repair_timing stopped after 57 iterations with
+# GRT-0703 (no segment of the global route reaches the pin position) once
+# it had removed one buffer and swapped one pin: the incremental global
+# route then held a net whose route missed a moved pin. Sizing and new
+# buffers leave every kept pin where it was.
 if {$setup_slack < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
+    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap \
+        -skip_buffer_removal -verbose
 }
 if {$hold_slack < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -verbose

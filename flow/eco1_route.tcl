@@ -3,17 +3,36 @@
 # -----------------------------------------------------------------------------
 
 # flow/eco1.tcl leaves the changed nets without wires and every net with
-# guides. Each attempt reads that database in a session of its own and
-# routes it with every other wire kept. The router can stop about ten
-# minutes in with DRT-1231 on a pin of a net that the ECO did not touch:
-# the next attempt then destroys that net's wires as well, from the
-# unrouted database, since a retry in the same session starts from the
-# aborted pass's violations. Without ECO1_ROUTE_ATTEMPT this script runs the
-# attempts; with it, it is one attempt.
+# guides. Routed in the ECO database itself, the router took each kept net
+# into its passes: a whole-die first pass of 30 minutes with 3,627
+# violations, and neighbours' wires open to change. So the route runs in a
+# scratch database in which the kept nets are special wiring, which the
+# router treats as fixed shapes and never routes:
+#   export  the ECO database as DEF, with its global route guides;
+#   route   a scratch session reads the DEF (a database read from .odb is
+#           not used for this), rebuilds each kept net's wires as special
+#           wires of the same shapes, reads the guides of the nets to route,
+#           routes, and writes their wires as a list of wire codes;
+#   import  the ECO database takes those wires, net by net, with every other
+#           wire as it was; then fill and supplies, and 7_eco.odb.
+# A held net can leave the router no way past it (a short at a new cell's
+# pin that it cannot move). When violations remain, the kept nets that they
+# name are released: the next route attempt leaves them regular nets with
+# their wires and guides, which the router may move, and the import takes
+# their new wires too. At most three route attempts. Without
+# ECO1_ROUTE_STEP this script runs the steps, each in a session of its own;
+# with it, it is one step.
 
-set eco_dir      $::env(ECO1_BLOCK_DIR)
-set reports      $eco_dir/reports
-set pins_file    $eco_dir/route/access_pins.txt
+set eco_dir   $::env(ECO1_BLOCK_DIR)
+set reports   $eco_dir/reports
+set route_dir $eco_dir/route
+set held_def  $route_dir/eco1_held.def
+set all_guide $route_dir/eco1_all.guide
+set new_guide $route_dir/eco1_changed.guide
+set wire_file $route_dir/eco1_changed_wires.txt
+set step_file $route_dir/eco1_route_steps.txt
+set free_file $route_dir/eco1_released.txt
+set next_file $route_dir/eco1_released_next.txt
 set max_attempts 3
 
 proc memory_peak {} {
@@ -46,80 +65,478 @@ proc read_names {file} {
     return $names
 }
 
-# =============================================================================
-# Attempts
-# =============================================================================
+# A net with fewer than two pins has nothing to route
+proc routable {net} {
+    return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1}]
+}
 
-if {![info exists ::env(ECO1_ROUTE_ATTEMPT)]} {
-    file mkdir [file dirname $pins_file] $reports
-    file delete -force $eco_dir/7_eco.odb
-    set pins {}
-    set summary {}
-    for {set attempt 1} {$attempt <= $max_attempts} {incr attempt} {
-        set handle [open $pins_file w]
-        puts $handle "# Pins without access point in earlier attempts, written by flow/eco1_route.tcl"
-        puts $handle [join $pins \n]
-        close $handle
-
-        puts "ECO1 route: attempt $attempt of $max_attempts, [llength $pins] pins named by DRT-1231 so far"
-        flush stdout
-        set start [clock seconds]
-        set ::env(ECO1_ROUTE_ATTEMPT) $attempt
-        set pipe [open |[list [info nameofexecutable] -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
-            [info script] 2>@1] r]
-        set found {}
-        while {[gets $pipe line] >= 0} {
-            puts $line
-            if {[regexp {DRT-1231\]\s+Pin (\S+) does not have access point} $line -> pin]} {
-                lappend found $pin
-            }
+# The changed nets that have something to route
+proc to_route {block names} {
+    set nets {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [routable $net]} {
+            lappend nets $name
         }
-        flush stdout
-        set failed [catch {close $pipe} message options]
-        set minutes [expr {([clock seconds] - $start) / 60.0}]
-        if {!$failed} {
-            lappend summary [format "%d  routed      %6.1f min" $attempt $minutes]
+    }
+    return $nets
+}
+
+proc log_step {text} {
+    global step_file
+    set handle [open $step_file a]
+    puts $handle $text
+    close $handle
+}
+
+# =============================================================================
+# Driver
+# =============================================================================
+
+proc run_step {step} {
+    puts "ECO1 route: step $step"
+    flush stdout
+    set start [clock seconds]
+    set ::env(ECO1_ROUTE_STEP) $step
+    set pipe [open |[list [info nameofexecutable] -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
+        [info script] 2>@1] r]
+    while {[gets $pipe line] >= 0} {
+        puts $line
+    }
+    flush stdout
+    set failed [catch {close $pipe} message options]
+    set minutes [expr {([clock seconds] - $start) / 60.0}]
+    unset ::env(ECO1_ROUTE_STEP)
+    if {$failed} {
+        puts [format "ECO1 route: step %s failed after %.1f min: %s" $step $minutes $message]
+        return 0
+    }
+    puts [format "ECO1 route: step %s done in %.1f min" $step $minutes]
+    return 1
+}
+
+if {![info exists ::env(ECO1_ROUTE_STEP)]} {
+    file mkdir $route_dir $reports
+    file delete -force $eco_dir/7_eco.odb $wire_file $held_def $all_guide $new_guide $step_file \
+        $free_file $next_file $reports/eco1_route.rpt
+    if {![run_step export]} {
+        error "ECO1 route: export failed"
+    }
+    set released {}
+    for {set attempt 1} {$attempt <= $max_attempts} {incr attempt} {
+        set handle [open $free_file w]
+        puts $handle "# Kept nets released to the router, written by flow/eco1_route.tcl"
+        puts $handle [join $released \n]
+        close $handle
+        file delete -force $next_file
+        set ::env(ECO1_ROUTE_ATTEMPT) $attempt
+        if {[run_step route]} {
             break
         }
-        set code [dict get $options -errorcode]
-        if {[lindex $code 0] eq "CHILDKILLED"} {
-            error "ECO1 route: attempt $attempt was killed by [lindex $code 2] after [format %.1f $minutes] min"
+        if {![file exists $next_file]} {
+            error "ECO1 route: route attempt $attempt failed, not on violations that name kept nets"
         }
-        set new {}
-        foreach pin [lsort -unique $found] {
-            if {$pin ni $pins} {
-                lappend new $pin
-            }
+        set new [read_names $next_file]
+        puts "ECO1 route: attempt $attempt left violations; [llength $new] kept nets released for the next: [join $new {, }]"
+        lappend released {*}$new
+        if {$attempt == $max_attempts} {
+            error "ECO1 route: violations remain after $max_attempts route attempts"
         }
-        if {[llength $new] == 0} {
-            error "ECO1 route: attempt $attempt failed after [format %.1f $minutes] min, not on DRT-1231"
-        }
-        lappend summary [format "%d  DRT-1231    %6.1f min  %s" $attempt $minutes [join $new " "]]
-        lappend pins {*}$new
-        puts [format "ECO1 route: attempt %d stopped on DRT-1231 after %.1f min at %s" $attempt $minutes [join $new ", "]]
     }
-    unset ::env(ECO1_ROUTE_ATTEMPT)
+    if {![run_step import]} {
+        error "ECO1 route: import failed"
+    }
     if {![file exists $eco_dir/7_eco.odb]} {
-        error "ECO1 route: DRT-1231 in each of $max_attempts attempts, on [join $pins {, }]"
+        error "ECO1 route: the import step wrote no 7_eco.odb"
     }
-
+    set handle [open $step_file]
+    set steps [read $handle]
+    close $handle
     set handle [open $reports/eco1_route.rpt a]
     puts $handle ""
-    puts $handle "Attempts"
-    foreach line $summary {
-        puts $handle "  $line"
-    }
+    puts $handle "Steps"
+    puts -nonewline $handle $steps
     close $handle
-    puts "ECO1 route: [llength $summary] attempts\n  [join $summary "\n  "]"
+    exit
+}
+
+set step  $::env(ECO1_ROUTE_STEP)
+set start [clock seconds]
+
+# =============================================================================
+# Export: DEF and guides of the ECO database
+# =============================================================================
+
+if {$step eq "export"} {
+    read_db $eco_dir/eco1.odb
+    set block [ord::get_db_block]
+    foreach name [read_names $eco_dir/eco1_changed_nets.txt] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            error "ECO1 route: changed net $name is not a signal net of the database"
+        }
+        if {[$net getWire] ne "NULL"} {
+            error "ECO1 route: changed net $name still has wires"
+        }
+        if {[routable $net] && [llength [$net getGuides]] == 0} {
+            error "ECO1 route: changed net $name has no guides"
+        }
+    }
+    write_def $held_def
+    write_guides $all_guide
+    log_step [format "  export  %6.1f min  %5.2f GB" [expr {([clock seconds] - $start) / 60.0}] [memory_peak]]
     exit
 }
 
 # =============================================================================
-# One attempt: database and nets to route
+# Route: kept nets as special wiring, changed nets routed
 # =============================================================================
 
-set attempt $::env(ECO1_ROUTE_ATTEMPT)
-set start [clock seconds]
+# The changed nets' guides, out of the guide file of every net
+proc changed_guides {from to changed} {
+    set keep [dict create]
+    foreach name $changed {
+        dict set keep $name 1
+    }
+    set in [open $from]
+    set out [open $to w]
+    set count 0
+    set name ""
+    set copy 0
+    while {[gets $in line] >= 0} {
+        if {$name eq ""} {
+            set name $line
+            set copy [dict exists $keep $name]
+            if {$copy} {
+                puts $out $line
+                incr count
+            }
+        } else {
+            if {$copy} {
+                puts $out $line
+            }
+            if {$line eq ")"} {
+                set name ""
+            }
+        }
+    }
+    close $in
+    close $out
+    return $count
+}
+
+# A path segment as the database draws it: the width of the layer (or of
+# the net's rule) across, and each end extended by its own extension or by
+# half the width.
+proc segment_box {x1 y1 e1 x2 y2 e2 width} {
+    set half [expr {$width / 2}]
+    if {$e1 < 0} { set e1 $half }
+    if {$e2 < 0} { set e2 $half }
+    if {$x1 == $x2} {
+        if {$y1 > $y2} {
+            lassign [list $y2 $e2 $y1 $e1] y1 e1 y2 e2
+        }
+        return [list [expr {$x1 - $half}] [expr {$y1 - $e1}] [expr {$x1 + $half}] [expr {$y2 + $e2}]]
+    }
+    if {$y1 == $y2} {
+        if {$x1 > $x2} {
+            lassign [list $x2 $e2 $x1 $e1] x1 e1 x2 e2
+        }
+        return [list [expr {$x1 - $e1}] [expr {$y1 - $half}] [expr {$x2 + $e2}] [expr {$y1 + $half}]]
+    }
+    error "ECO1 route: segment ($x1 $y1) to ($x2 $y2) is not on a track direction"
+}
+
+# A path has its layer's width, or its non-default rule's width on that
+# layer (the rule code gives the rule of the path's first layer; past a via
+# the rule's entry for the new layer stands).
+proc path_width {layer rule} {
+    if {$rule ne "NULL"} {
+        set layer_rule [[$rule getNonDefaultRule] getLayerRule $layer]
+        if {$layer_rule ne "NULL"} {
+            return [$layer_rule getWidth]
+        }
+    }
+    return [$layer getWidth]
+}
+
+# The kept net's wires become special wires of the same shapes. The
+# decoder cannot hand patches over in Tcl, so a patch's corners come from
+# the wire's own codes (a patch code, then three operands).
+proc hold_net {net} {
+    set wire [$net getWire]
+    set patches {}
+    set length [$wire length]
+    for {set i 0} {$i < $length} {incr i} {
+        if {([$wire getOpcode $i] & 31) == 14} {
+            lappend patches [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
+                [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
+        }
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer NULL
+    set rule NULL
+    set have 0
+    set virtual 0
+    set patch 0
+    set shapes 0
+    set points [dict create]
+    while {1} {
+        set op [$decoder next]
+        switch -- $op {
+            0 {
+                set layer [$decoder getLayer]
+                set rule NULL
+                set have 0
+                set virtual 0
+            }
+            1 - 2 - 3 {
+                set layer [$decoder getLayer]
+                set rule NULL
+                set value [$decoder getJunctionValue]
+                if {![dict exists $points $value]} {
+                    error "ECO1 route: [$net getName] branches from an unknown point $value"
+                }
+                lassign [dict get $points $value] px py
+                set pe -1
+                set have 1
+                set virtual [expr {$op == 3}]
+            }
+            4 - 5 {
+                if {$op == 4} {
+                    lassign [$decoder getPoint] x y
+                    set e -1
+                } else {
+                    lassign [$decoder getPoint_ext] x y e
+                }
+                dict set points [$decoder getJunctionId] [list $x $y]
+                if {$have && !$virtual} {
+                    lassign [segment_box $px $py $pe $x $y $e [path_width $layer $rule]] x1 y1 x2 y2
+                    odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+                    incr shapes
+                }
+                lassign [list $x $y $e 1 0] px py pe have virtual
+            }
+            6 - 7 {
+                if {!$have} {
+                    error "ECO1 route: [$net getName] has a via without a point"
+                }
+                if {$op == 6} {
+                    odb::dbSBox_create $swire [$decoder getVia] $px $py NONE
+                } else {
+                    odb::dbSBox_create $swire [$decoder getTechVia] $px $py NONE
+                }
+                incr shapes
+                dict set points [$decoder getJunctionId] [list $px $py]
+                set layer [$decoder getLayer]
+                set pe -1
+            }
+            8 {
+                lassign [lindex $patches $patch] dx1 dy1 dx2 dy2
+                incr patch
+                odb::dbSBox_create $swire $layer [expr {$px + $dx1}] [expr {$py + $dy1}] \
+                    [expr {$px + $dx2}] [expr {$py + $dy2}] NONE
+                incr shapes
+            }
+            9 - 10 {}
+            11 {
+                set rule [$decoder getRule]
+            }
+            12 {
+                break
+            }
+            default {
+                error "ECO1 route: [$net getName] has wire code $op, which this script does not read"
+            }
+        }
+    }
+    if {$patch != [llength $patches]} {
+        error "ECO1 route: [$net getName] has [llength $patches] patches and the decoder gave $patch"
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    return $shapes
+}
+
+# The changed net's wire codes, one per line, for the import step
+proc dump_wire {handle net} {
+    set wire [$net getWire]
+    set patches {}
+    for {set i 0} {$i < [$wire length]} {incr i} {
+        if {([$wire getOpcode $i] & 31) == 14} {
+            lappend patches [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
+                [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
+        }
+    }
+    puts $handle [list net [$net getName]]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set patch 0
+    set vias {}
+    while {1} {
+        set op [$decoder next]
+        switch -- $op {
+            0 { puts $handle [list path [[$decoder getLayer] getName] [$decoder getWireType]] }
+            1 { puts $handle [list junction [$decoder getJunctionValue] [$decoder getWireType]] }
+            4 { puts $handle [list point [$decoder getJunctionId] {*}[$decoder getPoint]] }
+            5 { puts $handle [list point_ext [$decoder getJunctionId] {*}[$decoder getPoint_ext]] }
+            6 {
+                set via [$decoder getVia]
+                puts $handle [list via [$decoder getJunctionId] [$via getName]]
+                lappend vias $via
+            }
+            7 { puts $handle [list tech_via [$decoder getJunctionId] [[$decoder getTechVia] getName]] }
+            8 {
+                puts $handle [list rect {*}[lindex $patches $patch]]
+                incr patch
+            }
+            9 - 10 {}
+            11 { error "ECO1 route: routed net [$net getName] has a non-default rule" }
+            12 { break }
+            default {
+                error "ECO1 route: routed net [$net getName] has wire code $op, which this script does not write"
+            }
+        }
+    }
+    puts $handle end
+    return $vias
+}
+
+if {$step eq "route"} {
+    source flow/kit.tcl
+    read_def $held_def
+    set block [ord::get_db_block]
+    set names [read_names $eco_dir/eco1_changed_nets.txt]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] ne "NULL"} {
+            error "ECO1 route: changed net $name is not an unrouted signal net of the DEF"
+        }
+    }
+    set changed [to_route $block $names]
+    set released [read_names $free_file]
+    set free [dict create]
+    foreach name $released {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+            error "ECO1 route: released net $name is not a routed signal net of the DEF"
+        }
+        dict set free $name 1
+    }
+    set attempt $::env(ECO1_ROUTE_ATTEMPT)
+
+    set held 0
+    set shapes 0
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            if {[dict exists $free [$net getName]]} {
+                continue
+            }
+            incr shapes [hold_net $net]
+            incr held
+        } elseif {[routable $net] && [lsearch -exact $changed [$net getName]] < 0} {
+            lappend unrouted [$net getName]
+        }
+    }
+    if {[llength $unrouted] > 0} {
+        error "ECO1 route: [llength $unrouted] unrouted nets are not among the changed ones: [lrange $unrouted 0 4]"
+    }
+    puts [format "ECO1 route: attempt %d, %d kept nets held as special wiring (%d shapes), %d released, %d changed nets to route (%d with one pin)" \
+        $attempt $held $shapes [llength $released] [llength $changed] [expr {[llength $names] - [llength $changed]}]]
+
+    set routed [concat $changed $released]
+    set guided [changed_guides $all_guide $new_guide $routed]
+    if {$guided != [llength $routed]} {
+        error "ECO1 route: guides for $guided of [llength $routed] nets to route"
+    }
+    read_guides $new_guide
+
+    # The release route's layers (flow/route.tcl), which DEF does not carry
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    # An attempt before the last stops at 25 passes: the trial's violations
+    # stood still from the 13th pass on (89), since a held net cannot move.
+    # ECO1_ROUTE_END_ITER sets that bound (a small one forces a release).
+    set passes {}
+    if {$attempt < $max_attempts} {
+        set end_iter 25
+        if {[info exists ::env(ECO1_ROUTE_END_ITER)]} {
+            set end_iter $::env(ECO1_ROUTE_END_ITER)
+        }
+        set passes [list -droute_end_iter $end_iter]
+    }
+    detailed_route {*}$passes \
+        -output_drc $reports/eco1_route_drc.rpt \
+        -output_maze $reports/eco1_route_maze.log \
+        -drc_report_iter_step 10 \
+        -verbose 1
+
+    set handle [open $reports/eco1_route_drc.rpt]
+    set report [read $handle]
+    close $handle
+    set violations [regexp -all -line {^\s*violation type} $report]
+    file copy -force $reports/eco1_route_drc.rpt $reports/eco1_route_drc_attempt$attempt.rpt
+    if {$violations > 0} {
+        # The kept nets that the violations name, for the next attempt
+        set names {}
+        foreach line [regexp -all -inline -line {^\s*srcs:.*$} $report] {
+            foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}
+                    && [lsearch -exact $changed $name] < 0 && ![dict exists $free $name]} {
+                    lappend names $name
+                }
+            }
+        }
+        set names [lsort -unique $names]
+        log_step [format "  route   %6.1f min  %5.2f GB  attempt %d: %d violations, %d kept nets named" \
+            [expr {([clock seconds] - $start) / 60.0}] [memory_peak] $attempt $violations [llength $names]]
+        if {[llength $names] > 0} {
+            set handle [open $next_file w]
+            puts $handle [join $names \n]
+            close $handle
+        }
+        error "ECO1 route: $violations violations after detailed route, see $reports/eco1_route_drc_attempt$attempt.rpt"
+    }
+
+    set handle [open $wire_file w]
+    puts $handle "# Wire codes of the changed nets from the scratch route, written by flow/eco1_route.tcl"
+    set vias [dict create]
+    foreach name $routed {
+        set net [$block findNet $name]
+        if {[$net getWire] eq "NULL"} {
+            error "ECO1 route: net $name has no wires after detailed route"
+        }
+        foreach via [dump_wire $handle $net] {
+            dict set vias [$via getName] $via
+        }
+    }
+    # Vias that the router made in the scratch block, by their shapes
+    dict for {name via} $vias {
+        set line [list via_def $name]
+        foreach box [$via getBoxes] {
+            lappend line [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        puts $handle $line
+    }
+    close $handle
+    log_step [format "  route   %6.1f min  %5.2f GB  attempt %d: %d kept nets held, %d released, %d changed nets routed, %d violations" \
+        [expr {([clock seconds] - $start) / 60.0}] [memory_peak] $attempt $held [llength $released] [llength $changed] $violations]
+    exit
+}
+
+# =============================================================================
+# Import: the routed wires into the ECO database
+# =============================================================================
+
+if {$step ne "import"} {
+    error "ECO1 route: unknown step $step"
+}
 
 source flow/kit.tcl
 read_db $eco_dir/eco1.odb
@@ -128,116 +545,131 @@ source flow/fillers.tcl
 source flow/supplies.tcl
 
 set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set changed [to_route $block [read_names $eco_dir/eco1_changed_nets.txt]]
+set released [read_names $free_file]
 
-set changed [read_names $eco_dir/eco1_changed_nets.txt]
-foreach name $changed {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} {
-        error "ECO1 route: changed net $name is not a signal net of the database"
-    }
-    if {[$net getWire] ne "NULL"} {
-        error "ECO1 route: changed net $name still has wires"
-    }
-}
-
-# A pin as the router names it, with or without the escapes of the
-# database's names
-proc pin_net {path} {
-    set block [ord::get_db_block]
-    if {![regexp {^(.+)/([^/]+)$} $path -> inst_name pin]} {
-        error "ECO1 route: $path is not INSTANCE/PIN"
-    }
-    if {$inst_name eq "PIN"} {
-        set bterm [$block findBTerm $pin]
-        if {$bterm ne "NULL"} {
-            return [$bterm getNet]
-        }
-    }
-    set plain [string map {\\ {}} $inst_name]
-    foreach name [list $inst_name $plain [string map {[ \\[ ] \\]} $plain]] {
-        set inst [$block findInst $name]
-        if {$inst ne "NULL" && [set iterm [$inst findITerm $pin]] ne "NULL" && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    error "ECO1 route: the router's pin $path is on no net of the database"
-}
-
-set cleared {}
-foreach path [read_names $pins_file] {
-    set net [pin_net $path]
-    if {[$net isSpecial]} {
-        error "ECO1 route: $path is on the special net [$net getName]"
-    }
-    if {[$net getWire] eq "NULL"} {
-        puts "ECO1 route: [$net getName], the net of $path, has no wires"
-        continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    lappend cleared [$net getName]
-    puts "ECO1 route: [$net getName] loses its wires, for $path"
-}
-
-# Every signal net without wires is routed, and needs guides
-set to_route {}
-set unguided {}
-set signatures {}
+set signatures [dict create]
 foreach net [$block getNets] {
-    if {[$net isSpecial]} {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set signatures [$net getName] [wire_signature [$net getWire]]
+    }
+}
+
+set handle [open $wire_file]
+set lines [split [read $handle] \n]
+close $handle
+
+# Vias of the scratch route: the ECO database's own if it has one of the
+# name and the same shapes, else a new one of those shapes
+set vias_made 0
+foreach line $lines {
+    if {[lindex $line 0] ne "via_def"} {
         continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        dict set signatures [$net getName] [wire_signature $wire]
-    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        lappend to_route [$net getName]
-        if {[llength [$net getGuides]] == 0} {
-            lappend unguided [$net getName]
+    set name  [lindex $line 1]
+    set boxes [lsort [lrange $line 2 end]]
+    set via [$block findVia $name]
+    if {$via eq "NULL"} {
+        set via [odb::dbVia_create $block $name]
+        foreach box $boxes {
+            lassign $box layer_name x1 y1 x2 y2
+            odb::dbBox_create $via [$tech findLayer $layer_name] $x1 $y1 $x2 $y2
+        }
+        incr vias_made
+    } else {
+        set own {}
+        foreach box [$via getBoxes] {
+            lappend own [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        if {[lsort $own] ne $boxes} {
+            error "ECO1 route: via $name of the scratch route differs from the database's"
         }
     }
 }
-if {[llength $unguided] > 0} {
-    error "ECO1 route: [llength $unguided] nets to route have no guides, among them [lrange [lsort $unguided] 0 4]"
+
+foreach name $released {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
 }
-set others 0
-foreach name $to_route {
-    if {[lsearch -exact $changed $name] < 0 && [lsearch -exact $cleared $name] < 0} {
-        incr others
+
+set routed {}
+set encoder ""
+foreach line $lines {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    set args [lrange $line 1 end]
+    switch -- [lindex $line 0] {
+        net {
+            set net [$block findNet [lindex $args 0]]
+            if {$net eq "NULL" || [$net getWire] ne "NULL" || [$net isSpecial]} {
+                error "ECO1 route: [lindex $args 0] is not an unrouted signal net of the ECO database"
+            }
+            set encoder [odb::dbWireEncoder]
+            $encoder begin [odb::dbWire_create $net]
+            set ids [dict create]
+            lappend routed [$net getName]
+        }
+        path {
+            lassign $args layer_name type
+            $encoder newPath [$tech findLayer $layer_name] $type
+        }
+        junction {
+            lassign $args value type
+            $encoder newPath [dict get $ids $value] $type
+        }
+        point {
+            lassign $args id x y
+            dict set ids $id [$encoder addPoint $x $y]
+        }
+        point_ext {
+            lassign $args id x y e
+            dict set ids $id [$encoder addPoint $x $y $e 0]
+        }
+        via {
+            lassign $args id name
+            dict set ids $id [$encoder addVia [$block findVia $name]]
+        }
+        tech_via {
+            lassign $args id name
+            dict set ids $id [$encoder addTechVia [$tech findVia $name]]
+        }
+        rect {
+            $encoder addRect {*}$args
+        }
+        end {
+            $encoder end
+            set encoder ""
+        }
+        via_def {}
+        default {
+            error "ECO1 route: unread line in $wire_file: $line"
+        }
     }
 }
-puts [format "ECO1 route: attempt %d, %d nets to route (%d changed, %d cleared for pin access, %d others), %d nets keep their wires" \
-    $attempt [llength $to_route] [llength $changed] [llength $cleared] $others [dict size $signatures]]
-
-# =============================================================================
-# Detailed route
-# =============================================================================
-
-if {[catch {
-    detailed_route \
-        -output_drc $reports/eco1_route_drc.rpt \
-        -output_maze $reports/eco1_route_maze.log \
-        -drc_report_iter_step 10 \
-        -verbose 1
-} message]} {
-    puts [format "ECO1 route: attempt %d stopped after %.1f min, peak %.2f GB: %s" \
-        $attempt [expr {([clock seconds] - $start) / 60.0}] [memory_peak] $message]
-    exit 1
+if {$encoder ne ""} {
+    error "ECO1 route: $wire_file ends inside a net"
+}
+foreach name $changed {
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+        error "ECO1 route: changed net $name got no wires from the scratch route"
+    }
+}
+if {[llength $routed] != [llength $changed] + [llength $released]} {
+    error "ECO1 route: [llength $routed] nets in $wire_file for [llength $changed] changed and [llength $released] released nets"
 }
 
-set handle [open $reports/eco1_route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $handle]]
-close $handle
-if {$violations > 0} {
-    puts "ECO1 route: $violations violations after detailed route, see $reports/eco1_route_drc.rpt"
-    exit 1
-}
-
-# Kept nets whose wires the router changed while it repaired its neighbours
+# Kept nets whose wires changed: released ones only
 set moved {}
 dict for {name signature} $signatures {
     set wire [[$block findNet $name] getWire]
     if {$wire eq "NULL" || [wire_signature $wire] != $signature} {
         lappend moved $name
+    }
+}
+foreach name $moved {
+    if {[lsearch -exact $released $name] < 0} {
+        error "ECO1 route: kept net $name changed in the import, and was not released"
     }
 }
 
@@ -265,21 +697,15 @@ write_db $eco_dir/7_eco.odb
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 set handle [open $reports/eco1_route.rpt w]
 puts $handle "# Route of the station-move ECO's changed nets, written by flow/eco1_route.tcl"
-puts $handle [format "%-32s %d" "Attempt" $attempt]
-puts $handle [format "%-32s %d" "Changed nets" [llength $changed]]
-puts $handle [format "%-32s %d" "Nets cleared for pin access" [llength $cleared]]
-puts $handle [format "%-32s %d" "Other nets routed" $others]
+puts $handle [format "%-32s %d" "Nets given wires" [llength $routed]]
+puts $handle [format "%-32s %d" "Kept nets" [dict size $signatures]]
+puts $handle [format "%-32s %d" "Kept nets released" [llength $released]]
 puts $handle [format "%-32s %d" "Kept nets with changed wires" [llength $moved]]
-puts $handle [format "%-32s %d" "Violations" $violations]
+puts $handle [format "%-32s %d" "Vias made by the route" $vias_made]
 puts $handle [format "%-32s %d" "Fill cells added" $fill_added]
-puts $handle [format "%-32s %.1f min" "Session time" $minutes]
-puts $handle [format "%-32s %.2f GB" "Session peak" [memory_peak]]
-foreach name $cleared {
-    puts $handle [format "%-32s %s" "Cleared net" $name]
-}
 foreach name $moved {
     puts $handle [format "%-32s %s" "Changed wires" $name]
 }
 close $handle
-puts [format "ECO1 route: attempt %d routed %d nets with no violations, %d kept nets changed, %d fill cells added, %.1f min, peak %.2f GB" \
-    $attempt [llength $to_route] [llength $moved] $fill_added $minutes [memory_peak]]
+log_step [format "  import  %6.1f min  %5.2f GB  %d nets took wires, %d kept nets changed, %d fill cells added" \
+    $minutes [memory_peak] [llength $routed] [llength $moved] $fill_added]
