@@ -365,10 +365,12 @@ patched bench reads ``STATION_MOVES`` before and after the case.
        the two ECOs of closure round 2 and 11.8 ps in round 3 (their run
        records), against the +5.0 ps that release 1.2 has at SS.
      - serious
-     - Only the nets that the patch changed lose their wires and are routed
-       again, and no repair follows the route except flavour swaps, which
-       keep every wire. The router can still move a neighbour's wires,
-       which the frozen check counts.
+     - Only the nets that the patch changed are routed, in a scratch
+       database in which every kept net is fixed special wiring, and no
+       repair follows the route except flavour swaps, which keep every
+       wire. A kept net moves only where a violation of the route names it
+       and a later attempt releases it; the route report lists each one,
+       and the frozen check counts them.
      - The run record of the level's route stage, and the ``nets_rerouted``
        goal of the level's frozen check
    * - E3

@@ -378,3 +378,57 @@ where both were run. A blank cell was not measured in that run.
      - 3,627 (first pass)
      - 
      - ``2026-12-24-eco1-trial.rst``
+   * - Release ECO from the rebuild's finish database, first try: setup repair stopped (GRT-0703)
+     - ECO (stopped)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-24-release-eco-rebuild.rst``
+   * - Release ECO, second try (setup repair without pin swaps and buffer removal): full reroute
+     - ECO
+     - -17.8
+     - 
+     - 3.7
+     - 
+     - 0 (router)
+     - 
+     - ``2026-12-24-release-eco-rebuild.rst``
+   * - Release final ECO and sign-off run (SIGNOFF PASS eoib_slice)
+     - Sign-off
+     - 5.1
+     - 0.0
+     - 3.7
+     - 
+     - 0 (router)
+     - 62,361 (die)
+     - ``2026-12-24-release-eco-rebuild.rst``
+   * - Station-move ECO route in a scratch database with kept nets held, on the trial database (killed, memory)
+     - Route (stopped)
+     - 
+     - 
+     - 
+     - 
+     - 89 (pass 13)
+     - 
+     - ``2026-12-24-release-eco-rebuild.rst``
+   * - Station-move ECO on the release database: layout stage
+     - ECO layout
+     - 5.1 (estimates; new paths +26.0)
+     - 
+     - 3.7 (new paths +6.2)
+     - 
+     - 
+     - 
+     - ``2026-12-24-release-eco-rebuild.rst``
+   * - Station-move ECO on the release database: route of the changed nets, first attempt
+     - Route (first attempt, pass 18, not ended)
+     - 
+     - 
+     - 
+     - 
+     - 163 (pass 18; 93 at pass 16)
+     - 
+     - ``2026-12-24-release-eco-rebuild.rst``

@@ -12,7 +12,7 @@ The RTL was frozen at commit `922e666`, with `WAYS` = 6 (18 macros, 3,072 entrie
 
 ## Targets and results
 
-The figures come from the whole sign-off run of `make signoff` in the clean checkout of closure round 3 at commit `53205a3` (`runs/2026-12-23-closure-3.rst`, figures in `runs/signoff.csv`) unless the last column names another run.
+The figures come from the whole sign-off run of `make signoff` in the clean checkout of closure round 3 at commit `53205a3` (`runs/2026-12-23-closure-3.rst`) unless the last column names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -98,13 +98,12 @@ What stands:
 
 What is open:
 
-- The release's final database was not rebuilt in the run of `runs/2026-12-24-eco1-trial.rst`: the rebuild from an empty `build/` at `43186ca` reached the finish stage and was stopped as its ECO stage began, since that stage's full reroute would have run past the time available.
-- The ECO's stages ran only as a trial on that finish database, ahead of the release's ECO, whose timing differs from release 1.2's. The layout stage passed there (297 cells added, 411 nets changed, `clk` chains 783 to 784 flops). The route of the changed nets was stopped in both forms tried: its first pass visits the whole die, about 30 GB and 30 minutes at eight threads, and left 3,627 violations for later passes.
-- No sign-off run of the level has been made, so its frozen figures, timing, views and own checks are not known, and the goals on cells added and nets rerouted are unproven.
+- The release's ECO stages now end: on the rebuilt finish database, setup repair stopped with `GRT-0703` after it had swapped a pin and removed a buffer, and `flow/eco.tcl` now keeps both moves out (`953cc26`). That rebuild's final database reads setup +5.1 ps, hold +3.7 ps and no slew miss on its own extraction; its sign-off run gave `SIGNOFF PASS eoib_slice` and `make own` passed 12 of 12 (`runs/2026-12-24-release-eco-rebuild.rst`, section 4). This database differs from release 1.2's (the route stage does not repeat its layout), so it is the release database that the ECO starts from.
+- The route of the changed nets now runs in a scratch database with the kept nets as fixed special wiring (`flow/eco1_route.tcl`). On the release database, the layout stage added 290 cells (215 patch, 24 scan, 6 repair, 45 hold buffers), removed and resized none, and took the `clk` chains from 781–782 to 783–784 flops. The route's first attempt was at pass 18 with 163 violations (93 at pass 16) when the run was recorded, and the session ended before it did (section 6.2 of that record). The ECO's final stage, sign-off run, own checks and views have not run, so the level's frozen figures, timing and goals are not known.
 
 ## Release 1.2
 
-Release 1.2 is commit `bf0ae30` for the layout and sign-off, with the views of `0c87404` (whose flow stages up to sign-off equal `bf0ae30`'s). Its verdict is `SIGNOFF PASS` in `make signoff` and in `--release` (closure round 4). `make views` wrote the views with a hold model for each corner (`eoib_slice_CORNER_early.lib`), and `make readback` passed on them. The figures of the table above are round 3's where they name round 3; round 4's are in its record and in `runs/signoff.csv`.
+Release 1.2 is commit `bf0ae30` for the layout and sign-off, with the views of `0c87404` (whose flow stages up to sign-off equal `bf0ae30`'s). Its verdict is `SIGNOFF PASS` in `make signoff` and in `--release` (closure round 4). `make views` wrote the views with a hold model for each corner (`eoib_slice_CORNER_early.lib`), and `make readback` passed on them. The figures of the table above are round 3's where they name round 3; round 4's are in its record. `runs/signoff.csv` now holds the figures of the sign-off run on the release rebuild of `953cc26` (`runs/2026-12-24-release-eco-rebuild.rst`, section 4: `SIGNOFF PASS`, setup +5.1 ps, hold +3.7 ps).
 
 ## Release 1.1
 
