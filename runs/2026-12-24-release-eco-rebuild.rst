@@ -179,10 +179,11 @@ Passes                Violations
 5 to 9                180, 165, 156, 142, 141
 10 to 16              124, 117, 110, 105, 104, 103, 93
 17 and 18             309, 163 (the router's passes with a wider rip-up)
+19 to 22              133, 126, 126, 119
 ====================  ======================================================
 
-The run was recorded at pass 18, about 42 minutes after the route session
-began. Its first attempt stops at pass 25, and releases the kept nets that
+The run was recorded at pass 22, about 50 minutes after the route session
+began, and then stopped. Its first attempt stops at pass 25, and releases the kept nets that
 its last violations name to a second attempt. The session ended before
 the attempt did, so the route has no outcome here.
 
@@ -198,5 +199,11 @@ the attempt did, so the route has no outcome here.
 - The gcd test showed one case in which the held shapes are not enough: a
   net with a non-default rule loses its rule's spacing when it is held.
   The design gives no net such a rule, so the case does not arise here.
-- CI at ``953cc26`` was started in a clean clone during these runs. It
-  had not ended when this record was written.
+- CI at ``953cc26`` ran in a clean clone with an emptied environment
+  (``env -i``, only ``PATH`` and an empty ``HOME``): 8 passed, 4 failed.
+  The four (four_state, four_state_bad, scan_shift, scan_shift_bad) stopped
+  at once because ``FLOW_HOME`` was unset, which the machine's environment
+  sets. Run again in that clone with the machine's environment and an
+  empty ``HOME``, four_state, four_state_bad and scan_shift passed;
+  scan_shift_bad had not ended when this record was written. The
+  whole CI was not run again.

@@ -424,11 +424,11 @@ where both were run. A blank cell was not measured in that run.
      - 
      - ``2026-12-24-release-eco-rebuild.rst``
    * - Station-move ECO on the release database: route of the changed nets, first attempt
-     - Route (first attempt, pass 18, not ended)
+     - Route (first attempt, stopped at pass 22)
      - 
      - 
      - 
      - 
-     - 163 (pass 18; 93 at pass 16)
+     - 119 (pass 22; 93 at pass 16)
      - 
      - ``2026-12-24-release-eco-rebuild.rst``

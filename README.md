@@ -99,7 +99,7 @@ What stands:
 What is open:
 
 - The release's ECO stages now end: on the rebuilt finish database, setup repair stopped with `GRT-0703` after it had swapped a pin and removed a buffer, and `flow/eco.tcl` now keeps both moves out (`953cc26`). That rebuild's final database reads setup +5.1 ps, hold +3.7 ps and no slew miss on its own extraction; its sign-off run gave `SIGNOFF PASS eoib_slice` and `make own` passed 12 of 12 (`runs/2026-12-24-release-eco-rebuild.rst`, section 4). This database differs from release 1.2's (the route stage does not repeat its layout), so it is the release database that the ECO starts from.
-- The route of the changed nets now runs in a scratch database with the kept nets as fixed special wiring (`flow/eco1_route.tcl`). On the release database, the layout stage added 290 cells (215 patch, 24 scan, 6 repair, 45 hold buffers), removed and resized none, and took the `clk` chains from 781–782 to 783–784 flops. The route's first attempt was at pass 18 with 163 violations (93 at pass 16) when the run was recorded, and the session ended before it did (section 6.2 of that record). The ECO's final stage, sign-off run, own checks and views have not run, so the level's frozen figures, timing and goals are not known.
+- The route of the changed nets now runs in a scratch database with the kept nets as fixed special wiring (`flow/eco1_route.tcl`). On the release database, the layout stage added 290 cells (215 patch, 24 scan, 6 repair, 45 hold buffers), removed and resized none, and took the `clk` chains from 781–782 to 783–784 flops. The route's first attempt was stopped at pass 22 with 119 violations (93 at pass 16), so the route has no outcome yet (section 6.2 of that record). The ECO's final stage, sign-off run, own checks and views have not run, so the level's frozen figures, timing and goals are not known.
 
 ## Release 1.2
 
