@@ -204,6 +204,5 @@ the attempt did, so the route has no outcome here.
   The four (four_state, four_state_bad, scan_shift, scan_shift_bad) stopped
   at once because ``FLOW_HOME`` was unset, which the machine's environment
   sets. Run again in that clone with the machine's environment and an
-  empty ``HOME``, four_state, four_state_bad and scan_shift passed;
-  scan_shift_bad had not ended when this record was written. The
-  whole CI was not run again.
+  empty ``HOME``, all four passed (scan_shift_bad caught its
+  spoiled chain). The whole CI was not run again.
