@@ -459,21 +459,24 @@ if {$step eq "route"} {
 
     # The release route's layers (flow/route.tcl), which DEF does not carry
     set_routing_layers -signal M2-M7 -clock M4-M7
-    # An attempt before the last stops at 25 passes: the trial's violations
-    # stood still from the 13th pass on (89), since a held net cannot move.
-    # ECO1_ROUTE_END_ITER sets that bound (a small one forces a release).
+    # An attempt before the last stops at 16 passes. In the first attempt on
+    # the release database (2026-12-24) violations fell to 93 by the 16th
+    # pass and stood at 116 to 309 from the 17th to the 24th, since a held
+    # net cannot move. ECO1_ROUTE_END_ITER sets that bound (a small one
+    # forces a release).
     set passes {}
     if {$attempt < $max_attempts} {
-        set end_iter 25
+        set end_iter 16
         if {[info exists ::env(ECO1_ROUTE_END_ITER)]} {
             set end_iter $::env(ECO1_ROUTE_END_ITER)
         }
         set passes [list -droute_end_iter $end_iter]
     }
+    file delete -force {*}[glob -nocomplain $reports/eco1_route_drc.rpt-*.rpt]
     detailed_route {*}$passes \
         -output_drc $reports/eco1_route_drc.rpt \
         -output_maze $reports/eco1_route_maze.log \
-        -drc_report_iter_step 10 \
+        -drc_report_iter_step 5 \
         -verbose 1
 
     set handle [open $reports/eco1_route_drc.rpt]
@@ -482,9 +485,21 @@ if {$step eq "route"} {
     set violations [regexp -all -line {^\s*violation type} $report]
     file copy -force $reports/eco1_route_drc.rpt $reports/eco1_route_drc_attempt$attempt.rpt
     if {$violations > 0} {
-        # The kept nets that the violations name, for the next attempt
+        # The kept nets that the violations name, for the next attempt: in
+        # the final report and in those of the 10th pass on, since the
+        # violations move between held nets from pass to pass (32 of the 60
+        # kept nets named at the 20th pass of that run were named at the
+        # 10th).
+        set named $report
+        foreach file [glob -nocomplain $reports/eco1_route_drc.rpt-*.rpt] {
+            if {[regexp {rpt-(\d+)\.rpt$} $file - pass] && $pass >= 10} {
+                set handle [open $file]
+                append named [read $handle]
+                close $handle
+            }
+        }
         set names {}
-        foreach line [regexp -all -inline -line {^\s*srcs:.*$} $report] {
+        foreach line [regexp -all -inline -line {^\s*srcs:.*$} $named] {
             foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
                 set net [$block findNet $name]
                 if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}
