@@ -19,7 +19,9 @@
 # pin that it cannot move). When violations remain, the kept nets that they
 # name are released: the next route attempt leaves them regular nets with
 # their wires and guides, which the router may move, and the import takes
-# their new wires too. At most three route attempts. Without
+# their new wires too. An attempt that stops on a pin without access point
+# (DRT-1231) on a released net holds again, in the next, every released net
+# with a pin of that cell and name. At most four route attempts. Without
 # ECO1_ROUTE_STEP this script runs the steps, each in a session of its own;
 # with it, it is one step.
 
@@ -33,7 +35,8 @@ set wire_file $route_dir/eco1_changed_wires.txt
 set step_file $route_dir/eco1_route_steps.txt
 set free_file $route_dir/eco1_released.txt
 set next_file $route_dir/eco1_released_next.txt
-set max_attempts 3
+set access_file $route_dir/eco1_no_access.txt
+set max_attempts 4
 
 proc memory_peak {} {
     set handle [open /proc/self/status]
@@ -102,6 +105,9 @@ proc run_step {step} {
         [info script] 2>@1] r]
     while {[gets $pipe line] >= 0} {
         puts $line
+        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line - pin]} {
+            lappend ::no_access $pin
+        }
     }
     flush stdout
     set failed [catch {close $pipe} message options]
@@ -117,21 +123,56 @@ proc run_step {step} {
 
 if {![info exists ::env(ECO1_ROUTE_STEP)]} {
     file mkdir $route_dir $reports
-    file delete -force $eco_dir/7_eco.odb $wire_file $held_def $all_guide $new_guide $step_file \
-        $free_file $next_file $reports/eco1_route.rpt
-    if {![run_step export]} {
-        error "ECO1 route: export failed"
+    # ECO1_ROUTE_START_ATTEMPT=N resumes a stopped run at attempt N with the
+    # export, released nets and pins without access point that it left.
+    # Each attempt repeats exactly at a fixed thread count, so the result
+    # is that of a run from the start.
+    set first 1
+    if {[info exists ::env(ECO1_ROUTE_START_ATTEMPT)]} {
+        set first $::env(ECO1_ROUTE_START_ATTEMPT)
     }
-    set released {}
-    for {set attempt 1} {$attempt <= $max_attempts} {incr attempt} {
+    if {$first > 1} {
+        foreach file [list $held_def $all_guide $free_file $step_file] {
+            if {![file exists $file]} {
+                error "ECO1 route: cannot resume at attempt $first without $file"
+            }
+        }
+        file delete -force $eco_dir/7_eco.odb $wire_file $new_guide $next_file $reports/eco1_route.rpt
+        set released [read_names $free_file]
+        puts "ECO1 route: resumed at attempt $first with [llength $released] released nets"
+    } else {
+        file delete -force $eco_dir/7_eco.odb $wire_file $held_def $all_guide $new_guide $step_file \
+            $free_file $next_file $access_file $reports/eco1_route.rpt
+        if {![run_step export]} {
+            error "ECO1 route: export failed"
+        }
+        set released {}
+    }
+    for {set attempt $first} {$attempt <= $max_attempts} {incr attempt} {
         set handle [open $free_file w]
         puts $handle "# Kept nets released to the router, written by flow/eco1_route.tcl"
         puts $handle [join $released \n]
         close $handle
         file delete -force $next_file
         set ::env(ECO1_ROUTE_ATTEMPT) $attempt
+        set ::no_access {}
         if {[run_step route]} {
             break
+        }
+        # The route step writes back the released nets that it used
+        set released [read_names $free_file]
+        if {[llength $::no_access] > 0} {
+            # DRT-1231: a released net's pin without an access point in the
+            # scratch session. The next attempt holds every released net
+            # that has a pin of the same cell and name.
+            set handle [open $access_file a]
+            puts $handle [join $::no_access \n]
+            close $handle
+            puts "ECO1 route: attempt $attempt stopped on pins without access point: [join $::no_access {, }]"
+            if {$attempt == $max_attempts} {
+                error "ECO1 route: pins without access point after $max_attempts route attempts"
+            }
+            continue
         }
         if {![file exists $next_file]} {
             error "ECO1 route: route attempt $attempt failed, not on violations that name kept nets"
@@ -426,6 +467,32 @@ if {$step eq "route"} {
         dict set free $name 1
     }
     set attempt $::env(ECO1_ROUTE_ATTEMPT)
+    # Pins that an earlier attempt found without an access point (DRT-1231):
+    # a released net with a pin of the same cell and name is held again.
+    if {[file exists $access_file]} {
+        set kinds [dict create]
+        foreach pin [read_names $access_file] {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL"} {
+                error "ECO1 route: pin $pin of $access_file is not in the DEF"
+            }
+            dict set kinds "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]" 1
+        }
+        foreach name $released {
+            foreach iterm [[$block findNet $name] getITerms] {
+                if {[dict exists $kinds "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"]} {
+                    dict unset free $name
+                    puts "ECO1 route: released net $name held again: pin [$iterm getName] is of a kind without access point"
+                    break
+                }
+            }
+        }
+        set released [dict keys $free]
+        set handle [open $free_file w]
+        puts $handle "# Kept nets released to the router, written by flow/eco1_route.tcl"
+        puts $handle [join $released \n]
+        close $handle
+    }
 
     set held 0
     set shapes 0
