@@ -124,14 +124,24 @@ proc run_step {step} {
 if {![info exists ::env(ECO1_ROUTE_STEP)]} {
     file mkdir $route_dir $reports
     # ECO1_ROUTE_START_ATTEMPT=N resumes a stopped run at attempt N with the
-    # export, released nets and pins without access point that it left.
-    # Each attempt repeats exactly at a fixed thread count, so the result
-    # is that of a run from the start.
+    # export, released nets and pins without access point that it left;
+    # =import runs only the import of a finished route's wires. Each attempt
+    # repeats exactly at a fixed thread count, so the result is that of a
+    # run from the start.
     set first 1
     if {[info exists ::env(ECO1_ROUTE_START_ATTEMPT)]} {
         set first $::env(ECO1_ROUTE_START_ATTEMPT)
     }
-    if {$first > 1} {
+    if {$first eq "import"} {
+        foreach file [list $held_def $free_file $step_file $wire_file] {
+            if {![file exists $file]} {
+                error "ECO1 route: cannot resume at the import without $file"
+            }
+        }
+        file delete -force $eco_dir/7_eco.odb $reports/eco1_route.rpt
+        puts "ECO1 route: resumed at the import"
+        set first [expr {$max_attempts + 1}]
+    } elseif {$first > 1} {
         foreach file [list $held_def $all_guide $free_file $step_file] {
             if {![file exists $file]} {
                 error "ECO1 route: cannot resume at attempt $first without $file"
@@ -706,7 +716,9 @@ foreach line $lines {
         }
         point_ext {
             lassign $args id x y e
-            dict set ids $id [$encoder addPoint $x $y $e 0]
+            # Three arguments give the extension: the four-argument form
+            # (with a property) is not callable from Tcl.
+            dict set ids $id [$encoder addPoint $x $y $e]
         }
         via {
             lassign $args id name
