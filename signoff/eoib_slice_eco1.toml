@@ -20,8 +20,8 @@ gds   = "build/eoib_slice_eco1/final/eoib_slice.gds"
 [frozen]
 start  = "build/eoib_slice/final/eoib_slice.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_mgmt.station_moves*", "u_table_engine.event_station_moves*", "FILLER*", "DECAP*"]
-reason = "The 34 registers of the counter and its event are new sinks of the register clock tree. Fill and decap cells are removed where the patch's cells are placed, and placed again round them."
+except = ["u_mgmt.station_moves*", "u_table_engine.event_station_moves*"]
+reason = "The 34 registers of the counter and its event are new sinks of the register clock tree."
 
 # ============================================================================
 # Goals of the ECO
