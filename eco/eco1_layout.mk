@@ -57,10 +57,12 @@ eco1_layout: $(ECO1_DIR)/eco1.odb
 # =============================================================================
 
 # Every other wire is kept. The stage makes up to four attempts, each in a
-# session of its own, and fails on any router violation. The ECO database
-# is then routed again in itself (flow/eco1_repair.tcl), from those wires.
+# session of its own, and fails on any router violation. The router does
+# not judge held wires against the patch's cells or the corner spacing of a
+# new wire to a held one, so a route with 0 violations can still fail
+# sign-off (runs/2026-12-24-eco1-route.rst, section 6).
 ECO1_ROUTE_INPUTS := $(ECO1_DIR)/eco1.odb $(ECO1_DIR)/eco1_changed_nets.txt flow/eco1_route.tcl flow/kit.tcl \
-                     flow/site_gaps.tcl flow/fillers.tcl flow/supplies.tcl flow/eco1_repair.tcl
+                     flow/site_gaps.tcl flow/fillers.tcl flow/supplies.tcl
 
 $(ECO1_DIR)/stamps/route: $(ECO1_ROUTE_INPUTS) FORCE
 	$(call stamp,$(PLATFORM_DIR) $(ECO1_ROUTE_THREADS))
@@ -69,10 +71,7 @@ $(ECO1_DIR)/7_eco.odb: $(ECO1_DIR)/stamps/route
 	@mkdir -p $(ECO1_DIR)/logs
 	ECO1_BLOCK_DIR=$(ECO1_DIR) NUM_THREADS=$(ECO1_ROUTE_THREADS) \
 	    $(OPENROAD) -no_init -no_splash -exit -threads $(ECO1_ROUTE_THREADS) flow/eco1_route.tcl \
-	    2>&1 | tee $(ECO1_DIR)/logs/7_eco.log || { rm -f $@; exit 1; }
-	ECO1_BLOCK_DIR=$(ECO1_DIR) NUM_THREADS=$(ECO1_ROUTE_THREADS) \
-	    $(OPENROAD) -no_init -no_splash -exit -threads $(ECO1_ROUTE_THREADS) flow/eco1_repair.tcl \
-	    2>&1 | tee $(ECO1_DIR)/logs/7_eco_repair.log || { rm -f $@; exit 1; }
+	    2>&1 | tee $(ECO1_DIR)/logs/7_eco.log
 
 eco1_route: $(ECO1_DIR)/7_eco.odb
 

@@ -21,7 +21,10 @@
 # their wires and guides, which the router may move, and the import takes
 # their new wires too. An attempt that stops on a pin without access point
 # (DRT-1231) on a released net holds again, in the next, every released net
-# with a pin of that cell and name. At most four route attempts. Without
+# with a pin of that cell and name. After a clean route and its import, the
+# router's own check (check_drc) judges the ECO database round the routed
+# nets, where every wire is regular; the kept nets that its violations name
+# are released for the next attempt. At most six route attempts. Without
 # ECO1_ROUTE_STEP this script runs the steps, each in a session of its own;
 # with it, it is one step.
 
@@ -36,7 +39,7 @@ set step_file $route_dir/eco1_route_steps.txt
 set free_file $route_dir/eco1_released.txt
 set next_file $route_dir/eco1_released_next.txt
 set access_file $route_dir/eco1_no_access.txt
-set max_attempts 4
+set max_attempts 6
 
 proc memory_peak {} {
     set handle [open /proc/self/status]
@@ -125,22 +128,26 @@ if {![info exists ::env(ECO1_ROUTE_STEP)]} {
     file mkdir $route_dir $reports
     # ECO1_ROUTE_START_ATTEMPT=N resumes a stopped run at attempt N with the
     # export, released nets and pins without access point that it left;
-    # =import runs only the import of a finished route's wires. Each attempt
+    # =import:N starts at the import and check of attempt N's wires. Each attempt
     # repeats exactly at a fixed thread count, so the result is that of a
     # run from the start.
     set first 1
     if {[info exists ::env(ECO1_ROUTE_START_ATTEMPT)]} {
         set first $::env(ECO1_ROUTE_START_ATTEMPT)
     }
-    if {$first eq "import"} {
-        foreach file [list $held_def $free_file $step_file $wire_file] {
+    set import_first 0
+    if {[string match import* $first]} {
+        # import:N imports the wires of a finished route attempt N
+        foreach file [list $held_def $all_guide $free_file $step_file $wire_file] {
             if {![file exists $file]} {
                 error "ECO1 route: cannot resume at the import without $file"
             }
         }
-        file delete -force $eco_dir/7_eco.odb $reports/eco1_route.rpt
-        puts "ECO1 route: resumed at the import"
-        set first [expr {$max_attempts + 1}]
+        file delete -force $eco_dir/7_eco.odb $next_file $reports/eco1_route.rpt
+        set first [lindex [split $first :] 1]
+        set released [read_names $free_file]
+        set import_first 1
+        puts "ECO1 route: resumed at the import of attempt $first"
     } elseif {$first > 1} {
         foreach file [list $held_def $all_guide $free_file $step_file] {
             if {![file exists $file]} {
@@ -158,19 +165,48 @@ if {![info exists ::env(ECO1_ROUTE_STEP)]} {
         }
         set released {}
     }
+    set clean 0
     for {set attempt $first} {$attempt <= $max_attempts} {incr attempt} {
-        set handle [open $free_file w]
-        puts $handle "# Kept nets released to the router, written by flow/eco1_route.tcl"
-        puts $handle [join $released \n]
-        close $handle
-        file delete -force $next_file
         set ::env(ECO1_ROUTE_ATTEMPT) $attempt
-        set ::no_access {}
-        if {[run_step route]} {
-            break
+        if {$import_first} {
+            set import_first 0
+            set routed 1
+        } else {
+            set handle [open $free_file w]
+            puts $handle "# Kept nets released to the router, written by flow/eco1_route.tcl"
+            puts $handle [join $released \n]
+            close $handle
+            file delete -force $next_file
+            set ::no_access {}
+            set routed [run_step route]
+            # The route step writes back the released nets that it used
+            set released [read_names $free_file]
         }
-        # The route step writes back the released nets that it used
-        set released [read_names $free_file]
+        if {$routed} {
+            # The router's own check on the ECO database with the new wires,
+            # where every wire is a regular one: the scratch session does not
+            # judge held wires against the patch's cells, nor the corner
+            # spacing of a new wire to a held one.
+            if {![run_step import] || ![file exists $eco_dir/7_eco.odb]} {
+                error "ECO1 route: import failed"
+            }
+            file delete -force $next_file
+            if {[run_step check]} {
+                set clean 1
+                break
+            }
+            file delete -force $eco_dir/7_eco.odb
+            if {![file exists $next_file]} {
+                error "ECO1 route: the check after attempt $attempt found violations that name no kept net"
+            }
+            set new [read_names $next_file]
+            puts "ECO1 route: the check after attempt $attempt found violations; [llength $new] kept nets released for the next: [join $new {, }]"
+            lappend released {*}$new
+            if {$attempt == $max_attempts} {
+                error "ECO1 route: violations remain after $max_attempts route attempts"
+            }
+            continue
+        }
         if {[llength $::no_access] > 0} {
             # DRT-1231: a released net's pin without an access point in the
             # scratch session. The next attempt holds every released net
@@ -178,6 +214,7 @@ if {![info exists ::env(ECO1_ROUTE_STEP)]} {
             set handle [open $access_file a]
             puts $handle [join $::no_access \n]
             close $handle
+            log_step "  route   attempt $attempt stopped on pins without access point: [join $::no_access {, }]"
             puts "ECO1 route: attempt $attempt stopped on pins without access point: [join $::no_access {, }]"
             if {$attempt == $max_attempts} {
                 error "ECO1 route: pins without access point after $max_attempts route attempts"
@@ -194,11 +231,8 @@ if {![info exists ::env(ECO1_ROUTE_STEP)]} {
             error "ECO1 route: violations remain after $max_attempts route attempts"
         }
     }
-    if {![run_step import]} {
-        error "ECO1 route: import failed"
-    }
-    if {![file exists $eco_dir/7_eco.odb]} {
-        error "ECO1 route: the import step wrote no 7_eco.odb"
+    if {!$clean} {
+        error "ECO1 route: no attempt ended clean"
     }
     set handle [open $step_file]
     set steps [read $handle]
@@ -625,6 +659,77 @@ if {$step eq "route"} {
 # =============================================================================
 # Import: the routed wires into the ECO database
 # =============================================================================
+
+if {$step eq "check"} {
+    source flow/kit.tcl
+    read_db $eco_dir/7_eco.odb
+    set block [ord::get_db_block]
+    set changed  [read_names $eco_dir/eco1_changed_nets.txt]
+    set released [read_names $free_file]
+    set routed [dict create]
+    foreach name [concat $changed $released] {
+        dict set routed $name 1
+    }
+    # The area: every cell on a routed net, with 5 um round it
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {5 * $dbu}]
+    set box {}
+    dict for {name -} $routed {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "ECO1 route: routed net $name is not in the ECO database"
+        }
+        foreach iterm [$net getITerms] {
+            set cell [[$iterm getInst] getBBox]
+            set corners [list [expr {[$cell xMin] - $margin}] [expr {[$cell yMin] - $margin}] \
+                [expr {[$cell xMax] + $margin}] [expr {[$cell yMax] + $margin}]]
+            if {$box eq ""} {
+                set box $corners
+            } else {
+                set box [list [expr {min([lindex $box 0], [lindex $corners 0])}] \
+                    [expr {min([lindex $box 1], [lindex $corners 1])}] \
+                    [expr {max([lindex $box 2], [lindex $corners 2])}] \
+                    [expr {max([lindex $box 3], [lindex $corners 3])}]]
+            }
+        }
+    }
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set attempt $::env(ECO1_ROUTE_ATTEMPT)
+    set report $reports/eco1_check_drc_attempt$attempt.rpt
+    file delete -force $report
+    drt::check_drc -box $box -output_file $report
+    if {![file exists $report]} {
+        error "ECO1 route: check_drc wrote no report"
+    }
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set violations [regexp -all -line {^\s*violation type} $text]
+    set names {}
+    foreach line [regexp -all -inline -line {^\s*srcs:.*$} $text] {
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}
+                && ![dict exists $routed $name]} {
+                lappend names $name
+            }
+        }
+    }
+    set names [lsort -unique $names]
+    log_step [format "  check   %6.1f min  %5.2f GB  attempt %d: %d violations in (%.1f %.1f) to (%.1f %.1f) um, %d kept nets named" \
+        [expr {([clock seconds] - $start) / 60.0}] [memory_peak] $attempt $violations \
+        [expr {[lindex $box 0] / double($dbu)}] [expr {[lindex $box 1] / double($dbu)}] \
+        [expr {[lindex $box 2] / double($dbu)}] [expr {[lindex $box 3] / double($dbu)}] [llength $names]]
+    if {$violations > 0} {
+        if {[llength $names] > 0} {
+            set handle [open $next_file w]
+            puts $handle [join $names \n]
+            close $handle
+        }
+        error "ECO1 route: the check found $violations violations, see $report"
+    }
+    exit
+}
 
 if {$step ne "import"} {
     error "ECO1 route: unknown step $step"

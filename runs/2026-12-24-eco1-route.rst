@@ -20,8 +20,15 @@ Release views and read-back      ``make -j2 release_views VIEW_THREADS=3``, then
 CI in a clean clone              ``.ci/run`` at ``7c9651b`` in a fresh clone with an empty
                                  build folder, the machine's environment and an empty
                                  ``HOME``, beside the route (section 3)
-Station-move ECO route           ``make eco1_route`` at ``7c9651b`` (attempts 1 and 2) and at
-                                 ``22845a3`` resumed at attempt 3 (section 4), eight threads
+Station-move ECO route           ``make eco1_route`` at ``7c9651b`` (attempts 1 and 2), at
+                                 ``22845a3`` resumed at attempt 3, and its import at
+                                 ``7816dc5`` (section 4), eight threads
+Station-move ECO final stage     ``make eco1_final`` (section 5)
+Station-move ECO sign-off        ``make eco1_signoff_run`` (section 6), and ``signoff run
+                                 signoff/eoib_slice_eco1.toml --only frozen,goals`` with the
+                                 ``[frozen]`` exceptions corrected
+Station-move ECO route repair    ``make eco1_route`` at ``3a76a80`` resumed at the import, then
+                                 ``flow/eco1_repair.tcl`` (section 7)
 ===============================  =============================================================
 
 2. Release Views and Read-Back
@@ -51,4 +58,109 @@ within the 180-minute bound, and placement is what holds it above the aim.
 4. Route of the Changed Nets
 ============================
 
-FILLED IN BELOW
+``flow/eco1_route.tcl`` on the layout of the earlier record
+(``eco1.odb``: 290 cells added, 398 nets changed, 395 of them with two
+pins or more). Each route attempt is a session of its own, from the DEF
+of the ECO database, with every kept net held as special wiring.
+
+=========  ==========================================================  ===========================
+Attempt    What happened                                               Time, memory
+=========  ==========================================================  ===========================
+1          65,792 kept nets held (1,502,258 shapes), 395 nets routed.  39.5 min, 11.2 GB
+           Violations after each pass: 1,453, 653, 598, 301, 224,
+           180, 165, 156, 142, 141, 124, 117, 110, 105, 104, 103, 93
+           (pass 16, the bound). 82 kept nets named in the reports
+           of passes 10, 15 and 16 were released
+2          65,710 held, 82 released. 1,808 and 749 violations after    19.4 min, 12.4 GB
+           passes 0 and 1; in pass 2 the router stopped with
+           ``DRT-1231``: pin ``u_mgmt.operand_value[30]$_DFF_P_/SE``
+           has no access point. Its net ``net2185``, a released
+           scan-enable net, had 20 ``SE`` pins of ``SDFHx1``
+3          Every released net with an ``SDFHx1`` ``SE`` pin was held   20.4 min, 12.4 GB
+           again (``net2185``, ``net2296``, ``net2297``,
+           ``net2302``): 65,714 held, 78 released. Violations
+           after each pass: 1,783, 729, 656, 153, 1, 0
+Import     473 nets took wires (395 changed, 78 released); 71 of the   1.6 min (first try failed,
+           released nets changed their wires, no other kept net        see below)
+           changed. 1,774 fill cells placed again
+=========  ==========================================================  ===========================
+
+The first import stopped at its first extension point: ``addPoint`` with
+four arguments (an extension and a property) is not callable from Tcl. The
+import now passes three (``7816dc5``), which a test on the flow's gcd
+example showed to give the extension, and it ran on the wires of attempt 3
+as they were. The script changes between the attempts (release of the
+nets named from pass 10 on, the 16-pass bound, the ``DRT-1231`` rule, the
+resume and the import fix) leave an earlier attempt's outcome as it was,
+so a run from the start at ``7816dc5`` takes the same course.
+
+5. Final Stage
+==============
+
+``make eco1_final``: the release's extraction and final ECO on the level's
+folder (``build/eoib_slice_eco1/logs/8_eco_final.log``).
+
+==========================================  ==================================
+Figure                                      Value
+==========================================  ==================================
+Start (extracted)                           setup -60.2 ps, TNS -668.4 ps,
+                                            hold +3.1 ps, 0 slew and 0
+                                            capacitance misses
+Flavour swaps                               133, all for setup; 0 buffers
+End (extracted)                             setup +0.5 ps, TNS 0, hold +3.1 ps
+==========================================  ==================================
+
+The worst path at the start ran from ``u_mgmt.operand_head[2]`` to
+``u_mgmt.operand_value[1]``: the release's read mux, then the patch's read
+leg (``eco1_leg_1_plain_u_gate``, AO22x1, 32.6 ps) ahead of the register.
+On the release database the same endpoint had +23.6 ps (a path through
+``operand_head[0]``), and the AND5x1 ``_72285_`` on it drove 6.9 fF there
+and 7.4 fF after the route. The layout stage's estimate for the patch's
+new paths was +26.0 ps, so the route and extraction cost about 60 ps more
+on the read legs than the placement estimate gave.
+
+6. Sign-Off Run
+===============
+
+``signoff run signoff/eoib_slice_eco1.toml --record`` on that final
+database: **SIGNOFF FAIL eoib_slice_eco1**, 25 passed; failed frozen,
+routing, drc and lvs; antenna, rebuilt, levels, faults and record not
+applicable. Setup +0.467 ps, hold +2.473 ps, 127.45 mW, wire length
+708,850 um, cell area 9,929.2 um2. The failures:
+
+- frozen: the exceptions ``FILLER*`` and ``DECAP*`` match no change, since
+  the check does not count fill. Without them (``3a76a80``), ``--only
+  frozen,goals`` passed frozen 7 of 7, with cells added 290, removed 0,
+  resized 133 (the flavour swaps), moved 0, and nets rerouted 466, within
+  the goals of 322 and 822.
+- routing: 126 M2 shorts, most between a kept net and a cell of the patch
+  (``_00018_`` and ``u_mgmt.station_moves_low[2]$_SDFF_PP0_``), 28 M2,
+  86 M3 and 1 M4 corner spacings, 15 M2 end-of-line keep-outs, and 53
+  shorts between nets. All lie within x 141 to 157 um, y 32 to 48 um, the
+  patch's area.
+- drc: 16 M2.S.6 and 48 M3.S.6 (corner-to-corner spacing) in the same area.
+- lvs: 37 shorts, kept nets joined through the inside of the patch's
+  flops.
+
+The cause: the layout stage placed the patch's cells where fill had been,
+under kept M2 wires, and the SDFHx1 flops have M2 shapes inside. In the
+scratch route those kept wires were special wiring, which the router does
+not judge against cells or against each other, and it did not judge the
+corner spacing between a new wire and a held one either. So its 0
+violations left these unseen. The figures that ``--record`` wrote for this
+run were taken out of ``runs/signoff.csv`` again, since the run failed.
+
+7. Route of the ECO Database Itself
+===================================
+
+``flow/eco1_repair.tcl`` (``3a76a80``) read the imported ECO database,
+took out the fill, and ran ``detailed_route`` on it, with the aim that the
+router would keep the imported wires and rip up only where it found a
+violation. It did not: its track assignment took every net's guides
+(304,671 vertical and 231,404 horizontal wires), and its first pass
+followed the release's full reroute step for step (0 violations at 10%
+after 2.2 minutes, 25.2 GB at 20% after 8.3 minutes, against 2.4 minutes
+and 21.8 GB at 20% after 6.3 minutes there). That is a whole-block route
+of about 135 minutes, which the ECO's plan rules out (design review, row
+E2) and which would miss the ``nets_rerouted`` goal. It was stopped at 20%
+of its first pass, and the stage was taken out of the flow again.
