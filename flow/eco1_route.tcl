@@ -197,7 +197,7 @@ if {![info exists ::env(ECO1_ROUTE_STEP)]} {
             }
             file delete -force $eco_dir/7_eco.odb
             if {![file exists $next_file]} {
-                error "ECO1 route: the check after attempt $attempt found violations that name no kept net"
+                error "ECO1 route: the check after attempt $attempt failed, or found violations that name no kept net"
             }
             set new [read_names $next_file]
             puts "ECO1 route: the check after attempt $attempt found violations; [llength $new] kept nets released for the next: [join $new {, }]"
@@ -697,27 +697,91 @@ if {$step eq "check"} {
     set attempt $::env(ECO1_ROUTE_ATTEMPT)
     set report $reports/eco1_check_drc_attempt$attempt.rpt
     file delete -force $report
-    drt::check_drc -box $box -output_file $report
-    if {![file exists $report]} {
-        error "ECO1 route: check_drc wrote no report"
+    # In tiles of 30 um: over the whole area at once, check_drc took more
+    # than the machine's 48 GB. Each tile's report is kept.
+    set tile [expr {30 * $dbu}]
+    set overlap [expr {2 * $dbu}]
+    set text ""
+    set tiles 0
+    for {set x [lindex $box 0]} {$x < [lindex $box 2]} {incr x $tile} {
+        for {set y [lindex $box 1]} {$y < [lindex $box 3]} {incr y $tile} {
+            set part $reports/eco1_check_drc_tile.rpt
+            file delete -force $part
+            set x2 [expr {min($x + $tile, [lindex $box 2])}]
+            set y2 [expr {min($y + $tile, [lindex $box 3])}]
+            drt::check_drc -box [list [expr {$x - $overlap}] [expr {$y - $overlap}] \
+                [expr {$x2 + $overlap}] [expr {$y2 + $overlap}]] -output_file $part
+            if {![file exists $part]} {
+                error "ECO1 route: check_drc wrote no report for the tile at ($x, $y)"
+            }
+            set handle [open $part]
+            set lines [split [read $handle] \n]
+            close $handle
+            # A violation belongs to the tile that holds its centre
+            set entry {}
+            foreach line [concat $lines [list "violation type: end"]] {
+                if {[regexp {^\s*violation type} $line] && $entry ne ""} {
+                    if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $entry - a b c d]} {
+                        error "ECO1 route: unread violation in $part: $entry"
+                    }
+                    set cx [expr {($a + $c) / 2.0 * $dbu}]
+                    set cy [expr {($b + $d) / 2.0 * $dbu}]
+                    if {$cx >= $x && $cx < $x2 && $cy >= $y && $cy < $y2} {
+                        append text $entry
+                    }
+                    set entry {}
+                }
+                if {[string trim $line] ne ""} {
+                    append entry $line \n
+                }
+            }
+            incr tiles
+        }
     }
-    set handle [open $report]
-    set text [read $handle]
+    set handle [open $report w]
+    puts -nonewline $handle $text
     close $handle
-    set violations [regexp -all -line {^\s*violation type} $text]
+    puts "ECO1 route: check_drc on $tiles tiles"
+    # A violation counts if it names a routed net or a cell on a changed
+    # net. The others lie between kept wires alone, which the release's
+    # route and sign-off passed: check_drc finds such violations on wires
+    # that sign-off does not fault.
+    set patch_cells [dict create]
+    foreach name $changed {
+        foreach iterm [[$block findNet $name] getITerms] {
+            dict set patch_cells [[$iterm getInst] getName] 1
+        }
+    }
+    set violations 0
+    set ignored 0
     set names {}
     foreach line [regexp -all -inline -line {^\s*srcs:.*$} $text] {
-        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}
-                && ![dict exists $routed $name]} {
-                lappend names $name
+        set counts 0
+        set kept {}
+        foreach src [lrange [regexp -all -inline {\S+} $line] 1 end] {
+            lassign [split $src :] kind
+            set name [string range $src [expr {[string length $kind] + 1}] end]
+            if {$kind eq "net" && [dict exists $routed $name]} {
+                set counts 1
+            } elseif {$kind eq "inst" && [dict exists $patch_cells $name]} {
+                set counts 1
+            } elseif {$kind eq "net"} {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+                    lappend kept $name
+                }
             }
+        }
+        if {$counts} {
+            incr violations
+            lappend names {*}$kept
+        } else {
+            incr ignored
         }
     }
     set names [lsort -unique $names]
-    log_step [format "  check   %6.1f min  %5.2f GB  attempt %d: %d violations in (%.1f %.1f) to (%.1f %.1f) um, %d kept nets named" \
-        [expr {([clock seconds] - $start) / 60.0}] [memory_peak] $attempt $violations \
+    log_step [format "  check   %6.1f min  %5.2f GB  attempt %d: %d violations (%d between kept wires alone not counted) in (%.1f %.1f) to (%.1f %.1f) um, %d kept nets named" \
+        [expr {([clock seconds] - $start) / 60.0}] [memory_peak] $attempt $violations $ignored \
         [expr {[lindex $box 0] / double($dbu)}] [expr {[lindex $box 1] / double($dbu)}] \
         [expr {[lindex $box 2] / double($dbu)}] [expr {[lindex $box 3] / double($dbu)}] [llength $names]]
     if {$violations > 0} {
