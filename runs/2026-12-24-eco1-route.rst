@@ -164,3 +164,29 @@ and 21.8 GB at 20% after 6.3 minutes there). That is a whole-block route
 of about 135 minutes, which the ECO's plan rules out (design review, row
 E2) and which would miss the ``nets_rerouted`` goal. It was stopped at 20%
 of its first pass, and the stage was taken out of the flow again.
+
+8. Check After the Route
+========================
+
+The router's own checker (``check_drc``) on the sign-off-failing final
+database, in a box of 30 x 30 um over the patch's area (38 seconds), found
+107 corner spacings, 128 shorts, 41 end-of-line keep-outs, 6 metal
+spacings, 1 minimum width and 3 end-of-line spacings: the faults that
+sign-off found, which the scratch route did not see. So the route stage
+now imports a clean route into the ECO database and runs ``check_drc``
+round the routed nets (every cell on a routed net, 5 um round it); the
+kept nets that its violations name are released for another attempt.
+
+- Over the whole area at once (85.5 to 246.4 um in x, -1.5 to 97.9 um in
+  y) ``check_drc`` was killed by the memory limit at 48 GB after 3.7
+  minutes. It now runs in tiles of 30 um with 2 um overlap, and each
+  violation is kept in the tile of its centre.
+- In tiles, it found 798 violations after attempt 3, most of them on one
+  kept wire alone (325 end-of-line keep-outs, 78 metal spacings, 51
+  end-of-line spacings, 15 minimum widths) or between two kept wires,
+  all over the area, on wires that the release's route and sign-off
+  passed. Releasing every net they named (380) was stopped. Now only a
+  violation that names a routed net or a cell on a changed net counts.
+- With that rule, the check after attempt 3 counted 270 violations (590
+  between kept wires alone not counted) in 9.9 minutes at 8.2 GB, and
+  named 176 kept nets, which attempt 4 releases (254 in all).
