@@ -368,9 +368,10 @@ patched bench reads ``STATION_MOVES`` before and after the case.
      - Only the nets that the patch changed are routed, in a scratch
        database in which every kept net is fixed special wiring, and no
        repair follows the route except flavour swaps, which keep every
-       wire. A kept net moves only where a violation of the route names it
-       and a later attempt releases it; the route report lists each one,
-       and the frozen check counts them.
+       wire. A kept net moves only where a violation of the route, or of
+       the check after it (row E10), names it and a later attempt
+       releases it; the route report lists each one, and the frozen check
+       counts them.
      - The run record of the level's route stage, and the ``nets_rerouted``
        goal of the level's frozen check
    * - E3
@@ -437,3 +438,16 @@ patched bench reads ``STATION_MOVES`` before and after the case.
      - No management operation counts: table write, delete or read.
      - ``learn_queue``: table writes of new keys and over held or learned
        entries, a read and a delete count 0
+   * - E10
+     - The scratch route judges no held wire against a cell or against
+       another held wire, nor the corner spacing of a new wire to a held
+       one. The patch's cells stand where fill was, under kept M2 wires,
+       and the SDFHx1 flops have M2 inside, so a route with 0 violations
+       failed sign-off: 126 M2 shorts, 115 corner spacings, 37 LVS shorts.
+     - serious
+     - After a clean route and its import, ``check_drc`` judges the ECO
+       database round the routed nets, where every wire is regular; the
+       kept nets named by a violation that involves a routed net or a cell
+       on a changed net are released to the next attempt.
+     - Run record of the station-move route (sections 6 and 8); the
+       level's routing, drc and lvs checks

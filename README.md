@@ -59,7 +59,7 @@ The project needs the installed `signoff` command, which is its sign-off: `signo
 | `make signoff` | Rebuilds to GDS, runs both ECO stages, the whole sign-off (its figures recorded in `runs/signoff.csv`) and then the own checks (`make own`, the cell report among them); then the same for the station-move ECO level (`make eco1_signoff`). Fails on a failed ECO stage, a FAIL verdict or a missed own check at either level |
 | `make eco1_rtl eco1_tb` | The patched copies of the RTL and testbench of the station-move ECO, from `eco/eoib_slice_eco1.rtl.patch` and `eco/eoib_slice_eco1.tb.patch`, in `build/eoib_slice_eco1/` |
 | `make eco1_layout` | The gate patch (`eco/station_moves_patch.v`) imported into a copy of the release's final database by `flow/eco1.tcl`: taps found and checked by function, new flops into the chains, repair and hold buffers on placement estimates |
-| `make eco1_route`, `make eco1_final` | Detailed route of the nets that the patch changed, every other wire kept (`flow/eco1_route.tcl`, up to three attempts for pins without access), then the release's extraction and final ECO on the level's folder, which write `build/eoib_slice_eco1/final/` |
+| `make eco1_route`, `make eco1_final` | Detailed route of the nets that the patch changed in a scratch database where every other net is fixed special wiring (`flow/eco1_route.tcl`); the router's own check (`check_drc`) then judges the ECO database round the routed nets, and the kept nets that the router's or the check's violations name are released to the next attempt (six at most). Then the release's extraction and final ECO on the level's folder, which write `build/eoib_slice_eco1/final/` |
 | `make eco1_reference` | The level's equivalence reference: the release's synthesis with the gate patch spliced in at the layout's taps (`eco/eco1_reference.tcl`) |
 | `make eco1_signoff` | The level's stages, its sign-off run (`signoff/eoib_slice_eco1.toml`) and its own checks |
 
@@ -99,7 +99,9 @@ What stands:
 What is open:
 
 - The release's ECO stages now end: on the rebuilt finish database, setup repair stopped with `GRT-0703` after it had swapped a pin and removed a buffer, and `flow/eco.tcl` now keeps both moves out (`953cc26`). That rebuild's final database reads setup +5.1 ps, hold +3.7 ps and no slew miss on its own extraction; its sign-off run gave `SIGNOFF PASS eoib_slice` and `make own` passed 12 of 12 (`runs/2026-12-24-release-eco-rebuild.rst`, section 4). This database differs from release 1.2's (the route stage does not repeat its layout), so it is the release database that the ECO starts from.
-- The route of the changed nets now runs in a scratch database with the kept nets as fixed special wiring (`flow/eco1_route.tcl`). On the release database, the layout stage added 290 cells (215 patch, 24 scan, 6 repair, 45 hold buffers), removed and resized none, and took the `clk` chains from 781–782 to 783–784 flops. The route's first attempt was stopped at pass 22 with 119 violations (93 at pass 16), so the route has no outcome yet (section 6.2 of that record). The ECO's final stage, sign-off run, own checks and views have not run, so the level's frozen figures, timing and goals are not known.
+- The release's views were written again from that database, and the read-back at a top passed at three corners (`runs/2026-12-24-eco1-route.rst`, section 2).
+- The ECO level's first whole sign-off run **failed** (`runs/2026-12-24-eco1-route.rst`, section 6). Its route stage had routed the changed nets with 0 violations in a scratch database where kept nets are fixed special wiring, and the final ECO had reached setup +0.5 ps and hold +3.1 ps with 133 flavour swaps. Sign-off then found 126 M2 shorts, 115 corner spacings and 37 LVS shorts in the patch's area: the patch's cells stand under kept M2 wires where fill was, and the scratch router judges no held wire against a cell, nor the corner spacing of a new wire to a held one (design review, row E10). The frozen check passed once its exceptions named only the new registers: 290 cells added, 0 removed, 133 resized, 0 moved, 466 nets rerouted, within the goals of 322 and 822.
+- The route stage now checks the imported result with the router's own checker and releases the kept nets that its violations name (`flow/eco1_route.tcl`, section 8 of that record). The route of this level has not yet ended clean under that check, so its final stage, sign-off run, own checks and views have not run on a clean route.
 
 ## Release 1.2
 
