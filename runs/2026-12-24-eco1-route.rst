@@ -190,3 +190,18 @@ kept nets that its violations name are released for another attempt.
 - With that rule, the check after attempt 3 counted 270 violations (590
   between kept wires alone not counted) in 9.9 minutes at 8.2 GB, and
   named 176 kept nets, which attempt 4 releases (254 in all).
+
+9. Route Attempts After the Check
+=================================
+
+=========  ==========================================================  ===========================
+Attempt    What happened                                               Time, memory
+=========  ==========================================================  ===========================
+4          The 176 named nets joined the 78 released; seven of them,   33.5 min
+           scan-enable nets with ``SDFHx1`` ``SE`` pins, were held
+           again by the rule of attempt 3: 65,545 held, 247 released.
+           Violations after pass 1: 255, then 21, 11, 11 and 9 from
+           the 6th pass to the 16th (the bound). 3 kept nets named:
+           ``_01511_``, ``net9474``, ``net9857``
+5          65,542 held, 250 released                                   see below
+=========  ==========================================================  ===========================
