@@ -432,3 +432,66 @@ where both were run. A blank cell was not measured in that run.
      - 119 (pass 22; 93 at pass 16)
      - 
      - ``2026-12-24-release-eco-rebuild.rst``
+   * - Release views and read-back, release rebuild database
+     - Views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-24-eco1-route.rst``
+   * - CI in a clean clone at ``7c9651b`` (12 of 12, 55 min) and ``5513c1b`` (12 of 12, 50 min)
+     - Placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-24-eco1-route.rst``
+   * - Station-move ECO route, attempts 1 to 3 (DRT-1231 in attempt 2)
+     - Route of the changed nets
+     - 
+     - 
+     - 
+     - 
+     - 0 (attempt 3)
+     - 
+     - ``2026-12-24-eco1-route.rst``
+   * - Station-move ECO final stage on that route
+     - Final ECO
+     - +0.5 (-60.2 before 133 swaps)
+     - 0.0
+     - +3.1
+     - 
+     - 
+     - 
+     - ``2026-12-24-eco1-route.rst``
+   * - Station-move ECO sign-off run: SIGNOFF FAIL (frozen, routing, drc, lvs)
+     - Sign-off
+     - +0.467
+     - 
+     - +2.473
+     - 
+     - 126 M2 shorts, 115 corner spacings, 64 deck markers, 37 LVS shorts
+     - 9,929.2
+     - ``2026-12-24-eco1-route.rst``
+   * - Station-move ECO: route of the ECO database itself (stopped, a full reroute)
+     - Route, 20% of pass 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-24-eco1-route.rst``
+   * - Station-move ECO: check_drc after attempt 3, attempt 4
+     - Route of the changed nets
+     - 
+     - 
+     - 
+     - 
+     - 270 (check), 9 (attempt 4)
+     - 
+     - ``2026-12-24-eco1-route.rst``
