@@ -17,7 +17,7 @@ Run                              What ran
 Release views and read-back      ``make -j2 release_views VIEW_THREADS=3``, then ``make
                                  readback`` and ``make readback_bad`` (six threads), on the
                                  release database (section 2)
-CI in a clean clone              ``.ci/run`` at ``7c9651b`` in a fresh clone with an empty
+CI in a clean clone              ``.ci/run`` at ``7c9651b`` and at ``5513c1b``, each in a fresh clone with an empty
                                  build folder, the machine's environment and an empty
                                  ``HOME``, beside the route (section 3)
 Station-move ECO route           ``make eco1_route`` at ``7c9651b`` (attempts 1 and 2), at
@@ -54,6 +54,9 @@ steps took about 4 minutes, synthesis 5, the floorplan under 1, placement
 30 (four threads), the placed-database checks and simulations 15, and the
 ECO level's function step 1. CI aims at 20 minutes; this run took 55,
 within the 180-minute bound, and placement is what holds it above the aim.
+
+CI ran again at ``5513c1b`` in a fresh clone, the same way, beside the
+route attempts: **12 passed, 0 failed**, in 50 minutes.
 
 4. Route of the Changed Nets
 ============================
