@@ -464,7 +464,7 @@ proc dump_wire {handle net} {
         set op [$decoder next]
         switch -- $op {
             0 { puts $handle [list path [[$decoder getLayer] getName] [$decoder getWireType]] }
-            1 { puts $handle [list junction [$decoder getJunctionValue] [$decoder getWireType]] }
+            1 { puts $handle [list junction [$decoder getJunctionValue] [$decoder getWireType] [[$decoder getLayer] getName]] }
             4 { puts $handle [list point [$decoder getJunctionId] {*}[$decoder getPoint]] }
             5 { puts $handle [list point_ext [$decoder getJunctionId] {*}[$decoder getPoint_ext]] }
             6 {
@@ -478,7 +478,7 @@ proc dump_wire {handle net} {
                 incr patch
             }
             9 - 10 {}
-            11 { error "ECO1 route: routed net [$net getName] has a non-default rule" }
+            11 { puts $handle [list rule [[[$decoder getRule] getNonDefaultRule] getName]] }
             12 { break }
             default {
                 error "ECO1 route: routed net [$net getName] has wire code $op, which this script does not write"
@@ -855,11 +855,17 @@ foreach name $released {
 
 set routed {}
 set encoder ""
+set pending ""
 foreach line $lines {
     if {$line eq "" || [string index $line 0] eq "#"} {
         continue
     }
     set args [lrange $line 1 end]
+    if {$pending ne "" && [lindex $line 0] ne "rule"} {
+        lassign $pending from path_layer type
+        $encoder newPath $from $type
+        set pending ""
+    }
     switch -- [lindex $line 0] {
         net {
             set net [$block findNet [lindex $args 0]]
@@ -872,12 +878,31 @@ foreach line $lines {
             lappend routed [$net getName]
         }
         path {
+            # Opened at the next line, which may give the path's rule
             lassign $args layer_name type
-            $encoder newPath [$tech findLayer $layer_name] $type
+            set layer [$tech findLayer $layer_name]
+            set pending [list $layer $layer $type]
+            continue
         }
         junction {
-            lassign $args value type
-            $encoder newPath [dict get $ids $value] $type
+            lassign $args value type layer_name
+            set pending [list [dict get $ids $value] [$tech findLayer $layer_name] $type]
+            continue
+        }
+        rule {
+            lassign $args rule_name
+            lassign $pending from path_layer type
+            set ndr [$block findNonDefaultRule $rule_name]
+            if {$ndr eq "NULL" || $pending eq ""} {
+                error "ECO1 route: rule $rule_name of $wire_file is not in the database, or follows no path"
+            }
+            set layer_rule [$ndr getLayerRule $path_layer]
+            if {$layer_rule eq "NULL"} {
+                error "ECO1 route: rule $rule_name has no rule for layer [$path_layer getName]"
+            }
+            $encoder newPath $from $type $layer_rule
+            set pending ""
+            continue
         }
         point {
             lassign $args id x y
