@@ -206,5 +206,21 @@ Attempt    What happened                                               Time, mem
            Violations after pass 1: 255, then 21, 11, 11 and 9 from
            the 6th pass to the 16th (the bound). 3 kept nets named:
            ``_01511_``, ``net9474``, ``net9857``
-5          65,542 held, 250 released                                   see below
+5          65,542 held, 250 released. Violations after each pass:     25.8 min
+           2,208, 1,067, then 225, 10, 3, 3 and 0. The step then
+           stopped while it wrote the wires: a released net,
+           ``clknet_0_u_mac_table.way[2].u_way.data_clk``, the root
+           net of a clock tree, has a non-default rule, which the
+           wire writer refused. The router's wires were lost with
+           the session
+5, again   At ``5c347fe``: the writer gives each path its rule and     see section 10
+           each junction its layer, and the import opens the path
+           with the rule's layer rule. Resumed at attempt 5
 =========  ==========================================================  ===========================
+
+The rule's round trip was tried on the flow's gcd example, with its clock
+net (rule ``CTS_NDR_0``) released: the route step routed it with 0
+violations and wrote four paths with their rule, and the import took the
+wires of all eight nets without error. The example then stopped in the fill
+step (``DPL-0002``), which the example's cells cause and the design's do
+not, so the import's later checks were not reached there.
