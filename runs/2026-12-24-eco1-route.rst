@@ -224,3 +224,49 @@ violations and wrote four paths with their rule, and the import took the
 wires of all eight nets without error. The example then stopped in the fill
 step (``DPL-0002``), which the example's cells cause and the design's do
 not, so the import's later checks were not reached there.
+
+10. Attempt 5 Again, and Attempt 6
+==================================
+
+Attempt 5, resumed at ``5c347fe``, took the same course as before (2,208,
+1,067, 990, ..., 0 violations; 26.0 minutes, 13.0 GB) and this time wrote
+its wires. The import gave 645 nets wires (395 changed, 250 released); 195
+of the released nets changed their wires, and 1,774 fill cells were placed
+again (2.1 minutes).
+
+The check round the routed nets (9.4 minutes, 7.9 GB) counted **146
+violations**, against 270 after attempt 3: about 78 corner spacings, 46
+end-of-line keep-outs, 10 end-of-line spacings, 8 metal spacings and 4
+shorts (128 shorts after attempt 3); 578 between kept wires alone were not
+counted. It named 74 kept nets. Attempt 6, the last that the stage allows,
+began with them at 21:50 and was stopped unfinished when the session ended
+its work, so the route stage has no clean outcome.
+
+Of the nets that the checks named, scan-enable nets with ``SDFHx1`` ``SE``
+pins are held again by the rule of attempt 3 (eleven in attempt 6), so a
+violation that names one of them cannot be mended by a release. Whether
+the loop ends clean within six attempts is not known.
+
+11. What Is Open
+================
+
+- The ECO level is not signed off. Its route stage has not ended clean
+  under the check; its final stage, sign-off run, own checks and views
+  have not run on a route that the check passed.
+- The route with the check costs about 35 minutes an attempt (route 20 to
+  35 minutes, import 2, check 9 to 10), so the loop needs a session of its
+  own before the final stage and the sign-off run (45 minutes).
+- Pins without access point: a released scan-enable net with ``SDFHx1``
+  ``SE`` pins stops the scratch router (``DRT-1231``). The cause was not
+  found; the stage holds such nets instead, which may leave a violation
+  that no release can mend.
+- ``check_drc`` finds violations on kept wires alone (578 to 590 in the
+  area) that the release's route and sign-off passed; they are not
+  counted. Why it finds them was not looked into.
+- A held net with a non-default rule keeps its rule's width but not its
+  spacing in the scratch route (seen on gcd; the design's clock root nets
+  have such a rule).
+- The figures of the failed sign-off run (setup +0.467 ps at SS, a margin
+  of half a picosecond after 133 swaps) show that the patch's read legs
+  leave little setup slack once routed; a new route may need more swaps or
+  a buffer.
