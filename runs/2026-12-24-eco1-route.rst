@@ -243,7 +243,8 @@ began with them at 21:50 and was stopped unfinished when the session ended
 its work, so the route stage has no clean outcome.
 
 Of the nets that the checks named, scan-enable nets with ``SDFHx1`` ``SE``
-pins are held again by the rule of attempt 3 (eleven in attempt 6), so a
+pins are held again by the rule of attempt 3 (13 in attempt 6, which
+released 311), so a
 violation that names one of them cannot be mended by a release. Whether
 the loop ends clean within six attempts is not known.
 
