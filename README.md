@@ -101,7 +101,7 @@ What is open:
 - The release's ECO stages now end: on the rebuilt finish database, setup repair stopped with `GRT-0703` after it had swapped a pin and removed a buffer, and `flow/eco.tcl` now keeps both moves out (`953cc26`). That rebuild's final database reads setup +5.1 ps, hold +3.7 ps and no slew miss on its own extraction; its sign-off run gave `SIGNOFF PASS eoib_slice` and `make own` passed 12 of 12 (`runs/2026-12-24-release-eco-rebuild.rst`, section 4). This database differs from release 1.2's (the route stage does not repeat its layout), so it is the release database that the ECO starts from.
 - The release's views were written again from that database, and the read-back at a top passed at three corners (`runs/2026-12-24-eco1-route.rst`, section 2).
 - The ECO level's first whole sign-off run **failed** (`runs/2026-12-24-eco1-route.rst`, section 6). Its route stage had routed the changed nets with 0 violations in a scratch database where kept nets are fixed special wiring, and the final ECO had reached setup +0.5 ps and hold +3.1 ps with 133 flavour swaps. Sign-off then found 126 M2 shorts, 115 corner spacings and 37 LVS shorts in the patch's area: the patch's cells stand under kept M2 wires where fill was, and the scratch router judges no held wire against a cell, nor the corner spacing of a new wire to a held one (design review, row E10). The frozen check passed once its exceptions named only the new registers: 290 cells added, 0 removed, 133 resized, 0 moved, 466 nets rerouted, within the goals of 322 and 822.
-- The route stage now checks the imported result with the router's own checker and releases the kept nets that its violations name (`flow/eco1_route.tcl`, section 8 of that record). The route of this level has not yet ended clean under that check, so its final stage, sign-off run, own checks and views have not run on a clean route.
+- The route stage now checks the imported result with the router's own checker and releases the kept nets that its violations name (`flow/eco1_route.tcl`, sections 8 to 10 of that record). The check counted 270 violations after the third route attempt and 146 after the fifth (4 shorts, against 128); the sixth and last attempt was stopped unfinished. The route of this level has not ended clean under that check, so its final stage, sign-off run, own checks and views have not run on a clean route, and the level has no verdict.
 
 ## Release 1.2
 
