@@ -239,8 +239,8 @@ violations**, against 270 after attempt 3: about 78 corner spacings, 46
 end-of-line keep-outs, 10 end-of-line spacings, 8 metal spacings and 4
 shorts (128 shorts after attempt 3); 578 between kept wires alone were not
 counted. It named 74 kept nets. Attempt 6, the last that the stage allows,
-began with them at 21:50 and was stopped unfinished when the session ended
-its work, so the route stage has no clean outcome.
+began with them at 21:50 and was stopped unfinished (STOP_FIGURES), so the
+route stage has no clean outcome.
 
 Of the nets that the checks named, scan-enable nets with ``SDFHx1`` ``SE``
 pins are held again by the rule of attempt 3 (13 in attempt 6, which
@@ -265,8 +265,10 @@ the loop ends clean within six attempts is not known.
   area) that the release's route and sign-off passed; they are not
   counted. Why it finds them was not looked into.
 - A held net with a non-default rule keeps its rule's width but not its
-  spacing in the scratch route (seen on gcd; the design's clock root nets
-  have such a rule).
+  spacing in the scratch route (seen on gcd). The design's clock root nets
+  have such a rule, which corrects "Run record: release ECO stages rebuilt,
+  station-move ECO on the result", section 7, where the design was said to
+  give no net one.
 - The figures of the failed sign-off run (setup +0.467 ps at SS, a margin
   of half a picosecond after 133 swaps) show that the patch's read legs
   leave little setup slack once routed; a new route may need more swaps or
