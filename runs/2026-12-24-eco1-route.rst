@@ -239,7 +239,7 @@ violations**, against 270 after attempt 3: about 78 corner spacings, 46
 end-of-line keep-outs, 10 end-of-line spacings, 8 metal spacings and 4
 shorts (128 shorts after attempt 3); 578 between kept wires alone were not
 counted. It named 74 kept nets. Attempt 6, the last that the stage allows,
-began with them at 21:50 and was stopped unfinished (STOP_FIGURES), so the
+began with them at 21:50 and was stopped unfinished (2,157 violations after its first pass, at 22:10), so the
 route stage has no clean outcome.
 
 Of the nets that the checks named, scan-enable nets with ``SDFHx1`` ``SE``
