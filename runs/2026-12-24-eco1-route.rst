@@ -206,7 +206,7 @@ Attempt    What happened                                               Time, mem
            Violations after pass 1: 255, then 21, 11, 11 and 9 from
            the 6th pass to the 16th (the bound). 3 kept nets named:
            ``_01511_``, ``net9474``, ``net9857``
-5          65,542 held, 250 released. Violations after each pass:     25.8 min
+5          65,542 held, 250 released. Violations after each pass:      25.8 min
            2,208, 1,067, then 225, 10, 3, 3 and 0. The step then
            stopped while it wrote the wires: a released net,
            ``clknet_0_u_mac_table.way[2].u_way.data_clk``, the root

@@ -495,3 +495,12 @@ where both were run. A blank cell was not measured in that run.
      - 270 (check), 9 (attempt 4)
      - 
      - ``2026-12-24-eco1-route.rst``
+   * - Station-move ECO: route attempt 5 and its check, attempt 6 (stopped)
+     - Route of the changed nets
+     - 
+     - 
+     - 
+     - 
+     - 0 (attempt 5), 146 (check)
+     - 
+     - ``2026-12-24-eco1-route.rst``
