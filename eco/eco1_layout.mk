@@ -56,13 +56,15 @@ eco1_layout: $(ECO1_DIR)/eco1.odb
 # Route of the changed nets
 # =============================================================================
 
-# Every other wire is kept. The stage makes up to four attempts, each in a
-# session of its own, and fails on any router violation. The router does
-# not judge held wires against the patch's cells or the corner spacing of a
-# new wire to a held one, so a route with 0 violations can still fail
-# sign-off (runs/2026-12-24-eco1-route.rst, section 6).
+# Every other wire is kept. The stage makes up to ten attempts, each a
+# route in a scratch session, then an import and a check_drc on the ECO
+# database; what an attempt learns (kept nets to release, pins without
+# access point, routing blockages) goes into the next. A fresh run starts
+# from eco/eco1_route_learned.txt when it exists. See the head of
+# flow/eco1_route.tcl.
 ECO1_ROUTE_INPUTS := $(ECO1_DIR)/eco1.odb $(ECO1_DIR)/eco1_changed_nets.txt flow/eco1_route.tcl flow/kit.tcl \
-                     flow/site_gaps.tcl flow/fillers.tcl flow/supplies.tcl
+                     flow/site_gaps.tcl flow/fillers.tcl flow/supplies.tcl \
+                     $(wildcard eco/eco1_route_learned.txt)
 
 $(ECO1_DIR)/stamps/route: $(ECO1_ROUTE_INPUTS) FORCE
 	$(call stamp,$(PLATFORM_DIR) $(ECO1_ROUTE_THREADS))

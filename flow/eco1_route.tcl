@@ -10,23 +10,30 @@
 # router treats as fixed shapes and never routes:
 #   export  the ECO database as DEF, with its global route guides;
 #   route   a scratch session reads the DEF (a database read from .odb is
-#           not used for this), rebuilds each kept net's wires as special
-#           wires of the same shapes, reads the guides of the nets to route,
-#           routes, and writes their wires as a list of wire codes;
+#           not used for this), keeps only the area of the routed nets'
+#           guides, rebuilds each kept net's wires there as special wires of
+#           the same shapes, reads the guides of the nets to route, routes,
+#           and writes their wires as a list of wire codes;
 #   import  the ECO database takes those wires, net by net, with every other
-#           wire as it was; then fill and supplies, and 7_eco.odb.
-# A held net can leave the router no way past it (a short at a new cell's
-# pin that it cannot move). When violations remain, the kept nets that they
-# name are released: the next route attempt leaves them regular nets with
-# their wires and guides, which the router may move, and the import takes
-# their new wires too. An attempt that stops on a pin without access point
-# (DRT-1231) on a released net holds again, in the next, every released net
-# with a pin of that cell and name. After a clean route and its import, the
-# router's own check (check_drc) judges the ECO database round the routed
-# nets, where every wire is regular; the kept nets that its violations name
-# are released for the next attempt. At most six route attempts. Without
-# ECO1_ROUTE_STEP this script runs the steps, each in a session of its own;
-# with it, it is one step.
+#           wire as it was; then fill and supplies, and 7_eco.odb;
+#   check   the router's own check (check_drc) judges the ECO database round
+#           the routed nets, where every wire is regular, with two grids.
+# What an attempt learns goes into the next:
+# - a violation left by the router names held nets that leave it no way
+#   past: they are released, so that the next attempt leaves them regular
+#   nets with their wires and guides, which the router may move, and the
+#   import takes their new wires too;
+# - an attempt that stops on a pin without access point (DRT-1231) on a
+#   released net holds that net again;
+# - the scratch router does not judge held wires against the patch's cells,
+#   nor the corner and end-of-line rules of a new wire against a held one.
+#   A check violation that names a cell, or lies on M1, releases the kept
+#   nets that it names; any other gets a routing blockage over it.
+# At most ten route attempts (ECO1_ROUTE_MAX_ATTEMPTS sets another bound).
+# After a clean attempt the script writes what the run learned; copied to
+# eco/eco1_route_learned.txt, it lets a fresh run start at that attempt.
+# Without ECO1_ROUTE_STEP this script runs the steps, each in a session of
+# its own; with it, it is one step.
 
 set eco_dir   $::env(ECO1_BLOCK_DIR)
 set reports   $eco_dir/reports
@@ -39,7 +46,17 @@ set step_file $route_dir/eco1_route_steps.txt
 set free_file $route_dir/eco1_released.txt
 set next_file $route_dir/eco1_released_next.txt
 set access_file $route_dir/eco1_no_access.txt
-set max_attempts 6
+set block_file $route_dir/eco1_blockages.txt
+set block_next $route_dir/eco1_blockages_next.txt
+set block_drop $route_dir/eco1_blockages_drop.txt
+set learned_out $route_dir/eco1_route_learned.txt
+# What earlier runs learned (eco/eco1_route_learned.txt, written by this
+# script after a clean route): a fresh run starts from it, at its attempt.
+set learned_in eco/eco1_route_learned.txt
+set max_attempts 10
+if {[info exists ::env(ECO1_ROUTE_MAX_ATTEMPTS)]} {
+    set max_attempts $::env(ECO1_ROUTE_MAX_ATTEMPTS)
+}
 
 proc memory_peak {} {
     set handle [open /proc/self/status]
@@ -143,7 +160,7 @@ if {![info exists ::env(ECO1_ROUTE_STEP)]} {
                 error "ECO1 route: cannot resume at the import without $file"
             }
         }
-        file delete -force $eco_dir/7_eco.odb $next_file $reports/eco1_route.rpt
+        file delete -force $eco_dir/7_eco.odb $next_file $block_next $reports/eco1_route.rpt
         set first [lindex [split $first :] 1]
         set released [read_names $free_file]
         set import_first 1
@@ -154,16 +171,38 @@ if {![info exists ::env(ECO1_ROUTE_STEP)]} {
                 error "ECO1 route: cannot resume at attempt $first without $file"
             }
         }
-        file delete -force $eco_dir/7_eco.odb $wire_file $new_guide $next_file $reports/eco1_route.rpt
+        file delete -force $eco_dir/7_eco.odb $wire_file $new_guide $next_file $block_next $block_drop \
+            $reports/eco1_route.rpt
         set released [read_names $free_file]
         puts "ECO1 route: resumed at attempt $first with [llength $released] released nets"
     } else {
         file delete -force $eco_dir/7_eco.odb $wire_file $held_def $all_guide $new_guide $step_file \
-            $free_file $next_file $access_file $reports/eco1_route.rpt
+            $free_file $next_file $access_file $block_file $block_next $block_drop $reports/eco1_route.rpt
         if {![run_step export]} {
             error "ECO1 route: export failed"
         }
         set released {}
+        if {[file exists $learned_in]} {
+            set access {}
+            set blocks {}
+            foreach line [read_names $learned_in] {
+                switch -- [lindex $line 0] {
+                    attempt   { set first [lindex $line 1] }
+                    release   { lappend released [lindex $line 1] }
+                    no_access { lappend access [lindex $line 1] }
+                    block     { lappend blocks [lrange $line 1 end] }
+                    default   { error "ECO1 route: line not understood in $learned_in: $line" }
+                }
+            }
+            foreach {file lines} [list $access_file $access $block_file $blocks] {
+                if {[llength $lines] > 0} {
+                    set handle [open $file w]
+                    puts $handle [join $lines \n]
+                    close $handle
+                }
+            }
+            puts "ECO1 route: started from $learned_in at attempt $first, [llength $released] released nets, [llength $access] pins without access point, [llength $blocks] blockages"
+        }
     }
     set clean 0
     for {set attempt $first} {$attempt <= $max_attempts} {incr attempt} {
@@ -190,16 +229,27 @@ if {![info exists ::env(ECO1_ROUTE_STEP)]} {
             if {![run_step import] || ![file exists $eco_dir/7_eco.odb]} {
                 error "ECO1 route: import failed"
             }
-            file delete -force $next_file
+            file delete -force $next_file $block_next
             if {[run_step check]} {
                 set clean 1
                 break
             }
-            file delete -force $eco_dir/7_eco.odb
-            if {![file exists $next_file]} {
-                error "ECO1 route: the check after attempt $attempt failed, or found violations that name no kept net"
+            # The failed attempt's database stays for a look
+            file rename -force $eco_dir/7_eco.odb $eco_dir/7_eco_attempt$attempt.odb
+            if {![file exists $next_file] && ![file exists $block_next]} {
+                error "ECO1 route: the check after attempt $attempt failed, or found violations that give neither a kept net nor a place to block"
             }
-            set new [read_names $next_file]
+            set new {}
+            if {[file exists $next_file]} {
+                set new [read_names $next_file]
+            }
+            if {[file exists $block_next]} {
+                set handle [open $block_file a]
+                puts -nonewline $handle [read [set in [open $block_next]]]
+                close $in
+                close $handle
+                puts "ECO1 route: the check after attempt $attempt asked for [llength [read_names $block_next]] routing blockages"
+            }
             puts "ECO1 route: the check after attempt $attempt found violations; [llength $new] kept nets released for the next: [join $new {, }]"
             lappend released {*}$new
             if {$attempt == $max_attempts} {
@@ -221,6 +271,20 @@ if {![info exists ::env(ECO1_ROUTE_STEP)]} {
             }
             continue
         }
+        if {[file exists $block_drop]} {
+            set drop [read_names $block_drop]
+            set keep {}
+            foreach line [read_names $block_file] {
+                if {[lsearch -exact $drop $line] < 0} {
+                    lappend keep $line
+                }
+            }
+            set handle [open $block_file w]
+            puts $handle [join $keep \n]
+            close $handle
+            file delete $block_drop
+            puts "ECO1 route: attempt $attempt could not keep off [llength $drop] blockages; they are dropped"
+        }
         if {![file exists $next_file]} {
             error "ECO1 route: route attempt $attempt failed, not on violations that name kept nets"
         }
@@ -234,6 +298,27 @@ if {![info exists ::env(ECO1_ROUTE_STEP)]} {
     if {!$clean} {
         error "ECO1 route: no attempt ended clean"
     }
+    # What this run learned, for eco/eco1_route_learned.txt
+    set handle [open $learned_out w]
+    puts $handle "# What the route of the station-move ECO learned: the clean attempt, the kept"
+    puts $handle "# nets released to the router, the pins found without access point and the"
+    puts $handle "# routing blockages. Written by flow/eco1_route.tcl; copied to"
+    puts $handle "# eco/eco1_route_learned.txt, a fresh run starts from it."
+    puts $handle "attempt $attempt"
+    foreach name $released {
+        puts $handle "release $name"
+    }
+    if {[file exists $access_file]} {
+        foreach pin [lsort -unique [read_names $access_file]] {
+            puts $handle "no_access $pin"
+        }
+    }
+    if {[file exists $block_file]} {
+        foreach line [lsort -unique [read_names $block_file]] {
+            puts $handle "block $line"
+        }
+    }
+    close $handle
     set handle [open $step_file]
     set steps [read $handle]
     close $handle
@@ -345,9 +430,21 @@ proc path_width {layer rule} {
     return [$layer getWidth]
 }
 
-# The kept net's wires become special wires of the same shapes. The
-# decoder cannot hand patches over in Tcl, so a patch's corners come from
-# the wire's own codes (a patch code, then three operands).
+# The scratch session keeps only the area that the route can touch (see
+# the route step): a box, or an empty list for the whole die.
+set crop {}
+proc in_crop {x1 y1 x2 y2} {
+    if {$::crop eq ""} {
+        return 1
+    }
+    lassign $::crop cx1 cy1 cx2 cy2
+    return [expr {$x2 >= $cx1 && $x1 <= $cx2 && $y2 >= $cy1 && $y1 <= $cy2}]
+}
+
+# The kept net's wires become special wires of the same shapes, those in
+# the cropped area only. The decoder cannot hand patches over in Tcl, so a
+# patch's corners come from the wire's own codes (a patch code, then three
+# operands).
 proc hold_net {net} {
     set wire [$net getWire]
     set patches {}
@@ -399,8 +496,10 @@ proc hold_net {net} {
                 dict set points [$decoder getJunctionId] [list $x $y]
                 if {$have && !$virtual} {
                     lassign [segment_box $px $py $pe $x $y $e [path_width $layer $rule]] x1 y1 x2 y2
-                    odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
-                    incr shapes
+                    if {[in_crop $x1 $y1 $x2 $y2]} {
+                        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+                        incr shapes
+                    }
                 }
                 lassign [list $x $y $e 1 0] px py pe have virtual
             }
@@ -408,12 +507,14 @@ proc hold_net {net} {
                 if {!$have} {
                     error "ECO1 route: [$net getName] has a via without a point"
                 }
-                if {$op == 6} {
+                if {![in_crop $px $py $px $py]} {
+                } elseif {$op == 6} {
                     odb::dbSBox_create $swire [$decoder getVia] $px $py NONE
+                    incr shapes
                 } else {
                     odb::dbSBox_create $swire [$decoder getTechVia] $px $py NONE
+                    incr shapes
                 }
-                incr shapes
                 dict set points [$decoder getJunctionId] [list $px $py]
                 set layer [$decoder getLayer]
                 set pe -1
@@ -421,9 +522,11 @@ proc hold_net {net} {
             8 {
                 lassign [lindex $patches $patch] dx1 dy1 dx2 dy2
                 incr patch
-                odb::dbSBox_create $swire $layer [expr {$px + $dx1}] [expr {$py + $dy1}] \
-                    [expr {$px + $dx2}] [expr {$py + $dy2}] NONE
-                incr shapes
+                if {[in_crop [expr {$px + $dx1}] [expr {$py + $dy1}] [expr {$px + $dx2}] [expr {$py + $dy2}]]} {
+                    odb::dbSBox_create $swire $layer [expr {$px + $dx1}] [expr {$py + $dy1}] \
+                        [expr {$px + $dx2}] [expr {$py + $dy2}] NONE
+                    incr shapes
+                }
             }
             9 - 10 {}
             11 {
@@ -512,21 +615,23 @@ if {$step eq "route"} {
     }
     set attempt $::env(ECO1_ROUTE_ATTEMPT)
     # Pins that an earlier attempt found without an access point (DRT-1231):
-    # a released net with a pin of the same cell and name is held again.
+    # the released net that owns one is held again. (Up to attempt 7 every
+    # released net with a pin of the same cell and name was held again; that
+    # held the scan-enable net net2297, whose wire shorts with a patch cell.)
     if {[file exists $access_file]} {
-        set kinds [dict create]
+        set pins [dict create]
         foreach pin [read_names $access_file] {
             set iterm [$block findITerm $pin]
             if {$iterm eq "NULL"} {
                 error "ECO1 route: pin $pin of $access_file is not in the DEF"
             }
-            dict set kinds "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]" 1
+            dict set pins [$iterm getName] 1
         }
         foreach name $released {
             foreach iterm [[$block findNet $name] getITerms] {
-                if {[dict exists $kinds "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"]} {
+                if {[dict exists $pins [$iterm getName]]} {
                     dict unset free $name
-                    puts "ECO1 route: released net $name held again: pin [$iterm getName] is of a kind without access point"
+                    puts "ECO1 route: released net $name held again: pin [$iterm getName] had no access point"
                     break
                 }
             }
@@ -537,6 +642,75 @@ if {$step eq "route"} {
         puts $handle [join $released \n]
         close $handle
     }
+
+    set routed [concat $changed $released]
+    set guided [changed_guides $all_guide $new_guide $routed]
+    if {$guided != [llength $routed]} {
+        error "ECO1 route: guides for $guided of [llength $routed] nets to route"
+    }
+
+    # Crop: the router works only where the routed nets' guides lie, with a
+    # margin of 10 um. Cells outside that box are taken out of the scratch
+    # session, and held wires keep only their shapes that reach into it, so
+    # that pin access and every pass cover that box and not the whole die
+    # (attempt 6, uncropped: 6 minutes of pin access and 6 of each pass).
+    # The import and the check work on the ECO database itself.
+    set dbu [$block getDbUnitsPerMicron]
+    set handle [open $new_guide]
+    set box {}
+    foreach line [split [read $handle] \n] {
+        if {[llength $line] == 5 && [string is integer -strict [lindex $line 0]]} {
+            lassign $line x1 y1 x2 y2
+            if {$box eq ""} {
+                set box [list $x1 $y1 $x2 $y2]
+            } else {
+                set box [list [expr {min([lindex $box 0], $x1)}] [expr {min([lindex $box 1], $y1)}] \
+                    [expr {max([lindex $box 2], $x2)}] [expr {max([lindex $box 3], $y2)}]]
+            }
+        }
+    }
+    close $handle
+    if {$box eq ""} {
+        error "ECO1 route: no guide boxes in $new_guide"
+    }
+    set margin [expr {10 * $dbu}]
+    set ::crop [list [expr {[lindex $box 0] - $margin}] [expr {[lindex $box 1] - $margin}] \
+        [expr {[lindex $box 2] + $margin}] [expr {[lindex $box 3] + $margin}]]
+    set on_routed [dict create]
+    foreach name $routed {
+        foreach iterm [[$block findNet $name] getITerms] {
+            dict set on_routed [[$iterm getInst] getName] 1
+        }
+    }
+    set removed 0
+    foreach inst [$block getInsts] {
+        set cell [$inst getBBox]
+        if {![in_crop [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]} {
+            if {[dict exists $on_routed [$inst getName]]} {
+                error "ECO1 route: [$inst getName], on a net to route, lies outside the cropped area"
+            }
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+    puts [format "ECO1 route: cropped to (%.1f %.1f) to (%.1f %.1f) um, %d cells taken out" \
+        {*}[lmap value $::crop {expr {$value / double($dbu)}}] $removed]
+
+    # Routing blockages where an earlier attempt's check found a new wire
+    # too near a held one (see the check step)
+    set blockages 0
+    if {[file exists $block_file]} {
+        foreach line [read_names $block_file] {
+            lassign $line name x1 y1 x2 y2
+            set layer [[ord::get_db_tech] findLayer $name]
+            if {$layer eq "NULL" || [llength $line] < 5} {
+                error "ECO1 route: blockage not understood in $block_file: $line"
+            }
+            odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+            incr blockages
+        }
+    }
+    puts "ECO1 route: $blockages routing blockages from earlier checks"
 
     set held 0
     set shapes 0
@@ -561,11 +735,6 @@ if {$step eq "route"} {
     puts [format "ECO1 route: attempt %d, %d kept nets held as special wiring (%d shapes), %d released, %d changed nets to route (%d with one pin)" \
         $attempt $held $shapes [llength $released] [llength $changed] [expr {[llength $names] - [llength $changed]}]]
 
-    set routed [concat $changed $released]
-    set guided [changed_guides $all_guide $new_guide $routed]
-    if {$guided != [llength $routed]} {
-        error "ECO1 route: guides for $guided of [llength $routed] nets to route"
-    }
     read_guides $new_guide
 
     # The release route's layers (flow/route.tcl), which DEF does not carry
@@ -619,9 +788,42 @@ if {$step eq "route"} {
                 }
             }
         }
+        # A violation against a blockage that the router could not keep off
+        # (a new wire that must pass there): the next attempt drops that
+        # blockage and releases the kept nets of the violation that made it.
+        set drop {}
+        if {[file exists $block_file]} {
+            set near [expr {int(0.05 * [$block getDbUnitsPerMicron])}]
+            foreach entry [regexp -all -inline {violation type:[^\n]*\n\s*srcs:[^\n]*\n\s*bbox = [^\n]*} $report] {
+                if {![string match *obstruction:* $entry]} {
+                    continue
+                }
+                if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $entry - a b c d layer]} {
+                    error "ECO1 route: unread violation in the route report: $entry"
+                }
+                set dbu [$block getDbUnitsPerMicron]
+                foreach line [read_names $block_file] {
+                    lassign $line name x1 y1 x2 y2
+                    if {$name eq $layer && $x2 >= round($a * $dbu) - $near && $x1 <= round($c * $dbu) + $near
+                            && $y2 >= round($b * $dbu) - $near && $y1 <= round($d * $dbu) + $near} {
+                        lappend drop $line
+                        foreach name [lrange $line 5 end] {
+                            if {![dict exists $free $name] && [lsearch -exact $changed $name] < 0} {
+                                lappend names $name
+                            }
+                        }
+                    }
+                }
+            }
+        }
+        if {[llength $drop] > 0} {
+            set handle [open $block_drop w]
+            puts $handle [join [lsort -unique $drop] \n]
+            close $handle
+        }
         set names [lsort -unique $names]
-        log_step [format "  route   %6.1f min  %5.2f GB  attempt %d: %d violations, %d kept nets named" \
-            [expr {([clock seconds] - $start) / 60.0}] [memory_peak] $attempt $violations [llength $names]]
+        log_step [format "  route   %6.1f min  %5.2f GB  attempt %d: %d violations, %d kept nets named, %d blockages to drop" \
+            [expr {([clock seconds] - $start) / 60.0}] [memory_peak] $attempt $violations [llength $names] [llength $drop]]
         if {[llength $names] > 0} {
             set handle [open $next_file w]
             puts $handle [join $names \n]
@@ -697,74 +899,112 @@ if {$step eq "check"} {
     set attempt $::env(ECO1_ROUTE_ATTEMPT)
     set report $reports/eco1_check_drc_attempt$attempt.rpt
     file delete -force $report
-    # In tiles of 30 um: over the whole area at once, check_drc took more
-    # than the machine's 48 GB. Each tile's report is kept.
-    set tile [expr {30 * $dbu}]
-    set overlap [expr {2 * $dbu}]
+    # check_drc works in windows of seven routing cells, and it reports
+    # violations along the windows' edges that are not there: with the
+    # database's own fine grid, 578 markers between kept wires that the
+    # release's route and sign-off passed. So the area is checked twice, with
+    # coarse grids whose windows are 15 and 23 um wide, and a violation
+    # counts only if both report it (same type, layer, shapes and box). On
+    # the release database over the same area the two grids reported 38 and
+    # 72 markers and none in common; on the database of attempt 3, whose
+    # sign-off run failed on routing, they had 256 in common, the same 232
+    # pairs of nets and cells that sign-off's routing check named (run record
+    # "Station-move ECO route closed", section 2). Coarse windows also take
+    # less memory: over the whole area with the fine grid, check_drc ran
+    # out of the machine's 48 GB.
+    set die [$block getDieArea]
+    set grid [$block getGCellGrid]
+    if {$grid eq "NULL"} {
+        set grid [odb::dbGCellGrid_create $block]
+    }
+    set found {}
+    foreach window {15 23} {
+        set part $reports/eco1_check_drc_attempt${attempt}_w$window.rpt
+        file delete -force $part
+        set pitch [expr {int($window * $dbu / 7)}]
+        $grid resetGrid
+        $grid addGridPatternX [$die xMin] [expr {[$die dx] / $pitch}] $pitch
+        $grid addGridPatternY [$die yMin] [expr {[$die dy] / $pitch}] $pitch
+        drt::check_drc -box $box -output_file $part
+        if {![file exists $part]} {
+            error "ECO1 route: check_drc wrote no report for the $window um windows"
+        }
+        set handle [open $part]
+        set lines [split [read $handle] \n]
+        close $handle
+        set entries [dict create]
+        set entry {}
+        foreach line [concat $lines [list "violation type: end"]] {
+            if {[regexp {^\s*violation type} $line] && $entry ne ""} {
+                if {![regexp {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = (\([^\n]*\)) on Layer (\S+)} \
+                        $entry - kind srcs where layer]} {
+                    error "ECO1 route: unread violation in $part: $entry"
+                }
+                dict set entries [list $kind [lsort [regexp -all -inline {\S+} $srcs]] $where $layer] $entry
+                set entry {}
+            }
+            if {[string trim $line] ne ""} {
+                append entry $line \n
+            }
+        }
+        lappend found $entries
+        puts "ECO1 route: check_drc with $window um windows: [dict size $entries] violations"
+    }
     set text ""
-    set tiles 0
-    for {set x [lindex $box 0]} {$x < [lindex $box 2]} {incr x $tile} {
-        for {set y [lindex $box 1]} {$y < [lindex $box 3]} {incr y $tile} {
-            set part $reports/eco1_check_drc_tile.rpt
-            file delete -force $part
-            set x2 [expr {min($x + $tile, [lindex $box 2])}]
-            set y2 [expr {min($y + $tile, [lindex $box 3])}]
-            drt::check_drc -box [list [expr {$x - $overlap}] [expr {$y - $overlap}] \
-                [expr {$x2 + $overlap}] [expr {$y2 + $overlap}]] -output_file $part
-            if {![file exists $part]} {
-                error "ECO1 route: check_drc wrote no report for the tile at ($x, $y)"
-            }
-            set handle [open $part]
-            set lines [split [read $handle] \n]
-            close $handle
-            # A violation belongs to the tile that holds its centre
-            set entry {}
-            foreach line [concat $lines [list "violation type: end"]] {
-                if {[regexp {^\s*violation type} $line] && $entry ne ""} {
-                    if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $entry - a b c d]} {
-                        error "ECO1 route: unread violation in $part: $entry"
-                    }
-                    set cx [expr {($a + $c) / 2.0 * $dbu}]
-                    set cy [expr {($b + $d) / 2.0 * $dbu}]
-                    if {$cx >= $x && $cx < $x2 && $cy >= $y && $cy < $y2} {
-                        append text $entry
-                    }
-                    set entry {}
-                }
-                if {[string trim $line] ne ""} {
-                    append entry $line \n
-                }
-            }
-            incr tiles
+    set single 0
+    dict for {key entry} [lindex $found 0] {
+        if {[dict exists [lindex $found 1] $key]} {
+            append text $entry
+        } else {
+            incr single
         }
     }
+    incr single [expr {[dict size [lindex $found 1]] - ([dict size [lindex $found 0]] - $single)}]
     set handle [open $report w]
     puts -nonewline $handle $text
     close $handle
-    puts "ECO1 route: check_drc on $tiles tiles"
+    puts "ECO1 route: $single violations reported by one grid only, not counted"
     # A violation counts if it names a routed net or a cell on a changed
     # net. The others lie between kept wires alone, which the release's
-    # route and sign-off passed: check_drc finds such violations on wires
-    # that sign-off does not fault.
+    # route and sign-off passed.
     set patch_cells [dict create]
     foreach name $changed {
         foreach iterm [[$block findNet $name] getITerms] {
             dict set patch_cells [[$iterm getInst] getName] 1
         }
     }
+    # What the next attempt does about a counted violation:
+    # - one that names a cell, or lies on M1 (the cells' pins), is between a
+    #   held wire and a shape that the router cannot move: the kept nets
+    #   that it names are released;
+    # - any other lies between wires, at least one of them new, that the
+    #   scratch router did not judge against each other (corner and
+    #   end-of-line rules against a held wire): the next attempt gets a
+    #   routing blockage over it, grown by 20 nm on each side, so that the
+    #   new wire keeps off and the held one stays.
+    set grow [expr {int(0.02 * $dbu)}]
+    set blocks {}
     set violations 0
     set ignored 0
     set names {}
-    foreach line [regexp -all -inline -line {^\s*srcs:.*$} $text] {
+    foreach entry [regexp -all -inline {violation type:[^\n]*\n\s*srcs:[^\n]*\n\s*bbox = [^\n]*} $text] {
+        if {![regexp {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} \
+                $entry - line a b c d layer]} {
+            error "ECO1 route: unread violation in $report: $entry"
+        }
         set counts 0
         set kept {}
-        foreach src [lrange [regexp -all -inline {\S+} $line] 1 end] {
+        set cell 0
+        foreach src [regexp -all -inline {\S+} $line] {
             lassign [split $src :] kind
             set name [string range $src [expr {[string length $kind] + 1}] end]
             if {$kind eq "net" && [dict exists $routed $name]} {
                 set counts 1
             } elseif {$kind eq "inst" && [dict exists $patch_cells $name]} {
                 set counts 1
+                set cell 1
+            } elseif {$kind eq "inst"} {
+                set cell 1
             } elseif {$kind eq "net"} {
                 set net [$block findNet $name]
                 if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -772,22 +1012,34 @@ if {$step eq "check"} {
                 }
             }
         }
-        if {$counts} {
+        if {!$counts} {
+            incr ignored
+        } elseif {$cell || $layer eq "M1"} {
             incr violations
             lappend names {*}$kept
         } else {
-            incr ignored
+            incr violations
+            # The kept nets that the violation names stay with the blockage,
+            # for release should the router not keep off it
+            lappend blocks [list $layer [expr {round($a * $dbu) - $grow}] [expr {round($b * $dbu) - $grow}] \
+                [expr {round($c * $dbu) + $grow}] [expr {round($d * $dbu) + $grow}] {*}$kept]
         }
     }
     set names [lsort -unique $names]
-    log_step [format "  check   %6.1f min  %5.2f GB  attempt %d: %d violations (%d between kept wires alone not counted) in (%.1f %.1f) to (%.1f %.1f) um, %d kept nets named" \
-        [expr {([clock seconds] - $start) / 60.0}] [memory_peak] $attempt $violations $ignored \
+    log_step [format "  check   %6.1f min  %5.2f GB  attempt %d: %d violations (%d between kept wires alone and %d seen by one grid only not counted) in (%.1f %.1f) to (%.1f %.1f) um, %d kept nets named" \
+        [expr {([clock seconds] - $start) / 60.0}] [memory_peak] $attempt $violations $ignored $single \
         [expr {[lindex $box 0] / double($dbu)}] [expr {[lindex $box 1] / double($dbu)}] \
         [expr {[lindex $box 2] / double($dbu)}] [expr {[lindex $box 3] / double($dbu)}] [llength $names]]
     if {$violations > 0} {
         if {[llength $names] > 0} {
             set handle [open $next_file w]
             puts $handle [join $names \n]
+            close $handle
+        }
+        if {[llength $blocks] > 0} {
+            log_step "          attempt $attempt: [llength $blocks] routing blockages for the next attempt"
+            set handle [open $block_next w]
+            puts $handle [join [lsort -unique $blocks] \n]
             close $handle
         }
         error "ECO1 route: the check found $violations violations, see $report"

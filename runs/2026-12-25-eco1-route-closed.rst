@@ -1,0 +1,105 @@
+==========================================================
+Run record: station-move ECO route closed
+==========================================================
+
+1. Runs
+=======
+
+The build folder of "Run record: route of the station-move ECO, release
+views, CI in a clone" was kept: the release database (SIGNOFF PASS at
+``953cc26``), the ECO layout ``build/eoib_slice_eco1/eco1.odb`` and the
+route stage's files (held DEF, guides, released nets of attempt 6, the
+pin without access point of attempt 2). Every route attempt ran at eight
+threads.
+
+===============================  =============================================================
+Run                              What ran
+===============================  =============================================================
+Check with two grids, trials     ``check_drc`` over the ECO check area on the release
+                                 database and on the database of attempt 3 (whose sign-off
+                                 run failed), with windows of 15 and 23 um (section 2)
+Route attempt 6                  ``ECO1_ROUTE_START_ATTEMPT=6 make eco1_route`` (section 3)
+Route attempt 7                  the same run, then resumed at attempt 7 with the new check
+                                 and blockages (section 4)
+Route attempt 8 and after        ``ECO1_ROUTE_START_ATTEMPT=8 make eco1_route`` (section 5)
+===============================  =============================================================
+
+2. Check With Two Grids
+=======================
+
+``check_drc`` works in windows of seven routing cells. With the database's
+own fine grid it reported, after attempts 3 and 5, 578 to 590 violations
+between kept wires alone in the ECO area, wires that the release's route
+and sign-off passed; and over the whole area at once it ran out of the
+machine's 48 GB. With a coarse grid whose windows are 15 or 23 um wide it
+took 2.2 to 2.7 minutes over the whole area (85.5 to 246.4 um in x, -1.5
+to 97.9 um in y) at four threads.
+
+==============================  ==========  ==========  ===============
+Database                        15 um       23 um       In both
+==============================  ==========  ==========  ===============
+Release (SIGNOFF PASS)          38          72          0
+Attempt 3's final database      295         328         256
+==============================  ==========  ==========  ===============
+
+On attempt 3's final database the 256 violations in both name 232 pairs of
+nets and cells, the same 232 pairs that the failed sign-off run's routing
+check named (``build/signoff/eoib_slice_eco1/routing/violations.txt`` of
+that run), with none more and none fewer. None of the 256 names one net
+alone. So the route stage's check now runs twice, with windows of 15 and
+23 um, and counts a violation only if both report it with the same type,
+layer, shapes and box. After attempt 7 it took 3.3 minutes (both grids,
+eight threads, 14.8 GB).
+
+3. Attempt 6, Without Crop
+==========================
+
+311 kept nets released (those of attempts 1 to 5), 65,481 held. Pin
+access 5.9 minutes; violations after each pass 2,157, 1,060, 1,043, 222,
+52, 10, 10, 1, 1, ..., 1 at pass 16, the bound (35.4 minutes, 13.8 GB).
+The one left: a metal spacing on M2 between ``_06852_`` and the held
+``net10936``, which was released for attempt 7.
+
+4. Attempt 7: Crop, New Check, Blockages
+========================================
+
+Three changes to ``flow/eco1_route.tcl`` took effect from attempt 7:
+
+- **Crop.** The scratch session keeps only the box of the routed nets'
+  guides with 10 um round it, (80.1, -6.6) to (251.7, 133.7) um: 89,609
+  cells are taken out, and held wires keep only their shapes in the box
+  (1,073,003 shapes against 1,482,127). Pin access took 5.1 minutes
+  against 5.9; the passes were no faster (7.2 minutes for the first, 6.0
+  without the crop), since their time is spent where the nets are routed.
+- **Check with two grids** (section 2).
+- **Blockages.** A counted violation that names a cell, or lies on M1,
+  releases the kept nets that it names, as before. Any other lies between
+  wires, at least one of them new, that the scratch router did not judge
+  against each other; the next attempt gets a routing blockage over it,
+  grown by 20 nm on each side, so that the new wire keeps off and the held
+  one stays. Releasing such nets had not converged: each release brought
+  new meetings between new and held wires (270 counted violations after
+  attempt 3, 146 after attempt 5).
+
+Attempt 7: 312 released; violations after each pass 2,243, 1,044, 976,
+181, 39, 10, 9, 9, 0 (32.9 minutes, 13.8 GB). Import: 707 nets took wires
+(395 changed, 312 released), 224 released nets changed their wires (1.7
+minutes). Check: 93 and 123 violations, **48 in both** (44 corner
+spacings, 38 on M3 and 6 on M2, and 4 shorts on M2). 46 became
+blockages. Two shorts lie between the held scan-enable net ``net2297`` and
+the patch cell ``u_mgmt.station_moves_high[6]``: they name the net for
+release, but the rule of attempt 3 held it again, since it has ``SE`` pins
+of ``SDFHx1``, the cell and pin that stopped attempt 2 (``DRT-1231`` on
+``u_mgmt.operand_value[30]$_DFF_P_/SE``, of ``net2185``). That rule could
+never let a scan-enable net go, so it now holds only the net that owns a
+pin found without access point. ``net2297`` was added by hand to the
+released list of attempt 8, as the name that attempt 7's check gave.
+
+Two of the 46 blockages cover shorts on M2 between changed nets and held
+ones (``net2178`` with ``net2137``, ``net2179`` with ``net2176``), which
+the scratch router should have seen; why it did not was not found.
+
+5. Attempt 8
+============
+
+TBD
