@@ -27,8 +27,9 @@
 #   released net holds that net again;
 # - the scratch router does not judge held wires against the patch's cells,
 #   nor the corner and end-of-line rules of a new wire against a held one.
-#   A check violation that names a cell, or lies on M1, releases the kept
-#   nets that it names; any other gets a routing blockage over it.
+#   A check violation that names a cell, lies on M1 or is a short releases
+#   the kept nets that it names; any other gets a routing blockage over it,
+#   dropped again with a release if the router cannot keep off it.
 # At most ten route attempts (ECO1_ROUTE_MAX_ATTEMPTS sets another bound).
 # After a clean attempt the script writes what the run learned; copied to
 # eco/eco1_route_learned.txt, it lets a fresh run start at that attempt.
@@ -441,10 +442,22 @@ proc in_crop {x1 y1 x2 y2} {
     return [expr {$x2 >= $cx1 && $x1 <= $cx2 && $y2 >= $cy1 && $y1 <= $cy2}]
 }
 
-# The kept net's wires become special wires of the same shapes, those in
-# the cropped area only. The decoder cannot hand patches over in Tcl, so a
-# patch's corners come from the wire's own codes (a patch code, then three
-# operands).
+# The kept net's wires become routing obstructions of the same shapes (a
+# via as one on each of its layers), those in the cropped area only, and
+# the net becomes special, so that the router does not route it. The
+# router judges a new wire against an obstruction by every rule; against a
+# special net's wires it skips the corner spacing (from attempt 10; a test
+# on attempt 9's database: check_drc reported the corner spacing between
+# net9856 and _32215_ with _32215_ as a regular net or as obstructions, and
+# not as special wires). Each shape is kept with its net's name, so that a
+# violation against it names the net. The decoder cannot hand patches over
+# in Tcl, so a patch's corners come from the wire's own codes (a patch
+# code, then three operands).
+set held_boxes [dict create]
+proc held_box {block layer x1 y1 x2 y2 name} {
+    odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+    dict lappend ::held_boxes [$layer getName] [list $x1 $y1 $x2 $y2 $name]
+}
 proc hold_net {net} {
     set wire [$net getWire]
     set patches {}
@@ -455,7 +468,7 @@ proc hold_net {net} {
                 [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
         }
     }
-    set swire [odb::dbSWire_create $net ROUTED]
+    set block [$net getBlock]
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     set layer NULL
@@ -497,7 +510,7 @@ proc hold_net {net} {
                 if {$have && !$virtual} {
                     lassign [segment_box $px $py $pe $x $y $e [path_width $layer $rule]] x1 y1 x2 y2
                     if {[in_crop $x1 $y1 $x2 $y2]} {
-                        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+                        held_box $block $layer $x1 $y1 $x2 $y2 [$net getName]
                         incr shapes
                     }
                 }
@@ -507,13 +520,13 @@ proc hold_net {net} {
                 if {!$have} {
                     error "ECO1 route: [$net getName] has a via without a point"
                 }
-                if {![in_crop $px $py $px $py]} {
-                } elseif {$op == 6} {
-                    odb::dbSBox_create $swire [$decoder getVia] $px $py NONE
-                    incr shapes
-                } else {
-                    odb::dbSBox_create $swire [$decoder getTechVia] $px $py NONE
-                    incr shapes
+                if {[in_crop $px $py $px $py]} {
+                    set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+                    foreach box [$via getBoxes] {
+                        held_box $block [$box getTechLayer] [expr {$px + [$box xMin]}] [expr {$py + [$box yMin]}] \
+                            [expr {$px + [$box xMax]}] [expr {$py + [$box yMax]}] [$net getName]
+                        incr shapes
+                    }
                 }
                 dict set points [$decoder getJunctionId] [list $px $py]
                 set layer [$decoder getLayer]
@@ -523,8 +536,8 @@ proc hold_net {net} {
                 lassign [lindex $patches $patch] dx1 dy1 dx2 dy2
                 incr patch
                 if {[in_crop [expr {$px + $dx1}] [expr {$py + $dy1}] [expr {$px + $dx2}] [expr {$py + $dy2}]]} {
-                    odb::dbSBox_create $swire $layer [expr {$px + $dx1}] [expr {$py + $dy1}] \
-                        [expr {$px + $dx2}] [expr {$py + $dy2}] NONE
+                    held_box $block $layer [expr {$px + $dx1}] [expr {$py + $dy1}] \
+                        [expr {$px + $dx2}] [expr {$py + $dy2}] [$net getName]
                     incr shapes
                 }
             }
@@ -732,7 +745,7 @@ if {$step eq "route"} {
     if {[llength $unrouted] > 0} {
         error "ECO1 route: [llength $unrouted] unrouted nets are not among the changed ones: [lrange $unrouted 0 4]"
     }
-    puts [format "ECO1 route: attempt %d, %d kept nets held as special wiring (%d shapes), %d released, %d changed nets to route (%d with one pin)" \
+    puts [format "ECO1 route: attempt %d, %d kept nets held as obstructions (%d shapes), %d released, %d changed nets to route (%d with one pin)" \
         $attempt $held $shapes [llength $released] [llength $changed] [expr {[llength $names] - [llength $changed]}]]
 
     read_guides $new_guide
@@ -791,25 +804,47 @@ if {$step eq "route"} {
         # A violation against a blockage that the router could not keep off
         # (a new wire that must pass there): the next attempt drops that
         # blockage and releases the kept nets of the violation that made it.
+        # A violation against an obstruction names the held nets whose
+        # shapes lie within 50 nm of it, or a blockage of an earlier check.
         set drop {}
+        set near [expr {int(0.05 * [$block getDbUnitsPerMicron])}]
+        set dbu [$block getDbUnitsPerMicron]
+        set blocks {}
         if {[file exists $block_file]} {
-            set near [expr {int(0.05 * [$block getDbUnitsPerMicron])}]
-            foreach entry [regexp -all -inline {violation type:[^\n]*\n\s*srcs:[^\n]*\n\s*bbox = [^\n]*} $report] {
+            set blocks [read_names $block_file]
+        }
+        # In the final report and those of the 10th pass on, for the held
+        # nets; in the final report alone, for the blockages.
+        foreach {text final} [list $named 0 $report 1] {
+            foreach entry [regexp -all -inline {violation type:[^\n]*\n\s*srcs:[^\n]*\n\s*bbox = [^\n]*} $text] {
                 if {![string match *obstruction:* $entry]} {
                     continue
                 }
                 if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $entry - a b c d layer]} {
                     error "ECO1 route: unread violation in the route report: $entry"
                 }
-                set dbu [$block getDbUnitsPerMicron]
-                foreach line [read_names $block_file] {
-                    lassign $line name x1 y1 x2 y2
-                    if {$name eq $layer && $x2 >= round($a * $dbu) - $near && $x1 <= round($c * $dbu) + $near
-                            && $y2 >= round($b * $dbu) - $near && $y1 <= round($d * $dbu) + $near} {
-                        lappend drop $line
-                        foreach name [lrange $line 5 end] {
-                            if {![dict exists $free $name] && [lsearch -exact $changed $name] < 0} {
-                                lappend names $name
+                set vx1 [expr {round($a * $dbu) - $near}]
+                set vy1 [expr {round($b * $dbu) - $near}]
+                set vx2 [expr {round($c * $dbu) + $near}]
+                set vy2 [expr {round($d * $dbu) + $near}]
+                if {!$final && [dict exists $::held_boxes $layer]} {
+                    foreach held [dict get $::held_boxes $layer] {
+                        lassign $held x1 y1 x2 y2 name
+                        if {$x2 >= $vx1 && $x1 <= $vx2 && $y2 >= $vy1 && $y1 <= $vy2
+                                && ![dict exists $free $name] && [lsearch -exact $changed $name] < 0} {
+                            lappend names $name
+                        }
+                    }
+                }
+                if {$final} {
+                    foreach line $blocks {
+                        lassign $line name x1 y1 x2 y2
+                        if {$name eq $layer && $x2 >= $vx1 && $x1 <= $vx2 && $y2 >= $vy1 && $y1 <= $vy2} {
+                            lappend drop $line
+                            foreach name [lrange $line 5 end] {
+                                if {![dict exists $free $name] && [lsearch -exact $changed $name] < 0} {
+                                    lappend names $name
+                                }
                             }
                         }
                     }
@@ -974,9 +1009,11 @@ if {$step eq "check"} {
         }
     }
     # What the next attempt does about a counted violation:
-    # - one that names a cell, or lies on M1 (the cells' pins), is between a
-    #   held wire and a shape that the router cannot move: the kept nets
-    #   that it names are released;
+    # - one that names a cell, lies on M1 (the cells' pins) or is a short is
+    #   between a held wire and a shape that the router cannot move: the
+    #   kept nets that it names are released. (The router never lays a new
+    #   wire over a held one; a short is a held wire across a pin, such as
+    #   the M2 bar of SDFHx1's SE pin, 1 um long.)
     # - any other lies between wires, at least one of them new, that the
     #   scratch router did not judge against each other (corner and
     #   end-of-line rules against a held wire): the next attempt gets a
@@ -1014,7 +1051,7 @@ if {$step eq "check"} {
         }
         if {!$counts} {
             incr ignored
-        } elseif {$cell || $layer eq "M1"} {
+        } elseif {$cell || $layer eq "M1" || [string match "*violation type: Short*" $entry]} {
             incr violations
             lappend names {*}$kept
         } else {

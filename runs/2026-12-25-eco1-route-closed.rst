@@ -99,7 +99,59 @@ Two of the 46 blockages cover shorts on M2 between changed nets and held
 ones (``net2178`` with ``net2137``, ``net2179`` with ``net2176``), which
 the scratch router should have seen; why it did not was not found.
 
-5. Attempt 8
-============
+5. Attempts 8 and 9: Blockages
+===============================
+
+Attempt 8: 313 released (``net2297`` among them), 46 blockages. Violations
+after each pass 2,329, 1,163, 1,039, 258, 25, 6, 6, 2, ..., 2 at pass 16
+(35.5 minutes). Both left were metal spacings between a blockage and a
+routed net that had to pass there (``net8963``, ``net18734``). The route
+stage now drops such a blockage and releases the kept nets of the
+violation that made it (each blockage keeps their names); for attempt 9
+the two blockages were dropped and ``_08747_`` and ``net2296`` released by
+hand, since the stage's run had stopped before that rule existed.
+
+Attempt 9: 315 released, 44 blockages. Violations after each pass 2,304,
+..., 2, 0 (32.2 minutes). Import: 710 nets took wires; 233 released nets
+changed their wires. Check: 77 and 108 violations, **33 in both** (31
+corner spacings, 2 shorts). None of the 31 lies within 140 nm of an
+earlier blockage: each blockage had moved its wire, and the moved wires met
+other held wires elsewhere, so blockages converge no faster than releases
+did (48, then 33).
+
+The two shorts stood where attempt 7 had put blockages over them. They lie
+between the held nets ``net2137`` and ``net2176`` and the ``SE`` pins of
+new ``SDFHx1`` flops on the changed nets ``net2178`` and ``net2179``: that
+pin has an M2 bar 1 um long (0.211 to 1.229 um in the cell), and a kept M2
+wire that crosses it shorts with the pin, which neither the router nor a
+blockage can move. A short now releases the kept nets that it names;
+``net2137`` and ``net2176`` were released for attempt 10 and their
+blockages dropped.
+
+6. Why the Scratch Router Misses Corner Spacings
+================================================
+
+A test on attempt 9's database (``check_drc`` over a 4 um box round the
+corner spacing between ``net9856``, routed, and ``_32215_``, kept, with the
+15 um grid, each case in a fresh session):
+
+======================================  =====================================
+``_32215_`` shown as                    Corner spacing reported
+======================================  =====================================
+its regular wire                        yes (152.987 to 152.990 um, M2)
+special wires of the same shapes        no
+obstructions of the same shapes         yes, against the obstructions
+======================================  =====================================
+
+The router's checker skips the corner spacing against a special net's
+wires, which is how the scratch session held every kept net since the
+first attempt. From attempt 10 on, the kept nets' shapes in the scratch
+session are routing obstructions (a via as one obstruction on each of its
+layers), each remembered with its net's name, so that a router violation
+against one still names the net to release. The nets stay special, so the
+router does not route them.
+
+7. Attempt 10: Held Wires as Obstructions
+=========================================
 
 TBD
