@@ -216,7 +216,7 @@ if {![info exists ::env(ECO1_ROUTE_STEP)]} {
             puts $handle "# Kept nets released to the router, written by flow/eco1_route.tcl"
             puts $handle [join $released \n]
             close $handle
-            file delete -force $next_file
+            file delete -force $next_file $wire_file
             set ::no_access {}
             set routed [run_step route]
             # The route step writes back the released nets that it used
@@ -271,6 +271,41 @@ if {![info exists ::env(ECO1_ROUTE_STEP)]} {
                 error "ECO1 route: pins without access point after $max_attempts route attempts"
             }
             continue
+        }
+        # Violations left by the router, with its wires written: the check on
+        # the ECO database judges them. If it finds none, the attempt is
+        # clean; otherwise what it asks for joins what the router named.
+        set checked {}
+        if {[file exists $wire_file]} {
+            set router_names {}
+            if {[file exists $next_file]} {
+                set router_names [read_names $next_file]
+            }
+            file delete -force $next_file $block_next
+            if {![run_step import] || ![file exists $eco_dir/7_eco.odb]} {
+                error "ECO1 route: import failed"
+            }
+            if {[run_step check]} {
+                log_step "          attempt $attempt: the router's violations were not found by the check on the ECO database"
+                puts "ECO1 route: the check on the ECO database found none of attempt $attempt's router violations"
+                file delete -force $block_drop
+                set clean 1
+                break
+            }
+            file rename -force $eco_dir/7_eco.odb $eco_dir/7_eco_attempt$attempt.odb
+            if {[file exists $next_file]} {
+                set checked [read_names $next_file]
+            }
+            if {[file exists $block_next]} {
+                set handle [open $block_file a]
+                puts -nonewline $handle [read [set in [open $block_next]]]
+                close $in
+                close $handle
+                puts "ECO1 route: the check after attempt $attempt asked for [llength [read_names $block_next]] routing blockages"
+            }
+            set handle [open $next_file w]
+            puts $handle [join [lsort -unique [concat $router_names $checked]] \n]
+            close $handle
         }
         if {[file exists $block_drop]} {
             set drop [read_names $block_drop]
@@ -777,6 +812,31 @@ if {$step eq "route"} {
     close $handle
     set violations [regexp -all -line {^\s*violation type} $report]
     file copy -force $reports/eco1_route_drc.rpt $reports/eco1_route_drc_attempt$attempt.rpt
+    # The wires are written also when violations remain: the router's
+    # violations against the held wires' obstructions can be false ones
+    # (an obstruction's end inside the held wire's merged shape), so the
+    # driver imports them and lets the check on the ECO database judge.
+    set handle [open $wire_file w]
+    puts $handle "# Wire codes of the changed nets from the scratch route, written by flow/eco1_route.tcl"
+    set vias [dict create]
+    foreach name $routed {
+        set net [$block findNet $name]
+        if {[$net getWire] eq "NULL"} {
+            error "ECO1 route: net $name has no wires after detailed route"
+        }
+        foreach via [dump_wire $handle $net] {
+            dict set vias [$via getName] $via
+        }
+    }
+    # Vias that the router made in the scratch block, by their shapes
+    dict for {name via} $vias {
+        set line [list via_def $name]
+        foreach box [$via getBoxes] {
+            lappend line [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        puts $handle $line
+    }
+    close $handle
     if {$violations > 0} {
         # The kept nets that the violations name, for the next attempt: in
         # the final report and in those of the 10th pass on, since the
@@ -867,27 +927,6 @@ if {$step eq "route"} {
         error "ECO1 route: $violations violations after detailed route, see $reports/eco1_route_drc_attempt$attempt.rpt"
     }
 
-    set handle [open $wire_file w]
-    puts $handle "# Wire codes of the changed nets from the scratch route, written by flow/eco1_route.tcl"
-    set vias [dict create]
-    foreach name $routed {
-        set net [$block findNet $name]
-        if {[$net getWire] eq "NULL"} {
-            error "ECO1 route: net $name has no wires after detailed route"
-        }
-        foreach via [dump_wire $handle $net] {
-            dict set vias [$via getName] $via
-        }
-    }
-    # Vias that the router made in the scratch block, by their shapes
-    dict for {name via} $vias {
-        set line [list via_def $name]
-        foreach box [$via getBoxes] {
-            lappend line [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-        puts $handle $line
-    }
-    close $handle
     log_step [format "  route   %6.1f min  %5.2f GB  attempt %d: %d kept nets held, %d released, %d changed nets routed, %d violations" \
         [expr {([clock seconds] - $start) / 60.0}] [memory_peak] $attempt $held [llength $released] [llength $changed] $violations]
     exit
