@@ -366,7 +366,7 @@ patched bench reads ``STATION_MOVES`` before and after the case.
        records), against the +5.0 ps that release 1.2 has at SS.
      - serious
      - Only the nets that the patch changed are routed, in a scratch
-       database in which every kept net is fixed special wiring, and no
+       database in which every kept net's wires are fixed obstructions, and no
        repair follows the route except flavour swaps, which keep every
        wire. A kept net moves only where a violation of the route, or of
        the check after it (row E10), names it and a later attempt
@@ -440,14 +440,20 @@ patched bench reads ``STATION_MOVES`` before and after the case.
        entries, a read and a delete count 0
    * - E10
      - The scratch route judges no held wire against a cell or against
-       another held wire, nor the corner spacing of a new wire to a held
-       one. The patch's cells stand where fill was, under kept M2 wires,
-       and the SDFHx1 flops have M2 inside, so a route with 0 violations
-       failed sign-off: 126 M2 shorts, 115 corner spacings, 37 LVS shorts.
+       another held wire, and its checker skips the corner spacing of a new
+       wire to a held one shown as special wiring. The patch's cells stand
+       where fill was, under kept M2 wires, and the SE pin of SDFHx1 is an
+       M2 bar 1 um long, so a route with 0 violations failed sign-off: 126
+       M2 shorts, 115 corner spacings, 37 LVS shorts.
      - serious
-     - After a clean route and its import, ``check_drc`` judges the ECO
-       database round the routed nets, where every wire is regular; the
-       kept nets named by a violation that involves a routed net or a cell
-       on a changed net are released to the next attempt.
-     - Run record of the station-move route (sections 6 and 8); the
-       level's routing, drc and lvs checks
+     - After each route and its import, ``check_drc`` judges the ECO
+       database round the routed nets, where every wire is regular, twice
+       with different grids, counting what both report (on attempt 3's
+       database exactly the pairs that sign-off's routing check named). A
+       violation that names a cell, lies on M1 or is a short releases the
+       kept nets that it names to the next attempt; any other gets a routing
+       blockage. Held wires are shown to the router as obstructions, against
+       which its checker applies the corner spacing.
+     - Run record of the station-move route, and "Run record: station-move
+       ECO route closed", sections 2, 6 and 7; the level's routing, drc and
+       lvs checks

@@ -151,7 +151,37 @@ layers), each remembered with its net's name, so that a router violation
 against one still names the net to release. The nets stay special, so the
 router does not route them.
 
-7. Attempt 10: Held Wires as Obstructions
-=========================================
+7. Attempts 10 and 11: Held Wires as Obstructions
+==================================================
 
-TBD
+Attempt 10 (``e88e30c``): 317 released, 73 blockages, 2,159,765 held
+shapes as obstructions. Memory rose from 13.8 to 33.5 GB. Violations after
+each pass 3,122, 1,215, 1,130, 260, 73, 22, 22, 9, ..., 9 at pass 16 (48.6
+minutes): end-of-line keep-outs and a metal spacing of ``net9333`` and
+``net9336`` against obstructions, which named four held nets
+(``_38898_``, ``_39033_``, ``net10745``, ``net10748``), released for
+attempt 11. Since such a violation can be a false one (an obstruction's
+end inside a held wire's merged shape), the route step now writes its
+wires also when violations remain, and the check on the ECO database
+judges them (``0de5215``).
+
+Attempt 11 (``0de5215``): 321 released, 73 blockages, one pin without
+access point (``net2185`` held). Violations after each pass 3,314, 1,315,
+1,262, 336, 40, 13, 13, **0** (33.3 minutes, 34.4 GB; CI ran beside it for
+its first 20 minutes). Import: 716 nets took wires (395 changed, 321
+released), 264 released nets changed their wires, 1,774 fill cells placed
+again (1.5 minutes). Check: 39 and 75 violations, **0 in both** (3.0
+minutes). The stage ended clean and wrote ``7_eco.odb`` and what it
+learned (``route/eco1_route_learned.txt``: attempt 11, 321 releases, one
+pin without access point, 73 blockages).
+
+8. Final Stage
+==============
+
+``make eco1_final`` on attempt 11's database (eight threads, 8 minutes):
+setup **-64.5 ps** at the start on the level's own extraction (TNS -689.4
+ps; the worst path ends at ``u_mgmt.operand_value[1]``, the read leg of the
+patch), hold +3.7 ps, no slew or capacitance miss. 123 data cells took
+their SLVT twins, which keeps every wire; the end: setup **+1.4 ps**, TNS 0,
+hold **+3.7 ps**, 0 slew and 0 capacitance misses, no buffer added. The
+layout picture is ``2026-12-25-eco1-route-closed.png``.
