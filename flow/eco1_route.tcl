@@ -202,6 +202,9 @@ if {![info exists ::env(ECO1_ROUTE_STEP)]} {
                     close $handle
                 }
             }
+            if {$first + 2 > $max_attempts} {
+                set max_attempts [expr {$first + 2}]
+            }
             puts "ECO1 route: started from $learned_in at attempt $first, [llength $released] released nets, [llength $access] pins without access point, [llength $blocks] blockages"
         }
     }
