@@ -564,6 +564,23 @@ level's final database, with the files and sessions of section 2.1, into
 ``build/eoib_slice_eco1/views/``. The timing models are rebuilt for the
 level, and the chip must read them in place of release 1.2's. The new
 flip-flops join the ``clk`` chains two or three to a chain, so the test
-program must shift the level's chain lengths. The level's clock arrival and
-skew, port timing, power, IR drop and chain lengths will be given here from
-its whole sign-off run, which has not been made yet.
+program must shift the level's chain lengths.
+
+The level's figures, from its sign-off run (SIGNOFF PASS; "Run record:
+station-move ECO route closed", section 9) and its ECO report:
+
+================================ ==========================================
+Figure                           Revision 0x01
+================================ ==========================================
+``clk`` chains 0 to 14           783 or 784 flip-flops (781 or 782 before)
+``ref_clk`` chain 15             7 flip-flops, unchanged
+``clk`` arrival at the flops     344.7 ps at SS, 260.3 at TT, 213.8 at FF
+Clock skew, port register skew   75.1 ps, 35.3 ps
+Clock slew                       49.1 ps at most
+Setup and hold slack             +1.4 ps at SS, +3.7 ps at FF
+Power at the workload            127.45 mW (102.9 mW of it the macros')
+Static IR drop                   2.02% (14.1 mV)
+================================ ==========================================
+
+The read-back of these views at a top that holds one slice is given in the
+same record.

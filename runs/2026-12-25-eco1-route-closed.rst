@@ -21,7 +21,13 @@ Check with two grids, trials     ``check_drc`` over the ECO check area on the re
 Route attempt 6                  ``ECO1_ROUTE_START_ATTEMPT=6 make eco1_route`` (section 3)
 Route attempt 7                  the same run, then resumed at attempt 7 with the new check
                                  and blockages (section 4)
-Route attempt 8 and after        ``ECO1_ROUTE_START_ATTEMPT=8 make eco1_route`` (section 5)
+Route attempts 8 to 11           ``ECO1_ROUTE_START_ATTEMPT=N make eco1_route``, resumed at
+                                 attempts 8, 9, 10 and 11 after each script change
+                                 (sections 5 to 7)
+Final stage                      ``make eco1_final`` at ``0de5215`` (section 8)
+Sign-off, own checks, views      ``make eco1_signoff_run``, ``make eco1_own``, ``make -j2
+                                 eco1_views VIEW_THREADS=3``, ``make eco1_readback`` and the
+                                 recipe of ``eco1_readback_bad`` (section 9)
 ===============================  =============================================================
 
 2. Check With Two Grids
@@ -185,3 +191,61 @@ patch), hold +3.7 ps, no slew or capacitance miss. 123 data cells took
 their SLVT twins, which keeps every wire; the end: setup **+1.4 ps**, TNS 0,
 hold **+3.7 ps**, 0 slew and 0 capacitance misses, no buffer added. The
 layout picture is ``2026-12-25-eco1-route-closed.png``.
+
+9. Sign-Off of the ECO Level
+============================
+
+``make eco1_signoff_run`` (``signoff run signoff/eoib_slice_eco1.toml
+--record``) on the final database of section 8, 03:28 to 04:01:
+**SIGNOFF PASS eoib_slice_eco1**, 29 passed; not applicable: antenna,
+rebuilt, levels, faults, record. Its figures went into ``runs/signoff.csv``.
+
+=================================  ===========================================
+Figure                             Value
+=================================  ===========================================
+Setup, hold (``func``)             +1.437 ps at SS, +3.667 ps at FF
+Routing                            0 violations, 0 shorts, 0 of 66,254 open
+DRC deck                           0 violations (130 of 648 windows; 96,331
+                                   markers in 18 rules that stock blocks break)
+LVS (traced)                       0 shorts, 0 of 66,256 nets open
+Frozen                             7 of 7; cells added 290, removed 0,
+                                   resized 123, moved 0; nets rerouted 659
+Goals                              cells_added 290 of 322, nets_rerouted 659
+                                   of 822
+Power, IR drop                     127.45 mW; 2.02% (14.1 mV)
+Clock                              arrival 344.7 ps at SS, skew 75.1 ps, port
+                                   register skew 35.3 ps, slew 49.1 ps
+Wire length, area                  708,931 um; cell area 9,929.2 um2
+=================================  ===========================================
+
+``make eco1_own``: 8 passed, 0 failed (cells, chains, scan shift through
+all 16 chains with its spoiled chain caught, four-state simulation with its
+failing case, routing layers with its failing case).
+
+``make -j2 eco1_views VIEW_THREADS=3`` wrote the twelve views, one session
+a corner, between 03:28 and 03:33. ``make eco1_readback`` (04:01 to 04:06)
+compared 600 outputs, both edges, at three corners at a top that holds one
+slice: the hold model gives every earliest output change within the limits
+(at most +0.001 ps, at least -0.001 ps against the block). Its failing
+case, run by the recipe of ``eco1_readback_bad`` since make would have
+routed again after the learned state was committed: 1 of 1,200 earliest
+output changes missed (``fast eth_rx_tready fall``, +0.95 ps later), as it
+must.
+
+10. What Is Open
+================
+
+- The ECO level's route came from eleven attempts in one build folder, and
+  the stage's rules changed between them (sections 3 to 7). What attempt
+  11 started from is committed as ``eco/eco1_route_learned.txt``, so that a
+  fresh run routes once from it; that run has not been made, so it is not
+  shown that it gives the same route.
+- Neither level was built by ``make signoff`` from a clean checkout at one
+  commit in this session.
+- The route attempts with held wires as obstructions take 33 to 35 GB at
+  eight threads (13 to 14 GB with special wires).
+- Two shorts on M2 that the router should have seen (section 4) were
+  explained as held wires across SE pins (section 5); the router's
+  violations against obstructions can be false ones (section 7), which the
+  check on the ECO database decides.
+- Setup margin on the level is +1.4 ps after 123 flavour swaps.

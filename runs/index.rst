@@ -504,3 +504,48 @@ where both were run. A blank cell was not measured in that run.
      - 0 (attempt 5), 146 (check)
      - 
      - ``2026-12-24-eco1-route.rst``
+   * - Station-move ECO: check with two grids (trials on the release and attempt 3)
+     - Route of the changed nets
+     - 
+     - 
+     - 
+     - 
+     - 0 on the release, 256 on attempt 3 (sign-off's 232 pairs)
+     - 
+     - ``2026-12-25-eco1-route-closed.rst``
+   * - Station-move ECO: route attempts 6 to 9 (special wiring, blockages)
+     - Route of the changed nets
+     - 
+     - 
+     - 
+     - 
+     - 1 (attempt 6), 48 (check 7), 2 (attempt 8), 33 (check 9)
+     - 
+     - ``2026-12-25-eco1-route-closed.rst``
+   * - Station-move ECO: route attempt 10 (held wires as obstructions)
+     - Route of the changed nets
+     - 
+     - 
+     - 
+     - 
+     - 9 (router, 16 passes)
+     - 
+     - ``2026-12-25-eco1-route-closed.rst``
+   * - Station-move ECO: route attempt 11 and final stage
+     - Final ECO
+     - +1.4
+     - 0.0
+     - +3.7
+     - 
+     - 0 (router), 0 (check)
+     - 
+     - ``2026-12-25-eco1-route-closed.rst``
+   * - Station-move ECO: sign-off run, SIGNOFF PASS eoib_slice_eco1
+     - Sign-off
+     - +1.437
+     - 
+     - +3.667
+     - 
+     - 0
+     - 9,929.2
+     - ``2026-12-25-eco1-route-closed.rst``

@@ -4,7 +4,7 @@
 
 ![Layout of closure round 4](runs/2026-12-23-closure-4.png)
 
-The block is **signed off** at release 1.2. `make signoff` in the clean checkout of closure round 4 (`runs/2026-12-23-closure-4.rst`; built from an empty `build/` at `37197bf` to the finish stage, and from `bf0ae30` on, after the ECO stage stopped on a clock pin) ended `SIGNOFF PASS` with 27 checks passed and every own check passed (12 of 12), and `signoff run signoff/eoib_slice.toml --release` on that build ended `SIGNOFF PASS` with 28 passed. Setup is +5.0 ps at SS, hold +0.7 ps at FF, and no pin is over the slew limit.
+The block is **signed off** at release 1.2, and the station-move ECO level of release 1.3 (`eoib_slice_eco1`, register revision 0x01) ended `SIGNOFF PASS` in its sign-off run (`runs/2026-12-25-eco1-route-closed.rst`); see Release 1.3 for what is still open. `make signoff` in the clean checkout of closure round 4 (`runs/2026-12-23-closure-4.rst`; built from an empty `build/` at `37197bf` to the finish stage, and from `bf0ae30` on, after the ECO stage stopped on a clock pin) ended `SIGNOFF PASS` with 27 checks passed and every own check passed (12 of 12), and `signoff run signoff/eoib_slice.toml --release` on that build ended `SIGNOFF PASS` with 28 passed. Setup is +5.0 ps at SS, hold +0.7 ps at FF, and no pin is over the slew limit.
 
 ## RTL freeze
 
@@ -85,23 +85,39 @@ The fab's list is derived at build time by `scripts/approved_cells.py` from the 
 
 `make views`, run in the clean checkout of closure round 3 after its `make signoff`, wrote all twelve views from its final database in 1 min 26 s (integration notes, section 2). The read-back at a trivial top was not run again on these views; the one recorded ran on round 2's views (`runs/2026-12-23-closure-2.rst`, section 6), whose layout differs from round 3's by the ECO's repairs and the final ECO's five swaps.
 
-## Release 1.3 (not cut)
+## Release 1.3
 
-Release 1.3 adds the station-move ECO: register `STATION_MOVES` at 0x1D and register revision 0x01 (`ID` reads 0xE01B0601), made as a gate patch on release 1.2's routed database and signed off as the level `eoib_slice_eco1` (`signoff/eoib_slice_eco1.toml`, with the block's locked limits, a `[frozen]` table against the release's final database and goals on cells added and nets rerouted). No commit is named as release 1.3 yet, and neither level has a verdict from a run of this release: **the ECO level is not signed off**.
+Release 1.3 adds the station-move ECO: register `STATION_MOVES` at 0x1D and register revision 0x01 (`ID` reads 0xE01B0601), made as a gate patch on the release database and signed off as the level `eoib_slice_eco1` (`signoff/eoib_slice_eco1.toml`, with the block's locked limits, a `[frozen]` table against the release's final database and goals on cells added and nets rerouted). It is commit `a8fb6eb` for the layout and sign-off of the ECO level (`8e8eda8` is the same flow; `a8fb6eb` adds the route's learned state, `eco/eco1_route_learned.txt`, which that run wrote).
 
-What stands:
+| Level | Verdict | Run |
+|---|---|---|
+| `eoib_slice` (release database of `953cc26`) | `SIGNOFF PASS`, 12 of 12 own checks | `runs/2026-12-24-release-eco-rebuild.rst`, section 4 |
+| `eoib_slice_eco1` | **`SIGNOFF PASS`**, 29 passed; 8 of 8 own checks | `runs/2026-12-25-eco1-route-closed.rst`, sections 7 to 9 |
+
+The ECO's figures, from that sign-off run and the final stage's log:
+
+| Figure | Value |
+|---|---|
+| Cells added, removed, resized, moved | 290, 0, 123 (SLVT twins), 0 (goal: at most 322 added) |
+| Nets rerouted | 659 (goal: at most 822) |
+| Setup at SS, before and after the final stage | -64.5 ps on the routed patch, +1.4 ps after the swaps; sign-off +1.437 ps |
+| Hold at FF | +3.7 ps; sign-off +3.667 ps (the release: +3.7 ps) |
+| Routing, DRC, LVS | 0 violations, 0 deck markers, 0 shorts and 0 opens |
+| Power at the workload | 127.45 mW |
+
+What is closed:
 
 - The RTL and testbench change is a patch in `eco/` applied to copies. The patched bench passes 16 of 16 runs (`ci_eco1_function` in CI), and the release bench keeps its own 16, with the clear window of the interface specification, section 5.2, on both.
 - The counting cases that can be misread are settled in the interface specification, section 4.2, and tested (design review, rows E1 to E9).
-- The level's equivalence reference is the release's synthesis with the gate patch spliced in at the layout's taps (`make eco1_reference`). Against the resynthesis of the patched RTL, 354 ICRC and alignment registers stayed undecided, also at three times the time-out; against the reference, the patch as placed on the release's placed and tree databases was proved (`runs/2026-12-24-eco1-trial.rst`, section 4). The rtl check compares the layout with the patched RTL itself.
-- `make signoff` signs off both levels in turn, and `make views` writes both levels' views.
+- The level's equivalence reference is the release's synthesis with the gate patch spliced in at the layout's taps (`make eco1_reference`); the rtl check compares the layout with the patched RTL itself.
+- The route of the changed nets (design review, rows E2 and E10): the kept nets' wires are routing obstructions in a scratch session, and the router's own check judges the ECO database with two grids after each attempt. The eleventh attempt ended clean (`runs/2026-12-25-eco1-route-closed.rst`). The route's learned state is committed, so that a fresh run routes once, from attempt 11.
+- `make views` writes both levels' views. The ECO level's read-back at a top passed at three corners, and its failing case failed as it must (same record, section 9).
 
 What is open:
 
-- The release's ECO stages now end: on the rebuilt finish database, setup repair stopped with `GRT-0703` after it had swapped a pin and removed a buffer, and `flow/eco.tcl` now keeps both moves out (`953cc26`). That rebuild's final database reads setup +5.1 ps, hold +3.7 ps and no slew miss on its own extraction; its sign-off run gave `SIGNOFF PASS eoib_slice` and `make own` passed 12 of 12 (`runs/2026-12-24-release-eco-rebuild.rst`, section 4). This database differs from release 1.2's (the route stage does not repeat its layout), so it is the release database that the ECO starts from.
-- The release's views were written again from that database, and the read-back at a top passed at three corners (`runs/2026-12-24-eco1-route.rst`, section 2).
-- The ECO level's first whole sign-off run **failed** (`runs/2026-12-24-eco1-route.rst`, section 6). Its route stage had routed the changed nets with 0 violations in a scratch database where kept nets are fixed special wiring, and the final ECO had reached setup +0.5 ps and hold +3.1 ps with 133 flavour swaps. Sign-off then found 126 M2 shorts, 115 corner spacings and 37 LVS shorts in the patch's area: the patch's cells stand under kept M2 wires where fill was, and the scratch router judges no held wire against a cell, nor the corner spacing of a new wire to a held one (design review, row E10). The frozen check passed once its exceptions named only the new registers: 290 cells added, 0 removed, 133 resized, 0 moved, 466 nets rerouted, within the goals of 322 and 822.
-- The route stage now checks the imported result with the router's own checker and releases the kept nets that its violations name (`flow/eco1_route.tcl`, sections 8 to 10 of that record). The check counted 270 violations after the third route attempt and 146 after the fifth (4 shorts, against 128); the sixth and last attempt was stopped unfinished. The route of this level has not ended clean under that check, so its final stage, sign-off run, own checks and views have not run on a clean route, and the level has no verdict.
+- Neither level has been built by `make signoff` from a clean checkout at one commit. The ECO level's route came from eleven attempts in one build folder, whose course the scripts changed between attempts; a fresh run from `eco/eco1_route_learned.txt` has not been made, so it is not shown that it gives the same route.
+- Setup margin on the ECO level is +1.4 ps after 123 swaps; the patch's read legs are its worst paths.
+- The release database of `953cc26` differs from release 1.2's (its route stage does not repeat that layout); it is the database that the ECO starts from.
 
 ## Release 1.2
 
