@@ -186,12 +186,17 @@ if {![info exists ::env(ECO1_ROUTE_STEP)]} {
         if {[file exists $learned_in]} {
             set access {}
             set blocks {}
+            # Names keep their backslashes (eth_in_data\[18\]), so a line is
+            # split at its first space and not read as a Tcl list.
             foreach line [read_names $learned_in] {
-                switch -- [lindex $line 0] {
-                    attempt   { set first [lindex $line 1] }
-                    release   { lappend released [lindex $line 1] }
-                    no_access { lappend access [lindex $line 1] }
-                    block     { lappend blocks [lrange $line 1 end] }
+                set space [string first " " $line]
+                set kind [string range $line 0 [expr {$space - 1}]]
+                set rest [string range $line [expr {$space + 1}] end]
+                switch -- $kind {
+                    attempt   { set first $rest }
+                    release   { lappend released $rest }
+                    no_access { lappend access $rest }
+                    block     { lappend blocks $rest }
                     default   { error "ECO1 route: line not understood in $learned_in: $line" }
                 }
             }
