@@ -237,9 +237,20 @@ must.
 
 - The ECO level's route came from eleven attempts in one build folder, and
   the stage's rules changed between them (sections 3 to 7). What attempt
-  11 started from is committed as ``eco/eco1_route_learned.txt``, so that a
-  fresh run routes once from it; that run has not been made, so it is not
-  shown that it gives the same route.
+  11 started from is committed as ``eco/eco1_route_learned.txt``. A fresh
+  run of ``flow/eco1_route.tcl`` from it, in a scratch folder on the same
+  ECO layout, first stopped in 0.3 minutes: the file's reader lost the
+  backslashes of escaped names (``eth_in_data\[18\]``), fixed in
+  ``0e41686``. Run again (04:10 to 04:48, eight threads, beside CI): its
+  export gave a byte-identical DEF and guide file, its released nets, pin
+  and blockages equalled the build's, and it routed in one attempt with 0
+  router violations (3,314, 1,301, 1,240, 316, 42, 23, 23, 0 after each
+  pass) and **0 in both grids** of the check (39 and 75). Its wires differ
+  from the signed-off route's from the second pass on (1,301 against
+  1,315 violations), and 265 released nets changed their wires against
+  264. The learned file lists the blockages sorted, while the build's file
+  held them in the order the checks wrote them, which may be the cause; it
+  was not tested. The fresh route's final stage and sign-off were not run.
 - Neither level was built by ``make signoff`` from a clean checkout at one
   commit in this session.
 - The route attempts with held wires as obstructions take 33 to 35 GB at

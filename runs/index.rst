@@ -549,3 +549,12 @@ where both were run. A blank cell was not measured in that run.
      - 0
      - 9,929.2
      - ``2026-12-25-eco1-route-closed.rst``
+   * - Station-move ECO: fresh route stage from the learned state (scratch folder)
+     - Route of the changed nets
+     - 
+     - 
+     - 
+     - 
+     - 0 (router), 0 (check)
+     - 
+     - ``2026-12-25-eco1-route-closed.rst``

@@ -115,7 +115,7 @@ What is closed:
 
 What is open:
 
-- Neither level has been built by `make signoff` from a clean checkout at one commit. The ECO level's route came from eleven attempts in one build folder, whose course the scripts changed between attempts; a fresh run from `eco/eco1_route_learned.txt` has not been made, so it is not shown that it gives the same route.
+- Neither level has been built by `make signoff` from a clean checkout at one commit. The ECO level's route came from eleven attempts in one build folder, whose course the scripts changed between attempts. A fresh run of the route stage from `eco/eco1_route_learned.txt` (at `0e41686`, in a scratch folder on the same ECO layout) also ended clean in one attempt (router 0, check 0), but its wires differ from the signed-off route's from the router's second pass on; its final stage and sign-off were not run (record, section 10).
 - Setup margin on the ECO level is +1.4 ps after 123 swaps; the patch's read legs are its worst paths.
 - The release database of `953cc26` differs from release 1.2's (its route stage does not repeat that layout); it is the database that the ECO starts from.
 
