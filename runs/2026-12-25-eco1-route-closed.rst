@@ -260,3 +260,12 @@ must.
   violations against obstructions can be false ones (section 7), which the
   check on the ECO database decides.
 - Setup margin on the level is +1.4 ps after 123 flavour swaps.
+
+11. CI in a Clean Clone
+=======================
+
+``.ci/run`` at ``a981608`` in a fresh clone with an empty build folder, the
+machine's environment and an empty ``HOME``, beside the fresh route of
+section 10 (04:08 to 04:56): **12 passed, 0 failed**. The commits after it
+change the route stage's reader of the learned file and documents, which
+CI does not run.
