@@ -20,7 +20,10 @@ VIEW_CORNERS   := slow typical fast
 
 # Placement runs at NUM_THREADS, the stages after it at BACKEND_THREADS. Both
 # are pinned, since the tools give the same result only at the same count.
-BACKEND_THREADS ?= 8
+# Eleven backend threads leave four of the machine's fifteen cores to a CI
+# run beside a build; at eight, the route and ECO stages' detailed routes
+# took 142 and 135 minutes (run record of the release ECO rebuild).
+BACKEND_THREADS ?= 11
 
 export NETLIST SDC DONT_USE NUM_THREADS PLATFORM_DIR BLOCK_DIR CLOCK_CELLS
 

@@ -1,7 +1,10 @@
 # What the route of the station-move ECO learned: the clean attempt, the kept
 # nets released to the router, the pins found without access point and the
 # routing blockages. Written by flow/eco1_route.tcl; copied to
-# eco/eco1_route_learned.txt, a fresh run starts from it.
+# eco/eco1_route_learned.txt, a fresh run on the same layout starts from it.
+# The layout line (MD5 hash of the export DEF) was added to attempt 11's
+# file from that run's eco1_held.def when the script began to write it.
+layout 07309816201f0d53e261a898c8cda337
 attempt 11
 release _00002_
 release _00005_

@@ -32,7 +32,9 @@
 #   dropped again with a release if the router cannot keep off it.
 # At most ten route attempts (ECO1_ROUTE_MAX_ATTEMPTS sets another bound).
 # After a clean attempt the script writes what the run learned; copied to
-# eco/eco1_route_learned.txt, it lets a fresh run start at that attempt.
+# eco/eco1_route_learned.txt, it lets a fresh run on the same layout (the
+# same export DEF, by its MD5 hash) start at that attempt. On another layout
+# the file is set aside and the route starts at attempt 1.
 # Without ECO1_ROUTE_STEP this script runs the steps, each in a session of
 # its own; with it, it is one step.
 
@@ -183,7 +185,24 @@ if {![info exists ::env(ECO1_ROUTE_STEP)]} {
             error "ECO1 route: export failed"
         }
         set released {}
+        # The learned state holds names and coordinates of one layout: it is
+        # used only when its layout line equals the hash of this export's DEF.
+        set layout [lindex [exec md5sum $held_def] 0]
+        set learned_layout ""
         if {[file exists $learned_in]} {
+            foreach line [read_names $learned_in] {
+                if {[string match "layout *" $line]} {
+                    set learned_layout [string range $line 7 end]
+                }
+            }
+            if {$learned_layout eq ""} {
+                error "ECO1 route: $learned_in has no layout line"
+            }
+            if {$learned_layout ne $layout} {
+                puts "ECO1 route: $learned_in was learned on another layout (DEF hash $learned_layout, this export $layout); routing from attempt 1"
+            }
+        }
+        if {[file exists $learned_in] && $learned_layout eq $layout} {
             set access {}
             set blocks {}
             # Names keep their backslashes (eth_in_data\[18\]), so a line is
@@ -193,6 +212,7 @@ if {![info exists ::env(ECO1_ROUTE_STEP)]} {
                 set kind [string range $line 0 [expr {$space - 1}]]
                 set rest [string range $line [expr {$space + 1}] end]
                 switch -- $kind {
+                    layout    { }
                     attempt   { set first $rest }
                     release   { lappend released $rest }
                     no_access { lappend access $rest }
@@ -347,7 +367,8 @@ if {![info exists ::env(ECO1_ROUTE_STEP)]} {
     puts $handle "# What the route of the station-move ECO learned: the clean attempt, the kept"
     puts $handle "# nets released to the router, the pins found without access point and the"
     puts $handle "# routing blockages. Written by flow/eco1_route.tcl; copied to"
-    puts $handle "# eco/eco1_route_learned.txt, a fresh run starts from it."
+    puts $handle "# eco/eco1_route_learned.txt, a fresh run on the same layout starts from it."
+    puts $handle "layout [lindex [exec md5sum $held_def] 0]"
     puts $handle "attempt $attempt"
     foreach name $released {
         puts $handle "release $name"
