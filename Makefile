@@ -396,9 +396,15 @@ include eco/eco1_signoff.mk
 
 # Each step runs even after another has failed, so that one run reports all
 # of them. The last line counts the steps in the form test runners use.
-CI_DIR   := build/ci
-CI_STEPS := function cells cells_bad place floorplan_check floorplan_cases early four_state four_state_bad \
-            scan_shift scan_shift_bad eco1_function
+# Steps run in chains side by side, each into its own log, printed in order
+# at the end: the placement chain, the steps that need no layout, and after
+# placement the checks of the placed design and the two scan simulations.
+# A step whose chain stopped before it has no status and counts as failed.
+CI_DIR      := build/ci
+CI_STEPS    := function cells cells_bad place floorplan_check floorplan_cases early four_state four_state_bad \
+               scan_shift scan_shift_bad eco1_function
+CI_UNPLACED := function cells_bad four_state four_state_bad eco1_function
+CI_PLACED   := floorplan_check floorplan_cases early
 
 ci_function:
 	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
@@ -437,10 +443,24 @@ ci_four_state_bad:
 
 .PHONY: ci $(addprefix ci_,$(CI_STEPS))
 ci:
-	@mkdir -p $(CI_DIR); passed=0; failed=0; missed=""; \
+	@rm -rf $(CI_DIR)/logs; mkdir -p $(CI_DIR)/logs; \
+	steps() { for step in "$$@"; do \
+	    $(MAKE) --no-print-directory ci_$$step > $(CI_DIR)/logs/$$step.log 2>&1; \
+	    echo $$? > $(CI_DIR)/logs/$$step.status; \
+	done; }; \
+	echo "ci: $(words $(CI_STEPS)) steps, logs in $(CI_DIR)/logs"; \
+	$(MAKE) --no-print-directory cells > $(CI_DIR)/logs/cells_list.log 2>&1; \
+	steps $(CI_UNPLACED) & \
+	{ steps cells place; \
+	  if [ "$$(cat $(CI_DIR)/logs/place.status)" = 0 ]; then \
+	      steps $(CI_PLACED) & steps scan_shift & steps scan_shift_bad & wait; \
+	  fi; } & \
+	wait; \
+	passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \
 	    echo "=== ci: $$step"; \
-	    if $(MAKE) --no-print-directory ci_$$step; then passed=$$((passed + 1)); \
+	    if [ -f $(CI_DIR)/logs/$$step.log ]; then cat $(CI_DIR)/logs/$$step.log; else echo "not run"; fi; \
+	    if [ "$$(cat $(CI_DIR)/logs/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
 	done; \
 	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
