@@ -299,10 +299,16 @@ can show and the reason for the rest.
        of 2 steps, because a management round trip there spans a tick.
    * - Bytes past ``tkeep``
      - The interface specification, section 1, makes them zero on ``ib_tx_``
-       and undefined on ``eth_tx_``. No run checks the zeros. The port
-       traces (``+trace``) of ``workload``, ``sizes``, ``errors``,
-       ``flood``, ``mgmt`` and ``backpressure`` were read, and every one of
-       their 2,402 last beats on ``ib_tx_`` had them zero.
+       and undefined on ``eth_tx_``. The ``ib_tx_`` beat check of the
+       testbench fails the run on any byte whose ``tkeep`` bit is low and
+       which is not 0x00. It looks at every beat transferred, closing beats
+       included, in every run of the release and station-move benches, and
+       both passed. In the twelve runs of the release bench 5,038 of the
+       39,281 ``ib_tx_`` beats have such bytes, 17 of them closing beats. In
+       ``workload``, ``table_order`` and ``table_load`` the closing beat is
+       the only one. A copy of the RTL that set byte 31 of every short last
+       beat to 0xA5 failed the other nine runs on this check. The bytes past
+       ``tkeep`` on ``eth_tx_`` are not checked.
    * - ``sync_bit`` first stage with its reset held off
      - The synchronized toggle then reaches ``clk`` one cycle sooner after a
        core reset. Every tick before the table initialization ends is

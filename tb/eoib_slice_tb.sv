@@ -689,6 +689,14 @@ module eoib_slice_tb;
       int count;
       bit want_last;
 
+      // Checked first, since the closing beat and unexpected packets return early
+      for (int i = 0; i < 32; i++)
+        if (keep[i] !== 1'b1 && data[8*i +: 8] !== 8'h00) begin
+          fail($sformatf("ib_tx byte %0d past tkeep %08x is %02x, expected 00 (last %b user %b)", i, keep,
+                         data[8*i +: 8], last, user));
+          break;
+        end
+
       if (ib_close_pending) begin
         if (closing_beat(keep, last, user)) begin
           close_ib_tx();
