@@ -307,7 +307,7 @@ can show and the reason for the rest.
        39,281 ``ib_tx_`` beats have such bytes, 17 of them closing beats. In
        ``workload``, ``table_order`` and ``table_load`` the closing beat is
        the only one. A copy of the RTL that set byte 31 of every short last
-       beat to 0xA5 failed the other nine runs on this check. The bytes past
+       beat to 0xA5 failed nine of the twelve runs on this check. The bytes past
        ``tkeep`` on ``eth_tx_`` are not checked.
    * - ``sync_bit`` first stage with its reset held off
      - The synchronized toggle then reaches ``clk`` one cycle sooner after a

@@ -46,7 +46,7 @@ The project needs the installed `signoff` command, which is its sign-off: `signo
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: function checks (lock, design, bench, mutants, coverage), cell checks with their failing case, placement, floorplan and scan checks with their failing cases, early sign-off on the placed database, the four-state simulation and the scan shift simulation, each with its failing case. Its last line counts passed and failed steps |
+| `make ci` | The test command: function checks (lock, design, bench, mutants, coverage), cell checks with their failing case, placement, floorplan and scan checks with their failing cases, early sign-off on the placed database, the four-state simulation and the scan shift simulation, each with its failing case, and the station-move level's lock, design and bench. The steps run in chains side by side, and each step's log (under `build/ci/logs/`) is printed in order at the end. Its last line counts passed and failed steps |
 | `make synth` | ORFS synthesis at the slow corner into `build/eoib_slice/synth/1_synth.v` |
 | `make floorplan`, `make place` | The project's floorplan and placement stages, each saving a database under `build/eoib_slice/` |
 | `make check-cells` | The approved-cell check and Vt mix of the synthesized netlist |
