@@ -9,7 +9,8 @@ ECO1_SOURCE_CHAINS ?= $(BLOCK_DIR)/4_scan_chains.txt
 ECO1_PATCH_DIR     := $(ECO1_DIR)/patch
 ECO1_PATCH_V       := $(ECO1_PATCH_DIR)/station_moves_patch.v
 ECO1_THREADS       ?= 3
-ECO1_ROUTE_THREADS ?= 8
+# The route's attempts peaked at 34 GB at eight threads, little of it per thread
+ECO1_ROUTE_THREADS ?= 11
 ECO1_FINAL_DIR     := $(ECO1_DIR)/final
 ECO1_SIM_NETLIST   ?= $(ECO1_FINAL_DIR)/$(BLOCK).v
 
