@@ -115,7 +115,9 @@ What is closed:
 
 What is open:
 
-- Neither level has been built by `make signoff` from a clean checkout at one commit. The ECO level's route came from eleven attempts in one build folder, whose course the scripts changed between attempts. A fresh run of the route stage from `eco/eco1_route_learned.txt` (at `0e41686`, in a scratch folder on the same ECO layout) also ended clean in one attempt (router 0, check 0), but its wires differ from the signed-off route's from the router's second pass on; its final stage and sign-off were not run (record, section 10).
+- Neither level has been built by `make signoff` from a clean checkout at one commit. The ECO level's route came from eleven attempts in one build folder, whose course the scripts changed between attempts. A fresh run of the route stage from `eco/eco1_route_learned.txt` (at `0e41686`, in a scratch folder on the same ECO layout) also ended clean in one attempt (router 0, check 0), but its wires differ from the signed-off route's from the router's second pass on; its final stage and sign-off were not run (`runs/2026-12-25-eco1-route-closed.rst`, section 10).
+- A clean checkout's `make signoff` at `0242215` (folder `clean`, backend at eleven threads) reached the release's finish database in 3 h 34 min and was stopped during the release's ECO stage (`runs/2026-12-25-clean-checkout.rst`). Its stages stay in that checkout's build folder, a cache outside the repository, from which make resumes them by content in a checkout of the same folder name.
+- The layout depends on the checkout's folder name, which the synthesized netlist carries in its source attributes: with equal netlists, placement repeated byte for byte, and a netlist from another folder mirrored one cell more. A clean checkout elsewhere therefore builds a release layout of its own, on which the ECO route does not use the learned state (it is tied to its layout by a hash) and starts at attempt 1.
 - Setup margin on the ECO level is +1.4 ps after 123 swaps; the patch's read legs are its worst paths.
 - The release database of `953cc26` differs from release 1.2's (its route stage does not repeat that layout); it is the database that the ECO starts from.
 
