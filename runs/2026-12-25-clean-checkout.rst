@@ -99,7 +99,14 @@ Cells added, resized or moved               639, 86                 632, 84
 Nets routed again                           64,812                  64,431
 ==========================================  ======================  ======================
 
-STATUS_OF_ECO_ROUTE
+The stage then routed every net again from the guides. Its detailed route
+took 30.5 minutes for the first pass (26,237 violations), 42.7 for the
+second (4,196) and 28.9 for the third (2,988), and stood at 30% of the
+fourth (2,353) when the run was stopped at 11:28, 2 h into the stage and
+5 h 36 min after the start. The earlier build's stage took 135 minutes in
+all at eight threads. No ECO database was written, so the next run of
+``make signoff`` in a checkout of the same folder name starts the stage
+again from the finish database.
 
 3. CI
 =====

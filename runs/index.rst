@@ -558,3 +558,30 @@ where both were run. A blank cell was not measured in that run.
      - 0 (router), 0 (check)
      - 
      - ``2026-12-25-eco1-route-closed.rst``
+   * - Clean checkout at ``0242215``: release stages to the finish database (stopped in the release's ECO stage)
+     - Finish (route 0 violations)
+     - -13.6 (global route, after repair)
+     - -79.3
+     - +0.8
+     - 
+     - 0 (router)
+     - 
+     - ``2026-12-25-clean-checkout.rst``
+   * - Placement repeated on an equal netlist in another folder
+     - Placement (equal to the clean checkout's, byte for byte)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-25-clean-checkout.rst``
+   * - CI in chains at ``5483958``, 12 passed, 36.1 min
+     - Placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-25-clean-checkout.rst``
