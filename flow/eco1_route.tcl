@@ -34,7 +34,12 @@
 # After a clean attempt the script writes what the run learned; copied to
 # eco/eco1_route_learned.txt, it lets a fresh run on the same layout (the
 # same export DEF, by its MD5 hash) start at that attempt. On another layout
-# the file is set aside and the route starts at attempt 1.
+# the route starts at attempt 1, and the file seeds it with what names the
+# same things there: the released nets whose names come from synthesis (a
+# repair stage's "net" and a number names another net on another layout),
+# those of them whose guides lie in the changed nets' area, and the pins
+# found without access point. Its blockages, which are coordinates, are
+# not used.
 # Without ECO1_ROUTE_STEP this script runs the steps, each in a session of
 # its own; with it, it is one step.
 
@@ -53,6 +58,7 @@ set block_file $route_dir/eco1_blockages.txt
 set block_next $route_dir/eco1_blockages_next.txt
 set block_drop $route_dir/eco1_blockages_drop.txt
 set learned_out $route_dir/eco1_route_learned.txt
+set seed_file $route_dir/eco1_seed.txt
 # What earlier runs learned (eco/eco1_route_learned.txt, written by this
 # script after a clean route): a fresh run starts from it, at its attempt.
 set learned_in eco/eco1_route_learned.txt
@@ -163,7 +169,7 @@ if {![info exists ::env(ECO1_ROUTE_STEP)]} {
                 error "ECO1 route: cannot resume at the import without $file"
             }
         }
-        file delete -force $eco_dir/7_eco.odb $next_file $block_next $reports/eco1_route.rpt
+        file delete -force $eco_dir/7_eco.odb $next_file $block_next $seed_file $reports/eco1_route.rpt
         set first [lindex [split $first :] 1]
         set released [read_names $free_file]
         set import_first 1
@@ -175,12 +181,13 @@ if {![info exists ::env(ECO1_ROUTE_STEP)]} {
             }
         }
         file delete -force $eco_dir/7_eco.odb $wire_file $new_guide $next_file $block_next $block_drop \
-            $reports/eco1_route.rpt
+            $seed_file $reports/eco1_route.rpt
         set released [read_names $free_file]
         puts "ECO1 route: resumed at attempt $first with [llength $released] released nets"
     } else {
         file delete -force $eco_dir/7_eco.odb $wire_file $held_def $all_guide $new_guide $step_file \
-            $free_file $next_file $access_file $block_file $block_next $block_drop $reports/eco1_route.rpt
+            $free_file $next_file $access_file $block_file $block_next $block_drop $seed_file \
+            $reports/eco1_route.rpt
         if {![run_step export]} {
             error "ECO1 route: export failed"
         }
@@ -199,7 +206,33 @@ if {![info exists ::env(ECO1_ROUTE_STEP)]} {
                 error "ECO1 route: $learned_in has no layout line"
             }
             if {$learned_layout ne $layout} {
-                puts "ECO1 route: $learned_in was learned on another layout (DEF hash $learned_layout, this export $layout); routing from attempt 1"
+                # The seed for attempt 1 (see the head of this script); the
+                # route step keeps the names that fit this layout.
+                set seeds {}
+                set access {}
+                foreach line [read_names $learned_in] {
+                    set space [string first " " $line]
+                    set kind [string range $line 0 [expr {$space - 1}]]
+                    set rest [string range $line [expr {$space + 1}] end]
+                    switch -- $kind {
+                        layout - attempt - block { }
+                        release {
+                            if {![regexp {^net[0-9]+$} $rest]} {
+                                lappend seeds $rest
+                            }
+                        }
+                        no_access { lappend access $rest }
+                        default   { error "ECO1 route: line not understood in $learned_in: $line" }
+                    }
+                }
+                foreach {file lines} [list $seed_file $seeds $access_file $access] {
+                    if {[llength $lines] > 0} {
+                        set handle [open $file w]
+                        puts $handle [join $lines \n]
+                        close $handle
+                    }
+                }
+                puts "ECO1 route: $learned_in was learned on another layout (DEF hash $learned_layout, this export $layout); routing from attempt 1, seeded with [llength $seeds] released nets named by synthesis and [llength $access] pins without access point"
             }
         }
         if {[file exists $learned_in] && $learned_layout eq $layout} {
@@ -247,6 +280,8 @@ if {![info exists ::env(ECO1_ROUTE_STEP)]} {
             file delete -force $next_file $wire_file
             set ::no_access {}
             set routed [run_step route]
+            # The seed serves attempt 1 only
+            file delete -force $seed_file
             # The route step writes back the released nets that it used
             set released [read_names $free_file]
         }
@@ -367,7 +402,8 @@ if {![info exists ::env(ECO1_ROUTE_STEP)]} {
     puts $handle "# What the route of the station-move ECO learned: the clean attempt, the kept"
     puts $handle "# nets released to the router, the pins found without access point and the"
     puts $handle "# routing blockages. Written by flow/eco1_route.tcl; copied to"
-    puts $handle "# eco/eco1_route_learned.txt, a fresh run on the same layout starts from it."
+    puts $handle "# eco/eco1_route_learned.txt, a fresh run on the same layout starts from it;"
+    puts $handle "# on another layout, its releases named by synthesis seed attempt 1."
     puts $handle "layout [lindex [exec md5sum $held_def] 0]"
     puts $handle "attempt $attempt"
     foreach name $released {
@@ -689,6 +725,77 @@ if {$step eq "route"} {
             error "ECO1 route: released net $name is not a routed signal net of the DEF"
         }
         dict set free $name 1
+    }
+    # The seed from another layout's learned state (attempt 1 only): a name
+    # joins the released nets if it is a routed signal net here and its
+    # guides lie in the changed nets' guide area grown by 10 um, the crop's
+    # margin, so that a seed never widens the routed area.
+    if {[file exists $seed_file]} {
+        set seed_guide $route_dir/eco1_seed.guide
+        set seeds [read_names $seed_file]
+        changed_guides $all_guide $seed_guide [concat $changed $seeds]
+        set boxes [dict create]
+        set handle [open $seed_guide]
+        set name ""
+        foreach line [split [read $handle] \n] {
+            if {$name eq ""} {
+                set name $line
+            } elseif {$line eq ")"} {
+                set name ""
+            } elseif {[llength $line] == 5 && [string is integer -strict [lindex $line 0]]} {
+                lassign $line x1 y1 x2 y2
+                if {![dict exists $boxes $name]} {
+                    dict set boxes $name [list $x1 $y1 $x2 $y2]
+                } else {
+                    lassign [dict get $boxes $name] a1 b1 a2 b2
+                    dict set boxes $name [list [expr {min($a1, $x1)}] [expr {min($b1, $y1)}] \
+                        [expr {max($a2, $x2)}] [expr {max($b2, $y2)}]]
+                }
+            }
+        }
+        close $handle
+        file delete $seed_guide
+        set area {}
+        foreach name $changed {
+            if {![dict exists $boxes $name]} {
+                error "ECO1 route: changed net $name has no guides"
+            }
+            lassign [dict get $boxes $name] x1 y1 x2 y2
+            if {$area eq ""} {
+                set area [list $x1 $y1 $x2 $y2]
+            } else {
+                set area [list [expr {min([lindex $area 0], $x1)}] [expr {min([lindex $area 1], $y1)}] \
+                    [expr {max([lindex $area 2], $x2)}] [expr {max([lindex $area 3], $y2)}]]
+            }
+        }
+        set margin [expr {10 * [$block getDbUnitsPerMicron]}]
+        lassign $area ax1 ay1 ax2 ay2
+        set taken 0
+        set dropped {}
+        foreach name $seeds {
+            set net [$block findNet $name]
+            if {[dict exists $free $name]} {
+                continue
+            }
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || ![dict exists $boxes $name]} {
+                lappend dropped $name
+                continue
+            }
+            lassign [dict get $boxes $name] x1 y1 x2 y2
+            if {$x1 < $ax1 - $margin || $y1 < $ay1 - $margin || $x2 > $ax2 + $margin || $y2 > $ay2 + $margin} {
+                lappend dropped $name
+                continue
+            }
+            dict set free $name 1
+            lappend released $name
+            incr taken
+        }
+        puts "ECO1 route: seed from another layout: [llength $seeds] names, $taken released, [llength $dropped] dropped (no routed signal net here, or guides beyond the changed area): [join $dropped {, }]"
+        log_step "  seed    [llength $seeds] names from another layout's learned state, $taken released, [llength $dropped] dropped"
+        set handle [open $free_file w]
+        puts $handle "# Kept nets released to the router, written by flow/eco1_route.tcl"
+        puts $handle [join $released \n]
+        close $handle
     }
     set attempt $::env(ECO1_ROUTE_ATTEMPT)
     # Pins that an earlier attempt found without an access point (DRT-1231):
