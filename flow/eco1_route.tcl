@@ -193,49 +193,13 @@ if {![info exists ::env(ECO1_ROUTE_STEP)]} {
         }
         set released {}
         # The learned state holds names and coordinates of one layout: it is
-        # used only when its layout line equals the hash of this export's DEF.
+        # used whole only when its layout line equals the hash of this
+        # export's DEF, and otherwise seeds attempt 1.
         set layout [lindex [exec md5sum $held_def] 0]
-        set learned_layout ""
         if {[file exists $learned_in]} {
-            foreach line [read_names $learned_in] {
-                if {[string match "layout *" $line]} {
-                    set learned_layout [string range $line 7 end]
-                }
-            }
-            if {$learned_layout eq ""} {
-                error "ECO1 route: $learned_in has no layout line"
-            }
-            if {$learned_layout ne $layout} {
-                # The seed for attempt 1 (see the head of this script); the
-                # route step keeps the names that fit this layout.
-                set seeds {}
-                set access {}
-                foreach line [read_names $learned_in] {
-                    set space [string first " " $line]
-                    set kind [string range $line 0 [expr {$space - 1}]]
-                    set rest [string range $line [expr {$space + 1}] end]
-                    switch -- $kind {
-                        layout - attempt - block { }
-                        release {
-                            if {![regexp {^net[0-9]+$} $rest]} {
-                                lappend seeds $rest
-                            }
-                        }
-                        no_access { lappend access $rest }
-                        default   { error "ECO1 route: line not understood in $learned_in: $line" }
-                    }
-                }
-                foreach {file lines} [list $seed_file $seeds $access_file $access] {
-                    if {[llength $lines] > 0} {
-                        set handle [open $file w]
-                        puts $handle [join $lines \n]
-                        close $handle
-                    }
-                }
-                puts "ECO1 route: $learned_in was learned on another layout (DEF hash $learned_layout, this export $layout); routing from attempt 1, seeded with [llength $seeds] released nets named by synthesis and [llength $access] pins without access point"
-            }
-        }
-        if {[file exists $learned_in] && $learned_layout eq $layout} {
+            set learned_layout ""
+            set learned_attempt 1
+            set learned_releases {}
             set access {}
             set blocks {}
             # Names keep their backslashes (eth_in_data\[18\]), so a line is
@@ -245,13 +209,33 @@ if {![info exists ::env(ECO1_ROUTE_STEP)]} {
                 set kind [string range $line 0 [expr {$space - 1}]]
                 set rest [string range $line [expr {$space + 1}] end]
                 switch -- $kind {
-                    layout    { }
-                    attempt   { set first $rest }
-                    release   { lappend released $rest }
+                    layout    { set learned_layout $rest }
+                    attempt   { set learned_attempt $rest }
+                    release   { lappend learned_releases $rest }
                     no_access { lappend access $rest }
                     block     { lappend blocks $rest }
                     default   { error "ECO1 route: line not understood in $learned_in: $line" }
                 }
+            }
+            if {$learned_layout eq ""} {
+                error "ECO1 route: $learned_in has no layout line"
+            }
+            if {$learned_layout eq $layout} {
+                set first $learned_attempt
+                set released $learned_releases
+                if {$first + 2 > $max_attempts} {
+                    set max_attempts [expr {$first + 2}]
+                }
+                puts "ECO1 route: started from $learned_in at attempt $first, [llength $released] released nets, [llength $access] pins without access point, [llength $blocks] blockages"
+            } else {
+                # The seed for attempt 1 (see the head of this script); the
+                # route step keeps the names that fit this layout.
+                set seeds [lsearch -all -inline -not -regexp $learned_releases {^net[0-9]+$}]
+                set blocks {}
+                set handle [open $seed_file w]
+                puts $handle [join $seeds \n]
+                close $handle
+                puts "ECO1 route: $learned_in was learned on another layout (DEF hash $learned_layout, this export $layout); routing from attempt 1, seeded with [llength $seeds] released nets named by synthesis and [llength $access] pins without access point"
             }
             foreach {file lines} [list $access_file $access $block_file $blocks] {
                 if {[llength $lines] > 0} {
@@ -260,10 +244,6 @@ if {![info exists ::env(ECO1_ROUTE_STEP)]} {
                     close $handle
                 }
             }
-            if {$first + 2 > $max_attempts} {
-                set max_attempts [expr {$first + 2}]
-            }
-            puts "ECO1 route: started from $learned_in at attempt $first, [llength $released] released nets, [llength $access] pins without access point, [llength $blocks] blockages"
         }
     }
     set clean 0
