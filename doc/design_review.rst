@@ -309,10 +309,76 @@ can show and the reason for the rest.
        the only one. A copy of the RTL that set byte 31 of every short last
        beat to 0xA5 failed nine of the twelve runs on this check. The bytes past
        ``tkeep`` on ``eth_tx_`` are not checked.
+   * - Clear in the cycle of an event
+     - At the ports a clear that dropped the events of its own cycle reads
+       like one a cycle later that kept them, so a fit of clears alone cannot
+       tell the two apart. Each sweep of the clear window of ``mgmt``
+       therefore places reads of the counter in the same way as its clears
+       and fits the cycle up to which a read counts. ``mgmt`` applies a
+       register read and a register write in the same cycle of a request
+       (its execute state). The interface specification does not state this,
+       and the bench takes it as given. A clear that keeps the events of its
+       cycle then shares the read's boundary, and one that drops them lies
+       one cycle later, which fails the run. A copy of the RTL whose counters
+       restart from 0 on a clear failed all seven sweeps of the release's
+       ``mgmt`` run this way, although the fit of its clears alone still
+       found a cycle that met an event. A patched copy whose
+       ``STATION_MOVES`` did the same failed its sweep on the ECO level.
+   * - ``AGED_OUT`` cleared in the cycle of an aging step
+     - No port shows when an aging step happens. The sweep therefore runs on
+       the third pass of the aging sweep over a table holding one entry at
+       every age address, where every step clears exactly one entry. At
+       ``AGE_PERIOD`` 1 a step follows every tick, and five ticks take
+       exactly 512 cycles, so the requests are placed and the steps stamped
+       on a grid of that period, whose delay to the steps joins the fitted
+       cycle. Reads and clears then agree on one cycle of the event line
+       (30 cycles before the request on the release and 42 on the ECO
+       level, whose grids start at other points), and one of eight clears
+       meets a step. The sweep adds about 84,000 cycles (1.4 s) to
+       ``mgmt``.
+   * - Decapsulator counters cleared in the cycle of an event
+     - The counters at 0x15 to 0x19 count packets on ``ib_rx_``, the port
+       of the write itself. ``decap_parse`` takes each of their events at
+       the end of its packet, where it also hands a request to ``mgmt``, and
+       a packet behind a request waits in the route register until ``mgmt``
+       takes the request. An event of these counters therefore comes at
+       least two cycles before the execute cycle of a write or at least one
+       cycle after it, and no stimulus makes a clear meet one. A sweep of
+       the five on ``ib_rx_``, run once and not kept, showed it: with
+       packets 4 to 7 cycles ahead of the request and 2 to 6 behind it, the
+       clearing cycle stayed open from 3 cycles before to 2 after the
+       request's first beat. The clear window checks them within its bounds
+       only.
+   * - ``LEARN_DROPS`` cleared in the cycle of a drop
+     - A learn is dropped only while the queue is full, and which learns are
+       dropped depends on engine cycle timing that the specification does
+       not fix (row "Learn queue full"). The model therefore has no event
+       line for drops on which a clearing cycle could be fitted. The clear
+       window of ``mgmt`` sees no drop, and no run clears ``LEARN_DROPS`` in
+       the cycle of one.
+   * - ``STATION_MOVES`` at 2^16 and 2^32
+     - The counter passes a registered carry between its halves, and a read
+       adds a carry still pending. The ``learn_queue`` run of the ECO bench
+       ends with 65,600 moves at the full rate of ``ib_rx_``, one every
+       three cycles. It reads 65,535 after the first 65,535, and 65,536 in
+       the first cycle that counts the next move, which reads behind single
+       moves at growing distances find beforehand (5 cycles after the
+       move's first beat). It reads 65,600 at the end. The window adds
+       about 197,000 cycles, and the run takes 4 to 5 s. A copy of the patched
+       RTL whose read left out the pending carry read 0 at that point, and
+       one whose upper half never took the carry read 65,536 there and 64
+       at the end. The wrap at 2^32 needs 4.3 x 10^9 moves, about three days
+       of this simulation, and the bench forces no internal state, so the
+       wrap is not tested.
    * - ``sync_bit`` first stage with its reset held off
      - The synchronized toggle then reaches ``clk`` one cycle sooner after a
-       core reset. Every tick before the table initialization ends is
-       ignored, so no port shows it.
+       core reset, so a toggle left at 1 gives its tick one cycle sooner.
+       The interface specification has the engine ignore every tick until
+       the table clearing, 256 cycles long, has ended, and in
+       ``test_mode`` both stages are held out of reset in either design. No
+       port therefore shows the difference, and no check written from the
+       specification can kill this mutant. It stays the only survivor of the
+       release's mutant check.
    * - ``decap_parse`` offering header beats to ``decap_align``
      - ``decap_align`` wants no header beat, because its frame count is zero
        between packets and the flush of a GRH packet holds its input. A taken
@@ -399,9 +465,12 @@ patched bench reads ``STATION_MOVES`` before and after the case.
      - The interface specification, section 5.2, keeps the event for every
        counter, and the model keeps it.
      - ``mgmt``, clear window: every counter cleared once in traffic within
-       its bounds. The sweeps of the five encapsulator counters on both
-       levels and of ``STATION_MOVES`` on the ECO level must fit one clearing
-       cycle and meet an event in it
+       its bounds. The sweeps of the five encapsulator counters, ``LEARNS``
+       and ``AGED_OUT`` on both levels and of ``STATION_MOVES`` on the ECO
+       level must each fit one clearing cycle that meets an event, and it
+       must be the cycle up to which a read placed alike counts. The
+       decapsulator counters and ``LEARN_DROPS`` are in the limits of the
+       bench
    * - E5
      - A ``TABLE_WRITE`` changes the LID of a learned key, and the station's
        next packet learns the old data back. Read as a station that did not

@@ -126,9 +126,15 @@ module eoib_slice_tb;
     endfunction
   endclass
 
-  // One clear of a counter swept across a stream of its events
+  // One clear or read of a counter swept across a stream of its events.
+  // The edges are the first beats of the read before, the request and the
+  // read after.
   class clear_trial;
+    bit        read;
+    longint    opening;
     longint    clearing;
+    longint    closing;
+    bit [31:0] base;
     bit [31:0] value;
     event_line line;
   endclass
@@ -1172,6 +1178,11 @@ module eoib_slice_tb;
     // A read whose value the run judges itself, for counters that the model
     // cannot predict
     static task read_captured(bit [7:0] address, output bit [31:0] value);
+      longint first;
+      read_edge(address, value, first);
+    endtask
+
+    static task read_edge(bit [7:0] address, output bit [31:0] value, output longint first);
       mgmt_request r = new_request(OP_REG_READ);
       r.operands[0] = address;
       r.capture     = 1'b1;
@@ -1179,6 +1190,7 @@ module eoib_slice_tb;
       if (r.dropped || r.status != STATUS_DONE)
         fail($sformatf("read of register %02x got status %0d", address, r.status));
       value = get_bytes(r.result, 4, 4);
+      first = r.first_edge;
     endtask
 
     static task reg_write(bit [7:0] address, bit [31:0] value);
@@ -2376,21 +2388,61 @@ module eoib_slice_tb;
       endcase
     endfunction
 
-    // The write that clears the counter reaches ib_rx one cycle later in each
-    // trial, against a steady stream of the counter's events on eth_rx, so
-    // that over a period of the stream it meets an event in some trial.
+    // A read trial takes the counter's value first and leaves it, a clear
+    // trial writes it.
+    static task open_trial(bit [7:0] address, clear_trial t);
+      quiesce();
+      if (t.read)
+        read_edge(address, t.base, t.opening);
+      model.events.delete();
+      model.logging = 1'b1;
+    endtask
+
+    static function mgmt_request trial_request(bit [7:0] address, clear_trial t);
+      mgmt_request r;
+      if (!t.read)
+        return clear_request(address);
+      r = new_request(OP_REG_READ);
+      r.operands[0] = address;
+      r.capture     = 1'b1;
+      return r;
+    endfunction
+
+    static task close_trial(bit [7:0] address, clear_trial t, mgmt_request r, ref clear_trial list [$]);
+      wait_done(r);
+      wait_drivers();
+      quiesce();
+      model.logging = 1'b0;
+      if (r.dropped || r.status != STATUS_DONE)
+        fail($sformatf("%s of %s in a sweep got status %0d", t.read ? "read" : "clear", counter_name(address), r.status));
+      if (t.read)
+        t.value = get_bytes(r.result, 4, 4);
+      else
+        read_edge(address, t.value, t.closing);
+      t.clearing = r.first_edge;
+      foreach (model.events[i])
+        if (model.events[i].address == address)
+          t.line.push_back(model.events[i]);
+      list.push_back(t);
+    endtask
+
+    // The request reaches ib_rx one cycle later in each trial, against a
+    // steady stream of the counter's events on eth_rx, so that over a
+    // period of the stream it meets an event in some trial. The reads come
+    // first and the clears after them.
     static task clear_sweep(bit [7:0] address, int trials);
       clear_trial list [$];
 
-      for (int j = 0; j < trials; j++) begin
+      for (int j = 0; j < 2 * trials; j++) begin
         clear_trial  t = new();
-        mgmt_request w = clear_request(address);
+        mgmt_request r;
         longint      first = 0;
-        longint      start = cycle;
+        longint      start;
 
-        quiesce();
-        model.events.delete();
-        model.logging = 1'b1;
+        t.read = j < trials;
+        r      = trial_request(address, t);
+        open_trial(address, t);
+        start = cycle;
         for (int n = 0; n < 36; n++)
           sweep_event(address, n);
         while (first == 0) begin
@@ -2404,79 +2456,295 @@ module eoib_slice_tb;
             return;
           end
         end
-        while (cycle + 2 < first + 24 + j)
+        while (cycle + 2 < first + 24 + j % trials)
           @(posedge strobe);
-        post(w);
-        wait_done(w);
-        wait_drivers();
-        quiesce();
-        model.logging = 1'b0;
-        read_captured(address, t.value);
-        t.clearing = w.first_edge;
-        foreach (model.events[i])
-          if (model.events[i].address == address)
-            t.line.push_back(model.events[i]);
-        list.push_back(t);
+        post(r);
+        close_trial(address, t, r, list);
       end
       settle_sweep(address, list);
     endtask
 
-    // The offset from the write to its clearing cycle on the event line is
-    // fitted over the trials, which holds while both latencies stay fixed.
-    // It is pinned only if an event lies on it in some trial and one just
-    // before it in another, so that some clear is shown to have met an
-    // event. The model then takes each clear in that cycle. At the ports a
-    // clear that lost its cycle's events would read like one a cycle later
-    // that keeps them, so the fit cannot tell the two apart.
-    static function void settle_sweep(bit [7:0] address, clear_trial list [$]);
-      int fits [$];
-      int met = 0;
-      int offset;
+    static function void move_again(station s);
+      s.lid = s.lid ^ 16'h0100;
+      send_from(s, 14);
+    endfunction
 
-      for (int k = -100; k <= 100; k++) begin
+    // Four stations at their own age addresses, learned before the trials
+    static task learn_movers(ref station movers [$], input int serial, input int index);
+      movers.delete();
+      for (int i = 0; i < 4; i++) begin
+        station s = new_station(8'd1, serial + i, index + 3 * i);
+        movers.push_back(s);
+        send_from(s, 14);
+      end
+    endtask
+
+    // Learns arrive on ib_rx, the path of the request itself. Trial j holds
+    // the request back j cycles behind the earliest start after the last
+    // packet ahead of it, and the packets behind it by as many cycles.
+    static task move_trial(bit [7:0] address, clear_trial t, int j, station movers [$], ref clear_trial list [$]);
+      mgmt_request r = trial_request(address, t);
+      longint      target;
+
+      open_trial(address, t);
+      for (int n = 0; n < 12; n++)
+        move_again(movers[n % 4]);
+      while (ib_queue.size() > 0 || ib_item != null)
+        @(posedge strobe);
+      target = ib_rx_start_edges[$] + 3 + j;
+      while (cycle + 2 < target)
+        @(posedge strobe);
+      post(r);
+      while (r.first_edge == 0)
+        @(posedge strobe);
+      wait_cycles(j);
+      for (int n = 0; n < 12; n++)
+        move_again(movers[n % 4]);
+      close_trial(address, t, r, list);
+    endtask
+
+    // Every learn in the stream moves its station, so that it writes the
+    // entry.
+    static task move_sweep(bit [7:0] address, int trials);
+      clear_trial list [$];
+      station     movers [$];
+
+      learn_movers(movers, 8200, 440);
+      for (int j = 0; j < 2 * trials; j++) begin
+        clear_trial t = new();
+        t.read = j < trials;
+        move_trial(address, t, j % trials, movers, list);
+      end
+      settle_sweep(address, list);
+    endtask
+
+    // Events stamped from 'low' up to 'high'
+    static function int events_between(event_line line, bit [7:0] address, longint low, longint high);
+      return events_from(line, address, low) - events_from(line, address, high);
+    endfunction
+
+    // Offsets from the request to the boundary on the event line that fit
+    // every trial of one kind. A read counts the events from the boundary
+    // of the read before it up to its own, and a clear keeps those from its
+    // boundary up to that of the read after it.
+    static function void fit_trials(bit [7:0] address, clear_trial list [$], bit read, int read_offset, int low, int high,
+                                    ref int fits [$]);
+      fits.delete();
+      for (int k = low; k <= high; k++) begin
         bit consistent = 1;
         foreach (list[j])
-          if (events_from(list[j].line, address, list[j].clearing + k) != list[j].value)
-            consistent = 0;
+          if (list[j].read == read) begin
+            if (read && events_between(list[j].line, address, list[j].opening + k, list[j].clearing + k)
+                        != list[j].value - list[j].base)
+              consistent = 0;
+            if (!read && events_between(list[j].line, address, list[j].clearing + k, list[j].closing + read_offset)
+                         != list[j].value)
+              consistent = 0;
+          end
         if (consistent)
           fits.push_back(k);
       end
+    endfunction
 
-      if (fits.size() != 1) begin
-        foreach (list[j]) begin
-          string offsets = "";
-          foreach (list[j].line[i])
-            if (list[j].line[i].stamp - list[j].clearing > -40 && list[j].line[i].stamp - list[j].clearing < 40)
-              offsets = {offsets, $sformatf(" %0d", list[j].line[i].stamp - list[j].clearing)};
-          note($sformatf("  trial %0d: %s reads %0d, %0d events, near the write at%s", j, counter_name(address),
-                         list[j].value, list[j].line.size(), offsets));
-        end
-        if (fits.size() == 0)
-          fail($sformatf("no single clearing cycle explains the %s reads after the sweep", counter_name(address)));
+    static function void show_trials(bit [7:0] address, clear_trial list [$]);
+      foreach (list[j]) begin
+        string offsets = "";
+        foreach (list[j].line[i])
+          if (list[j].line[i].stamp - list[j].clearing > -40 && list[j].line[i].stamp - list[j].clearing < 40)
+            offsets = {offsets, $sformatf(" %0d", list[j].line[i].stamp - list[j].clearing)};
+        note($sformatf("  trial %0d (%s): %s reads %0d from %0d, %0d events, near the request at%s", j,
+                       list[j].read ? "read" : "clear", counter_name(address), list[j].value, list[j].base,
+                       list[j].line.size(), offsets));
+      end
+    endfunction
+
+    // The boundary of each kind is fitted over its trials, which holds while
+    // the latencies stay fixed. A boundary is pinned only if an event lies on
+    // it in some trial and one just before it in another. At the ports a
+    // clear that lost the events of its cycle reads like one a cycle later
+    // that keeps them, so the clears alone cannot tell the two apart. The
+    // bench takes a register read and write as applied in the same cycle of
+    // a request, as mgmt does in its execute state. The read's boundary then
+    // marks the clear's own cycle, so a clear that keeps the events of its
+    // cycle has the same boundary, and one that drops them lies one cycle
+    // later.
+    static function void settle_sweep(bit [7:0] address, clear_trial list [$], int low = -100, int high = 100);
+      int reads [$];
+      int clears [$];
+      int met = 0;
+      int cleared = 0;
+      int offset;
+
+      fit_trials(address, list, 1'b1, 0, low, high, reads);
+      if (reads.size() == 1)
+        fit_trials(address, list, 1'b0, reads[0], low, high, clears);
+      if (reads.size() != 1 || clears.size() != 1) begin
+        show_trials(address, list);
+        if (reads.size() == 0 || (reads.size() == 1 && clears.size() == 0))
+          fail($sformatf("no single %s cycle explains the %s values after the sweep", reads.size() == 0 ? "read" : "clearing",
+                         counter_name(address)));
+        else if (reads.size() != 1)
+          fail($sformatf("the %s sweep left %0d read cycles open (%0d to %0d), so the clearing cycle is not anchored",
+                         counter_name(address), reads.size(), reads[0], reads[$]));
         else
           fail($sformatf("the %s sweep left %0d clearing cycles open (%0d to %0d), so no clear is shown to meet an event",
-                         counter_name(address), fits.size(), fits[0], fits[$]));
+                         counter_name(address), clears.size(), clears[0], clears[$]));
         model.regs[address] = list[$].value;
         return;
       end
 
-      offset = fits[0];
-      foreach (list[j]) begin
-        bit [31:0] expected = model.clear_on_line(address, list[j].line, list[j].clearing + offset);
-        foreach (list[j].line[i])
-          if (list[j].line[i].stamp == list[j].clearing + offset) begin
-            met++;
-            break;
-          end
-        if (expected != list[j].value)
-          fail($sformatf("%s reads %0d after sweep trial %0d, model %0d", counter_name(address), list[j].value, j, expected));
-      end
-      note($sformatf("%s: clearing cycle %0d cycles after the write on the event line, %0d of %0d clears met an event",
-                     counter_name(address), offset, met, list.size()));
+      offset = clears[0];
+      foreach (list[j])
+        if (!list[j].read) begin
+          event_line seen;
+          bit [31:0] expected;
+          foreach (list[j].line[i])
+            if (list[j].line[i].stamp < list[j].closing + reads[0])
+              seen.push_back(list[j].line[i]);
+          expected = model.clear_on_line(address, seen, list[j].clearing + offset);
+          cleared++;
+          foreach (seen[i])
+            if (seen[i].stamp == list[j].clearing + offset) begin
+              met++;
+              break;
+            end
+          if (expected != list[j].value)
+            fail($sformatf("%s reads %0d after sweep trial %0d, model %0d", counter_name(address), list[j].value, j, expected));
+        end
+      note($sformatf("%s: read cycle %0d and clearing cycle %0d after the request on the event line, %0d of %0d clears met an event",
+                     counter_name(address), reads[0], offset, met, cleared));
       if (met == 0)
         fail($sformatf("no %s clear met an event in its cycle", counter_name(address)));
+      if (offset == reads[0] + 1)
+        fail($sformatf("the %s clear drops the events of its own cycle and keeps only those after the cycle that a read counts up to",
+                       counter_name(address)));
+      else if (offset != reads[0])
+        fail($sformatf("the %s clear falls %0d cycles from the cycle that a read of it counts up to", counter_name(address),
+                       offset - reads[0]));
       model.regs[address] = list[$].value;
     endfunction
+
+    // Deletes by key every entry that the model holds.
+    static task empty_table();
+      mgmt_request deletes [$];
+      for (int a = 0; a < AGE_ADDRESSES; a++)
+        for (int i = 0; i < SLOTS; i++)
+          if (model.slices[a].entry[i][71:56] != 16'd0) begin
+            mgmt_request r = entry_request(OP_TABLE_DELETE, model.slices[a].entry[i][127:72], 16'h0, 24'h0, 32'h0);
+            deletes.push_back(r);
+            post(r);
+            while (ib_queue.size() > 6)
+              @(posedge strobe);
+          end
+      foreach (deletes[i])
+        wait_done(deletes[i]);
+      quiesce();
+    endtask
+
+    // A trial of the AGED_OUT sweep, with its request at 'offset' from the
+    // next point of the grid and a step stamped at every tick
+    static task aged_trial(ref clear_trial list [$], input bit read, input int offset, input longint origin,
+                           input longint grid);
+      clear_trial  t = new();
+      mgmt_request r;
+      longint      target;
+      longint      low;
+      longint      high;
+      real         tick_cycles = 102.4 / period_ns;
+
+      t.read = read;
+      r      = trial_request(REG_AGED_OUT, t);
+      open_trial(REG_AGED_OUT, t);
+      target = origin + grid * ((cycle + 40 - offset - origin) / grid + 1) + offset;
+      while (cycle + 2 < target)
+        @(posedge strobe);
+      post(r);
+      close_trial(REG_AGED_OUT, t, r, list);
+      low  = (read ? t.opening : t.clearing) - 2 * grid;
+      high = (read ? t.clearing : t.closing) + 2 * grid;
+      for (longint g = origin + grid * ((low - origin) / grid); g < high; g += grid)
+        for (int i = 0; i < 5; i++)
+          list[$].line.push_back('{address: REG_AGED_OUT, amount: 1, stamp: g + longint'(i * tick_cycles)});
+    endtask
+
+    // AGED_OUT is swept on the third pass of the aging sweep over a table
+    // with one entry at every age address, written together, where every
+    // step clears exactly one. At AGE_PERIOD 1 a step follows every tick,
+    // and the ticks repeat exactly every five (512 cycles), so every trial
+    // places its request at one offset from a grid of that period, and the
+    // steps are stamped on the same grid. Their delay from the grid is taken
+    // into the fitted cycles. Reads across one tick find the step, and reads
+    // and clears one cycle apart around it then pin both boundaries.
+    static task aged_sweep();
+      clear_trial list [$];
+      int         fits [$];
+      int         run [$];
+      station     entries [$];
+      real        tick_cycles = 102.4 / period_ns;
+      longint     grid = longint'(5 * tick_cycles);
+      longint     origin;
+      bit [31:0]  value;
+
+      if (real'(grid) != 5 * tick_cycles) begin
+        fail($sformatf("five ticks take %0.2f cycles, so the AGED_OUT sweep has no grid", 5 * tick_cycles));
+        return;
+      end
+      empty_table();
+      reg_write(REG_AGE_PERIOD, 32'd1);
+      for (int a = 0; a < AGE_ADDRESSES; a++) begin
+        station s = new_station(8'd1, 8800 + a, a);
+        entries.push_back(s);
+        post(entry_request(OP_TABLE_WRITE, s.key(), s.lid, s.qpn, s.qkey));
+        while (ib_queue.size() > 6)
+          @(posedge strobe);
+      end
+      quiesce();
+      reg_write(REG_CONTROL, 32'd3);
+      origin = cycle;
+      wait_cycles(int'(516 * tick_cycles));
+
+      // Coarse reads over one tick, then the run of fitted cycles nearest 0
+      for (int o = -52; o <= 52; o += 8)
+        aged_trial(list, 1'b1, o, origin, grid);
+      fit_trials(REG_AGED_OUT, list, 1'b1, 0, -60, 60, fits);
+      foreach (fits[i])
+        if (run.size() == 0 || fits[i] != run[$] + 1) begin
+          if (run.size() == 0 || (fits[i] < 0 ? -fits[i] : fits[i]) < (run[0] < 0 ? -run[0] : run[0])) begin
+            run.delete();
+            run.push_back(fits[i]);
+          end
+        end
+        else
+          run.push_back(fits[i]);
+      note($sformatf("AGED_OUT coarse reads: %0d read cycles fit, run %0d to %0d", fits.size(),
+                     run.size() > 0 ? run[0] : 0, run.size() > 0 ? run[$] : 0));
+      if (run.size() == 0 || run[$] - run[0] > 12) begin
+        show_trials(REG_AGED_OUT, list);
+        fail("the coarse reads of AGED_OUT do not place the aging step");
+        return;
+      end
+
+      // Reads and clears at every offset of that run
+      for (int o = -run[$]; o <= -run[0] + 1; o++)
+        aged_trial(list, 1'b1, o, origin, grid);
+      for (int o = -run[$]; o <= -run[0] + 1; o++)
+        aged_trial(list, 1'b0, o, origin, grid);
+      if (cycle - origin > longint'(760 * tick_cycles))
+        fail("the AGED_OUT sweep ran past the third pass of the table");
+      settle_sweep(REG_AGED_OUT, list, run[0] - 8, run[$] + 8);
+
+      // The rest of the pass clears every entry
+      while (cycle - origin < longint'(780 * tick_cycles))
+        @(posedge strobe);
+      reg_write(REG_CONTROL, 32'd1);
+      quiesce();
+      read_captured(REG_AGED_OUT, value);
+      model.regs[REG_AGED_OUT] = value;
+      foreach (entries[i])
+        void'(model.remove(entries[i].key()));
+      for (int a = 0; a < AGE_ADDRESSES; a += 51)
+        table_read(9'(a), 0);
+    endtask
 
     static task counter_clear_window();
       eth_idle_percent  = 0;
@@ -2501,6 +2769,8 @@ module eoib_slice_tb;
       clear_sweep(REG_ENCAP_DROP_LENGTH, 6);
       clear_sweep(REG_ENCAP_DROP_HUB, 6);
       clear_sweep(REG_ENCAP_BAD, 6);
+      aged_sweep();
+      move_sweep(REG_LEARNS, 6);
       check_counters();
     endtask
 
@@ -3802,7 +4072,7 @@ module eoib_slice_tb;
     // Watchdog at about twice the length of each run
     case (test_name)
       "learn_age":   watchdog_ns = 150000;
-      "mgmt",
+      "mgmt":        watchdog_ns = 250000;
       "reset_ref",
       "table_load",
       "table_order": watchdog_ns = 60000;

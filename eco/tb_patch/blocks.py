@@ -1,79 +1,9 @@
 # ----------------------------------------------------------------------------
 # blocks.py  Testbench text inserted by edit.py
 # ----------------------------------------------------------------------------
-MOVE_SWEEP = r'''    // Moves arrive on ib_rx, the path of the write itself. Each trial holds
-    // the write back j cycles behind the earliest start after the last
-    // packet ahead of it, and more moves follow it.
-    static task move_sweep(int trials);
-      clear_trial list [$];
-      station     movers [$];
-
-      for (int i = 0; i < 4; i++) begin
-        station s = new_station(8'd1, 8200 + i, 440 + 3 * i);
-        movers.push_back(s);
-        send_from(s, 14);
-      end
-      quiesce();
-
-      for (int j = 0; j < trials; j++) begin
-        clear_trial  t = new();
-        mgmt_request w = clear_request(REG_STATION_MOVES);
-        longint      target;
-
-        quiesce();
-        model.events.delete();
-        model.logging = 1'b1;
-        for (int n = 0; n < 12; n++)
-          move_again(movers[n % 4]);
-        while (ib_queue.size() > 0 || ib_item != null)
-          @(posedge strobe);
-        target = ib_rx_start_edges[$] + 3 + j;
-        while (cycle + 2 < target)
-          @(posedge strobe);
-        post(w);
-        for (int n = 0; n < 12; n++)
-          move_again(movers[n % 4]);
-        wait_done(w);
-        wait_drivers();
-        quiesce();
-        model.logging = 1'b0;
-        read_captured(REG_STATION_MOVES, t.value);
-        t.clearing = w.first_edge;
-        foreach (model.events[i])
-          if (model.events[i].address == REG_STATION_MOVES)
-            t.line.push_back(model.events[i]);
-        list.push_back(t);
-      end
-      settle_sweep(REG_STATION_MOVES, list);
-    endtask
-
-    static function void move_again(station s);
-      s.lid = s.lid ^ 16'h0100;
-      send_from(s, 14);
-    endfunction
-
-'''
-
 STATION_MOVES = r'''    // --------------------------------------------------------------------------
     // station_moves
     // --------------------------------------------------------------------------
-    // Deletes by key every entry that the model holds.
-    static task empty_table();
-      mgmt_request deletes [$];
-      for (int a = 0; a < AGE_ADDRESSES; a++)
-        for (int i = 0; i < SLOTS; i++)
-          if (model.slices[a].entry[i][71:56] != 16'd0) begin
-            mgmt_request r = entry_request(OP_TABLE_DELETE, model.slices[a].entry[i][127:72], 16'h0, 24'h0, 32'h0);
-            deletes.push_back(r);
-            post(r);
-            while (ib_queue.size() > 6)
-              @(posedge strobe);
-          end
-      foreach (deletes[i])
-        wait_done(deletes[i]);
-      quiesce();
-    endtask
-
     // STATION_MOVES read against the count that the case gives. The model
     // is held to the same value by check_counters.
     static task expect_moves(ref bit [31:0] moves, input int wanted, input string what);
@@ -294,6 +224,89 @@ STATION_MOVES = r'''    // -----------------------------------------------------
       moves = model.regs[REG_STATION_MOVES];
 
       dropped_moves(moves);
+      check_counters();
+      moves_past_carry();
+    endtask
+
+    // A move alone on an idle port, and a read that starts 'offset' cycles
+    // after it
+    static task read_behind_move(station mover, int offset, output bit [31:0] previous, output bit [31:0] seen);
+      mgmt_request r = new_request(OP_REG_READ);
+      longint      first;
+      longint      target;
+
+      quiesce();
+      read_edge(REG_STATION_MOVES, previous, first);
+      move_again(mover);
+      while (ib_queue.size() > 0 || ib_item != null)
+        @(posedge strobe);
+      r.operands[0] = REG_STATION_MOVES;
+      r.capture     = 1'b1;
+      target = ib_rx_start_edges[$] + offset;
+      while (cycle + 2 < target)
+        @(posedge strobe);
+      post(r);
+      wait_done(r);
+      seen = get_bytes(r.result, 4, 4);
+      note($sformatf("read %0d cycles after a move: STATION_MOVES %0d from %0d", offset, seen, previous));
+      if (r.first_edge != target)
+        fail($sformatf("the read behind a move started at edge %0d, not %0d", r.first_edge, target));
+    endtask
+
+    // STATION_MOVES taken across 2^16 by moves at the full rate of ib_rx.
+    // One read is placed in the first cycle that counts the 65,536th move,
+    // where the carry into the upper half is still on its way. That cycle
+    // comes from reads behind single moves at growing distances.
+    static task moves_past_carry();
+      station      movers [$];
+      bit [31:0]   previous;
+      bit [31:0]   value;
+      int          offset = 2;
+      int          sent = 0;
+
+      learn_movers(movers, 8700, 470);
+      do begin
+        offset++;
+        read_behind_move(movers[offset % 4], offset, previous, value);
+        if (value != previous && value != previous + 1)
+          fail($sformatf("STATION_MOVES read %0d behind one move from %0d", value, previous));
+      end while (value == previous && offset < 30);
+      if (value == previous) begin
+        fail("no read within 30 cycles of a move counted it");
+        return;
+      end
+      if (offset == 3)
+        fail("the read right behind a move already counts it, so the first cycle that counts it is not known");
+
+      reg_write(REG_STATION_MOVES, 32'd0);
+      while (sent < 65535) begin
+        move_again(movers[sent % 4]);
+        sent++;
+        while (ib_queue.size() > 8)
+          @(posedge strobe);
+      end
+      quiesce();
+      read_captured(REG_STATION_MOVES, value);
+      note($sformatf("STATION_MOVES %0d after %0d moves", value, sent));
+      if (value != 32'd65535)
+        fail($sformatf("STATION_MOVES reads %0d after 65535 moves", value));
+
+      // The 65,536th move and the first read that counts it
+      read_behind_move(movers[sent % 4], offset, previous, value);
+      sent++;
+      if (value != 32'd65536)
+        fail($sformatf("STATION_MOVES reads %0d in the first cycle that counts the 65536th move", value));
+
+      // Past the carry
+      repeat (64) begin
+        move_again(movers[sent % 4]);
+        sent++;
+      end
+      quiesce();
+      read_captured(REG_STATION_MOVES, value);
+      note($sformatf("STATION_MOVES %0d after %0d moves", value, sent));
+      if (value != 32'(sent))
+        fail($sformatf("STATION_MOVES reads %0d after %0d moves", value, sent));
       check_counters();
     endtask
 

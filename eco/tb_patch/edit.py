@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 import sys, re, os
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from blocks import MOVE_SWEEP, STATION_MOVES, AGING
+from blocks import STATION_MOVES, AGING
 root = sys.argv[1]
 
 def edit(path, pairs):
@@ -118,13 +118,12 @@ edit(tb, [
         if (n >= 60 && n % 6 == 5 && address <= REG_AGED_OUT) begin""", """      for (int n = 0; n < 60 + 6 * (REG_STATION_MOVES - REG_ENCAP_PACKETS + 2); n++) begin
         mixed_pair(n);
         if (n >= 60 && n % 6 == 5 && address <= REG_STATION_MOVES) begin"""),
-("""      clear_sweep(REG_ENCAP_BAD, 6);
+("""      move_sweep(REG_LEARNS, 6);
       check_counters();
-    endtask""", """      clear_sweep(REG_ENCAP_BAD, 6);
-      move_sweep(6);
+    endtask""", """      move_sweep(REG_LEARNS, 6);
+      move_sweep(REG_STATION_MOVES, 6);
       check_counters();
     endtask"""),
-("""    static task run_counter_clear();""", MOVE_SWEEP + """    static task run_counter_clear();"""),
 # station moves window
 ("""    // --------------------------------------------------------------------------
     // errors
@@ -160,8 +159,6 @@ edit(tb, [
 # selection and watchdog
 ("""      "counter_clear": bench::run_counter_clear();""", """      "counter_clear": bench::run_counter_clear();
       "station_moves": bench::run_station_moves();"""),
-("""      "mgmt",
-      "reset_ref",""", """      "learn_queue",
-      "mgmt",
-      "reset_ref","""),
+("""      "learn_age":   watchdog_ns = 150000;""", """      "learn_age":   watchdog_ns = 150000;
+      "learn_queue": watchdog_ns = 500000;"""),
 ])

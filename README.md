@@ -107,7 +107,7 @@ The ECO's figures, from that sign-off run and the final stage's log:
 
 What is closed:
 
-- The RTL and testbench change is a patch in `eco/` applied to copies. The patched bench passes 16 of 16 runs (`ci_eco1_function` in CI), and the release bench keeps its own 16, with the clear window of the interface specification, section 5.2, on both.
+- The RTL and testbench change is a patch in `eco/` applied to copies. The patched bench passes 16 of 16 runs (`ci_eco1_function` in CI), and the release bench keeps its own 16, with the clear window of the interface specification, section 5.2, on both. The window holds a clear that meets an event to the specification's outcome for seven counters on both levels and for `STATION_MOVES`, and the patched bench takes `STATION_MOVES` across 2^16 (design review, limits of the bench).
 - The counting cases that can be misread are settled in the interface specification, section 4.2, and tested (design review, rows E1 to E9).
 - The level's equivalence reference is the release's synthesis with the gate patch spliced in at the layout's taps (`make eco1_reference`); the rtl check compares the layout with the patched RTL itself.
 - The route of the changed nets (design review, rows E2 and E10): the kept nets' wires are routing obstructions in a scratch session, and the router's own check judges the ECO database with two grids after each attempt. The eleventh attempt ended clean (`runs/2026-12-25-eco1-route-closed.rst`). The route's learned state is committed, so that a fresh run routes once, from attempt 11.
