@@ -51,10 +51,12 @@ endif
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they
 # change, so a stage reruns on new content and never on a fresh checkout's
 # dates. Its prerequisites are the inputs, the previous database among them.
+# The new hashes go to a file of the shell's own, because CI's chains judge
+# the same stamp side by side.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; $(OPENROAD) -version; } > $@.new
-	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(filter-out FORCE,$^); echo "$(1)"; $(OPENROAD) -version; } > $$new; \
+	if cmp -s $@ $$new; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
 define openroad_stage

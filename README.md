@@ -59,7 +59,7 @@ The project needs the installed `signoff` command, which is its sign-off: `signo
 | `make signoff` | Rebuilds to GDS, runs both ECO stages, the whole sign-off (its figures recorded in `runs/signoff.csv`) and then the own checks (`make own`, the cell report among them); then the same for the station-move ECO level (`make eco1_signoff`). Fails on a failed ECO stage, a FAIL verdict or a missed own check at either level |
 | `make eco1_rtl eco1_tb` | The patched copies of the RTL and testbench of the station-move ECO, from `eco/eoib_slice_eco1.rtl.patch` and `eco/eoib_slice_eco1.tb.patch`, in `build/eoib_slice_eco1/` |
 | `make eco1_layout` | The gate patch (`eco/station_moves_patch.v`) imported into a copy of the release's final database by `flow/eco1.tcl`: taps found and checked by function, new flops into the chains, repair and hold buffers on placement estimates |
-| `make eco1_route`, `make eco1_final` | Detailed route of the nets that the patch changed in a scratch database where every other net's wires are routing obstructions (`flow/eco1_route.tcl`); the router's own check (`check_drc`) then judges the ECO database round the routed nets with two grids. What an attempt learns goes into the next (kept nets to release, pins without access point, routing blockages; ten attempts at most), and a fresh run starts from `eco/eco1_route_learned.txt`. Then the release's extraction and final ECO on the level's folder, which write `build/eoib_slice_eco1/final/` |
+| `make eco1_route`, `make eco1_final` | Detailed route of the nets that the patch changed in a scratch database where every other net's wires are routing obstructions (`flow/eco1_route.tcl`); the router's own check (`check_drc`) then judges the ECO database round the routed nets with two grids. What an attempt learns goes into the next (kept nets to release, pins without access point, routing blockages; ten attempts at most). A fresh run on the layout that `eco/eco1_route_learned.txt` names (by the MD5 hash of its export DEF) starts from that file's attempt; on another layout its first attempt takes the file's released nets that synthesis named and that lie in the changed nets' area, and its pins without access point. Then the release's extraction and final ECO on the level's folder, which write `build/eoib_slice_eco1/final/` |
 | `make eco1_reference` | The level's equivalence reference: the release's synthesis with the gate patch spliced in at the layout's taps (`eco/eco1_reference.tcl`) |
 | `make eco1_signoff` | The level's stages, its sign-off run (`signoff/eoib_slice_eco1.toml`) and its own checks |
 
