@@ -859,21 +859,31 @@ legalize $new_insts
 # =============================================================================
 
 # Each new flop joins the nearest leaf buffer's net of the free register
-# tree, at most three to a leaf.
+# tree, at most three to a leaf, among the leaves whose mean FF arrival lies
+# within 15 ps before the median FF clock arrival of the release registers
+# that launch into the new flops' data pins. The reset and response
+# registers reach those pins through short paths, and on the release layout
+# of the clean checkout the nearest leaves, 12 to 19 ps later than those
+# registers, left the data pins 10 to 26 ps short of hold.
 set leaf_load_limit 3
 set leaf_nets {}
+set leaf_early {}
 foreach name [dict keys $leaves] {
     set net [$block findNet $name]
     dict set leaf_nets $name [list $net [location [[$net getFirstOutput] getInst]]]
+    dict set leaf_early $name [tcl::mathop::/ [tcl::mathop::+ {*}[dict get $early_leaves $name]] \
+        [llength [dict get $early_leaves $name]]]
 }
-set flop_leaf {}
-set leaf_joins {}
-foreach flop $new_flops {
-    set point [location $flop]
+proc nearest_leaf {point low high} {
+    global leaf_nets leaf_joins leaf_early leaf_load_limit
     set best ""
     set best_distance 1e18
     dict for {name entry} $leaf_nets {
         if {[dict exists $leaf_joins $name] && [dict get $leaf_joins $name] >= $leaf_load_limit} {
+            continue
+        }
+        set early [dict get $leaf_early $name]
+        if {$early < $low || $early > $high} {
             continue
         }
         set d [distance [lindex $entry 1] $point]
@@ -882,14 +892,52 @@ foreach flop $new_flops {
             set best_distance $d
         }
     }
+    return [list $best $best_distance]
+}
+set new_names {}
+foreach flop $new_flops {
+    dict set new_names [$flop getName] 1
+}
+set launchers {}
+foreach flop $new_flops {
+    foreach source [support [[$flop findITerm D] getNet]] {
+        set driver [$source getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {![dict exists $new_names [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+            dict set launchers [$inst getName] [lindex [clock_arrival $inst] 1]
+        }
+    }
+}
+if {[dict size $launchers] == 0} {
+    error "ECO1: no release register launches into the new flops"
+}
+set launch_early [lsort -real [dict values $launchers]]
+set median_early [lindex $launch_early [expr {[llength $launch_early] / 2}]]
+set flop_leaf {}
+set leaf_joins {}
+set far 0
+foreach flop $new_flops {
+    lassign [nearest_leaf [location $flop] -1e18 1e18] nearest nearest_distance
+    lassign [nearest_leaf [location $flop] [expr {$median_early - 15}] $median_early] best best_distance
+    if {$best eq ""} {
+        error "ECO1: no leaf with room within 15 ps before $median_early ps at FF for [$flop getName]"
+    }
+    if {$best ne $nearest} {
+        incr far
+    }
     set net [lindex [dict get $leaf_nets $best] 0]
     [$flop findITerm CLK] connect $net
     mark_changed $net
     dict incr leaf_joins $best
     set arrival [tcl::mathop::/ [tcl::mathop::+ {*}[dict get $leaves $best]] [llength [dict get $leaves $best]]]
-    set early [tcl::mathop::/ [tcl::mathop::+ {*}[dict get $early_leaves $best]] [llength [dict get $early_leaves $best]]]
+    set early [dict get $leaf_early $best]
     dict set flop_leaf [$flop getName] [list $best $arrival $early [expr {double($best_distance) / $dbu}]]
 }
+puts [format "ECO1: %d release registers launch into the new flops, median %.1f ps at FF; leaves within 15 ps before it; %d flops on a leaf other than the nearest, %.1f um at most" \
+    [dict size $launchers] $median_early $far [tcl::mathfunc::max {*}[lmap {name entry} $flop_leaf {lindex $entry 3}]]]
 
 # =============================================================================
 # Scan
@@ -966,22 +1014,30 @@ proc chain_bins {members} {
 }
 
 # Chains' capacities: two each, three for four of the shortest, those
-# nearest to the new flops
+# nearest to the new flops. Only a chain with a gap for the flop's bin
+# (best_gap) can take it.
 set capacity {}
 set costs {}
+set options {}
 foreach chain $clock_chains {
     set members [dict get $chains $chain members]
     set bins [chain_bins $members]
     foreach flop $new_flops {
         lassign [dict get $flop_leaf [$flop getName]] leaf arrival early
         lassign [best_gap $members $bins [location $flop] [bin_of $arrival] $early] detour index
-        if {$index < 0} {
-            set detour 1e17
+        if {$index >= 0} {
+            lappend costs [list $detour $chain $flop]
+            dict lappend options [$flop getName] [list $detour $chain]
         }
-        lappend costs [list $detour $chain $flop]
     }
     dict set capacity $chain 2
 }
+set by_bin {}
+foreach flop $new_flops {
+    lassign [dict get $flop_leaf [$flop getName]] leaf arrival early
+    dict incr by_bin [bin_of $arrival]
+}
+puts "ECO1: new flops by arrival bin: [join [lmap {bin count} [lsort -stride 2 -integer -index 0 $by_bin] {list $bin:$count}] { }]"
 set extra [expr {[llength $new_flops] - 2 * [llength $clock_chains]}]
 set short_chains {}
 foreach chain $clock_chains {
@@ -1001,6 +1057,10 @@ if {$extra < 0 || $extra > [llength $short_chains]} {
 foreach item [lrange [lsort -real -index 0 $short_chains] 0 [expr {$extra - 1}]] {
     dict set capacity [lindex $item 1] 3
 }
+
+# Shortest detours first. The capacities add up to the flops exactly, so a
+# flop left over takes a chain from one already placed, which moves to
+# another of its chains (an augmenting path).
 set assigned {}
 foreach cost [lsort -real -index 0 $costs] {
     lassign $cost detour chain flop
@@ -1010,6 +1070,47 @@ foreach cost [lsort -real -index 0 $costs] {
     dict set assigned [$flop getName] $chain
     dict incr capacity $chain -1
 }
+proc augment {name visited_name} {
+    upvar 1 $visited_name visited
+    global options assigned capacity
+    if {![dict exists $options $name]} {
+        return 0
+    }
+    foreach option [lsort -real -index 0 [dict get $options $name]] {
+        set chain [lindex $option 1]
+        if {[dict exists $visited $chain]} {
+            continue
+        }
+        dict set visited $chain 1
+        if {[dict get $capacity $chain] > 0} {
+            dict set assigned $name $chain
+            dict incr capacity $chain -1
+            return 1
+        }
+        dict for {other taken} $assigned {
+            if {$taken == $chain && $other ne $name && [augment $other visited]} {
+                dict set assigned $name $chain
+                return 1
+            }
+        }
+    }
+    return 0
+}
+set moved 0
+foreach flop $new_flops {
+    set name [$flop getName]
+    if {[dict exists $assigned $name]} {
+        continue
+    }
+    set visited {}
+    if {![augment $name visited]} {
+        lassign [dict get $flop_leaf $name] leaf arrival early
+        set chains_open [expr {[dict exists $options $name] ? [llength [dict get $options $name]] : 0}]
+        error "ECO1: no chain with room has a gap for $name in bin [bin_of $arrival] ($chains_open chains have one)"
+    }
+    incr moved
+}
+puts "ECO1: chains assigned, [expr {[llength $new_flops] - $moved}] by shortest detour and $moved through another flop's move"
 
 # The nearest release flop lends its scan enable net
 proc nearest_enable {point} {
@@ -1282,6 +1383,13 @@ for {set round 0} {$round < 4} {incr round} {
     foreach item $short {
         lassign $item iterm slack
         set count [expr {max(1, int(ceil(($hold_margin - $slack) / 10.0)))}]
+        set path [lindex [find_timing_paths -to [sta_pin $iterm] -corner fast -path_delay min -group_path_count 1] 0]
+        set start [get_property $path startpoint]
+        set launch [get_property $start arrival_min_rise]
+        set capture [get_property [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == CLK"] \
+            arrival_min_rise]
+        puts [format "ECO1: hold round %d, %s/%s at %s ps from %s (clock %.1f ps against %.1f), %d buffers" $round \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slack [get_full_name $start] $launch $capture $count]
         lassign [[$iterm getInst] getLocation] x y
         for {set k 0} {$k < $count} {incr k} {
             set index [llength $hold_buffers]
