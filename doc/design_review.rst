@@ -532,3 +532,30 @@ patched bench reads ``STATION_MOVES`` before and after the case.
      - Run record of the station-move route, and "Run record: station-move
        ECO route closed", sections 2, 6 and 7; the level's routing, drc and
        lvs checks
+   * - E11
+     - Chains were given to the new flops by shortest detour alone, and a
+       chain was kept as a last choice even where it had no gap near the
+       flop's clock-arrival bin. On the clean checkout's release layout
+       chain 3 took a flop of bin 22 for which it had no gap, and the
+       layout stage stopped.
+     - serious
+     - A chain takes a flop only where it has a gap for the flop's bin. The
+       capacities (two a chain, three for four of the shortest) add up to
+       the flops exactly, so a flop left over takes a chain from a flop
+       already placed, which moves to another of its chains.
+     - "Run record: release 1.3 from a clean checkout, second part",
+       section 3; the chain lengths in ``eco1.rpt`` and
+       ``eco1_scan_shift``
+   * - E12
+     - Each new flop joined the nearest leaf of the register tree. On the
+       clean checkout's release layout those leaves came 12 to 19 ps later
+       at FF than the reset and response registers that launch into the
+       flops' data pins through short paths, and the scan neighbours came
+       earlier. The stage added 103 hold buffers, and 353 cells in all
+       against the goal of 322.
+     - serious
+     - The new flops join leaves whose mean FF arrival lies within 15 ps
+       before the median arrival of the release registers that launch into
+       them. On the same layout the stage added 23 hold buffers and 267
+       cells.
+     - Same record, section 3; the level's goals and slack checks

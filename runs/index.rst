@@ -585,3 +585,39 @@ where both were run. A blank cell was not measured in that run.
      - 
      - 
      - ``2026-12-25-clean-checkout.rst``
+   * - Clean checkout (``7621d62`` to ``d31f0d7``): release ECO, final ECO and sign-off, ``SIGNOFF PASS``, own checks 12 of 12
+     - Sign-off
+     - +5.8
+     - 0.0
+     - +0.5
+     - 
+     - 0 (router), 0 (deck)
+     - 9,918.6
+     - ``2026-12-25-clean-checkout-2.rst``
+   * - Clean checkout: ECO level's layout stage, stopped on a chain without a gap
+     - ECO layout (failed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-25-clean-checkout-2.rst``
+   * - ECO layout trials on the clean checkout's release: 103, 103 and 23 hold buffers
+     - ECO layout
+     - +0.6 (estimates)
+     - 
+     - -0.3 (estimates)
+     - 
+     - 
+     - 
+     - ``2026-12-25-clean-checkout-2.rst``
+   * - CI at ``d31f0d7``, 12 passed, 42.9 min (at ``6c5cd7f`` the stamp race failed a step)
+     - Placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-25-clean-checkout-2.rst``
