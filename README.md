@@ -4,7 +4,7 @@
 
 ![Layout of closure round 4](runs/2026-12-23-closure-4.png)
 
-The block is **signed off** at release 1.2, and the station-move ECO level of release 1.3 (`eoib_slice_eco1`, register revision 0x01) ended `SIGNOFF PASS` in its sign-off run (`runs/2026-12-25-eco1-route-closed.rst`); see Release 1.3 for what is still open. `make signoff` in the clean checkout of closure round 4 (`runs/2026-12-23-closure-4.rst`; built from an empty `build/` at `37197bf` to the finish stage, and from `bf0ae30` on, after the ECO stage stopped on a clock pin) ended `SIGNOFF PASS` with 27 checks passed and every own check passed (12 of 12), and `signoff run signoff/eoib_slice.toml --release` on that build ended `SIGNOFF PASS` with 28 passed. Setup is +5.0 ps at SS, hold +0.7 ps at FF, and no pin is over the slew limit.
+The block is **signed off** at release 1.2. In release 1.3, a clean checkout's `make signoff` (folder `clean`, from an empty `build/`) ended `SIGNOFF PASS` for `eoib_slice` with 28 checks passed and 12 of 12 own checks (`runs/2026-12-25-clean-checkout-2.rst`, section 2: setup +5.8 ps at SS, hold +0.5 ps at FF). The station-move ECO level (`eoib_slice_eco1`, register revision 0x01) ended `SIGNOFF PASS` on an earlier build (`runs/2026-12-25-eco1-route-closed.rst`) but has **no verdict from a clean checkout**; see Release 1.3 for what is still open. Release 1.2's clean checkout of closure round 4 (`runs/2026-12-23-closure-4.rst`) ended `SIGNOFF PASS` with 27 checks passed and 12 of 12 own checks, and 28 passed with `--release`.
 
 ## RTL freeze
 
@@ -87,14 +87,15 @@ The fab's list is derived at build time by `scripts/approved_cells.py` from the 
 
 ## Release 1.3
 
-Release 1.3 adds the station-move ECO: register `STATION_MOVES` at 0x1D and register revision 0x01 (`ID` reads 0xE01B0601), made as a gate patch on the release database and signed off as the level `eoib_slice_eco1` (`signoff/eoib_slice_eco1.toml`, with the block's locked limits, a `[frozen]` table against the release's final database and goals on cells added and nets rerouted). It is commit `a8fb6eb` for the layout and sign-off of the ECO level (`8e8eda8` is the same flow; `a8fb6eb` adds the route's learned state, `eco/eco1_route_learned.txt`, which that run wrote).
+Release 1.3 adds the station-move ECO: register `STATION_MOVES` at 0x1D and register revision 0x01 (`ID` reads 0xE01B0601), made as a gate patch on the release database and signed off as the level `eoib_slice_eco1` (`signoff/eoib_slice_eco1.toml`, with the block's locked limits, a `[frozen]` table against the release's final database and goals on cells added and nets rerouted). Release 1.3 has no commit yet: its commit is the one at which a clean checkout's `make signoff` signs off both levels, and that run has not ended. The ECO level's sign-off on the earlier build is commit `a8fb6eb` (`8e8eda8` is the same flow; `a8fb6eb` adds the route's learned state, `eco/eco1_route_learned.txt`, which that run wrote).
 
 | Level | Verdict | Run |
 |---|---|---|
-| `eoib_slice` (release database of `953cc26`) | `SIGNOFF PASS`, 12 of 12 own checks | `runs/2026-12-24-release-eco-rebuild.rst`, section 4 |
-| `eoib_slice_eco1` | **`SIGNOFF PASS`**, 29 passed; 8 of 8 own checks | `runs/2026-12-25-eco1-route-closed.rst`, sections 7 to 9 |
+| `eoib_slice`, clean checkout (`7621d62`; moved to `d31f0d7` during its ECO stage, with no change to a release stage's input) | `SIGNOFF PASS`, 28 passed; 12 of 12 own checks | `runs/2026-12-25-clean-checkout-2.rst`, section 2 |
+| `eoib_slice_eco1`, clean checkout | **no verdict**: the layout stage stopped on a chain without a gap (fixed in `1d9ac16`), and its rerun was cut off in the route by a machine shutdown that took the build folder | same record, sections 3 and 4 |
+| `eoib_slice_eco1`, earlier build (release database of `953cc26`) | `SIGNOFF PASS`, 29 passed; 8 of 8 own checks | `runs/2026-12-25-eco1-route-closed.rst`, sections 7 to 9 |
 
-The ECO's figures, from that sign-off run and the final stage's log:
+The ECO's figures on the earlier build, from its sign-off run and the final stage's log:
 
 | Figure | Value |
 |---|---|
@@ -105,21 +106,25 @@ The ECO's figures, from that sign-off run and the final stage's log:
 | Routing, DRC, LVS | 0 violations, 0 deck markers, 0 shorts and 0 opens |
 | Power at the workload | 127.45 mW |
 
+On the clean checkout's release, the layout stage (`1d9ac16`) added 267 cells with 23 hold buffers; setup +0.6 ps and hold -0.3 ps on placement estimates (`u_mgmt.max_frame[6]/D`, from `u_reset.rst`, whose net the patch changes). No route, extraction or sign-off of that layout has ended.
+
 What is closed:
 
-- The RTL and testbench change is a patch in `eco/` applied to copies. The patched bench passes 16 of 16 runs (`ci_eco1_function` in CI), and the release bench keeps its own 16, with the clear window of the interface specification, section 5.2, on both. The window holds a clear that meets an event to the specification's outcome for seven counters on both levels and for `STATION_MOVES`, and the patched bench takes `STATION_MOVES` across 2^16 (design review, limits of the bench).
+- The RTL and testbench change is a patch in `eco/` applied to copies. The patched bench passes 16 of 16 runs (`ci_eco1_function` in CI), and the release bench keeps its own 16, with the clear window of the interface specification, section 5.2, on both. The window holds a clear that meets an event to the specification's outcome for seven counters on both levels and for `STATION_MOVES`, and places reads like the clears, so that a clear that drops its cycle's event fails; the patched bench takes `STATION_MOVES` across 2^16 (design review, limits of the bench).
 - The counting cases that can be misread are settled in the interface specification, section 4.2, and tested (design review, rows E1 to E9).
 - The level's equivalence reference is the release's synthesis with the gate patch spliced in at the layout's taps (`make eco1_reference`); the rtl check compares the layout with the patched RTL itself.
-- The route of the changed nets (design review, rows E2 and E10): the kept nets' wires are routing obstructions in a scratch session, and the router's own check judges the ECO database with two grids after each attempt. The eleventh attempt ended clean (`runs/2026-12-25-eco1-route-closed.rst`). The route's learned state is committed, so that a fresh run routes once, from attempt 11.
-- `make views` writes both levels' views. The ECO level's read-back at a top passed at three corners, and its failing case failed as it must (same record, section 9).
+- The route of the changed nets (design review, rows E2 and E10): the kept nets' wires are routing obstructions in a scratch session, and the router's own check judges the ECO database with two grids after each attempt. On the earlier build the eleventh attempt ended clean. On another layout the first attempt is seeded with the learned file's released nets that synthesis named and that lie near the patch (`ebd4fde`).
+- New flops take a chain only where it has a gap for their clock-arrival bin, and join clock leaves near the arrival of the registers that launch into them (design review, rows E11 and E12).
+- Stage stamps no longer race when CI's chains judge one stamp side by side (`d31f0d7`).
+- `make views` writes both levels' views. The ECO level's read-back at a top passed at three corners on the earlier build, and its failing case failed as it must (`runs/2026-12-25-eco1-route-closed.rst`, section 9).
 
 What is open:
 
-- Neither level has been built by `make signoff` from a clean checkout at one commit. The ECO level's route came from eleven attempts in one build folder, whose course the scripts changed between attempts. A fresh run of the route stage from `eco/eco1_route_learned.txt` (at `0e41686`, in a scratch folder on the same ECO layout) also ended clean in one attempt (router 0, check 0), but its wires differ from the signed-off route's from the router's second pass on; its final stage and sign-off were not run (`runs/2026-12-25-eco1-route-closed.rst`, section 10).
-- A clean checkout's `make signoff` at `0242215` (folder `clean`, backend at eleven threads) reached the release's finish database in 3 h 34 min and was stopped during the release's ECO stage (`runs/2026-12-25-clean-checkout.rst`). Its stages stay in that checkout's build folder, a cache outside the repository, from which make resumes them by content in a checkout of the same folder name.
-- The layout depends on the checkout's folder name, which the synthesized netlist carries in its source attributes: with equal netlists, placement repeated byte for byte, and a netlist from another folder mirrored one cell more. A clean checkout elsewhere therefore builds a release layout of its own, on which the ECO route does not use the learned state (it is tied to its layout by a hash) and starts at attempt 1.
-- Setup margin on the ECO level is +1.4 ps after 123 swaps; the patch's read legs are its worst paths.
-- The release database of `953cc26` differs from release 1.2's (its route stage does not repeat that layout); it is the database that the ECO starts from.
+- The ECO level has no `SIGNOFF PASS` from a clean checkout at one commit. A third clean-checkout `make signoff` started from an empty build folder at `1d9ac16` (`runs/2026-12-25-clean-checkout-3.rst`); a whole rebuild of both levels takes about eight hours at eleven backend threads.
+- The layout depends on the checkout's folder name, which the synthesized netlist carries in its source attributes: with equal netlists, placement repeated byte for byte, and a netlist from another folder mirrored one cell more. A clean checkout elsewhere therefore builds a release layout of its own.
+- Setup margin on the ECO level is small: +1.4 ps on the earlier build after 123 swaps, +0.6 ps on estimates on the clean checkout's layout; the patch's read legs are its worst paths.
+- The bench cannot make the decapsulator counters or `LEARN_DROPS` meet a clear, and does not take a counter across 2^32; a mutant of `sync_bit` survives (design review).
+- CI takes 40 to 45 minutes beside other runs, above its 20-minute aim; placement is most of it.
 
 ## Release 1.2
 
