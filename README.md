@@ -121,7 +121,7 @@ What is closed:
 What is open:
 
 - The ECO level has no `SIGNOFF PASS` from a clean checkout at one commit. A third clean-checkout `make signoff` started from an empty build folder at `1d9ac16` (`runs/2026-12-25-clean-checkout-3.rst`); a whole rebuild of both levels takes about eight hours at eleven backend threads.
-- The layout depends on the checkout's folder name, which the synthesized netlist carries in its source attributes: with equal netlists, placement repeated byte for byte, and a netlist from another folder mirrored one cell more. A clean checkout elsewhere therefore builds a release layout of its own.
+- A build does not repeat its layout. Placement repeats up to the detailed placer's mirroring step (`optimize_mirroring`), which does not: two runs of the placement stage on one floorplan database on this machine left five cells in other orientations (22,408 and 22,407 cells mirrored), with equal global placement (`runs/2026-12-25-clean-checkout-3.rst`, section 2). The tree stage mirrors again. The earlier finding that the layout follows the checkout's folder name (the netlist's source attributes) rested on one pair of runs that happened to agree. So each build gives a release layout of its own, and the ECO route uses its learned state only as a seed. Leaving out the mirroring step would change the release flow, so it is not done in release 1.3.
 - Setup margin on the ECO level is small: +1.4 ps on the earlier build after 123 swaps, +0.6 ps on estimates on the clean checkout's layout; the patch's read legs are its worst paths.
 - The bench cannot make the decapsulator counters or `LEARN_DROPS` meet a clear, and does not take a counter across 2^32; a mutant of `sync_bit` survives (design review).
 - CI takes 40 to 45 minutes beside other runs, above its 20-minute aim; placement is most of it.
