@@ -57,7 +57,35 @@ would change the release flow and its layout, so it is not done in release
 3. Clean Checkout
 =================
 
-TBD
+The stages ran as given in the following table (logs in the build
+folder's ``logs/``).
+
+==========================  ======================================================
+Stage                       Course
+==========================  ======================================================
+Synthesis, floorplan        16:53 to 16:58
+Placement                   16:58 to 17:14; 22,407 cells mirrored
+Tree                        to 17:21; 25,607 cells mirrored
+Route                       to 20:30; global route 4 min 46 s, 18 hold buffers;
+                            detailed route 2 h 20 min at eleven threads, 24,824,
+                            3,945, 2,795, 78, 2, 2 and 0 violations after the
+                            passes; 714,996 um, 768,114 vias, peak 33.5 GB
+Finish database             20:34, 3 h 41 min after the start
+Release ECO stage           started 20:34 from the finish database: setup
+                            -57.9 ps against its 12 ps margin, hold +0.2 ps
+                            against 3 ps, 56 slew and capacitance misses; 644
+                            cells added, 85 resized or moved, 3 clock pins
+                            moved, 64,972 nets to route again; detailed route
+                            started 20:43
+==========================  ======================================================
+
+The layout is the build's own (section 2): the second part's build started
+its ECO stage at setup -59.3 ps with 639 cells added and 64,812 nets. The
+detailed route of the ECO stage takes about two and a half hours at eleven
+threads, and the session ended with it running, so this run wrote no ECO
+database and has no verdict at either level. The finish database and every
+stage before it stay in the build folder, from which make resumes by
+content.
 
 4. CI
 =====
@@ -70,4 +98,13 @@ minutes of it (16:59 to 17:15), and the chains after it 5 minutes.
 5. Failed or Not Checked
 ========================
 
-TBD
+- Neither level has a verdict from this run: it was stopped in the release's
+  ECO stage.
+- A whole clean rebuild of both levels takes about eight and a half hours
+  at eleven threads (3 h 41 min to the finish database, about 2 h 35 min for
+  the release's ECO stage, 25 minutes of sign-off, and about 1 h 40 min for
+  the ECO level), longer than a session of the machine, so it ends only
+  where the build folder survives between sessions. The two detailed routes
+  of the release (route stage and ECO stage) take about 4 h 40 min of it.
+- The placement stage's mirroring does not repeat (section 2); the tree
+  stage's was not run twice.

@@ -621,3 +621,30 @@ where both were run. A blank cell was not measured in that run.
      - 
      - 
      - ``2026-12-25-clean-checkout-2.rst``
+   * - Clean checkout at ``1d9ac16`` from an empty build folder: finish database, stopped in the release's ECO stage
+     - Release ECO (stopped)
+     - -57.9 (ECO start)
+     - 
+     - +0.2 (ECO start)
+     - 
+     - 0 (router, route stage)
+     - 
+     - ``2026-12-25-clean-checkout-3.rst``
+   * - Placement stage run twice on one floorplan database: 22,407 and 22,408 cells mirrored
+     - Placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-25-clean-checkout-3.rst``
+   * - CI at ``50940cd``, 12 passed, 26.5 min
+     - Placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-25-clean-checkout-3.rst``

@@ -120,11 +120,11 @@ What is closed:
 
 What is open:
 
-- The ECO level has no `SIGNOFF PASS` from a clean checkout at one commit. A third clean-checkout `make signoff` started from an empty build folder at `1d9ac16` (`runs/2026-12-25-clean-checkout-3.rst`); a whole rebuild of both levels takes about eight hours at eleven backend threads.
+- The ECO level has no `SIGNOFF PASS` from a clean checkout at one commit. A third clean-checkout `make signoff` from an empty build folder at `1d9ac16` reached the finish database in 3 h 41 min and was stopped in the release's ECO stage (`runs/2026-12-25-clean-checkout-3.rst`). A whole rebuild of both levels takes about eight and a half hours at eleven backend threads, two detailed routes of the release taking 4 h 40 min of it, so it ends only where the build folder survives between sessions of the machine.
 - A build does not repeat its layout. Placement repeats up to the detailed placer's mirroring step (`optimize_mirroring`), which does not: two runs of the placement stage on one floorplan database on this machine left five cells in other orientations (22,408 and 22,407 cells mirrored), with equal global placement (`runs/2026-12-25-clean-checkout-3.rst`, section 2). The tree stage mirrors again. The earlier finding that the layout follows the checkout's folder name (the netlist's source attributes) rested on one pair of runs that happened to agree. So each build gives a release layout of its own, and the ECO route uses its learned state only as a seed. Leaving out the mirroring step would change the release flow, so it is not done in release 1.3.
 - Setup margin on the ECO level is small: +1.4 ps on the earlier build after 123 swaps, +0.6 ps on estimates on the clean checkout's layout; the patch's read legs are its worst paths.
 - The bench cannot make the decapsulator counters or `LEARN_DROPS` meet a clear, and does not take a counter across 2^32; a mutant of `sync_bit` survives (design review).
-- CI takes 40 to 45 minutes beside other runs, above its 20-minute aim; placement is most of it.
+- CI took 26.5 minutes at `50940cd` (12 passed, 0 failed) and 40 to 45 minutes beside a detailed route, above its 20-minute aim; placement is 16 minutes of it.
 
 ## Release 1.2
 
