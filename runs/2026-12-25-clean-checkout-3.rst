@@ -94,6 +94,9 @@ content.
 ``nice -n 19`` beside the clean checkout's synthesis, placement and tree
 stages, ended ``ci: 12 passed, 0 failed`` in 26.5 minutes. Placement took 16
 minutes of it (16:59 to 17:15), and the chains after it 5 minutes.
+At ``2ad5ae4``, which differs from ``50940cd`` only in documents and
+``runs/``, CI in a fresh clone ended ``ci: 12 passed, 0 failed`` in 31.7
+minutes beside the release's ECO stage.
 
 5. Failed or Not Checked
 ========================
