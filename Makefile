@@ -237,8 +237,7 @@ $(VIEWS_DIR)/$(BLOCK)_%.sdc: $(VIEW_INPUTS)
 $(VIEWS_DIR)/$(BLOCK).lef: $(VIEW_INPUTS)
 	$(call view_session,abstract)
 
-# The release's views, then the station-move ECO level's (eco1_views)
-views: release_views eco1_views
+views: release_views
 
 release_views: $(VIEW_LIBS) $(EARLY_LIBS) $(VIEWS_DIR)/$(BLOCK)_func.sdc $(VIEWS_DIR)/$(BLOCK)_shift.sdc \
        $(VIEWS_DIR)/$(BLOCK).lef
@@ -346,14 +345,12 @@ signoff_run: $(BLOCK_DIR)/6_final.odb
 
 # Each ECO stage rewrites final/ only when it ends; if one stops, the
 # sign-off run and the own checks judge the last layout written, and the
-# target fails. The station-move ECO level follows the release, from its
-# final database.
+# target fails.
 signoff: $(BLOCK_DIR)/6_final.odb
 	@status=0; $(MAKE) --no-print-directory eco_final || { echo "signoff: an ECO stage failed"; status=1; }; \
 	$(MAKE) --no-print-directory signoff_run || status=1; \
 	$(MAKE) --no-print-directory own || status=1; \
-	$(MAKE) --no-print-directory eco1_signoff || status=1; \
-	echo "signoff: $$([ $$status -eq 0 ] && echo both levels passed || echo a level failed)"; exit $$status
+	echo "signoff: $$([ $$status -eq 0 ] && echo passed || echo failed)"; exit $$status
 
 # =============================================================================
 # Floorplan and scan check
@@ -385,14 +382,6 @@ scan_shift_bad: $(BLOCK_DIR)/3_place.odb
 	! python3 scripts/scan_shift_sim.py --spoiled --out $(BLOCK_DIR)/scan_shift_bad
 
 # =============================================================================
-# Station-move ECO
-# =============================================================================
-
-include eco/eco1.mk
-include eco/eco1_layout.mk
-include eco/eco1_signoff.mk
-
-# =============================================================================
 # Continuous integration
 # =============================================================================
 
@@ -404,16 +393,12 @@ include eco/eco1_signoff.mk
 # A step whose chain stopped before it has no status and counts as failed.
 CI_DIR      := build/ci
 CI_STEPS    := function cells cells_bad place floorplan_check floorplan_cases early four_state four_state_bad \
-               scan_shift scan_shift_bad eco1_function
-CI_UNPLACED := function cells_bad four_state four_state_bad eco1_function
+               scan_shift scan_shift_bad
+CI_UNPLACED := function cells_bad four_state four_state_bad
 CI_PLACED   := floorplan_check floorplan_cases early
 
 ci_function:
 	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
-
-# The new level's lock, design and bench on the patched copies
-ci_eco1_function: eco1_rtl eco1_tb
-	signoff run signoff/$(ECO1).toml --only lock,design,bench --out $(CI_DIR)/eco1_function
 
 ci_cells: synth
 	$(MAKE) --no-print-directory check-cells

@@ -94,6 +94,7 @@ module eoib_slice #(
     wire         event_learns;
     wire         event_learn_drops;
     wire [4:0]   event_aged_out;
+    wire         event_station_moves;
 
     wire         init_done;
 
@@ -255,6 +256,7 @@ module eoib_slice #(
         .event_learns          (event_learns),
         .event_learn_drops     (event_learn_drops),
         .event_aged_out        (event_aged_out),
+        .event_station_moves   (event_station_moves),
         .engine_read_free      (engine_read_free),
         .engine_half_free      (engine_half_free),
         .engine_table_read     (engine_table_read),
@@ -363,7 +365,8 @@ module eoib_slice #(
         .event_decap_bad         (event_decap_bad),
         .event_learns            (event_learns),
         .event_learn_drops       (event_learn_drops),
-        .event_aged_out          (event_aged_out)
+        .event_aged_out          (event_aged_out),
+        .event_station_moves     (event_station_moves)
     );
 
     // ------------------------------------------------------------------------

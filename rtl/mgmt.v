@@ -64,7 +64,8 @@ module mgmt #(
     input  wire         event_decap_bad,
     input  wire         event_learns,
     input  wire         event_learn_drops,
-    input  wire [4:0]   event_aged_out
+    input  wire [4:0]   event_aged_out,
+    input  wire         event_station_moves
 );
 
 `include "eoib_defs.vh"
@@ -94,6 +95,10 @@ module mgmt #(
 
     localparam [7:0]  WAYS_BYTE = WAYS;
     localparam [31:0] ID_VALUE  = {16'hE01B, WAYS_BYTE, 8'h00};
+
+    // Revision 0x01
+    localparam [7:0] ADDR_STATION_MOVES = 8'h1D;
+    localparam [7:0] REVISION           = 8'h01;
 
     function [31:0] byte_swap;
         input [31:0] value;
@@ -134,7 +139,8 @@ module mgmt #(
 
     assign address_known    = address <= ADDR_SL_VL
                             | address == ADDR_MGID_0 | address == ADDR_MGID_1
-                            | (address >= ADDR_SGID_0 & address < ADDR_COUNTERS + COUNTERS);
+                            | (address >= ADDR_SGID_0 & address < ADDR_COUNTERS + COUNTERS)
+                            | address == ADDR_STATION_MOVES;
     assign address_writable = address_known & address != ADDR_ID;
 
     assign execute        = state == STATE_EXECUTE;
@@ -214,6 +220,7 @@ module mgmt #(
     // ------------------------------------------------------------------------
     // Operand bytes loaded by group
     reg  [31:0]  read_value;
+    wire [31:0]  register_value;
     reg  [31:0]  operand_head;
     reg  [31:0]  operand_value;
     reg  [63:0]  operand_entry;
@@ -303,7 +310,7 @@ module mgmt #(
         if (accept) begin
             operand_value <= req_operands[63:32];
         end else if (execute) begin
-            operand_value <= byte_swap(read_value);
+            operand_value <= byte_swap(register_value);
         end else begin
             operand_value <= entry_bytes[63:32];
         end
@@ -493,5 +500,45 @@ module mgmt #(
             default:         read_value = {counter_value[31:16] + {15'd0, carries[address[3:0]]}, counter_value[15:0]};
         endcase
     end
+
+    // ------------------------------------------------------------------------
+    // Station moves
+    // ------------------------------------------------------------------------
+    reg  [15:0] station_moves_low;
+    reg  [15:0] station_moves_high;
+    reg         station_moves_carry;
+    wire [16:0] station_moves_sum;
+    wire        station_moves_clear;
+    wire [31:0] station_moves_value;
+    wire [7:0]  revision_bits;
+
+    // Counter
+    assign station_moves_clear = register_write & address == ADDR_STATION_MOVES;
+    assign station_moves_sum   = {1'b0, station_moves_low} + {16'd0, event_station_moves};
+
+    always @(posedge clk) begin
+        if (rst) begin
+            station_moves_low   <= 16'd0;
+            station_moves_high  <= 16'd0;
+            station_moves_carry <= 1'b0;
+        end else if (station_moves_clear) begin
+            station_moves_low   <= {15'd0, event_station_moves};
+            station_moves_high  <= 16'd0;
+            station_moves_carry <= 1'b0;
+        end else begin
+            station_moves_low   <= station_moves_sum[15:0];
+            station_moves_high  <= station_moves_high + {15'd0, station_moves_carry};
+            station_moves_carry <= station_moves_sum[16];
+        end
+    end
+
+    assign station_moves_value = {station_moves_high + {15'd0, station_moves_carry}, station_moves_low};
+
+    // Read data
+    // The counter and the revision enter behind the release's read mux, which
+    // is left as it was, so ID_VALUE still carries revision 0x00.
+    assign revision_bits  = address == ADDR_ID ? REVISION : 8'h00;
+    assign register_value = address == ADDR_STATION_MOVES ? station_moves_value
+                                                          : {read_value[31:8], read_value[7:0] | revision_bits};
 
 endmodule

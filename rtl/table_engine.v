@@ -43,6 +43,7 @@ module table_engine #(
     output reg             event_learns,
     output reg             event_learn_drops,
     output reg  [4:0]      event_aged_out,
+    output reg             event_station_moves,
 
     // Table access in mac_table
     input  wire            engine_read_free,
@@ -818,6 +819,17 @@ module table_engine #(
                     event_aged_out <= decided_aged;
                 end
             end
+        end
+    end
+
+    // Station moves
+    // A learn that found its key writes the entry only when its data
+    // differs, so the entry write of a found key is the move.
+    always @(posedge clk) begin
+        if (rst) begin
+            event_station_moves <= 1'b0;
+        end else begin
+            event_station_moves <= dequeue & (head_kind == KIND_LEARN) & found & ((|write0) | (|write1));
         end
     end
 

@@ -42,6 +42,7 @@ package eoib_model;
   localparam bit [7:0] REG_LEARNS            = 8'h1A;
   localparam bit [7:0] REG_LEARN_DROPS       = 8'h1B;
   localparam bit [7:0] REG_AGED_OUT          = 8'h1C;
+  localparam bit [7:0] REG_STATION_MOVES     = 8'h1D;
 
   // management opcodes and status
   localparam bit [7:0] OP_REG_READ     = 8'h01;
@@ -292,6 +293,12 @@ package eoib_model;
       return -1;
     endfunction
 
+    // A learn that finds its key with another LID, QPN or Q_Key
+    static function bit station_move(age_slice s, bit bank, bit [127:0] entry);
+      int way = find_way(s, bank, entry[127:72]);
+      return way >= 0 && s.entry[2*way + bank] != entry;
+    endfunction
+
     // Placement of a learn or a management write. Returns the way.
     static function int slice_place(inout age_slice s, input bit bank, input bit [127:0] entry,
                                        output bit wrote_entry, output bit wrote_age);
@@ -447,7 +454,7 @@ package eoib_model;
         hubs[h] = '0;
       foreach (regs[r])
         regs[r] = '0;
-      regs[REG_ID]          = {16'hE01B, 8'(WAYS), 8'h00};
+      regs[REG_ID]          = {16'hE01B, 8'(WAYS), 8'h01};
       regs[REG_CONTROL]     = 32'h00000003;
       regs[REG_DATA_QPN]    = 32'h00000002;
       regs[REG_MAX_FRAME]   = 32'h000005EA;
@@ -466,11 +473,11 @@ package eoib_model;
     // Registers
     // ------------------------------------------------------------------------
     static function bit listed(bit [7:0] a);
-      return a <= 8'h06 || a == 8'h08 || a == 8'h09 || (a >= 8'h0C && a <= 8'h1C);
+      return a <= 8'h06 || a == 8'h08 || a == 8'h09 || (a >= 8'h0C && a <= 8'h1D);
     endfunction
 
     static function bit counter(bit [7:0] a);
-      return a >= 8'h10 && a <= 8'h1C;
+      return a >= 8'h10 && a <= 8'h1D;
     endfunction
 
     // Bits that the register map defines. Others read back unchecked.
@@ -570,8 +577,12 @@ package eoib_model;
     endfunction
 
     function void apply_learn(bit [55:0] key, bit [15:0] lid, bit [23:0] qpn, bit [31:0] qkey);
-      bit wrote;
-      void'(place(make_entry(key, lid, qpn, qkey), wrote));
+      bit [127:0] entry = make_entry(key, lid, qpn, qkey);
+      bit [8:0]   index = fold_index(key);
+      bit         wrote;
+      if (station_move(slices[index[7:0]], index[8], entry))
+        count(REG_STATION_MOVES);
+      void'(place(entry, wrote));
       if (wrote)
         count(REG_LEARNS);
     endfunction
