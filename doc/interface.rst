@@ -280,6 +280,9 @@ has its group bit clear, is learned, and only while ``CONTROL.LEARN`` is set.
 The learn carries the key {hub, source MAC} and the packet's SLID, DETH SrcQP
 and DETH Q_Key.
 
+A packet that fails several checks counts once, in the first of
+``DECAP_BAD``, ``DECAP_DROP_HEADER`` and ``DECAP_DROP_PKEY``.
+
 3. Encapsulator behaviour
 =========================
 
@@ -314,7 +317,8 @@ Frames are handled in arrival order, as the following table gives.
 Every packet sent on ``ib_tx_`` counts in ``ENCAP_PACKETS``, management
 responses aside. A bad packet carries a correct ICRC over its bytes as sent
 and is marked with ``ib_tx_tuser``. The mark travels with the packet through
-the ``ib_tx_`` buffer.
+the ``ib_tx_`` buffer. A frame that fails several checks counts once, in the
+first of ``ENCAP_DROP_LENGTH``, ``ENCAP_DROP_HUB`` and ``ENCAP_BAD``.
 
 Throughput is one frame every three cycles for unicast frames of length 60,
 which take two beats on ``eth_rx_`` and three on ``ib_tx_``. Lengths 61 to 92
@@ -337,7 +341,7 @@ first MAC byte on the wire::
 
 Each way has two banks. Index bit 8 selects the bank and bits 7:0 its
 address. An entry is 128 bits, laid out as the following table gives. An
-entry whose LID is 0 is empty.
+entry whose LID is 0 is empty. A cleared entry is all zeros.
 
 .. list-table:: Table entry
    :header-rows: 1
@@ -366,7 +370,10 @@ multicast LID is 0 is disabled.
 The table engine is the only writer of the tables. It takes operations from
 one queue of eight entries, in the order in which they were accepted: learns
 from the decapsulator, table writes, deletes and reads from management, and
-aging steps. The effect is that of applying them one at a time in that order.
+aging steps. A learn can be accepted ahead of a management operation of an
+earlier packet while that operation waits for room in the queue, so the order
+of such a pair is free. The effect is that of applying them one at a time in
+that order.
 A learn or a management write first reads every way at its index and the age
 word, then writes:
 
@@ -379,7 +386,7 @@ At most one way holds a key. A learn is discarded before the queue, and
 counted nowhere, when a learn or table write in the queue, executing or not,
 carries the same 128 bits (key, LID, QPN and Q_Key) and neither an aging step
 nor a learn, table write or table delete at the same index has been accepted
-after it. Applied in its turn, the discarded learn would have found its entry
+after it. Applied in its turn, a discarded learn with a nonzero LID would have found its entry
 in place with counter 3 and written nothing. A learn equal to an older one is
 therefore kept whenever an operation in between could evict the key or lower
 its counter. Any other learn that finds the queue full is dropped and counted
@@ -406,8 +413,9 @@ it is applied in its turn, so these cases follow:
   When it finds its key, the data differ, so it counts as a move and the key
   leaves the table. When it does not, it writes the empty entry into the
   lowest empty way, or over the way with the lowest counter, whose entry is
-  then lost, and it does not count. Either way it counts in ``LEARNS`` and
-  sets the way's counter to 3, and the aging sweep later counts that way in
+  then lost, and it does not count. Either way it counts in ``LEARNS``,
+  unless it repeats a queued learn and is discarded, and it sets the way's
+  counter to 3, and the aging sweep later counts that way in
   ``AGED_OUT`` when the counter reaches 0.
 
 A move that meets a write clearing ``STATION_MOVES`` is kept, as section 5.2
@@ -416,8 +424,9 @@ gives for every counter.
 An aging step is queued once every ``AGE_PERIOD`` ticks of the time base
 while ``CONTROL.AGE`` is set. It reads the next age word, in address order,
 decrements every nonzero counter, writes the word back and clears every entry
-whose counter reached 0, counting each in ``AGED_OUT``. The time base ticks
-every 16 periods of ``ref_clk`` (102.4 ns).
+whose counter reached 0, counting each in ``AGED_OUT``. The first step after
+``rst_n`` visits address 0. The time base ticks every 16 periods of
+``ref_clk`` (102.4 ns). The phase of the ticks after ``ref_rst_n`` is free.
 
 Lookups have priority over the engine on each bank half. A lookup and an
 operation of the engine on the same entry can meet in one cycle: the lookup
@@ -449,7 +458,9 @@ of section 2.4, has a good ICRC and was not forced to its PktLen gets exactly
 one response, in request order, on ``ib_tx_``. The response has the
 headers of section 2.2, the command word with the status filled in, and the
 28 operand bytes of the request with the results written into them.
-Responses leave between data packets, ahead of the next frame. The status
+Responses leave between data packets, ahead of the next frame. A
+``REG_WRITE`` acts on every frame and packet that arrives after its response
+has left on ``ib_tx_``, and earlier ones can see the old or the new value. The status
 values are 0 (done), 1 (key not found) and 2 (unknown opcode or address). The
 opcodes are listed in the following table, with operand byte offsets.
 
@@ -475,7 +486,7 @@ opcodes are listed in the following table, with operand byte offsets.
    * - 0x04
      - ``TABLE_DELETE``
      - 0 to 6: hub and MAC
-     - 16 and 17: index, 18: way cleared (status 1 if none)
+     - 16 and 17: index, 18: way cleared (status 1 and way 0 if none)
    * - 0x05
      - ``TABLE_READ``
      - 16 and 17: index, 18: way
@@ -491,16 +502,20 @@ opcodes are listed in the following table, with operand byte offsets.
 
 An entry in the operands is the 16 bytes of the table entry of section 4.1,
 byte 0 holding bits 127:120. A hub entry is its 8 bytes, byte 8 holding bits
-63:56. ``TABLE_WRITE`` with LID 0 acts as ``TABLE_DELETE``. A ``TABLE_READ``
-of a way at or above ``WAYS`` returns status 2.
+63:56. ``TABLE_WRITE`` with LID 0 acts as ``TABLE_DELETE``. ``TABLE_DELETE``
+clears the entry and its age counter. A ``TABLE_READ`` of a way at or above
+``WAYS`` returns status 2. Index bits 15:9 are ignored.
 
 5.2 Registers
 -------------
 
 Registers are 32 bits wide, at the byte addresses in the following table. A
 write to a read-only register, or to an address that is not listed, returns
-status 2 and changes nothing. A write of any value to a counter clears it,
-and a read leaves it unchanged. Counters wrap at 2^32.
+status 2 and changes nothing. A read of an address that is not listed
+returns status 2, and bytes 4 to 7 of its response are undefined. Bits
+outside a register's fields read as 0, and writes to them are ignored. A
+write of any value to a counter clears it, and a read leaves it unchanged.
+Counters wrap at 2^32.
 
 An event that a counter takes in the same cycle as the write that clears it
 is kept, so the counter restarts from the count of that cycle (1, or for
@@ -509,7 +524,7 @@ This holds for every counter. Every event is therefore counted exactly once,
 either in the value that the clear discards or in the count that follows it.
 
 The register map has two revisions, which ``ID`` bits 7:0 give. Revision 0x00
-is that of release 1.x. Revision 0x01 adds ``STATION_MOVES`` at 0x1D, which
+is that of releases 1.0 to 1.2, and revision 0x01 that of release 1.3. Revision 0x01 adds ``STATION_MOVES`` at 0x1D, which
 revision 0x00 does not list, so there a read or write of 0x1D returns status
 2. The revisions differ in nothing else.
 
@@ -540,12 +555,12 @@ revision 0x00 does not list, so there a read or write of 0x1D returns status
      - ``DATA_QPN``
      - RW
      - 0x00000002
-     - Bits 23:0: the slice's data QP
+     - Bits 23:0: the slice's data QP. Must not be 0x000001
    * - 0x04
      - ``MAX_FRAME``
      - RW
      - 0x000005EA
-     - Bits 11:0: longest frame accepted, in bytes. Writes above 4,092 store 4,092
+     - Bits 11:0: longest frame accepted, in bytes. A write of any value above 4,092 stores 4,092
    * - 0x05
      - ``AGE_PERIOD``
      - RW
@@ -610,7 +625,7 @@ revision 0x00 does not list, so there a read or write of 0x1D returns status
      - ``DECAP_ICRC_ERRORS``
      - RC
      - 0
-     - Packets whose ICRC failed, management requests included, forced packets excepted
+     - Forwarded data packets and management requests whose ICRC failed, forced packets excepted
    * - 0x19
      - ``DECAP_BAD``
      - RC
@@ -681,7 +696,9 @@ then passes two plain flip-flops, so that the control logic and the ingress
 the first rising edge of ``clk`` after ``rst_n`` falls as edge 1, ``tready``
 of both ingress ports is low after edge 2, so no transfer takes place at edge
 3 or later. A beat transferred at edge 1 or 2 belongs to a frame that the
-reset cuts, like every beat in flight. ``tready`` stays low while ``rst_n`` is
+reset cuts, like every beat in flight. An egress port can still transfer
+beats of the cut frame up to edge 3, and shows no beat after that until its
+closing beat. ``tready`` stays low while ``rst_n`` is
 low and until the tables are cleared. The first transfer can take place at
 the 262nd edge after ``rst_n`` rises (four edges of release, 256 of clearing
 and two through the ready registers). The first beat accepted
