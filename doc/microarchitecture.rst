@@ -41,7 +41,12 @@ signal without ``ready`` is a one-cycle pulse.
 is ``out_valid``, ``out_ready``, ``out_data[255:0]``, ``out_keep[31:0]``,
 ``out_user[USER_WIDTH-1:0]``, ``out_last``. Its port ``tready`` is the
 registered ready ANDed with the inverted ``rst``, and an input ``hold``
-(table initialization) keeps it low. ``stream_egress`` holds the output
+(table initialization) keeps it low. With ``START_GATE`` set, as on
+``eth_rx_``, the wrapper follows ``tlast`` and lets a first beat through
+only when the input ``start_open`` was high in the cycle before last, and
+never in the cycle after another first beat. ``encap_parse`` takes the beat
+in the cycle after the edge that transfers it, two cycles after the
+``start_open`` that admitted it. ``stream_egress`` holds the output
 register. Its inner side is ``in_valid``, ``in_ready``, ``in_data``,
 ``in_keep``, ``in_user``, ``in_last``, and it sends the closing beat after
 ``rst``.
@@ -90,17 +95,89 @@ transfer.
 
 ``encap_parse`` passes ``lookup_words[9:0]`` (PktLen less one) and
 ``lookup_pad[1:0]`` beside each lookup, and keeps the payload beats in a
-queue that ``encap_align`` empties (``payload_valid``, ``payload_take``,
-``payload_data``, ``payload_last``, ``payload_bad``). ``encap_header`` turns
-each lookup result into a frame record (``frame_valid``, ``frame_take``,
-``frame_drop``, ``frame_flood``, ``frame_last_index``, ``frame_last_words``)
-with its header beats (``header_beat0``, ``header_beat1``, ``header_tail``),
-and a management response into two response beats (``response_valid``,
-``response_take``, ``response_beat0``, ``response_beat1``). ``frame_take``
-also returns a lookup credit to ``encap_parse``. ``encap_align`` holds
+queue of six beats that ``encap_align`` empties (``payload_valid``,
+``payload_take``, ``payload_data``, ``payload_last``, ``payload_bad``).
+``encap_header`` turns each lookup result into a frame record
+(``frame_valid``, ``frame_take``, ``frame_drop``, ``frame_flood``,
+``frame_last_index``, ``frame_last_words``) with its header beats
+(``header_beat0``, ``header_beat1``, ``header_tail``), and a management
+response into two response beats (``response_valid``, ``response_take``,
+``response_beat0``, ``response_beat1``). ``frame_take`` also returns a lookup
+credit to ``encap_parse``. ``encap_header`` tells ``encap_parse`` whether the
+result of the cycle floods (``result_flood``) and tells ``encap_align`` that a
+result arrives in the next cycle (``result_next``). ``encap_align`` holds
 ``icrc_generate`` and feeds the ``ib_tx_`` buffer.
 
-3.5 Decapsulator stages
+3.5 Encapsulator intake
+-----------------------
+
+The lookup issues in the cycle in which ``encap_parse`` takes a frame's first
+beat, and its result is registered four cycles later, which is the earliest
+start of the packet in ``encap_align``. The payload queue takes the next
+frame's first beat while the current payload is still queued, so that the
+next result is ready when the current packet ends, and a packet of ``n``
+beats then follows the previous one after ``max(3, n)`` cycles.
+
+``encap_parse`` decides two cycles ahead whether the next first beat may
+cross ``eth_rx_``. It raises ``start_open`` when every condition of the
+following table holds for a take two cycles later.
+
+.. list-table:: Conditions for a first beat
+   :header-rows: 1
+
+   * - Condition
+     - Purpose
+   * - Every beat of the previous frame taken, room in the payload queue
+     - The first beat is taken in the cycle after the edge that transfers it
+   * - No first beat taken in the two cycles before
+     - Three-cycle lookup slot
+   * - Backlog at most 6 cycles at the take
+     - The packet starts on ``ib_tx_`` within 10 cycles of the transfer
+       (8 stages and 2 of waiting)
+   * - Fewer than three lookups outstanding
+     - Frame queue of ``encap_header``
+   * - No management response waiting
+     - The response gets its gap in ``encap_align``
+   * - ``drain_due`` low
+     - No beat in the ``ib_tx_`` buffer leaves ahead of the packet
+
+The backlog is the number of cycles until ``encap_align`` has sent every
+packet already admitted. A frame adds the beats of its packet, starting no
+earlier than four cycles after its take. While its lookup is out it counts
+as flooded, and a unicast result removes its one or two GRH beats. Two
+registers hold the count for either outcome and the result selects one,
+and the comparison for each outcome is registered, so the path to the
+``eth_rx_`` ready register has no adder. A hub drop is counted as a packet,
+which is never less than the payload beats that ``encap_align`` discards.
+
+``encap_align`` stalls while the ``ib_tx_`` buffer drains or is full
+(``in_ready`` of the buffer low), and every admitted packet then leaves one
+cycle later. The backlog therefore holds in a stalled cycle, and a frame
+added in a stalled cycle counts one cycle more. A frame taken in a stalled
+cycle does not pass the next decision.
+
+The ``ib_tx_`` buffer raises ``drain_due`` while it drains, and while it
+holds beats and its output is ready, which is the cycle before the drain
+starts. ``drain_due`` comes from flip-flops alone (the buffer's count and
+drain state and the skid register of ``ib_tx_``). While ``ib_tx_`` stalls
+with the buffer holding beats, ``drain_due`` stays low, so that frames are
+still taken and the banks absorb the stall. Once ``ib_tx_tready`` returns,
+the gate stays shut until the buffer is empty and no longer draining.
+
+A frame is sent within 10 cycles when ``ib_tx_tready`` is high at every edge
+from two edges before the transfer of its first beat on ``eth_rx_`` to the
+transfer of its packet's first beat on ``ib_tx_``. A stall at the edge just
+before the transfer comes after the decision. A stall at the edge before
+that is seen by the decision, which then lets the frame in for the banks to
+absorb. In both cases, and for a frame taken while ``ib_tx_`` stalls, the
+packet waits for the drain.
+
+``encap_align`` starts a waiting frame ahead of a response. A response starts
+only when no frame record waits and ``result_next`` is low, so it never
+delays an admitted frame, and it waits at most for the frames admitted before
+``encap_parse`` saw it.
+
+3.6 Decapsulator stages
 -----------------------
 
 ``decap_parse`` holds ``icrc_check`` and passes beats to ``decap_align`` with
@@ -132,14 +209,14 @@ route register until ``mgmt`` takes the request, and leaves in that cycle.
 A packet that the buffer forced to its PktLen counts in ``DECAP_BAD`` when
 it finishes, whatever its kind, and in no drop or ICRC counter.
 
-3.6 Learn (``decap_parse`` to ``table_engine``)
+3.7 Learn (``decap_parse`` to ``table_engine``)
 -----------------------------------------------
 
 ``learn_valid`` (pulse), ``learn_key[55:0]``, ``learn_lid[15:0]``,
 ``learn_qpn[23:0]``, ``learn_qkey[31:0]``. The engine never refuses a learn.
 It queues, discards or drops it by the rules of the interface specification.
 
-3.7 Management operations (``mgmt`` to ``table_engine``)
+3.8 Management operations (``mgmt`` to ``table_engine``)
 --------------------------------------------------------
 
 .. list-table:: Management operation interface
@@ -179,7 +256,7 @@ It queues, discards or drops it by the rules of the interface specification.
      - 64
      - Hub entry read
 
-3.8 Management request and response
+3.9 Management request and response
 -----------------------------------
 
 ``decap_parse`` hands a request to ``mgmt`` only after its ICRC has passed:
@@ -190,8 +267,8 @@ SrcQP), ``req_psn[23:0]``, ``req_word[31:0]`` and ``req_operands[223:0]``.
 ``rsp_word[31:0]`` and ``rsp_operands[223:0]``. Word and operands are byte
 vectors.
 
-3.9 Configuration and events
-----------------------------
+3.10 Configuration and events
+-----------------------------
 
 ``mgmt`` drives ``cfg_learn``, ``cfg_age``, ``cfg_local_lid[15:0]``,
 ``cfg_data_qpn[23:0]``, ``cfg_max_frame[11:0]``, ``cfg_age_period[23:0]``,
@@ -201,7 +278,7 @@ Every counter of the register map is fed by a one-cycle event pulse from its
 unit, named ``event_`` and the counter in lower case (``event_encap_packets``).
 ``event_aged_out`` is a count (``[4:0]``) of entries cleared in that cycle.
 
-3.10 Buffer
+3.11 Buffer
 -----------
 
 ``packet_buffer`` has the inner stream ``in_valid``, ``in_ready``,
@@ -217,7 +294,7 @@ also while the banks drain after ``eth_tx_`` backpressure. While the buffer
 is empty a first beat waits at the input for its start. Otherwise it is
 written to the banks and waits as it is read out.
 
-3.11 Time base
+3.12 Time base
 --------------
 
 ``age_timebase`` counts ``ref_clk`` to 16, toggles a flip-flop at each wrap,

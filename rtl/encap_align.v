@@ -7,6 +7,7 @@ module encap_align (
     input  wire         rst,
     input  wire         scan_en,
 
+    input  wire         result_next,
     input  wire         frame_valid,
     output wire         frame_take,
     input  wire         frame_drop,
@@ -58,9 +59,11 @@ module encap_align (
     // Beat selection
     // ========================================================================
 
-    wire start_response = ~busy & response_valid;
-    wire start_frame    = ~busy & ~response_valid & frame_valid & ~frame_drop;
-    wire start_drop     = ~busy & ~response_valid & frame_valid & frame_drop;
+    // A response takes only a gap with no frame waiting or due next cycle,
+    // so it never delays a frame that encap_parse has admitted.
+    wire start_response = ~busy & response_valid & ~frame_valid & ~result_next;
+    wire start_frame    = ~busy & frame_valid & ~frame_drop;
+    wire start_drop     = ~busy & frame_valid & frame_drop;
 
     wire flood_header  = in_flood & beat_one;
     wire flood_payload = in_flood & ~beat_one;
@@ -75,9 +78,9 @@ module encap_align (
                                       (flood_payload & beat_two & payload_valid));
     assign response_take = advance & in_response;
 
-    // The selects come from state flops alone. When nothing starts, the merge
-    // register is not loaded, so the first-beat choice can ignore the valids.
-    wire [255:0] first_beat = response_valid ? response_beat0 : header_beat0;
+    // When nothing starts, the merge register is not loaded, so the first
+    // beat is chosen by frame_valid alone.
+    wire [255:0] first_beat = frame_valid ? header_beat0 : response_beat0;
 
     // Flood payload sits 8 bytes into the beat, behind the header tail or the
     // last 8 bytes of the previous payload beat.
@@ -221,7 +224,7 @@ module encap_align (
             merge_valid  <= emit;
             merge_first  <= ~busy;
             merge_second <= flood_header;
-            merge_grh    <= ~busy & frame_flood & ~response_valid | in_flood;
+            merge_grh    <= ~busy & frame_flood & frame_valid | in_flood;
             merge_last   <= emit & is_last;
             merge_bad    <= emit & is_last & merged_bad;
             merge_words  <= last_words;

@@ -36,6 +36,9 @@ module encap_header #(
     input  wire [31:0]  rsp_word,
     input  wire [223:0] rsp_operands,
 
+    output wire         result_flood,
+    output wire         result_next,
+
     output wire         frame_valid,
     input  wire         frame_take,
     output wire         frame_drop,
@@ -154,6 +157,10 @@ module encap_header #(
     wire        flood_in      = ~result_hit | group_3;
     wire [10:0] length_in     = flood_in ? flood_length : unicast_length;
     wire [10:0] less_in       = flood_in ? flood_less : unicast_less;
+
+    // Result outcome for the intake, and a result due next cycle
+    assign result_flood = flood_in;
+    assign result_next  = side_valid_2;
 
     // Record: drop, flood, DLID, DestQP, Q_Key, P_Key, PktLen, PktLen less one,
     // PayLen, hub, PadCnt

@@ -1,9 +1,9 @@
 // ----------------------------------------------------------------------------
-// encap_parse.v  Frame length check, lookup request and payload queue
+// encap_parse.v  Frame admission, lookup request and payload queue
 // ----------------------------------------------------------------------------
 
 module encap_parse #(
-    parameter PAYLOAD_DEPTH = 4,
+    parameter PAYLOAD_DEPTH = 6,
     parameter FRAME_CREDITS = 3
 ) (
     input  wire         clk,
@@ -14,6 +14,7 @@ module encap_parse #(
 
     input  wire         in_valid,
     output wire         in_ready,
+    output wire         start_open,
     input  wire [255:0] in_data,
     input  wire [21:0]  in_user,
     input  wire         in_last,
@@ -24,6 +25,11 @@ module encap_parse #(
     output reg  [9:0]   lookup_words,
     output reg  [1:0]   lookup_pad,
     input  wire         frame_taken,
+    input  wire         result_valid,
+    input  wire         result_flood,
+    input  wire         response_waiting,
+    input  wire         output_ready,
+    input  wire         drain_due,
 
     output wire         payload_valid,
     input  wire         payload_take,
@@ -43,6 +49,7 @@ module encap_parse #(
 
     reg  [1:0]  mode;
     reg  [12:0] remaining;
+    reg         final_next;
     reg  [3:0]  payload_count;
     reg  [2:0]  outstanding;
 
@@ -57,21 +64,19 @@ module encap_parse #(
 
     // Flow control
     wire queue_space = (payload_count < PAYLOAD_DEPTH);
-    wire credit      = (outstanding < FRAME_CREDITS);
 
-    assign in_ready = (mode == DISCARD) |
-                      ((mode == PASS) & queue_space) |
-                      ((mode == IDLE) & queue_space & credit);
+    assign in_ready = (mode == DISCARD) | (((mode == IDLE) | (mode == PASS)) & queue_space);
 
     wire take       = in_valid & in_ready;
     wire first_take = take & (mode == IDLE);
     wire issue      = first_take & ~length_bad;
     wire pad_push   = (mode == PAD) & queue_space;
-    wire beat_push  = issue | (take & (mode == PASS)) | pad_push;
+    wire frame_push = (take & (mode == PASS)) | pad_push;
+    wire beat_push  = issue | frame_push;
 
     // Bytes left in the frame, this beat included
-    wire [12:0] left_now  = (mode == IDLE) ? length[12:0] : remaining;
-    wire        final_beat = (left_now <= 13'd32);
+    wire [12:0] left_now   = (mode == IDLE) ? length[12:0] : remaining;
+    wire        final_beat = (mode == IDLE) ? (length[12:0] <= 13'd32) : final_next;
 
     // Zero every byte past the frame length
     wire [255:0] byte_mask;
@@ -89,9 +94,14 @@ module encap_parse #(
     // Frame state
     always @(posedge clk) begin
         if (rst) begin
-            mode      <= IDLE;
-            remaining <= 13'd0;
+            mode       <= IDLE;
+            remaining  <= 13'd0;
+            final_next <= 1'b0;
         end else begin
+            // The beat after this one ends the frame
+            if (first_take | frame_push)
+                final_next <= (left_now <= 13'd64);
+
             case (mode)
                 IDLE: begin
                     if (first_take) begin
@@ -138,13 +148,21 @@ module encap_parse #(
         .gated_clk   (lookup_clk)
     );
 
+    // Packet beats less one: (L + 35) / 32 unicast, (L + 75) / 32 flooded
     wire [13:0] length_rounded = length + 14'd3;
+    wire [13:0] unicast_sum    = length + 14'd35;
+    wire [13:0] flood_sum      = length + 14'd75;
+
+    reg  [7:0]  lookup_unicast_less;
+    reg  [7:0]  lookup_flood_less;
 
     always @(posedge lookup_clk) begin
-        lookup_key   <= key;
-        lookup_index <= table_index(key);
-        lookup_words <= length_rounded[11:2];
-        lookup_pad   <= 2'd0 - length[1:0];
+        lookup_key          <= key;
+        lookup_index        <= table_index(key);
+        lookup_words        <= length_rounded[11:2];
+        lookup_pad          <= 2'd0 - length[1:0];
+        lookup_unicast_less <= unicast_sum[12:5];
+        lookup_flood_less   <= flood_sum[12:5];
     end
 
     always @(posedge clk) begin
@@ -158,6 +176,92 @@ module encap_parse #(
             outstanding             <= outstanding + {2'd0, issue} - {2'd0, frame_taken};
         end
     end
+
+    // ========================================================================
+    // Frame admission
+    // ========================================================================
+
+    // The backlog is the number of cycles until encap_align has sent every
+    // frame taken before the last cycle. A frame whose lookup is out counts
+    // twice, flooded in one register and unicast in the other, until its
+    // result picks one. In a cycle in which encap_align stalls on the ib_tx_
+    // buffer the count holds, and a frame added then counts one cycle more,
+    // because every admitted packet leaves a cycle later.
+    reg  [7:0] backlog_flood;
+    reg  [7:0] backlog_unicast;
+    reg        fits_flood;
+    reg        fits_unicast;
+    reg        response_seen;
+
+    wire stall          = ~output_ready;
+    wire unicast_result = result_valid & ~result_flood;
+    wire flood_result   = result_valid & result_flood;
+
+    // Both counts a cycle on, with or without the frame taken in the last
+    // cycle, which starts three or more cycles later. The result selects
+    // among them last, so that no adder follows it.
+    wire [7:0] flood_start   = (backlog_flood < 8'd3) ? 8'd3 : backlog_flood;
+    wire [7:0] unicast_start = (backlog_unicast < 8'd3) ? 8'd3 : backlog_unicast;
+    wire [7:0] flood_later   = (backlog_flood == 8'd0) | stall ? backlog_flood : (backlog_flood - 8'd1);
+    wire [7:0] unicast_later = (backlog_unicast == 8'd0) | stall ? backlog_unicast : (backlog_unicast - 8'd1);
+
+    wire [7:0] flood_with_flooded   = flood_start + lookup_flood_less + {7'd0, stall};
+    wire [7:0] unicast_with_flooded = unicast_start + lookup_flood_less + {7'd0, stall};
+    wire [7:0] flood_with_unicast   = flood_start + lookup_unicast_less + {7'd0, stall};
+    wire [7:0] unicast_with_unicast = unicast_start + lookup_unicast_less + {7'd0, stall};
+
+    wire [7:0] backlog_flood_next   = lookup_valid ? (unicast_result ? unicast_with_flooded : flood_with_flooded) :
+                                      (unicast_result ? unicast_later : flood_later);
+    wire [7:0] backlog_unicast_next = lookup_valid ? (unicast_result ? unicast_with_unicast : flood_with_unicast) :
+                                      (flood_result ? flood_later : unicast_later);
+
+    wire [7:0] backlog_now         = unicast_result ? backlog_unicast : backlog_flood;
+    wire [7:0] backlog_unicast_now = flood_result ? backlog_flood : backlog_unicast;
+
+    // Flooded packets of 3, 4 and 5 beats
+    wire flood_three_beats = (length <= 14'd20);
+    wire flood_four_beats  = (length <= 14'd52);
+    wire flood_five_beats  = (length <= 14'd84);
+
+    // A frame taken now, not yet in the backlog, must end within 8 cycles of
+    // the next cycle for the next decision to pass
+    wire joins_flood   = (flood_three_beats & (backlog_now <= 8'd6)) |
+                         (flood_four_beats  & (backlog_now <= 8'd5)) |
+                         (flood_five_beats  & (backlog_now <= 8'd4));
+    wire joins_unicast = (flood_three_beats & (backlog_unicast_now <= 8'd6)) |
+                         (flood_four_beats  & (backlog_unicast_now <= 8'd5)) |
+                         (flood_five_beats  & (backlog_unicast_now <= 8'd4));
+
+    always @(posedge clk) begin
+        if (rst) begin
+            backlog_flood   <= 8'd0;
+            backlog_unicast <= 8'd0;
+            fits_flood      <= 1'b1;
+            fits_unicast    <= 1'b1;
+            response_seen   <= 1'b0;
+        end else begin
+            backlog_flood   <= backlog_flood_next;
+            backlog_unicast <= backlog_unicast_next;
+            fits_flood      <= issue ? joins_flood & ~stall : (backlog_flood_next <= 8'd8);
+            fits_unicast    <= issue ? joins_unicast & ~stall : (backlog_unicast_next <= 8'd8);
+            response_seen   <= response_waiting;
+        end
+    end
+
+    // Start gate, two cycles ahead of the take
+    // The next first beat must be taken at once, start on ib_tx_ within 6
+    // cycles of its take and keep the three-cycle lookup slot. The gate also
+    // stays shut while the ib_tx_ buffer has beats to drain ahead of the
+    // frame, and opens while ib_tx_ stalls, so that the banks take the stall.
+    wire frame_ends = ((mode == PASS) & take & final_next & in_last) |
+                      ((mode == PAD) & pad_push & final_next) |
+                      ((mode == DISCARD) & take & in_last);
+    wire idle_after = (mode == IDLE) | frame_ends;
+    wire room       = ({1'b0, payload_count} + {4'd0, frame_push} - {4'd0, payload_take}) < PAYLOAD_DEPTH;
+    wire credit     = (outstanding < FRAME_CREDITS);
+    wire fits       = unicast_result ? fits_unicast : fits_flood;
+
+    assign start_open = ~first_take & idle_after & room & credit & fits & ~response_seen & ~drain_due;
 
     // ========================================================================
     // Payload queue, entry 0 at the head

@@ -379,27 +379,35 @@ module eoib_slice #(
     wire [21:0]  eth_in_user;
     wire         eth_in_last;
 
+    wire         eth_start_open;
+    wire         encap_out_ready;
+    wire         encap_drain_due;
+
     stream_ingress #(
-        .USER_WIDTH (22)
+        .USER_WIDTH (22),
+        .START_GATE (1)
     ) u_eth_rx (
-        .clk       (clk),
-        .rst       (rst),
-        .scan_en   (scan_en),
-        .hold      (~init_done),
-        .tdata     (eth_rx_tdata),
-        .tkeep     (eth_rx_tkeep),
-        .tuser     (eth_rx_tuser),
-        .tlast     (eth_rx_tlast),
-        .tvalid    (eth_rx_tvalid),
-        .tready    (eth_rx_tready),
-        .out_valid (eth_in_valid),
-        .out_ready (eth_in_ready),
-        .out_data  (eth_in_data),
-        .out_keep  (eth_in_keep),
-        .out_user  (eth_in_user),
-        .out_last  (eth_in_last)
+        .clk        (clk),
+        .rst        (rst),
+        .scan_en    (scan_en),
+        .hold       (~init_done),
+        .start_open (eth_start_open),
+        .tdata      (eth_rx_tdata),
+        .tkeep      (eth_rx_tkeep),
+        .tuser      (eth_rx_tuser),
+        .tlast      (eth_rx_tlast),
+        .tvalid     (eth_rx_tvalid),
+        .tready     (eth_rx_tready),
+        .out_valid  (eth_in_valid),
+        .out_ready  (eth_in_ready),
+        .out_data   (eth_in_data),
+        .out_keep   (eth_in_keep),
+        .out_user   (eth_in_user),
+        .out_last   (eth_in_last)
     );
 
+    wire         result_flood;
+    wire         result_next;
     wire         frame_valid;
     wire         frame_take;
     wire         frame_drop;
@@ -426,6 +434,7 @@ module eoib_slice #(
         .cfg_max_frame           (cfg_max_frame),
         .in_valid                (eth_in_valid),
         .in_ready                (eth_in_ready),
+        .start_open              (eth_start_open),
         .in_data                 (eth_in_data),
         .in_user                 (eth_in_user),
         .in_last                 (eth_in_last),
@@ -435,6 +444,11 @@ module eoib_slice #(
         .lookup_words            (lookup_words),
         .lookup_pad              (lookup_pad),
         .frame_taken             (frame_take),
+        .result_valid            (result_valid),
+        .result_flood            (result_flood),
+        .response_waiting        (rsp_valid),
+        .output_ready            (encap_out_ready),
+        .drain_due               (encap_drain_due),
         .payload_valid           (payload_valid),
         .payload_take            (payload_take),
         .payload_data            (payload_data),
@@ -470,6 +484,8 @@ module eoib_slice #(
         .rsp_psn              (rsp_psn),
         .rsp_word             (rsp_word),
         .rsp_operands         (rsp_operands),
+        .result_flood         (result_flood),
+        .result_next          (result_next),
         .frame_valid          (frame_valid),
         .frame_take           (frame_take),
         .frame_drop           (frame_drop),
@@ -489,7 +505,6 @@ module eoib_slice #(
     );
 
     wire         encap_out_valid;
-    wire         encap_out_ready;
     wire [255:0] encap_out_data;
     wire         encap_out_last;
     wire         encap_out_bad;
@@ -498,6 +513,7 @@ module eoib_slice #(
         .clk              (clk),
         .rst              (rst),
         .scan_en          (scan_en),
+        .result_next      (result_next),
         .frame_valid      (frame_valid),
         .frame_take       (frame_take),
         .frame_drop       (frame_drop),
@@ -546,7 +562,8 @@ module eoib_slice #(
         .out_data  (ib_out_data),
         .out_keep  (ib_out_keep),
         .out_last  (ib_out_last),
-        .out_bad   (ib_out_bad)
+        .out_bad   (ib_out_bad),
+        .drain_due (encap_drain_due)
     );
 
     stream_egress #(
@@ -582,22 +599,23 @@ module eoib_slice #(
     stream_ingress #(
         .USER_WIDTH (1)
     ) u_ib_rx (
-        .clk       (clk),
-        .rst       (rst),
-        .scan_en   (scan_en),
-        .hold      (~init_done),
-        .tdata     (ib_rx_tdata),
-        .tkeep     (ib_rx_tkeep),
-        .tuser     (1'b0),
-        .tlast     (ib_rx_tlast),
-        .tvalid    (ib_rx_tvalid),
-        .tready    (ib_rx_tready),
-        .out_valid (ib_in_valid),
-        .out_ready (ib_in_ready),
-        .out_data  (ib_in_data),
-        .out_keep  (ib_in_keep),
-        .out_user  (ib_in_user),
-        .out_last  (ib_in_last)
+        .clk        (clk),
+        .rst        (rst),
+        .scan_en    (scan_en),
+        .hold       (~init_done),
+        .start_open (1'b1),
+        .tdata      (ib_rx_tdata),
+        .tkeep      (ib_rx_tkeep),
+        .tuser      (1'b0),
+        .tlast      (ib_rx_tlast),
+        .tvalid     (ib_rx_tvalid),
+        .tready     (ib_rx_tready),
+        .out_valid  (ib_in_valid),
+        .out_ready  (ib_in_ready),
+        .out_data   (ib_in_data),
+        .out_keep   (ib_in_keep),
+        .out_user   (ib_in_user),
+        .out_last   (ib_in_last)
     );
 
     wire         decap_in_valid;
@@ -622,7 +640,8 @@ module eoib_slice #(
         .out_data  (decap_in_data),
         .out_keep  (decap_in_keep),
         .out_last  (decap_in_last),
-        .out_bad   (decap_in_bad)
+        .out_bad   (decap_in_bad),
+        .drain_due ()
     );
 
     wire         parse_out_valid;

@@ -19,7 +19,9 @@ module packet_buffer #(
     output wire [255:0] out_data,
     output wire [31:0]  out_keep,
     output wire         out_last,
-    output wire         out_bad
+    output wire         out_bad,
+
+    output wire         drain_due
 );
 
     // PktLen of a first beat, LRH bytes 4 and 5
@@ -175,6 +177,9 @@ module packet_buffer #(
 
     // Pointers and count
     wire [8:0] count_next = count + {8'd0, bank_write} - {8'd0, consume};
+
+    // Held beats leave ahead of new input
+    assign drain_due = draining | (~buffer_empty & out_ready);
 
     always @(posedge clk) begin
         if (rst) begin

@@ -5,12 +5,14 @@
 module stream_ingress #(
     parameter DATA_WIDTH = 256,
     parameter KEEP_WIDTH = 32,
-    parameter USER_WIDTH = 22
+    parameter USER_WIDTH = 22,
+    parameter START_GATE = 0
 ) (
     input  wire                  clk,
     input  wire                  rst,
     input  wire                  scan_en,
     input  wire                  hold,
+    input  wire                  start_open,
 
     input  wire [DATA_WIDTH-1:0] tdata,
     input  wire [KEEP_WIDTH-1:0] tkeep,
@@ -35,8 +37,8 @@ module stream_ingress #(
     reg  [WIDTH-1:0] port_beat;
     reg  [WIDTH-1:0] skid_beat;
 
-    // The reset flop is set asynchronously, so gating with it closes the port
-    // in the cycle in which a reset arrives.
+    // rst is the second plain flop of reset_sync, so the port closes after
+    // edge 2 of a reset, in step with the control logic behind it.
     assign tready = ready_q & ~rst;
 
     // The port register loads only on a transfer and otherwise holds its beat,
@@ -82,6 +84,35 @@ module stream_ingress #(
         skid_beat <= port_beat;
     end
 
+    // Frame start gate
+    // A first beat crosses the port only after start_open, which the stage
+    // behind gives two cycles ahead of its take, and never right after
+    // another first beat.
+    wire start_allowed;
+
+    generate
+        if (START_GATE != 0) begin : start_gate
+
+            reg expect_first;
+
+            wire first_next = arrival ? tlast : expect_first;
+
+            assign start_allowed = ~first_next | (start_open & ~(arrival & expect_first));
+
+            always @(posedge clk) begin
+                if (rst)
+                    expect_first <= 1'b1;
+                else
+                    expect_first <= first_next;
+            end
+
+        end else begin : no_start_gate
+
+            assign start_allowed = 1'b1;
+
+        end
+    endgenerate
+
     // Ready for the next cycle
     // Ready falls when both registers could be full after a beat that may
     // still arrive in this cycle.
@@ -98,7 +129,7 @@ module stream_ingress #(
         end else begin
             port_valid <= arrival | port_kept;
             skid_valid <= skid_load | skid_kept;
-            ready_q    <= ~hold & ~(skid_worst & port_worst);
+            ready_q    <= ~hold & ~(skid_worst & port_worst) & start_allowed;
         end
     end
 

@@ -229,6 +229,13 @@ module eoib_slice_tb;
   int              ib_latencies [$];
   longint          ib_closings;
 
+  // encapsulation latency with ib_tx_tready high
+  longint          ib_disturbed_edge;
+  int              latency_frames;
+  int              latency_worst;
+  int              latency_over;
+  string           latency_first_over;
+
   // eth_tx monitor
   bit              eth_in_frame;
   bit              eth_unexpected;
@@ -256,6 +263,7 @@ module eoib_slice_tb;
   longint          eth_first_edge;
   longint          ib_first_edge;
   longint          ib_rx_start_edges [$];
+  longint          eth_rx_start_edges [$];
   int              eth_cut_beats [3];
   int              ib_cut_beats [3];
   int              eth_reset_beats;
@@ -280,6 +288,11 @@ module eoib_slice_tb;
   station          clear_targets [$];
   station          clear_remotes [$];
   int              clear_serial;
+
+  // back-to-back streams that missed a limit
+  string           streams_late [$];
+  string           streams_early [$];
+  string           streams_rate [$];
 
   // aging observations
   typedef bit [8:0] index_list [$];
@@ -517,6 +530,7 @@ module eoib_slice_tb;
         take_cut_beat(0, eth_item);
       else if (eth_beat == 0) begin
         encap_frame f = model.encap_accept(eth_item.bytes, eth_item.beats, eth_item.user);
+        eth_rx_start_edges.push_back(cycle + 1);
         if (reset_window)
           first_after_reset(eth_first_edge);
         if (f != null) begin
@@ -866,7 +880,42 @@ module eoib_slice_tb;
         model.encap_sent(f.options[pick]);
         ib_packet_edges.push_back(cycle + 1);
         ib_latencies.push_back(int'(cycle + 1 - f.accept_cycle));
+        if (f.accept_cycle - 2 > ib_disturbed_edge)
+          judge_latency(int'(cycle + 1 - f.accept_cycle), f.accept_cycle);
       end
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Encapsulation latency
+    // --------------------------------------------------------------------------
+    // A frame is held to the bound of 10 cycles only when ib_tx_tready is high
+    // and the core is out of reset at every edge from the second edge before
+    // the transfer of its first beat on eth_rx to that of its packet's first
+    // beat on ib_tx. The intake decides two edges ahead of the transfer, so a
+    // stall in those two edges comes after its decision.
+    static function void track_disturbance();
+      if (ib_tx_tready !== 1'b1 || rst_n !== 1'b1 || reset_window)
+        ib_disturbed_edge = cycle + 1;
+    endfunction
+
+    static function void judge_latency(int latency, longint accepted);
+      latency_frames++;
+      if (latency > latency_worst)
+        latency_worst = latency;
+      if (latency > 10) begin
+        if (latency_over == 0)
+          latency_first_over = $sformatf("%0d cycles for the frame taken at edge %0d", latency, accepted);
+        latency_over++;
+      end
+    endfunction
+
+    static function void latency_verdict();
+      if (latency_frames == 0)
+        return;
+      $display("FIGURE encap_latency_cycles %0d", latency_worst);
+      if (latency_over > 0)
+        fail($sformatf("encapsulation latency above 10 cycles with ib_tx_tready high: %0d of %0d frames, worst %0d, first %s",
+                       latency_over, latency_frames, latency_worst, latency_first_over));
     endfunction
 
     static function bit same_start(bytes_t first, bytes_t want, byte unsigned care[$], bit capture);
@@ -1683,16 +1732,14 @@ module eoib_slice_tb;
         if (ib_latencies[i] > steady_high)
           steady_high = ib_latencies[i];
       end
+      note($sformatf("isolated frames: encapsulation latency up to %0d cycles", probe_latency));
       note($sformatf("steady-state encapsulation latency %0d to %0d cycles", steady_low, steady_high));
       $display("FIGURE encap_cycles_per_frame %0.3f", encap_rate);
       $display("FIGURE decap_cycles_per_frame %0.3f", decap_rate);
-      $display("FIGURE encap_latency_cycles %0d", probe_latency);
       if (encap_rate > 3.0)
         fail($sformatf("encapsulation takes %0.3f cycles per frame, limit 3", encap_rate));
       if (decap_rate > 3.0)
         fail($sformatf("decapsulation takes %0.3f cycles per frame, limit 3", decap_rate));
-      if (probe_latency > 10)
-        fail($sformatf("encapsulation latency %0d cycles, limit 10", probe_latency));
 
       reg_read(REG_LEARN_DROPS, value);
       if (value != 0)
@@ -1700,7 +1747,106 @@ module eoib_slice_tb;
       check_counters();
       for (int i = 0; i < 8; i++)
         table_read(targets[i].index(), 0);
+
+      // Back-to-back bursts on eth_rx alone
+      hub_write(8'd0, 16'hC000, 16'h8010, 32'h00000F0F);
+      stream_frames(1, 8'd0, 60, 8);
+      judge_stream(1, 60, 0);
+      stream_frames(0, 8'd1, 64, 16);
+      judge_stream(0, 64, 0);
+      stream_frames(0, 8'd1, 14, 40);
+      judge_stream(0, 14, 1);
+      stream_verdict();
+      check_counters();
     endtask
+
+    // --------------------------------------------------------------------------
+    // Back-to-back streams
+    // --------------------------------------------------------------------------
+    // Frames of one length, queued at once so that tvalid stays high and each
+    // first beat is offered in the cycle after the last beat before it.
+    // Unicast frames go to the targets, flooded ones to unknown MACs on hub.
+    static task stream_frames(bit flood, bit [7:0] hub, int length, int count);
+      quiesce();
+      eth_rx_start_edges.delete();
+      ib_packet_edges.delete();
+      ib_latencies.delete();
+      eth_idle_percent = 0;
+      ib_ready.percent = 100;
+      for (int i = 0; i < count; i++)
+        if (flood)
+          send_frame(hub, make_frame(unknown_mac(), unknown_mac(), length));
+        else
+          send_to(targets[i % targets.size()], length);
+      quiesce();
+    endtask
+
+    // Latency of every frame against 10 cycles and first beats against the
+    // three-cycle slot. With rate set, the mean cycles per packet on ib_tx
+    // after the first four must equal max(3, n) for packets of n beats.
+    static function void judge_stream(bit flood, int length, bit rate);
+      string  name = $sformatf("%s length %0d", flood ? "flooded" : "unicast", length);
+      int     beats = beats_of(32 + (flood ? 40 : 0) + 4 * ((length + 3) / 4) + 4);
+      int     slot = (beats > 3) ? beats : 3;
+      int     count = eth_rx_start_edges.size();
+      int     latency_low = 1000;
+      int     latency_high = 0;
+      int     gap_low = 1000;
+      int     gap_high = 0;
+      longint span;
+      string  cycles = "";
+
+      if (count < 2 || ib_packet_edges.size() != count || ib_latencies.size() != count) begin
+        fail($sformatf("back-to-back %s: %0d frames taken, %0d packets sent", name, count, ib_packet_edges.size()));
+        return;
+      end
+      foreach (ib_latencies[i]) begin
+        if (ib_latencies[i] < latency_low)
+          latency_low = ib_latencies[i];
+        if (ib_latencies[i] > latency_high)
+          latency_high = ib_latencies[i];
+      end
+      for (int i = 1; i < count; i++) begin
+        int gap = int'(eth_rx_start_edges[i] - eth_rx_start_edges[i - 1]);
+        if (gap < gap_low)
+          gap_low = gap;
+        if (gap > gap_high)
+          gap_high = gap;
+      end
+      if (rate && count > 6) begin
+        span   = ib_packet_edges[count - 1] - ib_packet_edges[4];
+        cycles = $sformatf(", %0.3f cycles per packet", real'(span) / (count - 5));
+        if (span != longint'(slot) * (count - 5))
+          streams_rate.push_back($sformatf("%s%s against %0d", name, cycles, slot));
+      end
+      else if (rate)
+        fail($sformatf("back-to-back %s: %0d frames are too few for a rate", name, count));
+      note($sformatf("back-to-back %s, %0d frames of %0d-beat packets: latency %0d to %0d cycles, first beats %0d to %0d cycles apart%s",
+                     name, count, beats, latency_low, latency_high, gap_low, gap_high, cycles));
+      if (latency_high > 10)
+        streams_late.push_back($sformatf("%s up to %0d", name, latency_high));
+      if (gap_low < 3)
+        streams_early.push_back($sformatf("%s %0d apart", name, gap_low));
+    endfunction
+
+    static function string joined(string items [$]);
+      string text = "";
+      foreach (items[i])
+        text = {text, (i > 0) ? "; " : "", items[i]};
+      return text;
+    endfunction
+
+    static function void stream_verdict();
+      if (streams_late.size() > 0)
+        fail({"back-to-back frames above 10 cycles of latency: ", joined(streams_late)});
+      if (streams_early.size() > 0)
+        fail({"back-to-back first beats taken less than 3 cycles apart: ", joined(streams_early)});
+      if (streams_rate.size() > 0)
+        fail({"steady streams not at max(3, n) cycles per packet of n beats: ", joined(streams_rate)});
+      streams_late.delete();
+      streams_early.delete();
+      streams_rate.delete();
+    endfunction
 
     static function int workload_index(int serial, int used [$]);
       int index = (serial * 37 + 300) % 512;
@@ -1725,6 +1871,7 @@ module eoib_slice_tb;
 
     static task run_sizes();
       station remotes [$];
+      int     steady_lengths [$] = '{14, 60, 64, 97, 98, 130, 162, 188, 700, 1514, 4092};
 
       power_on();
       configure();
@@ -1761,6 +1908,18 @@ module eoib_slice_tb;
       send_from(remotes[1], 4092, unknown_mac(), 1);
       send_from(remotes[2], 4093);
       check_counters();
+
+      // Steady streams of one length, unicast and flooded
+      foreach (steady_lengths[i]) begin
+        int count = (steady_lengths[i] > 200) ? 10 : 16;
+        stream_frames(0, 8'd1, steady_lengths[i], count);
+        judge_stream(0, steady_lengths[i], 1);
+        stream_frames(1, 8'd1, steady_lengths[i], count);
+        judge_stream(1, steady_lengths[i], 1);
+      end
+      stream_verdict();
+      eth_idle_percent = 10;
+      ib_ready.percent = 85;
 
       // MAX_FRAME boundary
       reg_write(REG_MAX_FRAME, 32'd4095);
@@ -2893,49 +3052,112 @@ module eoib_slice_tb;
     endfunction
 
     // Learners written by management, then a burst of their learns with new
-    // LIDs in the bank half of the lookups, which fills the queue. Each
-    // entry read back shows whether its learn was applied or dropped.
+    // LIDs in the bank half of the lookups. Each entry read back shows
+    // whether its learn was applied or dropped.
+    //
+    // Lookups and moves alone take every cycle of that half, and the engine
+    // keeps pace with them, so the queue is filled by work that no ib_rx slot
+    // brings. Entries at the 40 addresses ahead of the aging sweep are first
+    // aged over two visits to a count of 1. With AGE_PERIOD 1 each aging step
+    // of the burst then clears one of them, a write in the same half for
+    // which the burst leaves no spare cycle.
     static task dropped_moves(ref bit [31:0] moves);
+      int          count = 480;
+      int          span = 40;
+      int          first;
+      int          free [$];
+      int          ways [$];
+      int          steps;
+      int          cleared;
       station      lookups [$];
       station      learners [$];
       station      moved [$];
       mgmt_request reads [$];
+      index_list   window;
       bit [31:0]   drops_before;
       bit [31:0]   drops_after;
+      longint      enable_low;
+      longint      enable_high;
+      longint      disable_low;
+      longint      disable_high;
       int          applied = 0;
       int          dropped = 0;
+      real         tick_cycles = 102.4 / period_ns;
 
       empty_table();
+
+      // Entries aged to a count of 1 ahead of the sweep
+      first = (model.age_pointer + 4) % AGE_ADDRESSES;
+      for (int a = 0; a < span; a++) begin
+        station s = new_station(8'd1, 9200 + a, (first + a) % AGE_ADDRESSES);
+        window.push_back(s.index());
+        post(entry_request(OP_TABLE_WRITE, s.key(), s.lid, s.qpn, s.qkey));
+        while (ib_queue.size() > 6)
+          @(posedge strobe);
+      end
+      quiesce();
+      reg_write(REG_AGE_PERIOD, 32'd1);
+      enable_low = cycle;
+      reg_write(REG_CONTROL, 32'd3);
+      enable_high = cycle;
+      wait_cycles(int'((2 * AGE_ADDRESSES + 10) * tick_cycles));
+      disable_low = cycle;
+      reg_write(REG_CONTROL, 32'd1);
+      disable_high = cycle;
+      quiesce();
+      cleared = model.regs[REG_AGED_OUT];
+      observations.delete();
+      observe(window, 1);
+      steps   = settle_steps(int'((disable_low - enable_high) / tick_cycles) - 2,
+                             int'((disable_high - enable_low) / tick_cycles) + 2);
+      cleared = model.regs[REG_AGED_OUT] - cleared;
+      note($sformatf("%0d aging steps before the burst: %0d of %0d entries aged out, sweep at address %02x", steps,
+                     cleared, span, model.age_pointer));
+      if (cleared == 0 || cleared >= span - 20)
+        fail($sformatf("aging before the burst stopped at address %02x, outside the first %0d aged entries from %02x",
+                       model.age_pointer, span - 20, first));
+
+      // Lookup targets, then learners three to an address outside the window
       for (int i = 0; i < 16; i++) begin
         station s = new_station(8'd1, 8500 + i, 3 + 16 * i);
         lookups.push_back(s);
         table_write(s);
       end
-      for (int i = 0, index = 0; i < 160; i++) begin
-        station s;
-        if (index % 16 == 3)
-          index++;
-        s = new_station(8'd1, 8600 + i, index);
+      for (int a = 0; a < AGE_ADDRESSES; a++)
+        if ((a - first + AGE_ADDRESSES) % AGE_ADDRESSES >= span && a % 16 != 3)
+          free.push_back(a);
+      for (int i = 0; i < count; i++) begin
+        station s = new_station(8'd1, 8600 + i, free[i % free.size()]);
         learners.push_back(s);
         moved.push_back(moved_copy(s, s.lid ^ 16'h0800, s.qpn, s.qkey));
         post(entry_request(OP_TABLE_WRITE, s.key(), s.lid, s.qpn, s.qkey));
         while (ib_queue.size() > 6)
           @(posedge strobe);
-        index++;
       end
-      expect_moves(moves, 0, "table writes of 160 new keys");
+      expect_moves(moves, 0, $sformatf("table writes of %0d new keys", count));
+      foreach (learners[i]) begin
+        bit [8:0] index = learners[i].index();
+        ways.push_back(find_way(model.slices[index[7:0]], index[8], learners[i].key()));
+      end
       read_captured(REG_LEARN_DROPS, drops_before);
 
+      // Burst with aging at every tick
       model.defer_learns = 1'b1;
-      for (int i = 0; i < 400; i++)
+      enable_low = cycle;
+      reg_write(REG_CONTROL, 32'd3);
+      enable_high = cycle;
+      for (int i = 0; i < count + 100; i++)
         send_to(lookups[i % 16], 14);
       foreach (moved[i])
         send_from(moved[i], 14);
       wait_drivers();
+      disable_low = cycle;
+      reg_write(REG_CONTROL, 32'd1);
+      disable_high = cycle;
       quiesce();
 
       foreach (learners[i]) begin
-        mgmt_request r = read_request(learners[i].index(), 0, 1);
+        mgmt_request r = read_request(learners[i].index(), ways[i], 1);
         reads.push_back(r);
         post(r);
         while (ib_queue.size() > 6)
@@ -2956,9 +3178,22 @@ module eoib_slice_tb;
           model.count(REG_LEARN_DROPS);
         end
         else
-          fail($sformatf("learner %0d at index %03x holds %032x, neither its old nor its new entry", i,
-                         learners[i].index(), seen));
+          fail($sformatf("learner %0d at index %03x way %0d holds %032x, neither its old nor its new entry", i,
+                         learners[i].index(), ways[i], seen));
       end
+
+      // Aging steps of the burst, found from the window
+      cleared = model.regs[REG_AGED_OUT];
+      observations.delete();
+      observe(window, 2);
+      steps   = settle_steps(int'((disable_low - enable_high) / tick_cycles) - 2,
+                             int'((disable_high - enable_low) / tick_cycles) + 2);
+      cleared = model.regs[REG_AGED_OUT] - cleared;
+      note($sformatf("%0d aging steps during the burst cleared %0d aged entries, sweep at address %02x", steps, cleared,
+                     model.age_pointer));
+      if ((model.age_pointer - first + AGE_ADDRESSES) % AGE_ADDRESSES >= span)
+        fail($sformatf("aging during the burst went past the aged entries to address %02x", model.age_pointer));
+
       read_captured(REG_LEARN_DROPS, drops_after);
       note($sformatf("burst of %0d moves: %0d applied, %0d dropped, LEARN_DROPS %0d to %0d", moved.size(), applied,
                      dropped, drops_before, drops_after));
@@ -4286,6 +4521,7 @@ module eoib_slice_tb;
     // Verdict
     // ==========================================================================
     static task finish_run();
+      latency_verdict();
       if (errors == 0)
         $display("BENCH PASS");
       else
@@ -4355,6 +4591,7 @@ module eoib_slice_tb;
     model.now = cycle + 1;
     bench::track_reset();
     bench::check_ingress();
+    bench::track_disturbance();
     if (trace)
       bench::trace_ports();
     if (judging) begin
@@ -4400,6 +4637,10 @@ module eoib_slice_tb;
     ib_close_pending  = 1'b0;
     ib_stalled        = 1'b0;
     ib_closings       = 0;
+    ib_disturbed_edge = 0;
+    latency_frames    = 0;
+    latency_worst     = 0;
+    latency_over      = 0;
     eth_in_frame      = 1'b0;
     eth_unexpected    = 1'b0;
     eth_beat_count    = 0;
