@@ -281,11 +281,15 @@ can show and the reason for the rest.
    * - Point
      - Run, or reason why no port shows it
    * - Learn queue full
-     - The burst of ``learn_queue`` fills the queue, because every learn
-       writes a new entry in the bank half of every lookup (specification,
-       section 5.4). Which learns are dropped depends on engine cycle timing
-       that the specification does not fix, so the run checks only that
-       every learn was placed or counted in ``LEARN_DROPS``.
+     - A burst of learns that each write a new entry in the bank half of
+       every lookup keeps the engine busy in every cycle but no longer fills
+       the queue (specification, section 5.4), so the 200-source burst of
+       ``learn_queue`` places every learn and its case of a delete behind a
+       full queue is not reached. The run's burst of station moves fills the
+       queue with aging steps that clear entries in the same half. Which
+       learns are dropped depends on engine cycle timing that the
+       specification does not fix, so the run checks only that every learn
+       was placed or counted in ``LEARN_DROPS``.
    * - Repeat-learn discard
      - A discard that follows the order of acceptance changes nothing in the
        table, and its only trace in the registers, a learn not counted in
@@ -402,12 +406,81 @@ For the five mutants in the last rows, every run with ``+trace`` gave the same
 port transfers with the mutant as without it, ``table_load`` aside for the
 ``mac_table`` mutant.
 
+Encapsulator intake
+===================
+
+The bench of release 1.2 held only isolated frames to the latency bound. The
+faults in the following table were found after that release by back-to-back
+streams. Each has a check in the bench that failed before the fix, and the
+figures before and after come from the project bench.
+
+.. list-table:: Faults of the encapsulator intake
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - I1
+     - The intake took a first beat whenever fewer than three lookups were
+       outstanding, whatever the packets already taken still needed on
+       ``ib_tx_``. Eight back-to-back flooded frames of length 60 reached 14
+       cycles of latency, unicast hits of length 64 reached 12.
+     - serious
+     - The intake keeps a count of the cycles until every admitted packet
+       has left and admits a frame only when its packet can start within
+       10 cycles. Worst latency 10 after the fix.
+     - ``workload`` bursts; every run holds each frame to 10
+   * - I2
+     - Lookups came 1 to 2 cycles apart in a stream of length-14 frames,
+       faster than the three-cycle slot of the bank schedule.
+     - serious
+     - One first beat per slot. First beats 3 cycles apart after the fix.
+     - ``workload``, ``sizes``
+   * - I3
+     - The four-beat payload queue let the next lookup issue only after the
+       current payload drained, so from length 97 a frame took one cycle
+       more than ``max(3, n)`` (6.000 cycles per packet at length 98).
+     - serious
+     - A queue of six beats takes the next first beat early. Exactly
+       ``max(3, n)`` at every length of ``sizes`` after the fix.
+     - ``sizes``
+   * - I4
+     - Frames taken while the ``ib_tx_`` buffer drained after backpressure
+       waited for the drain, up to 32 cycles in ``backpressure``.
+     - serious
+     - The intake stays shut while the buffer drains, and its count holds
+       while ``encap_align`` cannot advance.
+     - ``backpressure``, ``sizes``
+   * - I5
+     - The bench's latency figure came from six isolated frames, and the
+       latency of its sustained window was printed but compared with
+       nothing.
+     - serious
+     - Every frame of every run is held to 10 cycles, and the figure is the
+       worst over the ``workload`` run.
+     - Every run
+
+Three points stay as they are. The intake decides two edges ahead of the
+transfer, so a stall of ``ib_tx_`` in those two edges is not seen, and the
+bound holds only when ``ib_tx_tready`` is high from the second edge before
+the transfer (interface specification, section 3). With the window starting
+at the transfer itself, 12 frames of ``sizes``, ``backpressure`` and
+``reset_core`` missed it, up to 18 cycles. A frame taken while ``ib_tx_`` is
+stalled waits for the drain and can be much later than 10 cycles. A
+management response waits for the frames taken before it, which the answer
+bound of the specification, section 5.4, does not derive.
+
 Station-move ECO
 ================
 
-The station-move ECO adds ``STATION_MOVES`` and register revision 0x01 to the
-released routed block by a gate patch, and is signed off as the level
-``eoib_slice_eco1``. The faults that the plan of the change can meet are
+The station-move change, ``STATION_MOVES`` and register revision 0x01, was
+first made on the released routed block by a gate patch, signed off as the
+level ``eoib_slice_eco1``. Release 1.3 takes it into the RTL and lays the
+block out again. The rows below are kept for the gate patch, whose scripts
+stay in ``eco/``. The faults that the plan of the change can meet are
 listed in the following table with the run or check that covers each. Rows
 E5 to E9 are counting cases in which the rule of the interface
 specification, section 4.2, can be misread. Each is stated there, and the

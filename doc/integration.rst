@@ -16,8 +16,11 @@ its budgets in *EoIB Gateway Forwarding Slice: Specification*.
 The block is signed off at release 1.2 (*Run record: closure round 4, long
 branches bounded*): setup +5.0 ps at SS, hold +0.7 ps at FF, no data pin over
 the slew limit. The open items are listed in section 10. Figures elsewhere in
-these notes that name an earlier run are that run's. Section 11 gives what
-changes at register revision 0x01, the station-move ECO of release 1.3.
+these notes that name an earlier run are that run's. Release 1.3 is built
+again from its RTL, which adds the station-move counter of register revision
+0x01 and the encapsulator intake of section 6. Its layout has no sign-off
+verdict yet, so the layout figures of these notes are release 1.2's. Section
+11 gives what changes for the chip.
 
 2. Hand-Off Views
 =================
@@ -399,7 +402,10 @@ ingress ports.
 An ingress ``tready`` can be low in any cycle, and the adapter holds its beat
 until it is taken. At full rate the encapsulator takes at most one frame every
 three cycles, and fewer when a packet needs more beats
-(*EoIB Gateway Forwarding Slice: Specification*, section 4). The ``ib_rx_``
+(*EoIB Gateway Forwarding Slice: Specification*, section 4). It also holds
+``eth_rx_tready`` low while a frame taken then could not start on ``ib_tx_``
+within 10 cycles, and while the ``ib_tx_`` buffer drains after
+backpressure. The ``ib_rx_``
 side starts at most one packet every three cycles, so a stream of two-beat
 packets also sees ``tready`` low part of the time. ``tready`` is also low while
 a buffer is full or draining, while the ``clk`` domain is in reset, and during
@@ -531,56 +537,33 @@ The following are open at release:
 - The banks have typical-only models and no layout (section 9). LVS is traced
   to the pins, since the kit has no LVS deck.
 
-11. Register Revision 0x01
-==========================
+11. Release 1.3
+===============
 
-Release 1.3 adds the station-move ECO, a gate patch on release 1.2's routed
-block that is signed off as the level ``eoib_slice_eco1``. The block then
-counts station moves in a new register, and ``ID`` gives register revision
-0x01 (*EoIB Gateway Forwarding Slice: Interface*, sections 4.2 and 5.2).
-What changes for the chip is given in the following table.
+Release 1.3 counts station moves in a new register, and ``ID`` gives register
+revision 0x01 (*EoIB Gateway Forwarding Slice: Interface*, sections 4.2 and
+5.2). Its encapsulator takes a frame only when the frame's packet can start
+on ``ib_tx_`` within 10 cycles (section 6). Both changes are in the RTL, and
+the block is synthesized, placed and routed again from it with the same
+outline, floorplan and pin scripts. What changes for the chip is given in
+the following table.
 
 ============================ ============================== ====================================
-Item                         Revision 0x00 (release 1.2)    Revision 0x01 (release 1.3)
+Item                         Release 1.2                    Release 1.3
 ============================ ============================== ====================================
 ``ID`` (0x00)                0xE01B0600                     0xE01B0601
 Register 0x1D                Not listed, status 2           ``STATION_MOVES``, read and clear
-Ports, pins and pin order    Section 3                      Unchanged
+``eth_rx_tready``            Section 6, first rule only     Also low while a frame could not
+                                                            start on ``ib_tx_`` in 10 cycles,
+                                                            and while ``ib_tx_`` drains
+Ports and pin order          Section 3                      Unchanged
 Outline                      Die 353.16 x 176.58 um         Unchanged
-``clk`` scan chains          Section 8                      34 flip-flops more in all
-Views                        Section 2.1                    Written again from the level's
-                                                            final database
+``clk`` scan chains          Section 8                      From the new layout
+Views                        Section 2.1                    Written again from the new final
+                                                            database
 ============================ ============================== ====================================
 
-Software tells the two levels apart by ``ID`` bits 7:0. No port is added or
-removed, and no pin changes its layer, shape or place. The level's sign-off
-holds its ports, pins, pin order and outline to those of release 1.2's final
-database. The chip's floorplan, its routing to the pins and its power
-connection therefore stay as they are.
-
-The patch adds cells and flip-flops on the register clock tree and routes
-their nets again, so every view is written again by ``make views`` from the
-level's final database, with the files and sessions of section 2.1, into
-``build/eoib_slice_eco1/views/``. The timing models are rebuilt for the
-level, and the chip must read them in place of release 1.2's. The new
-flip-flops join the ``clk`` chains two or three to a chain, so the test
-program must shift the level's chain lengths.
-
-The level's figures, from its sign-off run (SIGNOFF PASS; "Run record:
-station-move ECO route closed", section 9) and its ECO report:
-
-================================ ==========================================
-Figure                           Revision 0x01
-================================ ==========================================
-``clk`` chains 0 to 14           783 or 784 flip-flops (781 or 782 before)
-``ref_clk`` chain 15             7 flip-flops, unchanged
-``clk`` arrival at the flops     344.7 ps at SS, 260.3 at TT, 213.8 at FF
-Clock skew, port register skew   75.1 ps, 35.3 ps
-Clock slew                       49.1 ps at most
-Setup and hold slack             +1.4 ps at SS, +3.7 ps at FF
-Power at the workload            127.45 mW (102.9 mW of it the macros')
-Static IR drop                   2.02% (14.1 mV)
-================================ ==========================================
-
-The read-back of these views at a top that holds one slice is given in the
-same record.
+Software tells the two releases apart by ``ID`` bits 7:0. No port is added or
+removed. Every view is written again by ``make views`` from release 1.3's
+final database, and the chip must read them in place of release 1.2's. The
+test program must shift the new chain lengths.

@@ -325,7 +325,13 @@ which take two beats on ``eth_rx_`` and three on ``ib_tx_``. Lengths 61 to 92
 take four beats on ``ib_tx_``. At line rate lengths 61 to 75 therefore hold
 ``eth_rx_tready`` low for part of the time. Latency from the edge that
 transfers the first beat on ``eth_rx_`` to the edge that transfers the first
-beat on ``ib_tx_`` is at most 10 cycles when ``ib_tx_tready`` is high.
+beat on ``ib_tx_`` is at most 10 cycles when ``ib_tx_tready`` is high at every
+edge from the second edge before the first of these to the second. The slice
+holds ``eth_rx_tready`` low rather than take a first beat that it could not
+send within that bound, and while the ``ib_tx_`` buffer drains after
+backpressure. First beats are taken at least three cycles apart, and a frame
+whose packet has ``n`` beats takes ``max(3, n)`` cycles while ``ib_tx_``
+accepts.
 
 4. MAC table
 ============

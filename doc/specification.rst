@@ -110,11 +110,29 @@ Stage Registered at its end                                          Edge
 ===== ============================================================== ======
 
 The link layer takes the first beat from the stage 8 register at edge 8, so
-the latency is 8 cycles against the limit of 10, a margin of 2 cycles. The
+an isolated frame has a latency of 8 cycles against the limit of 10. The
 lookup result is registered three cycles after the request, at the end of
 stage 5, and the payload is delayed by the same amount to meet the header in
-stage 6. The figure is measured by the ``workload`` run, which prints
-``FIGURE encap_latency_cycles``.
+stage 6.
+
+At full rate a frame can wait in stage 5 behind packets taken before it. The
+intake therefore takes a first beat only when the packets ahead of it leave
+``ib_tx_`` early enough for its own to start within 10 cycles, and holds
+``eth_rx_tready`` low otherwise. It makes that decision two edges ahead of
+the transfer, from registered state, so the bound holds for a frame when
+``ib_tx_tready`` is high at every edge from the second edge before its first
+beat's transfer to its packet's first beat. A stall of ``ib_tx_`` sends beats
+into the buffer's banks, and the intake stays shut while they drain. While
+``ib_tx_`` is stalled the intake stays open, and such frames wait for the
+drain. A management response waiting for ``ib_tx_`` also shuts the intake,
+and the response takes the first gap behind the frames already taken.
+
+Every run of the bench holds each frame to 10 cycles under that condition.
+The ``workload`` run also sends back-to-back bursts of eight flooded frames of
+length 60, 16 unicast hits of length 64 and 40 unicast hits of length 14, and
+prints the worst latency over all its frames as ``FIGURE
+encap_latency_cycles``. The flooded bursts reach 10 cycles and the unicast
+bursts at most 9.
 
 This specification sets no limit on the latency of the decapsulator, whose
 frames leave cut-through with the last beat held for the ICRC verdict
@@ -136,10 +154,14 @@ itself takes two beats on ``eth_rx_`` (32 and 28 bytes). Four beats hold up to
 carries 40 more bytes of GRH, so at ``L`` = 60 it takes five beats.
 
 The lookup and the bank schedule (section 5.4) set a slot of three cycles per
-frame. The ``ib_rx_`` buffer starts at most one packet per slot, so that the
-decapsulator asks for at most one hub read and one learn in each. A frame
-whose packet has ``n`` beats therefore takes the larger of 3 and ``n`` cycles,
-in both directions, while the outputs accept. Packets of ``tuser`` lengths 14
+frame. The intake takes at most one first beat, and so issues at most one
+lookup, in each slot. Its payload queue of six beats takes the next frame's
+first beat while the current payload is still queued, so the next lookup
+result is ready when the current packet ends. The ``ib_rx_`` buffer starts at
+most one packet per slot, so that the decapsulator asks for at most one hub
+read and one learn in each. A frame whose packet has ``n`` beats therefore
+takes the larger of 3 and ``n`` cycles, in both directions, while the outputs
+accept. Packets of ``tuser`` lengths 14
 to 28 have two beats, so a stream of them holds ``ib_rx_tready`` low part of
 the time. The ``workload`` run sends unicast hits of length 60 in both
 directions at once with learning on and prints ``FIGURE
@@ -147,7 +169,11 @@ encap_cycles_per_frame`` and ``FIGURE decap_cycles_per_frame``, each limited
 to 3. The ``flood`` run sends back-to-back flooded packets with a GRH, five
 beats each at length 60, and prints ``FIGURE decap_grh_cycles_per_packet`` at
 ``ib_rx_`` and ``FIGURE decap_grh_cycles_per_frame`` on ``eth_tx_``, each
-limited to 5.
+limited to 5. The ``sizes`` run sends steady streams of unicast hits and of
+flooded frames at lengths 14, 60, 64, 97, 98, 130, 162, 188, 700, 1,514 and
+4,092, and holds each to exactly ``max(3, n)`` cycles per packet on
+``ib_tx_`` after its first four packets, with first beats at least three
+cycles apart.
 
 4.2 Line Rate
 -------------
@@ -279,23 +305,28 @@ and a management request follows each answer after 150 to 250 cycles.
 Because no period ages more often than 1, the first figure holds at any
 ``AGE_PERIOD``. The answer bound is the idle answer time, measured at the
 start of the run, plus eight queued operations of one three-cycle slot each
-and one three-beat packet ahead of the response on ``ib_tx_``.
+and one three-beat packet ahead of the response on ``ib_tx_``. Note that a
+response also waits for the frames that the intake took before it arrived
+(section 3), which can be more than one packet, so the bound is a limit that
+the run must meet and not a worst case derived from the design.
 
 =================================== ===================================== ==================
 Figure                              Limit                                 ``table_load``
 =================================== ===================================== ==================
 Learns dropped (``LEARN_DROPS``)    0                                     0
-Management answer time              Idle answer time + 8 x 3 + 3 cycles   20 cycles, idle 18,
+Management answer time              Idle answer time + 8 x 3 + 3 cycles   26 cycles, idle 18,
                                                                           bound 45
 =================================== ===================================== ==================
 
 A learn that writes a new entry takes the last cycle of its half when a
 lookup falls there too. When every learn does so, the half is busy in all
-three cycles of every slot and the queue absorbs only a burst. Such learns
-come only from stations not yet in the table. The ``learn_queue`` run sends a
-burst of 200 new sources, all in the bank half of the lookups, and checks
-that every learn is placed or counted in ``LEARN_DROPS``. It places 163 and
-drops 37. The same run drains the ``ib_rx_`` buffer back to back after
+three cycles of every slot, and the engine just keeps pace with one learn in
+each slot. Such learns come only from stations not yet in the table. The
+``learn_queue`` run sends a burst of 200 new sources, all in the bank half of
+the lookups, and checks that every learn is placed or counted in
+``LEARN_DROPS``. It places 200 and drops none. Any further operation in that
+half then fills the queue. The run's burst of 480 station moves meets aging
+steps that clear entries in the same half, and 8 of the moves are dropped. The same run drains the ``ib_rx_`` buffer back to back after
 ``eth_tx_tready`` has been low for 384 cycles, and no learn may be dropped
 there.
 
@@ -392,8 +423,10 @@ cells, before scan insertion and repair. It rounds the core height to whole
 rows of 0.270 um and adds margins of 2.16 um at the top and bottom and
 4.32 um at the sides, so that the die is 2:1 as well. For a WAYS 6 netlist of
 7,359 um2 of cells the floorplan run gave a core of 344.52 by 172.26 um and a
-die of 353.16 by 176.58 um, at 52.0%. The CI floorplan check holds the
-utilization to 52% within one point. The script finds the macros by query and
+die of 353.16 by 176.58 um, at 52.0%. The outline has stayed fixed since, so
+RTL changes after the freeze fill the same core further. The CI floorplan
+check holds the utilization of the freeze's 7,359 um2 of cells to 52% within
+one point and reports that of the current netlist. The script finds the macros by query and
 places them from the core size, so it holds at any ``WAYS``.
 
 8.2 Macro Groups

@@ -648,3 +648,30 @@ where both were run. A blank cell was not measured in that run.
      - 
      - 
      - ``2026-12-25-clean-checkout-3.rst``
+   * - Placement, station-move RTL at ``f598fb2``
+     - Placement
+     - +11.4
+     - 0
+     - 
+     - 
+     - 
+     - 32,648
+     - ``2026-12-26-intake.rst``
+   * - Placement, first intake repair
+     - Placement
+     - +15.3
+     - 0
+     - 
+     - 
+     - 
+     - 32,966
+     - ``2026-12-26-intake.rst``
+   * - Function run at ``fe08ffd``, 16 of 16 bench items
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-26-intake.rst``
