@@ -481,15 +481,16 @@ to ``scan_out[i]``, shifted at 100 MHz with both clocks at that rate. The
 chains are given in the following table, as written by the placement stage
 into ``build/eoib_slice/scan_chains.txt`` and reordered by clock arrival in
 the tree stage into ``build/eoib_slice/4_scan_chains.txt``, with the same
-lengths. Each ``scan_out`` pin is driven by a buffer of its own. No chain mixes clocks, so no chain
+lengths. The lengths are release 1.3's, from the placement stage of the
+clean checkout at ``fe08ffd``. Each ``scan_out`` pin is driven by a buffer of its own. No chain mixes clocks, so no chain
 needs a lockup latch.
 
 ============= =========== ==================================
 Chains        Clock       Length (flip-flops)
 ============= =========== ==================================
-0 to 14       ``clk``     781 (chains 0, 2, 4, 6, 8, 10,
-                          12), 782 (chains 1, 3, 5, 7, 9,
-                          11, 13, 14)
+0 to 14       ``clk``     820 (chains 0, 3, 6, 9, 12),
+                          821 (chains 1, 2, 4, 5, 7, 8,
+                          10, 11, 13, 14)
 15            ``ref_clk`` 7
 ============= =========== ==================================
 
@@ -558,7 +559,7 @@ Register 0x1D                Not listed, status 2           ``STATION_MOVES``, r
                                                             and while ``ib_tx_`` drains
 Ports and pin order          Section 3                      Unchanged
 Outline                      Die 353.16 x 176.58 um         Unchanged
-``clk`` scan chains          Section 8                      From the new layout
+``clk`` scan chains          781 or 782 flip-flops          820 or 821 flip-flops (section 8)
 Views                        Section 2.1                    Written again from the new final
                                                             database
 ============================ ============================== ====================================

@@ -24,6 +24,8 @@ Placement of the first repair    ``make place`` and ``--early`` on an intermedia
                                  the drain rule, section 4
 Clean checkout                   ``make signoff`` at ``fe08ffd`` from an empty ``build/``,
                                  started 05:46, section 4
+CI                               ``.ci/run`` at ``c4dceab`` in a fresh clone with an empty
+                                 ``HOME``, beside the clean checkout's tree stage, section 5
 ===============================  =============================================================
 
 2. Cause and Fix
@@ -140,7 +142,20 @@ estimates, against +11.4 ps for ``f598fb2``, and ``--early`` passed.
 ``make signoff`` started at ``fe08ffd`` in a clean clone (folder ``clean``)
 from an empty build folder at 05:46.
 
-5. Not Run
+5. CI
+=====
+
+``.ci/run`` at ``c4dceab`` in a fresh clone with an empty ``HOME``, at nice
+19 beside the clean checkout's tree stage, ended ``ci: 11 passed, 0 failed``
+in 17 min 12 s. The station-move level's step is no longer in CI. Its
+floorplan check printed::
+
+   PASS utilization: 52.04% at RTL freeze (7,359 um2 of cells); now 53.38% from
+     56978 synthesized cells (8155 um2) and macros (23525 um2)
+   PASS scan_chains: 16 chains, 1 on ref_clk alone, 0 scan flops unchained, clk
+     chains 820 to 821 flops
+
+6. Not Run
 ==========
 
 Gate-level simulation, equivalence and every check after placement had not

@@ -675,3 +675,12 @@ where both were run. A blank cell was not measured in that run.
      - 
      - 
      - ``2026-12-26-intake.rst``
+   * - CI at ``c4dceab``, 11 passed, 17.2 min
+     - Placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-26-intake.rst``

@@ -59,7 +59,7 @@ The project needs the installed `signoff` command, which is its sign-off: `signo
 | `make reports` | The approved-cell check of every netlist that the build writes and the Vt mix at sign-off, into `build/eoib_slice/reports/cells_vt.rpt`; a netlist with three barred cells must fail |
 | `make signoff` | Rebuilds to GDS, runs both ECO stages, the whole sign-off (its figures recorded in `runs/signoff.csv`) and then the own checks (`make own`, the cell report among them). Fails on a failed ECO stage, a FAIL verdict or a missed own check |
 
-A stage is redone when the content of its inputs changes. `build/` may be a link to a cache folder.
+A stage is redone when the content of its inputs changes. `build/` may be a link to a cache folder. `.ci/run` at `c4dceab`, in a fresh clone with an empty `HOME`, ended with 11 passed and 0 failed in 17.2 minutes (`runs/2026-12-26-intake.rst`, section 5).
 
 ## Checks written by the project
 
@@ -69,7 +69,7 @@ A stage is redone when the content of its inputs changes. `build/` may be a link
 - `scripts/check_floorplan.tcl`: the outline's utilization against 52% on the freeze's cells (and the current netlist's reported), the 2:1 outline, keep-outs, pin sides and order, macro orientation, scan chains, routing layer settings.
 - `scripts/check_routing_layers.tcl`: every routed signal and clock wire on M1 to M7 (a copy with an M8 segment fails).
 - `scripts/four_state_sim.py`: in Icarus, no control output is unknown after reset.
-- `scripts/scan_shift_sim.py`: in Icarus, a pattern shifts through all 16 chains and leaves each after exactly its length (781 or 782 flops, 7 on `ref_clk`), with the inversion of the QN-only scan flops; run on the placed netlist in CI and on the final netlist in `make signoff`.
+- `scripts/scan_shift_sim.py`: in Icarus, a pattern shifts through all 16 chains and leaves each after exactly its length (820 or 821 flops at release 1.3, 7 on `ref_clk`), with the inversion of the QN-only scan flops; run on the placed netlist in CI and on the final netlist in `make signoff`.
 - `scripts/vt_mix_report.py` (`make reports`): the cell check on every netlist that the build writes (synthesized, after the tree, routed, final, after each ECO stage) and the Vt mix at sign-off, with the count of cells on clock nets by Vt; a missing netlist fails it.
 - `scripts/bump_sources.tcl` generates the IR feed points (`signoff/eoib_slice.sources.toml`) from the final database; it is a generator, not a check.
 
@@ -106,7 +106,6 @@ What is open:
 - The starting utilization on the frozen outline is 53.4%, 1.4 points above the 52% at which the outline was sized at RTL freeze.
 - A build does not repeat its layout: placement repeats up to the detailed placer's mirroring step (`optimize_mirroring`), which does not (`runs/2026-12-25-clean-checkout-3.rst`, section 2).
 - The bench cannot make the decapsulator counters or `LEARN_DROPS` meet a clear, and does not take a counter across 2^32; a mutant of `sync_bit` survives (design review).
-- CI took 26.5 to 31.7 minutes at release 1.2's RTL, above its 20-minute aim; placement is about 16 minutes of it.
 
 ## Release 1.2
 
