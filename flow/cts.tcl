@@ -65,20 +65,31 @@ clock_tree_synthesis \
 # Banks on the register tree
 # =============================================================================
 
-# The leaf net of a register, or NULL where a clock gate sits above it.
-# A bank must never be gated.
-proc free_leaf_net {register} {
-    set leaf [[$register findITerm CLK] getNet]
-    set net $leaf
+# The port at the root of a clock net through buffers and inverters, or
+# NULL where a clock gate or another cell sits above it
+proc clock_root {net} {
     while {[set driver [$net getFirstOutput]] ne "NULL"} {
         set master [[[$driver getInst] getMaster] getName]
-        if {[string match ICG* $master]} {
+        if {![regexp {^(BUF|INV|CKINV)} $master]} {
             return "NULL"
         }
-        if {![regexp {^(BUF|INV|CKINV)} $master]} {
-            break
-        }
         set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set ports [$net getBTerms]
+    if {[llength $ports] != 1} {
+        return "NULL"
+    }
+    return [[lindex $ports 0] getName]
+}
+
+# The leaf net of a register, or NULL where a clock gate sits above it or
+# the leaf is not on clk. A bank must never be gated. A leaf of ref_clk lay
+# nearest to the ib_tx_ buffer banks in one placement, and two levels above
+# it was the ref_clk port itself.
+proc free_leaf_net {register} {
+    set leaf [[$register findITerm CLK] getNet]
+    if {[clock_root $leaf] ne "clk"} {
+        return "NULL"
     }
     return $leaf
 }
@@ -113,6 +124,9 @@ foreach bank $banks {
     set source $leaf
     for {set level 0} {$level < 2} {incr level} {
         set source [[[[$source getFirstOutput] getInst] findITerm A] getNet]
+    }
+    if {[clock_root $source] ne "clk"} {
+        error "cts: [$bank getName] would take its clock from [$source getName], not from clk"
     }
     $pin connect $source
 
