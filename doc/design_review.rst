@@ -473,6 +473,29 @@ stalled waits for the drain and can be much later than 10 cycles. A
 management response waits for the frames taken before it, which the answer
 bound of the specification, section 5.4, does not derive.
 
+Release 1.3's layout also met a fault of the tree stage, given in the
+following table.
+
+.. list-table:: Fault of the flow found at release 1.3
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - F1
+     - The tree stage hangs each bank on the register tree two levels above
+       the nearest free leaf, and took leaves of ``ref_clk`` registers too.
+       In release 1.3's placement a ``ref_clk`` register lay nearest to the
+       ``ib_tx_`` buffer banks, so both banks were clocked from the
+       ``ref_clk`` port (-599.6 ps of setup after the stage).
+     - critical
+     - Only leaves that trace through buffers to the ``clk`` port are
+       taken, and the stage stops if a bank's source does not trace there.
+     - "Run record: release 1.3, encapsulator intake repair", section 4
+
 Station-move ECO
 ================
 

@@ -140,7 +140,37 @@ flow at four threads: worst slack +15.3 ps and no TNS on placement
 estimates, against +11.4 ps for ``f598fb2``, and ``--early`` passed.
 
 ``make signoff`` started at ``fe08ffd`` in a clean clone (folder ``clean``)
-from an empty build folder at 05:46.
+from an empty build folder at 05:46. Synthesis gave 56,996 cells, the
+floorplan 53.4% starting utilization, and placement ended at 05:59 with
+worst slack +2.6 ps on estimates (table engine to a way's bank address, the
+block's known path) and 23,331 cells mirrored.
+
+The tree stage ended at -599.6 ps of setup and -103.0 ns of TNS, with 3,925
+hold buffers. Its worst paths ran between ``clk`` registers and the
+``ib_tx_`` buffer banks, which the report timed on ``ref_clk``::
+
+   Startpoint: u_encap_buffer.draining$_SDFF_PP0_ (... clocked by clk)
+   Endpoint: u_encap_buffer.bank_high.u_macro (... clocked by ref_clk)
+   -599.6   slack (VIOLATED)
+   Banks: u_encap_buffer.bank_high.u_macro from ref_clk
+   Banks: u_encap_buffer.bank_low.u_macro from ref_clk
+
+The tree stage hangs each bank on the register tree two levels above the
+nearest free leaf. Its search took the leaves of every register, those of
+``ref_clk`` among them, and in this placement a ``ref_clk`` register lay
+nearest to the ``ib_tx_`` buffer banks, two levels below the ``ref_clk``
+port. The layout would have clocked both banks from ``ref_clk``. The run was
+stopped in the route stage at 06:24. The stage now takes only leaves that
+trace through buffers to the ``clk`` port and stops if a bank's source does
+not (``35cb3b9``). On the stopped run's tree database the check traced the
+source of the ``u_encap_buffer`` banks to ``ref_clk`` and that of the other
+banks to ``clk``, and refused 9 ``ref_clk`` leaves and 10,513 gated ones of
+12,323 registers.
+
+``make signoff`` then went on in the same checkout at ``35cb3b9`` from the
+placement database, whose inputs had not changed. The tree stage hung the
+``ib_tx_`` buffer banks on ``clknet_3_2_0_clk_regs`` and ended at setup
++4.3 ps and hold +1.4 ps, with no TNS. The route stage started at 06:31.
 
 5. CI
 =====

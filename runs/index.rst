@@ -684,3 +684,21 @@ where both were run. A blank cell was not measured in that run.
      - 
      - 
      - ``2026-12-26-intake.rst``
+   * - Clean checkout ``fe08ffd``, tree stage with banks on ``ref_clk``
+     - Tree (stopped in route)
+     - -599.6
+     - -103,007.9
+     - -131.9
+     - 
+     - 
+     - 
+     - ``2026-12-26-intake.rst``
+   * - Clean checkout ``35cb3b9``, tree stage
+     - Tree
+     - +4.3
+     - 0
+     - +1.4
+     - 
+     - 
+     - 
+     - ``2026-12-26-intake.rst``

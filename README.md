@@ -90,8 +90,8 @@ The state of each part is given in the following table.
 | Part | State | Run |
 |---|---|---|
 | Lock, design, bench (16 of 16), coverage, mutants | passed at `fe08ffd` | function run, `runs/2026-12-26-intake.rst`, section 3 |
-| Placement and floorplan check | see the run record | `runs/2026-12-26-intake.rst`, section 4 |
-| Layout and sign-off | **no verdict**: `make signoff` from an empty build folder at `fe08ffd` had not ended | `runs/2026-12-26-intake.rst`, section 4 |
+| Placement, floorplan check, tree | placement +2.6 ps on estimates; floorplan check 12 of 12 in CI; tree +4.3 ps setup, +1.4 ps hold | `runs/2026-12-26-intake.rst`, sections 4 and 5 |
+| Layout and sign-off | **no verdict**: `make signoff` from an empty build folder, started at `fe08ffd` and resumed at `35cb3b9` after the tree stage's fix (design review, row F1), had not ended | `runs/2026-12-26-intake.rst`, section 4 |
 
 The intake takes a frame only when its packet can start on `ib_tx_` within 10 cycles, one first beat in each three-cycle slot, and stays shut while the `ib_tx_` buffer drains after backpressure or a management response waits (interface specification, section 3; specification, sections 3 and 4.1). Its decision is made two edges ahead of the transfer, so the latency bound holds when `ib_tx_tready` is high from the second edge before a frame's first beat to its packet's first beat. The bench holds every frame of every run to that bound, and the steady streams of `sizes` to exactly max(3, n) cycles per packet. Before the repair all twelve runs failed these checks (worst latency 14 in `workload`, 16 in `sizes`, 32 in `backpressure`; first beats 1 cycle apart; length 98 at 6.000 cycles per packet).
 
