@@ -13,14 +13,13 @@ in-band on the InfiniBand ingress. The die is 353.16 x 176.58 um. Its behaviour
 at the ports is specified in *EoIB Gateway Forwarding Slice: Interface*, and
 its budgets in *EoIB Gateway Forwarding Slice: Specification*.
 
-The block is signed off at release 1.2 (*Run record: closure round 4, long
-branches bounded*): setup +5.0 ps at SS, hold +0.7 ps at FF, no data pin over
-the slew limit. The open items are listed in section 10. Figures elsewhere in
-these notes that name an earlier run are that run's. Release 1.3 is built
-again from its RTL, which adds the station-move counter of register revision
-0x01 and the encapsulator intake of section 6. Its layout has no sign-off
-verdict yet, so the layout figures of these notes are release 1.2's. Section
-11 gives what changes for the chip.
+The block is signed off at release 1.3 (*Run record: release 1.3,
+encapsulator intake repair*): setup +6.9 ps at SS, hold +1.4 ps at FF, no
+data pin over the slew limit. Release 1.3 adds the station-move counter of
+register revision 0x01 and the encapsulator intake of section 6 to the RTL,
+and the block was laid out again from it. The open items are listed in
+section 10. Figures elsewhere in these notes that name an earlier run are
+that run's. Section 11 gives what changes for the chip against release 1.2.
 
 2. Hand-Off Views
 =================
@@ -322,22 +321,20 @@ Pin           Period         Use
 
 If ``ref_clk`` stops, aging pauses and nothing else is affected. The mean
 clock insertion delay from each clock pin to its port registers is given in
-the following table for the layout of closure round 3. It was not measured
-again on release 1.2, whose layout departs from round 3's at the clock tree
-stage. The Liberty views
-include the insertion delay in their arcs.
+the following table for release 1.3, from its whole sign-off run (*Run
+record: release 1.3, encapsulator intake repair*). The Liberty views include
+the insertion delay in their arcs.
 
 ============================ ========= ========= =========
 Figure                       SS        TT        FF
 ============================ ========= ========= =========
-``clk`` mean arrival         347.4 ps  263.3 ps  216.8 ps
-``ref_clk`` mean arrival     62.4 ps   46.0 ps   37.1 ps
+``clk`` mean arrival         347.4 ps  263.4 ps  217.0 ps
+``ref_clk`` mean arrival     60.4 ps   44.6 ps   36.1 ps
 ============================ ========= ========= =========
 
-In the whole sign-off run of release 1.2 (*Run record: closure round 4,
-long branches bounded*), the port registers of ``clk`` lie within 39.6 ps of
-each other, against the specification's 50 ps, and the clock slew is
-45.6 ps at most, against 60 ps.
+In the same run the port registers of ``clk`` lie within 38.1 ps of each
+other, against the specification's 50 ps, and the clock slew is 50.5 ps at
+most, against 60 ps.
 
 4.2 Resets
 ----------
@@ -457,16 +454,17 @@ placement to GDS*), of closure round 1 (*Run record: closure round 1,
 review fixes and clock tree*), of the clean checkout of closure round 2
 (*Run record: closure round 2, ECO on the routed block*) and of the clean
 checkout of closure round 4 (*Run record: closure round 4, long branches
-bounded*), which is release 1.2.
+bounded*), which is release 1.2, and of release 1.3's clean checkout (*Run
+record: release 1.3, encapsulator intake repair*).
 
-=========================== =============== =============== =============== ===============
-Figure                      First pass      Round 1         Round 2         Round 4
-=========================== =============== =============== =============== ===============
-Block drop, worst rail      1.90% (13.3 mV) 2.00% (14.0 mV) 2.00% (14.0 mV) 2.06% (14.4 mV)
-Left to the chip's grid     1.10% (7.7 mV)  1.00% (7.0 mV)  1.00% (7.0 mV)  0.94% (6.6 mV)
-Power at the workload       127.4 mW        127.4 mW        127.4 mW        127.5 mW
-Of it in the banks          102.9 mW        102.9 mW        102.9 mW        102.9 mW
-=========================== =============== =============== =============== ===============
+=========================== =============== =============== =============== =============== ===============
+Figure                      First pass      Round 1         Round 2         Round 4         Release 1.3
+=========================== =============== =============== =============== =============== ===============
+Block drop, worst rail      1.90% (13.3 mV) 2.00% (14.0 mV) 2.00% (14.0 mV) 2.06% (14.4 mV) 2.40% (16.8 mV)
+Left to the chip's grid     1.10% (7.7 mV)  1.00% (7.0 mV)  1.00% (7.0 mV)  0.94% (6.6 mV)  0.60% (4.2 mV)
+Power at the workload       127.4 mW        127.4 mW        127.4 mW        127.5 mW        125.2 mW
+Of it in the banks          102.9 mW        102.9 mW        102.9 mW        102.9 mW        102.9 mW
+=========================== =============== =============== =============== =============== ===============
 
 The banks' share is the macros' stated power, the same in every run.
 

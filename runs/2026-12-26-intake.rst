@@ -172,6 +172,60 @@ placement database, whose inputs had not changed. The tree stage hung the
 ``ib_tx_`` buffer banks on ``clknet_3_2_0_clk_regs`` and ended at setup
 +4.3 ps and hold +1.4 ps, with no TNS. The route stage started at 06:31.
 
+The route stage began at setup -160.5 ps on the global route (release 1.2:
+-111.0 ps), and repair left one endpoint at -8.4 ps. Its detailed route went
+through 26,832, 4,474, 3,275, 187, 6 and 0 violations in 85 minutes at
+eleven threads, with 732,057 um of wire and 797,583 vias, and the finish
+database was written at 07:57. The ECO stage then read::
+
+   ECO: setup -30.9 ps against 12, hold -1.4 ps against 3, 81 slew and capacitance misses
+   ECO: 612 cells added, 123 resized or moved, 2 clock pins moved, 67607 nets to route again
+   ECO: 0 violations after detailed route
+   ECO: after routing, setup 6.9 ps and hold 1.4 ps on the extracted parasitics
+   ECO final: 4 cells swapped (4 for slew, 0 for setup), 0 buffers added
+   ECO final, at the end, on the extracted parasitics: setup 6.9 ps, setup TNS 0.0 ps,
+     hold 1.4 ps, 0 slew and 0 capacitance misses
+
+Its detailed route went through 27,000, 4,173, 3,376, 152, 13, 5, 5 and 0
+violations, to 725,083 um of wire and 801,463 vias. The final ECO planned one
+buffer for ``_56178_/A2`` at 319.9 ps and, as set, did not add it.
+
+The sign-off run and the own checks then read::
+
+   SIGNOFF PASS eoib_slice: 28 passed; not applicable: frozen, antenna, rebuilt,
+     levels, faults, record
+   own: 12 passed, 0 failed
+   signoff: passed
+   Elapsed (wall clock) time (h:mm:ss or m:ss): 3:02:15
+   Maximum resident set size (kbytes): 35671348
+
+The figures of the sign-off run are given in the following table, beside
+those of release 1.2's clean checkout (closure round 4).
+
+===============================  ======================  ======================
+Figure                           Release 1.2             Release 1.3
+===============================  ======================  ======================
+Setup, SS, ``func``              +5.0 ps                 +6.9 ps
+Hold, FF                         +0.7 ps                 +1.4 ps
+Worst data slew, SS              under 320 ps            319.9 ps
+Port register skew, SS                                   38.1 ps
+Clock slew, TT                                           50.5 ps
+Static IR drop, worst rail       2.06% (14.4 mV)         2.40% (16.8 mV)
+Power at the workload            127.5 mW                125.2 mW
+Synthesized standard cells       54,481                  56,978
+Standard cells at sign-off                               67,473
+SLVT share                                               8.1%
+Wire                                                     725,084 um
+===============================  ======================  ======================
+
+The worst setup path runs from the table engine's slot index to a way's bank
+write enable, and the worst hold path ends at a scan input of the table
+engine. The layout picture is ``2026-12-26-release-1-3.png``.
+
+The whole run took 3 h 18 min from the empty build folder (13 minutes to
+placement, 5 minutes in the stopped tree stage, then 3 h 5 min from the tree
+stage to the own checks).
+
 5. CI
 =====
 
@@ -188,5 +242,7 @@ floorplan check printed::
 6. Not Run
 ==========
 
-Gate-level simulation, equivalence and every check after placement had not
-run on release 1.3's RTL when this record was written.
+The whole sign-off run covered gate-level simulation, equivalence and the
+RTL comparison (353 of 39,946 compare points rest on 20,000 random cycles).
+The station-move ECO level's scripts were not run, since release 1.3 no
+longer needs them.

@@ -702,3 +702,21 @@ where both were run. A blank cell was not measured in that run.
      - 
      - 
      - ``2026-12-26-intake.rst``
+   * - Clean checkout ``35cb3b9``, route stage
+     - Route
+     - -8.4 (global route)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``2026-12-26-intake.rst``
+   * - Clean checkout ``35cb3b9``, release 1.3 sign-off, ``SIGNOFF PASS``, own 12 of 12
+     - Sign-off
+     - +6.9
+     - 0
+     - +1.4
+     - 
+     - 0
+     - 62,361
+     - ``2026-12-26-intake.rst``

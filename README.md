@@ -1,10 +1,10 @@
 # Nahanni-EoIB gateway forwarding slice
 
-`eoib_slice` joins one 200 GbE MAC to the InfiniBand fabric, one slice per port of the fabric I/O gateway. The encapsulator looks up {virtual hub, destination MAC} in an exact-match table emulated in SRAM and sends each Ethernet frame as an InfiniBand UD SEND packet with LRH, optional GRH, BTH, DETH, EoIB header and ICRC. The decapsulator checks ICRC and P_Key, strips the headers and learns the source station. Configuration arrives in-band as packets to a management QP. The block is one flat level on ASAP7 at 1.0 GHz with 18 SRAM macros (six table ways of two banks, four packet-buffer banks, the age bank and the hub bank). Release 1.2's layout has 63,897 placed standard cells.
+`eoib_slice` joins one 200 GbE MAC to the InfiniBand fabric, one slice per port of the fabric I/O gateway. The encapsulator looks up {virtual hub, destination MAC} in an exact-match table emulated in SRAM and sends each Ethernet frame as an InfiniBand UD SEND packet with LRH, optional GRH, BTH, DETH, EoIB header and ICRC. The decapsulator checks ICRC and P_Key, strips the headers and learns the source station. Configuration arrives in-band as packets to a management QP. The block is one flat level on ASAP7 at 1.0 GHz, with 67,473 standard cells at sign-off and 18 SRAM macros (six table ways of two banks, four packet-buffer banks, the age bank and the hub bank).
 
-![Layout of closure round 4](runs/2026-12-23-closure-4.png)
+![Layout of release 1.3](runs/2026-12-26-release-1-3.png)
 
-The block is **signed off** at release 1.2: the clean checkout of closure round 4 (`runs/2026-12-23-closure-4.rst`) ended `SIGNOFF PASS` with 27 checks passed and 12 of 12 own checks, and 28 passed with `--release`. Release 1.3 takes two changes into the RTL, the station-move counter (register revision 0x01) and the repair of the encapsulator intake, and lays the block out again from it. Its function checks pass at commit `fe08ffd`, but its layout has **no sign-off verdict yet**, so release 1.3 is **not signed off** (see Release 1.3).
+The block is **signed off** at release 1.3: a clean checkout's `make signoff` from an empty build folder ended `SIGNOFF PASS` with 28 checks passed and 12 of 12 own checks, at setup +6.9 ps at SS and hold +1.4 ps at FF (`runs/2026-12-26-intake.rst`, section 4). Release 1.3 takes two changes into the RTL, the station-move counter (register revision 0x01) and the repair of the encapsulator intake, and lays the block out again from it. Release 1.2 (closure round 4, `runs/2026-12-23-closure-4.rst`) was signed off with 27 checks passed and 12 of 12 own checks.
 
 ## RTL freeze
 
@@ -12,32 +12,32 @@ The RTL was frozen at commit `922e666`, with `WAYS` = 6 (18 macros, 3,072 entrie
 
 ## Targets and results
 
-The bench, mutant and coverage figures come from the function run (`signoff run signoff/eoib_slice.toml --only lock,design,bench,mutants,coverage`) on release 1.3's RTL at commit `fe08ffd`. The layout figures are those of release 1.2's RTL, from the whole sign-off run of `make signoff` in the clean checkout of closure round 3 at commit `53205a3` (`runs/2026-12-23-closure-3.rst`) unless the last column names another run. Release 1.3's layout has not yet given figures.
+The figures come from the whole sign-off run of `make signoff` in the clean checkout of release 1.3 at commit `35cb3b9` (`runs/2026-12-26-intake.rst`, section 4) unless the last column names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, mode `func` | 1.0 GHz, WNS >= 0 | +5.1 ps WNS (bank paths are timed on the typical-only model, an estimate) | round 3, sign-off |
-| Hold, mode `func`, fast corner | >= 0 | +2.8 ps | round 3, sign-off |
-| Hold, mode `shift` | >= 0 | +10.5 ps at SS, +2.8 ps at FF | round 3, sign-off |
+| Core clock, slow corner, mode `func` | 1.0 GHz, WNS >= 0 | +6.9 ps WNS (bank paths are timed on the typical-only model, an estimate) | sign-off |
+| Hold, mode `func`, fast corner | >= 0 | +1.4 ps | sign-off |
+| Hold, mode `shift` | >= 0 | +2.6 ps at SS, +1.4 ps at FF | sign-off |
 | Encapsulation throughput | <= 3.0 cycles per frame | 3.000 | bench `workload` |
 | Decapsulation throughput | <= 3.0 cycles per frame; max(3, n) with a GRH | 3.000; 5.000 for five-beat GRH packets | bench `workload`, `flood` |
 | Encapsulation latency | <= 10 cycles | 10, the worst over the 670 frames of `workload` (back-to-back flooded frames); 8 for an isolated frame. Every run holds each frame to 10 when `ib_tx_tready` is high from the second edge before its first beat | bench, every run |
 | Cycles per frame at every length | max(3, n) for an n-beat packet | exactly max(3, n) at 11 lengths from 14 to 4,092, unicast and flooded; first beats at least 3 cycles apart | bench `sizes`, `workload` |
 | Learns at full rate | none dropped | none dropped with a new source on every packet and AGE_PERIOD 1; management answers in 26 cycles at most against 45 | bench `table_load` |
-| Cells | about 50,000 (ceiling 100,000) | release 1.3: 56,978 synthesized standard cells. Release 1.2: 54,481 synthesized, 63,897 placed with taps, tree, repair and hold buffers | `make synth` at `fe08ffd`; round 3, sign-off |
+| Cells | about 50,000 (ceiling 100,000) | 56,978 synthesized standard cells, 67,473 at sign-off with taps, tree, repair and hold buffers | sign-off, `make reports` |
 | Outline | 2:1 at 52% starting utilization, fixed at RTL freeze; die area at most 62,361 um2 | die 353.16 x 176.58 um, 62,361 um2; 52.0% at the freeze, 53.4% with release 1.3's netlist | `make floorplan`, `make check_floorplan` |
-| Approved cell list, every instance | all on the list | synthesized, tree, routed, both ECO and final netlists pass; no SLVT cell on a clock net | `make reports`, round 3 |
-| SLVT share | <= 28% | 8.8% of the final standard cells | `make reports`, round 3 |
-| Port register skew | <= 50 ps | 38.5 ps | round 3, sign-off |
-| Clock slew | <= 60 ps | 43.6 ps at TT | round 3, sign-off |
-| Data slew | <= 320 ps | **1 pin over** at every corner, `_72339_/A1`: 371.1 ps at SS, 357.5 at TT, 351.7 at FF | round 3, sign-off |
-| Static IR drop per rail | <= 3% | 2.00% (14.0 mV), fed at the bump points of the integration notes | round 3, sign-off |
-| Power at the workload | reported | 127.4 mW, 102.9 mW of it the macros' stated power | round 3, sign-off |
-| DRC, routing, LVS | clean | 0 DRC, 0 router violations, LVS traced clean (no ASAP7 deck: wires to pins) | round 3, sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (survivor: the reset pin of the first `sync_bit` flop) | function run, `fe08ffd` |
-| Coverage | 90% of lines and branches | 99.75% of lines, 99.40% of branches | function run, `fe08ffd` |
-| Signal layers | M1 to M7 | every routed signal and clock wire on M1 to M7 | `scripts/check_routing_layers.tcl`, round 3 |
-| Scan chains | 16 chains shift through | all 16 shift their pattern and trace to their ports | `scripts/scan_shift_sim.py`, round 3 |
+| Approved cell list, every instance | all on the list | synthesized, tree, routed, both ECO and final netlists pass; no SLVT cell on a clock net | `make reports` |
+| SLVT share | <= 28% | 8.1% of the final standard cells | `make reports` |
+| Port register skew | <= 50 ps | 38.1 ps at SS | sign-off |
+| Clock slew | <= 60 ps | 50.5 ps at TT | sign-off |
+| Data slew | <= 320 ps | 0 pins over; worst 319.9 ps at SS (`_56178_/A2`) | sign-off |
+| Static IR drop per rail | <= 3% | 2.40% (16.8 mV) on VDD, 1.89% on VSS, fed at the bump points of the integration notes | sign-off |
+| Power at the workload | reported | 125.2 mW at TT (the macros' stated power an estimate) | sign-off |
+| DRC, routing, LVS | clean | 0 DRC in the judged rules, 0 router violations, 0 shorts and 0 opens, LVS traced clean (no ASAP7 deck: wires to pins) | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (survivor: the reset pin of the first `sync_bit` flop) | sign-off |
+| Coverage | 90% of lines and branches | 99.75% of lines, 99.40% of branches | sign-off |
+| Signal layers | M1 to M7 | every routed signal and clock wire on M1 to M7 | `scripts/check_routing_layers.tcl` |
+| Scan chains | 16 chains shift through | all 16 shift their pattern and trace to their ports | `scripts/scan_shift_sim.py` |
 
 ## Tools
 
@@ -83,23 +83,20 @@ The fab's list is derived at build time by `scripts/approved_cells.py` from the 
 
 ## Release 1.3
 
-Release 1.3 adds register `STATION_MOVES` at 0x1D with register revision 0x01 (`ID` reads 0xE01B0601), and the repair of the encapsulator intake (design review, rows I1 to I5). Both are in the RTL, and the block is laid out again from it by `make signoff` with release 1.2's flow, outline, floorplan and pin scripts. Release 1.3 has no commit yet: its commit is the one at which a clean checkout's `make signoff` ends `SIGNOFF PASS`.
+Release 1.3 adds register `STATION_MOVES` at 0x1D with register revision 0x01 (`ID` reads 0xE01B0601), and the repair of the encapsulator intake (design review, rows I1 to I5). Both are in the RTL, and the block is laid out again from it by `make signoff` with release 1.2's flow, outline, floorplan and pin scripts, and the tree stage's fix of row F1. Release 1.3 is commit `35cb3b9` for the layout and sign-off. Its verdicts are given in the following table.
 
-The state of each part is given in the following table.
-
-| Part | State | Run |
+| Run | Verdict | Record |
 |---|---|---|
-| Lock, design, bench (16 of 16), coverage, mutants | passed at `fe08ffd` | function run, `runs/2026-12-26-intake.rst`, section 3 |
-| Placement, floorplan check, tree | placement +2.6 ps on estimates; floorplan check 12 of 12 in CI; tree +4.3 ps setup, +1.4 ps hold | `runs/2026-12-26-intake.rst`, sections 4 and 5 |
-| Layout and sign-off | **no verdict**: `make signoff` from an empty build folder, started at `fe08ffd` and resumed at `35cb3b9` after the tree stage's fix (design review, row F1), had not ended | `runs/2026-12-26-intake.rst`, section 4 |
+| `make signoff` in a clean checkout from an empty build folder: synthesis, floorplan and placement at `fe08ffd`, the later stages at `35cb3b9` (the earlier stages' inputs are the same at both) | `SIGNOFF PASS`, 28 passed; 12 of 12 own checks; setup +6.9 ps, hold +1.4 ps | `runs/2026-12-26-intake.rst`, section 4 |
+| Function run at `fe08ffd` | lock, design, bench 16 of 16, coverage and mutants passed | same record, section 3 |
 
 The intake takes a frame only when its packet can start on `ib_tx_` within 10 cycles, one first beat in each three-cycle slot, and stays shut while the `ib_tx_` buffer drains after backpressure or a management response waits (interface specification, section 3; specification, sections 3 and 4.1). Its decision is made two edges ahead of the transfer, so the latency bound holds when `ib_tx_tready` is high from the second edge before a frame's first beat to its packet's first beat. The bench holds every frame of every run to that bound, and the steady streams of `sizes` to exactly max(3, n) cycles per packet. Before the repair all twelve runs failed these checks (worst latency 14 in `workload`, 16 in `sizes`, 32 in `backpressure`; first beats 1 cycle apart; length 98 at 6.000 cycles per packet).
 
 The station-move change was first made as a gate patch on release 1.2's routed database, the level `eoib_slice_eco1`, which ended `SIGNOFF PASS` on an earlier build (`runs/2026-12-25-eco1-route-closed.rst`) and never from a clean checkout. Release 1.3 no longer needs that level. Its scripts and patches (`eco/`, `flow/eco1.tcl`, `flow/eco1_route.tcl`, `signoff/eoib_slice_eco1.toml` and its limits) stay in the tree outside the build and CI, and run at commit `0b2f760`, where `make eco1_signoff` builds the level from release 1.2's final database.
 
-What is open:
+What stays open, none of it a sign-off item:
 
-- Release 1.3's layout has no sign-off verdict. A whole `make signoff` from an empty build folder takes about seven hours at eleven backend threads, two detailed routes of about 2.5 hours each among them, so it ends only where the build folder survives between sessions of the machine.
+- A whole `make signoff` from an empty build folder took 3 h 18 min on this run (13 minutes to placement, then 3 h 5 min from the tree stage, with two detailed routes of about 1.5 hours each at eleven threads), and up to twice as long earlier on a machine with other work.
 - A frame taken while `ib_tx_` is stalled, or within two edges after a stall, waits for the buffer's drain and can leave much later than 10 cycles (up to 50 cycles in twenty seeds of the bench with the window starting one edge before the transfer). With the bench's window starting at the transfer itself, 12 frames of `sizes`, `backpressure` and `reset_core` missed the bound, up to 18 cycles.
 - A management response waits for the frames that the intake took before it. The answer bound of the specification, section 5.4 (45 cycles, 26 measured), does not derive that wait.
 - The 200-source burst of `learn_queue` no longer fills the learn queue, so its case of a delete behind a full queue is not reached; the run's burst of station moves fills it instead (design review, limits of the bench).
