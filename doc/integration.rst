@@ -57,10 +57,10 @@ File                           Content
 ``eoib_slice_shift.sdc``       final database
 ============================== ================================================================
 
-The views of release 1.2 were written by ``make views`` in the clean
-checkout of closure round 4, from the final database that ``make signoff``
-built there, together with the hold models of section 2.2 (*Run record:
-closure round 4, long branches bounded*).
+The views of release 1.3 were written by ``make views`` in its clean
+checkout, from the final database that ``make signoff`` built there,
+together with the hold models of section 2.2 (*Run record: release 1.3,
+encapsulator intake repair*).
 
 2.2 Timing Models
 -----------------
@@ -103,9 +103,9 @@ earliest change at every output, both edges, with the hold model, and it
 fails if the hold model is more than 0.5 ps later or 5.0 ps earlier than
 the block at any output. ``make readback_bad`` shows that a hold model with
 one table 1 ps late fails.
-On release 1.2's views, ``make readback`` and ``make readback_bad`` passed
-(*Run record: closure round 4, long branches bounded*). The figures of each
-output from that read-back were not kept.
+On release 1.3's views, ``make readback`` passed with the hold model within
+0.001 ps of the block at every output, and ``make readback_bad`` failed as it
+must (*Run record: release 1.3, encapsulator intake repair*).
 
 2.3 Constraints
 ---------------

@@ -26,6 +26,8 @@ Clean checkout                   ``make signoff`` at ``fe08ffd`` from an empty `
                                  started 05:46, section 4
 CI                               ``.ci/run`` at ``c4dceab`` in a fresh clone with an empty
                                  ``HOME``, beside the clean checkout's tree stage, section 5
+Release and views                ``--release``, ``make views``, ``make readback`` and
+                                 ``make readback_bad`` on the clean checkout's build, section 4
 ===============================  =============================================================
 
 2. Cause and Fix
@@ -221,6 +223,22 @@ Wire                                                     725,084 um
 The worst setup path runs from the table engine's slot index to a way's bank
 write enable, and the worst hold path ends at a scan input of the table
 engine. The layout picture is ``2026-12-26-release-1-3.png``.
+
+``signoff run signoff/eoib_slice.toml --release`` on the same build, with
+its own output folder, ended ``SIGNOFF PASS eoib_slice: 29 passed``, its
+record check comparing the 20 figures of ``runs/signoff.csv``, in 15 min.
+
+``make views`` then wrote the fifteen files of the views in 4 min 54 s, and
+``make readback`` read them under a top that holds one slice::
+
+   Compared: 600 outputs, both edges, at 3 corners; limits +0.5 ps later and -5.0 ps earlier
+   Hold model against the block: at most +0.001 ps (typical ib_tx_tkeep[27] fall),
+     at least -0.001 ps (fast ib_tx_tkeep[17] fall)
+   readback: the hold model gives every earliest output change within the limits
+
+``make readback_bad``, with one table of the fast hold model 1 ps late,
+ended ``readback: 1 of 1200 earliest output changes miss the limits``, as it
+must.
 
 The whole run took 3 h 18 min from the empty build folder (13 minutes to
 placement, 5 minutes in the stopped tree stage, then 3 h 5 min from the tree

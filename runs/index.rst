@@ -720,3 +720,12 @@ where both were run. A blank cell was not measured in that run.
      - 0
      - 62,361
      - ``2026-12-26-intake.rst``
+   * - Release 1.3 ``--release``, ``SIGNOFF PASS``, 29 passed
+     - Sign-off
+     - +6.9
+     - 0
+     - +1.4
+     - 
+     - 0
+     - 62,361
+     - ``2026-12-26-intake.rst``

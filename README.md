@@ -4,11 +4,11 @@
 
 ![Layout of release 1.3](runs/2026-12-26-release-1-3.png)
 
-The block is **signed off** at release 1.3: a clean checkout's `make signoff` from an empty build folder ended `SIGNOFF PASS` with 28 checks passed and 12 of 12 own checks, at setup +6.9 ps at SS and hold +1.4 ps at FF (`runs/2026-12-26-intake.rst`, section 4). Release 1.3 takes two changes into the RTL, the station-move counter (register revision 0x01) and the repair of the encapsulator intake, and lays the block out again from it. Release 1.2 (closure round 4, `runs/2026-12-23-closure-4.rst`) was signed off with 27 checks passed and 12 of 12 own checks.
+The block is **signed off** at release 1.3: a clean checkout's `make signoff` from an empty build folder ended `SIGNOFF PASS` with 28 checks passed and 12 of 12 own checks, at setup +6.9 ps at SS and hold +1.4 ps at FF, and 29 passed with `--release` (`runs/2026-12-26-intake.rst`, section 4). Release 1.3 takes two changes into the RTL, the station-move counter (register revision 0x01) and the repair of the encapsulator intake, and lays the block out again from it. Release 1.2 (closure round 4, `runs/2026-12-23-closure-4.rst`) was signed off with 27 checks passed and 12 of 12 own checks.
 
 ## RTL freeze
 
-The RTL was frozen at commit `922e666`, with `WAYS` = 6 (18 macros, 3,072 entries), at 51,425 synthesized cells. Five faults found by a review after the freeze (rows L1 to L5 of the design review) changed the table engine, the decapsulator and the `ib_rx_` packet buffer, each with a directed test that failed on the frozen RTL. Release 1.3 adds the station-move counter and the encapsulator intake of the design review's rows I1 to I5, whose checks failed on release 1.2's RTL. Synthesis of release 1.3 gives 56,996 cells (56,978 standard cells, 8,155 um2, and 18 macros; build log of the run in `runs/2026-12-26-intake.rst`). The outline stays fixed at the freeze's: core 344.52 x 172.26 um (59,347 um2), die 353.16 x 176.58 um (62,361 um2), the die area goal of the locked limits. It was sized at 52.0% from the freeze's 7,359 um2 of cells, and release 1.3's netlist fills it to 53.4%. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit `922e666`, with `WAYS` = 6 (18 macros, 3,072 entries), at 51,425 synthesized cells. Five faults found by a review after the freeze (rows L1 to L5 of the design review) changed the table engine, the decapsulator and the `ib_rx_` packet buffer, each with a directed test that failed on the frozen RTL. Release 1.3 adds the station-move counter and the encapsulator intake of the design review's rows I1 to I5, whose checks failed on the RTL before the repair. Synthesis of release 1.3 gives 56,996 cells (56,978 standard cells, 8,155 um2, and 18 macros; `runs/2026-12-26-intake.rst`, section 3). The outline stays fixed at the freeze's: core 344.52 x 172.26 um (59,347 um2), die 353.16 x 176.58 um (62,361 um2), the die area goal of the locked limits. It was sized at 52.0% from the freeze's 7,359 um2 of cells, and release 1.3's netlist fills it to 53.4%. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -79,7 +79,7 @@ The fab's list is derived at build time by `scripts/approved_cells.py` from the 
 
 ## Hand-off
 
-`make views`, run in the clean checkout of closure round 3 after its `make signoff`, wrote all twelve views from its final database in 1 min 26 s (integration notes, section 2). The read-back at a trivial top was not run again on these views; the one recorded ran on round 2's views (`runs/2026-12-23-closure-2.rst`, section 6), whose layout differs from round 3's by the ECO's repairs and the final ECO's five swaps.
+`make views`, run in release 1.3's clean checkout after its `make signoff`, wrote all fifteen files of the views from its final database in 4 min 54 s beside the `--release` run (integration notes, section 2). `make readback` then read them under a top that holds one slice: at 3 corners the hold model gives each of the 600 outputs' earliest change within +0.001 ps and -0.001 ps of the block, and `make readback_bad` failed its one spoiled table as it must (`runs/2026-12-26-intake.rst`, section 4).
 
 ## Release 1.3
 
@@ -88,6 +88,7 @@ Release 1.3 adds register `STATION_MOVES` at 0x1D with register revision 0x01 (`
 | Run | Verdict | Record |
 |---|---|---|
 | `make signoff` in a clean checkout from an empty build folder: synthesis, floorplan and placement at `fe08ffd`, the later stages at `35cb3b9` (the earlier stages' inputs are the same at both) | `SIGNOFF PASS`, 28 passed; 12 of 12 own checks; setup +6.9 ps, hold +1.4 ps | `runs/2026-12-26-intake.rst`, section 4 |
+| `signoff run signoff/eoib_slice.toml --release` on that build | `SIGNOFF PASS`, 29 passed (the record check compares the 20 figures of `runs/signoff.csv`) | same record, section 4 |
 | Function run at `fe08ffd` | lock, design, bench 16 of 16, coverage and mutants passed | same record, section 3 |
 
 The intake takes a frame only when its packet can start on `ib_tx_` within 10 cycles, one first beat in each three-cycle slot, and stays shut while the `ib_tx_` buffer drains after backpressure or a management response waits (interface specification, section 3; specification, sections 3 and 4.1). Its decision is made two edges ahead of the transfer, so the latency bound holds when `ib_tx_tready` is high from the second edge before a frame's first beat to its packet's first beat. The bench holds every frame of every run to that bound, and the steady streams of `sizes` to exactly max(3, n) cycles per packet. Before the repair all twelve runs failed these checks (worst latency 14 in `workload`, 16 in `sizes`, 32 in `backpressure`; first beats 1 cycle apart; length 98 at 6.000 cycles per packet).
