@@ -247,6 +247,10 @@ stage to the own checks).
 5. CI
 =====
 
+At ``46adca8``, in a fresh clone with an empty ``HOME`` and at nice 19
+beside the ``--release`` run, ``.ci/run`` ended ``ci: 11 passed, 0 failed``
+in 18 min 35 s. The run at ``c4dceab`` is described below.
+
 ``.ci/run`` at ``c4dceab`` in a fresh clone with an empty ``HOME``, at nice
 19 beside the clean checkout's tree stage, ended ``ci: 11 passed, 0 failed``
 in 17 min 12 s. The station-move level's step is no longer in CI. Its

@@ -729,3 +729,12 @@ where both were run. A blank cell was not measured in that run.
      - 0
      - 62,361
      - ``2026-12-26-intake.rst``
+   * - CI at ``46adca8``, 11 passed, 18.6 min
+     - Placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-26-intake.rst``

@@ -59,7 +59,7 @@ The project needs the installed `signoff` command, which is its sign-off: `signo
 | `make reports` | The approved-cell check of every netlist that the build writes and the Vt mix at sign-off, into `build/eoib_slice/reports/cells_vt.rpt`; a netlist with three barred cells must fail |
 | `make signoff` | Rebuilds to GDS, runs both ECO stages, the whole sign-off (its figures recorded in `runs/signoff.csv`) and then the own checks (`make own`, the cell report among them). Fails on a failed ECO stage, a FAIL verdict or a missed own check |
 
-A stage is redone when the content of its inputs changes. `build/` may be a link to a cache folder. `.ci/run` at `c4dceab`, in a fresh clone with an empty `HOME`, ended with 11 passed and 0 failed in 17.2 minutes (`runs/2026-12-26-intake.rst`, section 5).
+A stage is redone when the content of its inputs changes. `build/` may be a link to a cache folder. `.ci/run` in a fresh clone with an empty `HOME` ended with 11 passed and 0 failed at `c4dceab` in 17.2 minutes and at `46adca8` in 18.6 minutes, the second beside the `--release` run (`runs/2026-12-26-intake.rst`, section 5).
 
 ## Checks written by the project
 
