@@ -25,6 +25,7 @@ module encap_align (
 
     input  wire         payload_valid,
     output wire         payload_take,
+    output wire         payload_wait,
     input  wire [255:0] payload_data,
     input  wire         payload_last,
     input  wire         payload_bad,
@@ -74,6 +75,9 @@ module encap_align (
     wire emit      = start_response | start_frame | emit_busy;
 
     assign payload_take  = advance & (payload_used | (in_discard & payload_valid));
+
+    // The frame in hand stands still while its next payload beat is missing
+    assign payload_wait  = (needs_payload | in_discard) & ~payload_valid;
     assign frame_take    = advance & ((start_frame & ~frame_flood) | start_drop |
                                       (flood_payload & beat_two & payload_valid));
     assign response_take = advance & in_response;

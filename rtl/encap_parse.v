@@ -29,6 +29,7 @@ module encap_parse #(
     input  wire         result_flood,
     input  wire         response_waiting,
     input  wire         output_ready,
+    input  wire         payload_wait,
     input  wire         drain_due,
 
     output wire         payload_valid,
@@ -184,16 +185,17 @@ module encap_parse #(
     // The backlog is the number of cycles until encap_align has sent every
     // frame taken before the last cycle. A frame whose lookup is out counts
     // twice, flooded in one register and unicast in the other, until its
-    // result picks one. In a cycle in which encap_align stalls on the ib_tx_
-    // buffer the count holds, and a frame added then counts one cycle more,
-    // because every admitted packet leaves a cycle later.
+    // result picks one. In a cycle in which encap_align stands still, on the
+    // ib_tx_ buffer or on a payload beat that has not arrived, the count
+    // holds, and a frame added then counts one cycle more, because every
+    // admitted packet leaves a cycle later.
     reg  [7:0] backlog_flood;
     reg  [7:0] backlog_unicast;
     reg        fits_flood;
     reg        fits_unicast;
     reg        response_seen;
 
-    wire stall          = ~output_ready;
+    wire stall          = ~output_ready | payload_wait;
     wire unicast_result = result_valid & ~result_flood;
     wire flood_result   = result_valid & result_flood;
 

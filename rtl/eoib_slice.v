@@ -423,6 +423,7 @@ module eoib_slice #(
     wire [255:0] response_beat1;
     wire         payload_valid;
     wire         payload_take;
+    wire         payload_wait;
     wire [255:0] payload_data;
     wire         payload_last;
     wire         payload_bad;
@@ -448,6 +449,7 @@ module eoib_slice #(
         .result_flood            (result_flood),
         .response_waiting        (rsp_valid),
         .output_ready            (encap_out_ready),
+        .payload_wait            (payload_wait),
         .drain_due               (encap_drain_due),
         .payload_valid           (payload_valid),
         .payload_take            (payload_take),
@@ -529,6 +531,7 @@ module eoib_slice #(
         .response_beat1   (response_beat1),
         .payload_valid    (payload_valid),
         .payload_take     (payload_take),
+        .payload_wait     (payload_wait),
         .payload_data     (payload_data),
         .payload_last     (payload_last),
         .payload_bad      (payload_bad),
