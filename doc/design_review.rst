@@ -462,6 +462,20 @@ figures before and after come from the project bench.
      - Every frame of every run is held to 10 cycles, and the figure is the
        worst over the ``workload`` run.
      - Every run
+   * - I6
+     - The backlog fell in cycles in which ``encap_align`` waited for a
+       payload beat that had not yet crossed ``eth_rx_``. When idle input
+       cycles of a long frame met an ``ib_tx_`` stall, the banks took the
+       beats written in the stall, the count ran short by those idle cycles,
+       and a flooded frame taken after the drain started on ``ib_tx_`` 11
+       cycles after its take with ``ib_tx_tready`` high.
+     - serious
+     - ``encap_align`` reports a frame that waits for a payload beat
+       (``payload_wait``), and the backlog holds in that cycle as in a
+       stalled one. The frame of the failing case is taken one cycle later
+       and starts within 10 cycles.
+     - ``backpressure``: the failing case and 40 random stretches of stalls
+       and idle input cycles
 
 Three points stay as they are. The intake decides two edges ahead of the
 transfer, so a stall of ``ib_tx_`` in those two edges is not seen, and the

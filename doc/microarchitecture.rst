@@ -151,10 +151,15 @@ and the comparison for each outcome is registered, so the path to the
 which is never less than the payload beats that ``encap_align`` discards.
 
 ``encap_align`` stalls while the ``ib_tx_`` buffer drains or is full
-(``in_ready`` of the buffer low), and every admitted packet then leaves one
-cycle later. The backlog therefore holds in a stalled cycle, and a frame
-added in a stalled cycle counts one cycle more. A frame taken in a stalled
-cycle does not pass the next decision.
+(``in_ready`` of the buffer low). It also stands still while the frame in
+hand waits for a payload beat that has not yet crossed ``eth_rx_``, or a
+dropped frame waits for a beat to discard, which it reports to
+``encap_parse`` on ``payload_wait``. In either case every admitted packet
+leaves one cycle later. The backlog therefore holds in such a cycle, and a
+frame added in it counts one cycle more. A frame taken in such a cycle does
+not pass the next decision. The banks take the beats written while
+``ib_tx_`` stalls, so idle input cycles during a stall would otherwise be
+counted as sent, and the drain that follows leaves the count short.
 
 The ``ib_tx_`` buffer raises ``drain_due`` while it drains, and while it
 holds beats and its output is ready, which is the cycle before the drain

@@ -121,7 +121,9 @@ intake therefore takes a first beat only when the packets ahead of it leave
 ``eth_rx_tready`` low otherwise. It makes that decision two edges ahead of
 the transfer, from registered state, so the bound holds for a frame when
 ``ib_tx_tready`` is high at every edge from the second edge before its first
-beat's transfer to its packet's first beat. A stall of ``ib_tx_`` sends beats
+beat's transfer to its packet's first beat. Idle cycles between the beats of
+a frame on ``eth_rx_`` delay the packets behind it, and the intake allows for
+them as for a stall of ``ib_tx_``. A stall of ``ib_tx_`` sends beats
 into the buffer's banks, and the intake stays shut while they drain. While
 ``ib_tx_`` is stalled the intake stays open, and such frames wait for the
 drain. A management response waiting for ``ib_tx_`` also shuts the intake,

@@ -99,6 +99,7 @@ module eoib_slice_tb;
     bit [21:0]   user;
     mgmt_request request;
     bit          cut = 1'b0;
+    int          gaps [$];  // idle cycles ahead of each beat
   endclass
 
   class pending_response;
@@ -235,6 +236,12 @@ module eoib_slice_tb;
   int              latency_worst;
   int              latency_over;
   string           latency_first_over;
+
+  // ports at each edge of an ib_tx stall
+  bit              stall_valid [$];
+  bit              stall_ready [$];
+  bit              stall_link [$];
+  bit              stall_tail [$];
 
   // eth_tx monitor
   bit              eth_in_frame;
@@ -395,8 +402,12 @@ module eoib_slice_tb;
             eth_beat = 0;
           end
         end
-        if (eth_item != null && !chance(eth_idle_percent))
-          eth_presenting = 1'b1;
+        if (eth_item != null) begin
+          if (eth_beat < eth_item.gaps.size() && eth_item.gaps[eth_beat] > 0)
+            eth_item.gaps[eth_beat]--;
+          else if (!chance(eth_idle_percent))
+            eth_presenting = 1'b1;
+        end
       end
 
       b.valid = eth_presenting;
@@ -3651,6 +3662,238 @@ module eoib_slice_tb;
       for (int i = 0; i < 150; i++)
         sizes_pair(random_range(14, 120), remotes);
       check_counters();
+
+      // ib_tx stalls among idle input cycles
+      ib_ready.percent  = 100;
+      eth_ready.percent = 100;
+      eth_idle_percent  = 0;
+      ib_idle_percent   = 0;
+      hub_write(8'd0, 16'hC000, 16'h8010, 32'h00000F0F);
+      stall_case();
+      stall_stretches(40);
+      check_counters();
+    endtask
+
+    // Holds ib_tx_tready low at edges first to last, counted from edge 0 at
+    // the next transfer on eth_rx, and records the ports at edges 0 to span.
+    static task stall_from_transfer(int first, int last, int span, output longint origin);
+      longint start = cycle;
+      int     number = -1;
+
+      origin = -1;
+      stall_valid.delete();
+      stall_ready.delete();
+      stall_link.delete();
+      stall_tail.delete();
+      while (number < span) begin
+        @(posedge strobe);
+        if (origin < 0 && eth_rx_tvalid === 1'b1 && eth_rx_tready === 1'b1)
+          origin = cycle + 1;
+        if (origin < 0) begin
+          if (cycle - start > 2000) begin
+            fail("no eth_rx transfer to time an ib_tx stall from");
+            return;
+          end
+          continue;
+        end
+
+        // A level set at this strobe is driven at the edge after next
+        number = int'(cycle + 1 - origin);
+        stall_valid.push_back(eth_rx_tvalid === 1'b1);
+        stall_ready.push_back(eth_rx_tready === 1'b1);
+        stall_link.push_back(ib_tx_tready === 1'b1);
+        stall_tail.push_back(ib_tx_tvalid === 1'b1 && ib_tx_tready === 1'b1 && ib_tx_tlast === 1'b1);
+        ib_ready.stalled = number + 1 >= first && number + 1 <= last;
+      end
+      ib_ready.stalled = 1'b0;
+    endtask
+
+    // Edges at which q holds level, as ranges
+    static function string edge_ranges(bit q [$], bit level, int from, int to);
+      string text = "";
+      int    e = from;
+      while (e <= to && e < q.size()) begin
+        if (q[e] == level) begin
+          int start = e;
+          while (e + 1 <= to && e + 1 < q.size() && q[e + 1] == level)
+            e++;
+          text = {text, (text == "") ? "" : ", ", (start == e) ? $sformatf("%0d", e) : $sformatf("%0d-%0d", start, e)};
+        end
+        e++;
+      end
+      return (text == "") ? "none" : text;
+    endfunction
+
+    // A long unicast hit with idle cycles among its beats meets an ib_tx
+    // stall, and six frames follow it back to back. Edges count from the
+    // transfer of its first beat (edge 0).
+    static task stall_case();
+      string  names = "ABCDEFG";
+      int     lengths [7] = '{1053, 69, 71, 114, 111, 89, 225};
+      bit     floods [7] = '{0, 0, 0, 1, 1, 1, 1};
+      int     idle_beats [5] = '{6, 9, 12, 15, 18};
+      int     stall_first = 2;
+      int     stall_last = 23;
+      int     span = 160;
+      int     planned [$];
+      int     taken [$];
+      int     idle_edges [$];
+      int     edge_in [7];
+      int     edge_out [7];
+      int     tail = -1;
+      int     in_mark;
+      int     out_mark;
+      int     next;
+      longint origin;
+      string  text;
+      string  edges;
+
+      // Frames A to G
+      quiesce();
+      in_mark  = eth_rx_start_edges.size();
+      out_mark = ib_packet_edges.size();
+      foreach (lengths[i]) begin
+        if (floods[i])
+          send_frame(8'd0, make_frame(unknown_mac(), unknown_mac(), lengths[i]));
+        else
+          send_to(targets[i], lengths[i]);
+      end
+      begin
+        stream_item a = eth_queue[0];
+        repeat (a.beats)
+          a.gaps.push_back(0);
+        foreach (idle_beats[i])
+          a.gaps[idle_beats[i]] = 1;
+        next = 0;
+        foreach (a.gaps[k]) begin
+          next += a.gaps[k];
+          planned.push_back(next);
+          next++;
+        end
+        foreach (idle_beats[i])
+          idle_edges.push_back(planned[idle_beats[i]] - 1);
+      end
+      stall_from_transfer(stall_first, stall_last, span, origin);
+      quiesce();
+
+      if (eth_rx_start_edges.size() - in_mark != 7 || ib_packet_edges.size() - out_mark != 7) begin
+        fail($sformatf("ib_tx stall case: %0d frames taken and %0d packets sent, expected 7", eth_rx_start_edges.size() - in_mark,
+                       ib_packet_edges.size() - out_mark));
+        return;
+      end
+      foreach (edge_in[i]) begin
+        edge_in[i]  = int'(eth_rx_start_edges[in_mark + i] - origin);
+        edge_out[i] = int'(ib_packet_edges[out_mark + i] - origin);
+      end
+      foreach (stall_valid[e])
+        if (stall_valid[e] && stall_ready[e] && taken.size() < planned.size())
+          taken.push_back(e);
+      foreach (stall_tail[e])
+        if (tail < 0 && stall_tail[e])
+          tail = e;
+
+      // Edges in and out
+      edges = "";
+      foreach (idle_edges[i])
+        edges = {edges, (i > 0) ? ", " : "", $sformatf("%0d", idle_edges[i])};
+      note($sformatf("ib_tx stall case: eth_rx_tvalid low at edges %s, ib_tx_tready low at edges %s, eth_rx_tready low at edges %s",
+                     edge_ranges(stall_valid, 1'b0, 0, taken[$]), edge_ranges(stall_link, 1'b0, 0, edge_out[6]),
+                     edge_ranges(stall_ready, 1'b0, 0, edge_in[6])));
+      note($sformatf("ib_tx stall case: A's last beat in at edge %0d, its packet's last beat out at edge %0d", taken[$], tail));
+      foreach (edge_in[i]) begin
+        string kind = "unicast hit";
+        if (floods[i])
+          kind = "flooded frame";
+        note($sformatf("ib_tx stall case: %s, %s of length %0d, first beat in at edge %0d, out at edge %0d, %0d cycles",
+                       names.substr(i, i), kind, lengths[i], edge_in[i], edge_out[i], edge_out[i] - edge_in[i]));
+      end
+
+      // Stimulus as planned
+      if (edge_in[0] != 0 || taken.size() != planned.size()) begin
+        fail("ib_tx stall case: frame A did not start at edge 0 or ran past the recorded edges");
+        return;
+      end
+      for (int k = 0; k <= idle_beats[4]; k++)
+        if (taken[k] != planned[k]) begin
+          fail($sformatf("ib_tx stall case not produced: beat %0d of A in at edge %0d, planned %0d (idle cycles at edges %s)",
+                         k, taken[k], planned[k], edges));
+          break;
+        end
+      foreach (idle_edges[i])
+        if (stall_valid[idle_edges[i]])
+          fail($sformatf("ib_tx stall case not produced: eth_rx_tvalid high at edge %0d", idle_edges[i]));
+      for (int e = planned[idle_beats[4]]; e <= edge_in[6] && e < stall_valid.size(); e++)
+        if (!stall_valid[e]) begin
+          fail($sformatf("ib_tx stall case not produced: eth_rx_tvalid low at edge %0d, ahead of G's first beat", e));
+          break;
+        end
+      if (edge_out[6] > span)
+        fail($sformatf("ib_tx stall case: G leaves at edge %0d, past the %0d edges recorded", edge_out[6], span));
+      for (int e = 0; e <= edge_out[6] && e < stall_link.size(); e++)
+        if (stall_link[e] != (e < stall_first || e > stall_last)) begin
+          fail($sformatf("ib_tx stall case not produced: ib_tx_tready %b at edge %0d", stall_link[e], e));
+          break;
+        end
+
+      // Bound on B to G
+      text = "";
+      for (int i = 1; i < 7; i++)
+        if (edge_out[i] - edge_in[i] > 10)
+          text = {text, (text == "") ? "" : "; ", $sformatf("%s in at edge %0d, out at %0d, %0d cycles", names.substr(i, i),
+                                                           edge_in[i], edge_out[i], edge_out[i] - edge_in[i])};
+      if (text != "")
+        fail({"ib_tx stall case: encapsulation latency above 10 cycles after the drain: ", text});
+    endtask
+
+    // Long frames, unicast hits and flooded, meet an ib_tx stall that starts
+    // in their first beats and ends before their last, with idle cycles among
+    // the beats taken while stalled. Short and mid-size frames follow each
+    // back to back, and the latency judge holds every frame that the stall
+    // leaves alone to the bound.
+    static task stall_stretches(int count);
+      int     frames_before = latency_frames;
+      int     worst_before = latency_worst;
+      int     worst;
+      int     idles = 0;
+      longint origin;
+
+      latency_worst = 0;
+      for (int i = 0; i < count; i++) begin
+        int         length = random_range(300, 1514);
+        int         beats = beats_of(length);
+        int         first = random_range(1, 4);
+        int         last = random_range((first + 2 > beats / 3) ? first + 2 : beats / 3, beats - 2);
+        stream_item item;
+
+        wait_drivers();
+        if (chance(50))
+          send_frame(chance(50) ? 8'd0 : 8'd1, make_frame(unknown_mac(), unknown_mac(), length));
+        else
+          send_to(targets[random_range(0, targets.size() - 1)], length);
+        item = eth_queue[$];
+        for (int k = 0; k < beats; k++) begin
+          item.gaps.push_back((k > 0 && k < last && chance(50)) ? random_range(1, 2) : 0);
+          idles += item.gaps[k];
+        end
+
+        repeat (random_range(5, 8)) begin
+          if (chance(60))
+            send_frame(chance(50) ? 8'd0 : 8'd1, make_frame(unknown_mac(), unknown_mac(), random_range(60, 250)));
+          else
+            send_to(targets[random_range(0, targets.size() - 1)], random_range(61, 92));
+        end
+        stall_from_transfer(first, last, last, origin);
+      end
+      quiesce();
+
+      worst = latency_worst;
+      if (worst_before > latency_worst)
+        latency_worst = worst_before;
+      note($sformatf("ib_tx stalls in %0d long frames with %0d idle cycles: %0d frames judged, latency up to %0d cycles", count,
+                     idles, latency_frames - frames_before, worst));
+      if (latency_frames - frames_before < 2 * count)
+        fail($sformatf("ib_tx stalls in long frames: only %0d frames judged against the latency bound",
+                       latency_frames - frames_before));
     endtask
 
     // --------------------------------------------------------------------------
@@ -4715,13 +4958,14 @@ module eoib_slice_tb;
 
     // Watchdog at about twice the length of each run
     case (test_name)
-      "learn_age":   watchdog_ns = 150000;
-      "learn_queue": watchdog_ns = 500000;
-      "mgmt":        watchdog_ns = 250000;
+      "backpressure": watchdog_ns = 40000;
+      "learn_age":    watchdog_ns = 150000;
+      "learn_queue":  watchdog_ns = 500000;
+      "mgmt":         watchdog_ns = 250000;
       "reset_ref",
       "table_load",
-      "table_order": watchdog_ns = 60000;
-      default:       watchdog_ns = 30000;
+      "table_order":  watchdog_ns = 60000;
+      default:        watchdog_ns = 30000;
     endcase
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     fork
