@@ -27,10 +27,10 @@ BACKEND_THREADS ?= 11
 
 export NETLIST SDC DONT_USE NUM_THREADS PLATFORM_DIR BLOCK_DIR CLOCK_CELLS
 
-.PHONY: all synth floorplan place cts route finish eco eco_final views release_views reports signoff check_floorplan \
+.PHONY: all synth floorplan place cts route finish eco eco_final eco_port views release_views reports signoff check_floorplan \
         check_floorplan_cases clean_layout scan_shift scan_shift_bad FORCE
 
-all: eco_final
+all: eco_port
 
 # =============================================================================
 # Synthesis
@@ -199,6 +199,33 @@ $(BLOCK_DIR)/8_eco_final.odb: $(BLOCK_DIR)/stamps/eco_final
 eco_final: $(BLOCK_DIR)/8_eco_final.odb
 
 # =============================================================================
+# Port ECO
+# =============================================================================
+
+# Hold and the clocks of the port registers, timed at FF alone in mode func
+# with the parasitics read ahead of the SDC, as sign-off times them, on the
+# final ECO's database and its own extraction. Only the nets of the new
+# buffers and moved clock pins are routed again. The stage rewrites final/
+# when it changes the layout, and passes the database through otherwise.
+ECO_PORT_INPUTS := $(BLOCK_DIR)/8_eco_final.odb $(TIMED_INPUTS) flow/extract.tcl flow/eco_port.tcl \
+                   flow/fillers.tcl flow/outputs.tcl flow/supplies.tcl scripts/layout_picture.py
+
+$(BLOCK_DIR)/stamps/eco_port: $(ECO_PORT_INPUTS) FORCE
+	$(call stamp,$(PLATFORM_DIR) $(BACKEND_THREADS))
+
+$(BLOCK_DIR)/9_eco_port.odb: export PORT_SDC := constraints/$(BLOCK)_func.sdc
+$(BLOCK_DIR)/9_eco_port.odb: $(BLOCK_DIR)/stamps/eco_port
+	@mkdir -p $(BLOCK_DIR)/logs
+	ODB=$(BLOCK_DIR)/8_eco_final.odb SPEF_PREFIX=$(BLOCK_DIR)/8_eco_final NUM_THREADS=$(BACKEND_THREADS) \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(BACKEND_THREADS) flow/extract.tcl \
+	    2>&1 | tee $(BLOCK_DIR)/logs/8_eco_final_extract.log
+	$(call backend_stage,eco_port,9_eco_port)
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(BLOCK_DIR)/final/$(BLOCK).def \
+	    $(BLOCK_DIR)/final/$(BLOCK).png
+
+eco_port: $(BLOCK_DIR)/9_eco_port.odb
+
+# =============================================================================
 # Hand-off views
 # =============================================================================
 
@@ -207,7 +234,7 @@ eco_final: $(BLOCK_DIR)/8_eco_final.odb
 VIEWS_DIR    := $(BLOCK_DIR)/views
 VIEW_FIGURES := $(BLOCK_DIR)/view_figures
 VIEW_THREADS ?= 3
-VIEW_INPUTS  := $(BLOCK_DIR)/8_eco_final.odb flow/views.tcl $(TIMED_INPUTS)
+VIEW_INPUTS  := $(BLOCK_DIR)/9_eco_port.odb flow/views.tcl $(TIMED_INPUTS)
 VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(BLOCK)_$(corner).lib)
 EARLY_LIBS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(BLOCK)_$(corner)_early.lib)
 VIEW_FILES   := $(BLOCK).gds $(BLOCK).lef $(BLOCK).v $(BLOCK)_physical.v \
@@ -347,7 +374,7 @@ signoff_run: $(BLOCK_DIR)/6_final.odb
 # sign-off run and the own checks judge the last layout written, and the
 # target fails.
 signoff: $(BLOCK_DIR)/6_final.odb
-	@status=0; $(MAKE) --no-print-directory eco_final || { echo "signoff: an ECO stage failed"; status=1; }; \
+	@status=0; $(MAKE) --no-print-directory eco_port || { echo "signoff: an ECO stage failed"; status=1; }; \
 	$(MAKE) --no-print-directory signoff_run || status=1; \
 	$(MAKE) --no-print-directory own || status=1; \
 	echo "signoff: $$([ $$status -eq 0 ] && echo passed || echo failed)"; exit $$status

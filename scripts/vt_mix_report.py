@@ -24,6 +24,7 @@ STAGES = [
     ("final", "final/eoib_slice.odb"),
     ("eco", "7_eco.odb"),
     ("eco_final", "8_eco_final.odb"),
+    ("eco_port", "9_eco_port.odb"),
 ]
 
 
