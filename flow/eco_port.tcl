@@ -198,6 +198,13 @@ dict for {name offset} $moves {
     puts [format "ECO port: %s %+.1f ps, %d clock buffers ahead of its clock pin" $name $offset $count]
 }
 
+# The edits above bypass the resizer, so the parasitics are estimated and
+# read again before repair.
+if {[dict size $moves] > 0} {
+    estimate_parasitics -placement
+    read_spef $block_dir/8_eco_final.fast.spef
+}
+
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Only the new buffers move
