@@ -487,10 +487,11 @@ stalled waits for the drain and can be much later than 10 cycles. A
 management response waits for the frames taken before it, which the answer
 bound of the specification, section 5.4, does not derive.
 
-Release 1.3's layout also met a fault of the tree stage, given in the
-following table.
+Release 1.3's layout met a fault of the tree stage (F1), and release 1.4's
+two faults of the flow's timing against sign-off's (F2 and F3). They are
+given in the following table.
 
-.. list-table:: Fault of the flow found at release 1.3
+.. list-table:: Faults of the flow found at releases 1.3 and 1.4
    :header-rows: 1
    :widths: 5 40 8 27 20
 
@@ -509,6 +510,29 @@ following table.
      - Only leaves that trace through buffers to the ``clk`` port are
        taken, and the stage stops if a bank's source does not trace there.
      - "Run record: release 1.3, encapsulator intake repair", section 4
+   * - F2
+     - The port budgets count from the register nearest the mean clock
+       arrival, which the SDC picks when it is read. The flow's stages read
+       the SDC before the parasitics and load both corners, so they picked
+       another register than sign-off, which reads the parasitics first and
+       one corner a session. In release 1.4's first build the flow read
+       +8.4 ps of hold at FF where sign-off read -8.1 ps (57 port paths).
+     - serious
+     - The port ECO stage times the final database at FF alone in mode
+       ``func`` with the parasitics read first, which gives sign-off's
+       figure, and repairs hold there. The earlier stages keep their order,
+       so their port hold is an estimate.
+     - "Run record: release 1.4, intake count on idle input", section 4
+   * - F3
+     - Nothing in the flow held the clock arrival of the registers on port
+       paths to 50 ps of the mean. In release 1.4's first build 11 such
+       registers were up to 67.7 ps early and one 58.2 ps late at SS.
+     - serious
+     - The port ECO stage moves each port register more than 31 ps from
+       the mean at FF (1.38 times that at SS in that build): clock buffers
+       ahead of an early one, the input net of its leaf buffer for a late
+       one.
+     - Same record, section 4
 
 Station-move ECO
 ================
