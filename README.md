@@ -4,7 +4,7 @@
 
 ![Layout of release 1.3](runs/2026-12-26-release-1-3.png)
 
-The block is **signed off** at release 1.3: a clean checkout's `make signoff` from an empty build folder ended `SIGNOFF PASS` with 28 checks passed and 12 of 12 own checks, at setup +6.9 ps at SS and hold +1.4 ps at FF, and 29 passed with `--release` (`runs/2026-12-26-intake.rst`, section 4). Release 1.3 takes two changes into the RTL, the station-move counter (register revision 0x01) and the repair of the encapsulator intake, and lays the block out again from it. Release 1.2 (closure round 4, `runs/2026-12-23-closure-4.rst`) was signed off with 27 checks passed and 12 of 12 own checks.
+The block is **signed off** at release 1.3 (`runs/2026-12-26-intake.rst`, section 4): a clean checkout's `make signoff` from an empty build folder ended `SIGNOFF PASS` with 28 checks passed and 12 of 12 own checks, at setup +6.9 ps at SS and hold +1.4 ps at FF, and 29 passed with `--release`. Release 1.4 repairs the intake's count of cycles in which the encapsulator waits for a payload beat (design review, row I6). Its RTL and bench are in the tree, and its layout is **not yet signed off**: the first sign-off of its clean checkout failed port hold and port skew, which the new port ECO stage addresses (design review, rows F2 and F3; `runs/2026-12-26-stall-count.rst`, section 4).
 
 ## RTL freeze
 
@@ -81,6 +81,22 @@ The fab's list is derived at build time by `scripts/approved_cells.py` from the 
 ## Hand-off
 
 `make views`, run in release 1.3's clean checkout after its `make signoff`, wrote all fifteen files of the views from its final database in 4 min 54 s beside the `--release` run (integration notes, section 2). `make readback` then read them under a top that holds one slice: at 3 corners the hold model gives each of the 600 outputs' earliest change within +0.001 ps and -0.001 ps of the block, and `make readback_bad` failed its one spoiled table as it must (`runs/2026-12-26-intake.rst`, section 4).
+
+## Release 1.4
+
+Release 1.4 holds the intake's backlog count in every cycle in which `encap_align` waits for a payload beat that has not yet crossed `eth_rx_`, as it already did for a stall of the `ib_tx_` buffer (design review, row I6). Before the repair a frame taken after an `ib_tx_` stall that met idle input cycles could start on `ib_tx_` 11 cycles after its take. The `backpressure` run holds that case and 40 random stretches of stalls and idle cycles to the bound; it failed on release 1.3's RTL and passes on release 1.4's (`runs/2026-12-26-stall-count.rst`, sections 2 and 3). Its verdicts are given in the following table.
+
+| Run | Verdict | Record |
+|---|---|---|
+| Function run at `81eee07` with the new bench | lock, design, bench 16 of 16, coverage 99.75% and 99.40%, mutants 29 of 30 and 20 of 20 | `runs/2026-12-26-stall-count.rst`, section 3 |
+| `make signoff` in a clean checkout at `81eee07` from an empty build folder | `SIGNOFF FAIL`, 26 passed; failed: slack (hold -8.1 ps at FF on port paths) and clocks (port skew 67.7 ps at SS); 12 of 12 own checks | same record, section 4 |
+| `make signoff` in the same checkout at `e62bfdd`, from the port ECO stage on | not finished at the time of writing | same record, section 4 |
+
+What is open in release 1.4, besides the items of release 1.3 below:
+
+- The earlier stages read the SDC before the parasitics and time both corners in one session, so their port hold is an estimate that can differ from sign-off's by several picoseconds (row F2). Only the port ECO stage times ports as sign-off does.
+- The port ECO stage finds 1,140 port registers where sign-off counts 1,143, and holds them to 31 ps at FF as a stand-in for 50 ps at SS and TT (1.38 times the FF offset in the first build).
+- The random stretches of `backpressure` put idle input cycles only inside an `ib_tx_` stall; idle cycles after a stall come only from the older random traffic.
 
 ## Release 1.3
 
