@@ -151,3 +151,11 @@ Its first run stopped at ``repair_timing`` with EST-0104, since the clock
 edits bypass the resizer. With the parasitics estimated and read again
 (``e62bfdd``), hold repair found 119 endpoints and inserted 122 buffers,
 and 290 nets were routed again.
+
+5. CI
+=====
+
+``.ci/run`` in fresh clones with an empty ``HOME``, at ``nice 19`` beside the
+clean checkout's runs, ended with 11 passed and 0 failed at ``4c2a89e`` in
+17.5 minutes and at ``2c894fc`` in 18.5 minutes. The later commits change
+the port ECO stage, which CI does not run, and documents.

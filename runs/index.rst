@@ -738,3 +738,48 @@ where both were run. A blank cell was not measured in that run.
      - 
      - 
      - ``2026-12-26-intake.rst``
+   * - Function run at ``81eee07`` with the stall case, 16 of 16 bench items
+     - Function
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-26-stall-count.rst``
+   * - CI at ``4c2a89e``, 11 passed, 17.5 min
+     - Placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-26-stall-count.rst``
+   * - Clean checkout ``81eee07``, route stage after global route
+     - Global route
+     - -18.9
+     - -29.3
+     - +3.3
+     - 0
+     - 
+     - 62,361
+     - ``2026-12-26-stall-count.rst``
+   * - Clean checkout ``81eee07``, sign-off, ``SIGNOFF FAIL`` (slack, clocks)
+     - Sign-off
+     - +5.3
+     - 0
+     - -8.1
+     - 
+     - 0
+     - 62,361
+     - ``2026-12-26-stall-count.rst``
+   * - CI at ``2c894fc``, 11 passed, 18.5 min
+     - Placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-26-stall-count.rst``
