@@ -204,9 +204,9 @@ eco_final: $(BLOCK_DIR)/8_eco_final.odb
 
 # Hold and the clocks of the port registers, timed at FF alone in mode func
 # with the parasitics read ahead of the SDC, as sign-off times them, on the
-# final ECO's database and its own extraction. Only the nets of the new
-# buffers and moved clock pins are routed again. The stage rewrites final/
-# when it changes the layout, and passes the database through otherwise.
+# final ECO's database and its own extraction. Every wire is routed again
+# from the guides. The stage rewrites final/ when it changes the layout, and
+# passes the database through otherwise.
 ECO_PORT_INPUTS := $(BLOCK_DIR)/8_eco_final.odb $(TIMED_INPUTS) flow/extract.tcl flow/eco_port.tcl \
                    flow/fillers.tcl flow/outputs.tcl flow/supplies.tcl scripts/layout_picture.py
 

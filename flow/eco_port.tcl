@@ -11,7 +11,7 @@
 # u_ib_tx.skid_data[4]/SI with a reference 232.4 ps into the tree, and
 # sign-off read -8.1 ps with one at 215.8 ps. This stage times the final
 # ECO's database as sign-off does, at FF alone in mode func, repairs hold
-# there, and routes only the nets of the new buffers.
+# there, and routes every net again from the guides.
 
 set timing_corners {fast FF}
 source flow/corners.tcl
@@ -133,8 +133,8 @@ puts [format "ECO port: %d port registers, mean clock arrival %.1f ps at FF, %d 
 # Hold
 # =============================================================================
 
-# Margin in ps. The routes of the new buffers' nets move hold by a few
-# tenths of a picosecond.
+# Margin in ps. The full route after the edits moved hold by about a
+# picosecond in the ECO stage (+3.0 to +2.2 ps in round 2).
 set hold_margin 3.0
 
 proc hold_worst {} { return [sta::time_sta_ui [sta::worst_slack_cmd min]] }
@@ -157,7 +157,6 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Clock pins of the port registers, ahead of hold repair
-set touched {}
 set clock_buffers 0
 dict for {name offset} $moves {
     set inst [$block findInst $name]
@@ -173,8 +172,6 @@ dict for {name offset} $moves {
         set upper [$input getNet]
         $clock_pin disconnect
         $clock_pin connect $upper
-        dict set touched [$leaf getName] $leaf
-        dict set touched [$upper getName] $upper
         puts [format "ECO port: %s %+.1f ps, clock pin moved from %s to %s" $name $offset [$leaf getName] [$upper getName]]
         continue
     }
@@ -194,7 +191,6 @@ dict for {name offset} $moves {
     }
     $clock_pin disconnect
     $clock_pin connect $net
-    dict set touched [$leaf getName] $leaf
     puts [format "ECO port: %s %+.1f ps, %d clock buffers ahead of its clock pin" $name $offset $count]
 }
 
@@ -220,28 +216,26 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# The nets of the new buffers and the moved clock pins lose their wires
-# and are routed again
+# Every net loses its wires and is routed again from the guides. Routing
+# only the nets of the new buffers and moved clock pins stopped in the
+# router's second pass with DRT-1231 on two pins that no edit had touched
+# (u_ib_tx.tdata[171]/D, u_encap_header.slot[1].value[25]/SI), as the ECO
+# stage did once. A full detailed route finds every pin's access again.
 set added 0
 foreach inst [$block getInsts] {
-    if {[dict exists $masters [$inst getName]]} {
-        continue
-    }
-    incr added
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
+    if {![dict exists $masters [$inst getName]]} {
+        incr added
     }
 }
 global_route -end_incremental -congestion_report_file $reports/congestion_eco_port.rpt
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
+set rerouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr rerouted
     }
 }
-puts "ECO port: $added buffers added, [dict size $touched] nets routed again"
+puts "ECO port: $added buffers added, $rerouted nets routed again"
 
 detailed_route \
     -output_drc $reports/eco_port_drc.rpt \

@@ -55,7 +55,7 @@ The project needs the installed `signoff` command, which is its sign-off: `signo
 | `make cts`, `make route`, `make finish` | Clock tree with two-corner repair, global and detailed route, then fill, final database, netlist, DEF, GDS and SPEF under `build/eoib_slice/final/` |
 | `make eco` | The scripted ECO on the routed database: port buffers, the clock pin over the slew bound moved to a nearer leaf, repair on the extracted parasitics with 12 ps of setup and 3 ps of hold margin and slew to 80% of its limit, every wire routed again from the guides, fill, and the final files written again |
 | `make eco_final` | The final ECO on the ECO's routed database and its own extraction: drivers of pins over 300 ps of slew and data cells on setup paths under 5 ps take their SLVT twins, which keeps every wire, while hold stays at its floor; for a pin still over 315 ps a buffer for its far loads is planned and reported but not added (`add_slew_buffers` is 0), so such a pin stays open; the final files are written again |
-| `make eco_port` | The port ECO on the final ECO's database and its own extraction, timed at FF alone in mode `func` with the parasitics read ahead of the SDC, as sign-off times it: registers on port paths more than 31 ps from the mean clock arrival get clock buffers ahead of their clock pin (early) or move to their leaf buffer's input net (late), hold is repaired with a 3 ps margin, only the changed nets are routed again, and the final files are written again |
+| `make eco_port` | The port ECO on the final ECO's database and its own extraction, timed at FF alone in mode `func` with the parasitics read ahead of the SDC, as sign-off times it: registers on port paths more than 31 ps from the mean clock arrival get clock buffers ahead of their clock pin (early) or move to their leaf buffer's input net (late), hold is repaired with a 3 ps margin, every wire is routed again from the guides, and the final files are written again |
 | `make views` | Hand-off views from the final database: GDS, LEF, Liberty at SS, TT and FF, SPEF, netlists with and without the physical-only cells, and resolved SDC by mode, one OpenROAD session each |
 | `make reports` | The approved-cell check of every netlist that the build writes and the Vt mix at sign-off, into `build/eoib_slice/reports/cells_vt.rpt`; a netlist with three barred cells must fail |
 | `make signoff` | Rebuilds to GDS, runs the three ECO stages, the whole sign-off (its figures recorded in `runs/signoff.csv`) and then the own checks (`make own`, the cell report among them). Fails on a failed ECO stage, a FAIL verdict or a missed own check |
