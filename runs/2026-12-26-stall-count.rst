@@ -20,7 +20,8 @@ Function run                     ``--only lock,design,bench,mutants,coverage`` a
 Clean checkout                   ``make signoff`` at ``81eee07`` from an empty ``build/``,
                                  started 11:13, section 4
 Port ECO                         ``make signoff`` in the same checkout at ``e62bfdd``, which
-                                 adds the port ECO stage, started 15:24, section 4
+                                 adds the port ECO stage, started 15:24, and at ``ebbadbb``,
+                                 started 16:02, section 4
 CI                               ``.ci/run`` at ``4c2a89e`` and ``2c894fc`` in fresh clones
                                  with an empty ``HOME``, section 5
 ===============================  =============================================================
@@ -150,7 +151,18 @@ Register                                  FF offset   Edit
 Its first run stopped at ``repair_timing`` with EST-0104, since the clock
 edits bypass the resizer. With the parasitics estimated and read again
 (``e62bfdd``), hold repair found 119 endpoints and inserted 122 buffers,
-and 290 nets were routed again.
+and the 290 nets of the new buffers and moved pins lost their wires. The
+detailed route then stopped in its second pass, 30 minutes in, with 664
+violations left::
+
+   [ERROR DRT-1231] Pin u_ib_tx.tdata\[171\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin u_encap_header.slot\[1\].value\[25\]$_DFF_P_/SI does not have access point
+
+Neither pin was touched by an edit. The ECO stage met the same fault in an
+earlier round and routes every wire again from the guides, and the port ECO
+stage now does the same (``ebbadbb``). That run of ``make signoff`` started
+at 16:02 and had not ended when this record was written, so release 1.4 has
+no sign-off verdict yet. Views, ``--release`` and read-back were not run.
 
 5. CI
 =====

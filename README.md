@@ -90,7 +90,8 @@ Release 1.4 holds the intake's backlog count in every cycle in which `encap_alig
 |---|---|---|
 | Function run at `81eee07` with the new bench | lock, design, bench 16 of 16, coverage 99.75% and 99.40%, mutants 29 of 30 and 20 of 20 | `runs/2026-12-26-stall-count.rst`, section 3 |
 | `make signoff` in a clean checkout at `81eee07` from an empty build folder | `SIGNOFF FAIL`, 26 passed; failed: slack (hold -8.1 ps at FF on port paths) and clocks (port skew 67.7 ps at SS); 12 of 12 own checks | same record, section 4 |
-| `make signoff` in the same checkout at `e62bfdd`, from the port ECO stage on | not finished at the time of writing | same record, section 4 |
+| `make signoff` in the same checkout at `e62bfdd`, from the port ECO stage on | stopped in the port ECO stage's detailed route (DRT-1231 on two untouched pins) | same record, section 4 |
+| `make signoff` in the same checkout at `ebbadbb`, with every wire routed again in the port ECO stage | not finished when this was written; no verdict | same record, section 4 |
 
 What is open in release 1.4, besides the items of release 1.3 below:
 
