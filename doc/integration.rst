@@ -13,11 +13,13 @@ in-band on the InfiniBand ingress. The die is 353.16 x 176.58 um. Its behaviour
 at the ports is specified in *EoIB Gateway Forwarding Slice: Interface*, and
 its budgets in *EoIB Gateway Forwarding Slice: Specification*.
 
-The block is signed off at release 1.3 (*Run record: release 1.3,
-encapsulator intake repair*): setup +6.9 ps at SS, hold +1.4 ps at FF, no
-data pin over the slew limit. Release 1.3 adds the station-move counter of
-register revision 0x01 and the encapsulator intake of section 6 to the RTL,
-and the block was laid out again from it. The open items are listed in
+The block is signed off at release 1.4 (*Run record: release 1.4, intake
+count on idle input*): setup +1.6 ps at SS, hold +1.5 ps at FF, no data pin
+over the slew limit. Release 1.3 added the station-move counter of register
+revision 0x01 and the encapsulator intake of section 6 to the RTL, and
+release 1.4 repairs the intake's count for idle input cycles. The block was
+laid out again from release 1.4's RTL, with a port ECO stage after the
+final ECO. The open items are listed in
 section 10. Figures elsewhere in these notes that name an earlier run are
 that run's. Section 11 gives what changes for the chip against release 1.2.
 
@@ -57,10 +59,10 @@ File                           Content
 ``eoib_slice_shift.sdc``       final database
 ============================== ================================================================
 
-The views of release 1.3 were written by ``make views`` in its clean
+The views of release 1.4 were written by ``make views`` in its clean
 checkout, from the final database that ``make signoff`` built there,
-together with the hold models of section 2.2 (*Run record: release 1.3,
-encapsulator intake repair*).
+together with the hold models of section 2.2 (*Run record: release 1.4,
+intake count on idle input*).
 
 2.2 Timing Models
 -----------------
@@ -103,9 +105,9 @@ earliest change at every output, both edges, with the hold model, and it
 fails if the hold model is more than 0.5 ps later or 5.0 ps earlier than
 the block at any output. ``make readback_bad`` shows that a hold model with
 one table 1 ps late fails.
-On release 1.3's views, ``make readback`` passed with the hold model within
+On release 1.4's views, ``make readback`` passed with the hold model within
 0.001 ps of the block at every output, and ``make readback_bad`` failed as it
-must (*Run record: release 1.3, encapsulator intake repair*).
+must (*Run record: release 1.4, intake count on idle input*).
 
 2.3 Constraints
 ---------------
@@ -321,19 +323,19 @@ Pin           Period         Use
 
 If ``ref_clk`` stops, aging pauses and nothing else is affected. The mean
 clock insertion delay from each clock pin to its port registers is given in
-the following table for release 1.3, from its whole sign-off run (*Run
-record: release 1.3, encapsulator intake repair*). The Liberty views include
+the following table for release 1.4, from its whole sign-off run (*Run
+record: release 1.4, intake count on idle input*). The Liberty views include
 the insertion delay in their arcs.
 
 ============================ ========= ========= =========
 Figure                       SS        TT        FF
 ============================ ========= ========= =========
-``clk`` mean arrival         347.4 ps  263.4 ps  217.0 ps
-``ref_clk`` mean arrival     60.4 ps   44.6 ps   36.1 ps
+``clk`` mean arrival         365.0 ps  280.0 ps  233.0 ps
+``ref_clk`` mean arrival     62.3 ps   46.0 ps   37.1 ps
 ============================ ========= ========= =========
 
-In the same run the port registers of ``clk`` lie within 38.1 ps of each
-other, against the specification's 50 ps, and the clock slew is 50.5 ps at
+In the same run the port registers of ``clk`` lie within 38.9 ps of the
+mean, against the specification's 50 ps, and the clock slew is 52.1 ps at
 most, against 60 ps.
 
 4.2 Resets
@@ -454,17 +456,18 @@ placement to GDS*), of closure round 1 (*Run record: closure round 1,
 review fixes and clock tree*), of the clean checkout of closure round 2
 (*Run record: closure round 2, ECO on the routed block*) and of the clean
 checkout of closure round 4 (*Run record: closure round 4, long branches
-bounded*), which is release 1.2, and of release 1.3's clean checkout (*Run
-record: release 1.3, encapsulator intake repair*).
+bounded*), which is release 1.2, of release 1.3's clean checkout (*Run
+record: release 1.3, encapsulator intake repair*) and of release 1.4's
+(*Run record: release 1.4, intake count on idle input*).
 
-=========================== =============== =============== =============== =============== ===============
-Figure                      First pass      Round 1         Round 2         Round 4         Release 1.3
-=========================== =============== =============== =============== =============== ===============
-Block drop, worst rail      1.90% (13.3 mV) 2.00% (14.0 mV) 2.00% (14.0 mV) 2.06% (14.4 mV) 2.40% (16.8 mV)
-Left to the chip's grid     1.10% (7.7 mV)  1.00% (7.0 mV)  1.00% (7.0 mV)  0.94% (6.6 mV)  0.60% (4.2 mV)
-Power at the workload       127.4 mW        127.4 mW        127.4 mW        127.5 mW        125.2 mW
-Of it in the banks          102.9 mW        102.9 mW        102.9 mW        102.9 mW        102.9 mW
-=========================== =============== =============== =============== =============== ===============
+=========================== =============== =============== =============== =============== =============== ===============
+Figure                      First pass      Round 1         Round 2         Round 4         Release 1.3     Release 1.4
+=========================== =============== =============== =============== =============== =============== ===============
+Block drop, worst rail      1.90% (13.3 mV) 2.00% (14.0 mV) 2.00% (14.0 mV) 2.06% (14.4 mV) 2.40% (16.8 mV) 1.89% (13.2 mV)
+Left to the chip's grid     1.10% (7.7 mV)  1.00% (7.0 mV)  1.00% (7.0 mV)  0.94% (6.6 mV)  0.60% (4.2 mV)  1.11% (7.8 mV)
+Power at the workload       127.4 mW        127.4 mW        127.4 mW        127.5 mW        125.2 mW        125.2 mW
+Of it in the banks          102.9 mW        102.9 mW        102.9 mW        102.9 mW        102.9 mW        102.9 mW
+=========================== =============== =============== =============== =============== =============== ===============
 
 The banks' share is the macros' stated power, the same in every run.
 
@@ -563,6 +566,12 @@ Views                        Section 2.1                    Written again from t
 ============================ ============================== ====================================
 
 Software tells the two releases apart by ``ID`` bits 7:0. No port is added or
-removed. Every view is written again by ``make views`` from release 1.3's
-final database, and the chip must read them in place of release 1.2's. The
-test program must shift the new chain lengths.
+removed. The test program must shift the new chain lengths.
+
+Release 1.4 keeps ``ID``, the registers, the ports and the outline of
+release 1.3. After an ``ib_tx_`` stall that meets idle cycles between the
+beats of a frame on ``eth_rx_``, ``eth_rx_tready`` can stay low for a cycle
+longer than in release 1.3, so that every frame starts on ``ib_tx_`` within
+10 cycles (section 6). Every view is written again by ``make views`` from
+release 1.4's final database, and the chip must read them in place of the
+earlier releases'.

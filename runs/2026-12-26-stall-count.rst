@@ -22,6 +22,8 @@ Clean checkout                   ``make signoff`` at ``81eee07`` from an empty `
 Port ECO                         ``make signoff`` in the same checkout at ``e62bfdd``, which
                                  adds the port ECO stage, started 15:24, and at ``ebbadbb``,
                                  started 16:02, section 4
+Release and views                ``--release``, ``make views``, ``make readback`` and
+                                 ``make readback_bad`` on that build, section 4
 CI                               ``.ci/run`` at ``4c2a89e`` and ``2c894fc`` in fresh clones
                                  with an empty ``HOME``, section 5
 ===============================  =============================================================
@@ -160,9 +162,43 @@ violations left::
 
 Neither pin was touched by an edit. The ECO stage met the same fault in an
 earlier round and routes every wire again from the guides, and the port ECO
-stage now does the same (``ebbadbb``). That run of ``make signoff`` started
-at 16:02 and had not ended when this record was written, so release 1.4 has
-no sign-off verdict yet. Views, ``--release`` and read-back were not run.
+stage now does the same (``ebbadbb``). ``make signoff`` at ``ebbadbb``
+started at 16:02 and redid only the port ECO stage, since the inputs of
+stages 1 to 8 are the same at both commits. The stage took 70 minutes, 60
+of them in the detailed route (27,364 violations after the first pass, 0
+after the sixth). It ended at +1.6 ps of hold at FF in its own session, and
+sign-off passed::
+
+   SIGNOFF PASS eoib_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   slack | setup/func/SS | 0.001591 ns, u_table_engine.head[2]$_SDFFE_PP0P_/QN to
+     u_mac_table.way[2].u_way.u_bank0.u_macro/wd_in[92]
+   slack | hold/func/FF | 0.001492 ns, eth_rx_tdata[100] to u_eth_rx.port_beat[100]$_DFF_P_/D
+   clocks | port_skew/func/SS/clk | 0.038903 ns (at most 0.05), 0 of 1133 port registers over
+
+The figures before and after the port ECO stage are given in the following
+table.
+
+========================  ==================  ==================
+Figure                    Final ECO           Port ECO
+========================  ==================  ==================
+Setup, SS                 +5.3 ps             +1.6 ps
+Hold, FF                  -8.1 ps             +1.5 ps
+Port skew, SS             67.7 ps             38.9 ps
+Port skew, TT             56.1 ps             31.7 ps
+Power, TT                 125.1 mW            125.2 mW
+Cell area                 10,369 um2          10,381 um2
+Wire length               706,940 um          707,512 um
+========================  ==================  ==================
+
+In the port ECO's sign-off the clock slew was 52.1 ps at TT, the worst data
+slew 305.2 ps at SS (``_56113_/A2``), and the worst rail's IR drop 1.89%
+(13.2 mV, VSS). The first sign-off's figures of these were not kept. The
+own checks passed 12 of 12, with 9.7% SLVT cells and none on a clock net.
+
+``make views`` on that build wrote the fifteen files in 4 min 41 s.
+``make readback`` found the hold model within +0.001 ps and -0.001 ps of the
+block at each of 600 outputs, both edges, at 3 corners, and
+``make readback_bad`` failed its spoiled table (1 of 1,200) as it must.
 
 5. CI
 =====

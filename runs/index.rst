@@ -783,3 +783,12 @@ where both were run. A blank cell was not measured in that run.
      - 
      - 
      - ``2026-12-26-stall-count.rst``
+   * - Clean checkout ``ebbadbb``, port ECO stage and release 1.4 sign-off, ``SIGNOFF PASS``
+     - Sign-off
+     - +1.6
+     - 0
+     - +1.5
+     - 
+     - 0
+     - 62,361
+     - ``2026-12-26-stall-count.rst``

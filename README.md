@@ -2,36 +2,36 @@
 
 `eoib_slice` joins one 200 GbE MAC to the InfiniBand fabric, one slice per port of the fabric I/O gateway. The encapsulator looks up {virtual hub, destination MAC} in an exact-match table emulated in SRAM and sends each Ethernet frame as an InfiniBand UD SEND packet with LRH, optional GRH, BTH, DETH, EoIB header and ICRC. The decapsulator checks ICRC and P_Key, strips the headers and learns the source station. Configuration arrives in-band as packets to a management QP. The block is one flat level on ASAP7 at 1.0 GHz, with 67,473 standard cells at sign-off and 18 SRAM macros (six table ways of two banks, four packet-buffer banks, the age bank and the hub bank).
 
-![Layout of release 1.3](runs/2026-12-26-release-1-3.png)
+![Layout of release 1.4](runs/2026-12-26-release-1-4.png)
 
-The block is **signed off** at release 1.3 (`runs/2026-12-26-intake.rst`, section 4): a clean checkout's `make signoff` from an empty build folder ended `SIGNOFF PASS` with 28 checks passed and 12 of 12 own checks, at setup +6.9 ps at SS and hold +1.4 ps at FF, and 29 passed with `--release`. Release 1.4 repairs the intake's count of cycles in which the encapsulator waits for a payload beat (design review, row I6). Its RTL and bench are in the tree, and its layout is **not yet signed off**: the first sign-off of its clean checkout failed port hold and port skew, which the new port ECO stage addresses (design review, rows F2 and F3; `runs/2026-12-26-stall-count.rst`, section 4).
+The block is **signed off** at release 1.4: a clean checkout's `make signoff` ended `SIGNOFF PASS` with 28 checks passed and 12 of 12 own checks, at setup +1.6 ps at SS and hold +1.5 ps at FF (`runs/2026-12-26-stall-count.rst`, section 4). Release 1.4 repairs the intake's count of cycles in which the encapsulator waits for a payload beat (design review, row I6), and adds a port ECO stage that times the ports as sign-off does (rows F2 and F3). Release 1.3 (`runs/2026-12-26-intake.rst`) was signed off with 28 checks passed at setup +6.9 ps and hold +1.4 ps.
 
 ## RTL freeze
 
-The RTL was frozen at commit `922e666`, with `WAYS` = 6 (18 macros, 3,072 entries), at 51,425 synthesized cells. Five faults found by a review after the freeze (rows L1 to L5 of the design review) changed the table engine, the decapsulator and the `ib_rx_` packet buffer, each with a directed test that failed on the frozen RTL. Release 1.3 adds the station-move counter and the encapsulator intake of the design review's rows I1 to I5, whose checks failed on the RTL before the repair. Synthesis of release 1.3 gives 56,996 cells (56,978 standard cells, 8,155 um2, and 18 macros; `runs/2026-12-26-intake.rst`, section 3). The outline stays fixed at the freeze's: core 344.52 x 172.26 um (59,347 um2), die 353.16 x 176.58 um (62,361 um2), the die area goal of the locked limits. It was sized at 52.0% from the freeze's 7,359 um2 of cells, and release 1.3's netlist fills it to 53.4%. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit `922e666`, with `WAYS` = 6 (18 macros, 3,072 entries), at 51,425 synthesized cells. Five faults found by a review after the freeze (rows L1 to L5 of the design review) changed the table engine, the decapsulator and the `ib_rx_` packet buffer, each with a directed test that failed on the frozen RTL. Release 1.3 adds the station-move counter and the encapsulator intake of the design review's rows I1 to I5, and release 1.4 the intake count of row I6, each with checks that failed on the RTL before the repair. Synthesis of release 1.4 gives 56,769 cells (56,751 standard cells, 8,150 um2, and 18 macros; `runs/2026-12-26-stall-count.rst`, section 4). The outline stays fixed at the freeze's: core 344.52 x 172.26 um (59,347 um2), die 353.16 x 176.58 um (62,361 um2), the die area goal of the locked limits. It was sized at 52.0% from the freeze's 7,359 um2 of cells, and release 1.4's netlist fills it to 53.4%. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The figures come from the whole sign-off run of `make signoff` in the clean checkout of release 1.3 at commit `35cb3b9` (`runs/2026-12-26-intake.rst`, section 4) unless the last column names another run.
+The figures come from the whole sign-off run of `make signoff` in the clean checkout of release 1.4 at commit `ebbadbb` (`runs/2026-12-26-stall-count.rst`, section 4) unless the last column names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, mode `func` | 1.0 GHz, WNS >= 0 | +6.9 ps WNS (bank paths are timed on the typical-only model, an estimate) | sign-off |
-| Hold, mode `func`, fast corner | >= 0 | +1.4 ps | sign-off |
-| Hold, mode `shift` | >= 0 | +2.6 ps at SS, +1.4 ps at FF | sign-off |
+| Core clock, slow corner, mode `func` | 1.0 GHz, WNS >= 0 | +1.6 ps WNS (bank paths are timed on the typical-only model, an estimate) | sign-off |
+| Hold, mode `func`, fast corner | >= 0 | +1.5 ps | sign-off |
+| Hold, mode `shift` | >= 0 | +16.7 ps at SS, +1.5 ps at FF | sign-off |
 | Encapsulation throughput | <= 3.0 cycles per frame | 3.000 | bench `workload` |
 | Decapsulation throughput | <= 3.0 cycles per frame; max(3, n) with a GRH | 3.000; 5.000 for five-beat GRH packets | bench `workload`, `flood` |
 | Encapsulation latency | <= 10 cycles | 10, the worst over the 670 frames of `workload` (back-to-back flooded frames); 8 for an isolated frame. Every run holds each frame to 10 when `ib_tx_tready` is high from the second edge before its first beat | bench, every run |
 | Cycles per frame at every length | max(3, n) for an n-beat packet | exactly max(3, n) at 11 lengths from 14 to 4,092, unicast and flooded; first beats at least 3 cycles apart | bench `sizes`, `workload` |
 | Learns at full rate | none dropped | none dropped with a new source on every packet and AGE_PERIOD 1; management answers in 26 cycles at most against 45 | bench `table_load` |
-| Cells | about 50,000 (ceiling 100,000) | 56,978 synthesized standard cells, 67,473 at sign-off with taps, tree, repair and hold buffers | sign-off, `make reports` |
-| Outline | 2:1 at 52% starting utilization, fixed at RTL freeze; die area at most 62,361 um2 | die 353.16 x 176.58 um, 62,361 um2; 52.0% at the freeze, 53.4% with release 1.3's netlist | `make floorplan`, `make check_floorplan` |
+| Cells | about 50,000 (ceiling 100,000) | 56,751 synthesized standard cells, 68,168 at sign-off with taps, tree, repair and hold buffers | sign-off, `make reports` |
+| Outline | 2:1 at 52% starting utilization, fixed at RTL freeze; die area at most 62,361 um2 | die 353.16 x 176.58 um, 62,361 um2; 52.0% at the freeze, 53.4% with release 1.4's netlist | `make floorplan`, `make check_floorplan` |
 | Approved cell list, every instance | all on the list | synthesized, tree, routed, both ECO and final netlists pass; no SLVT cell on a clock net | `make reports` |
-| SLVT share | <= 28% | 8.1% of the final standard cells | `make reports` |
-| Port register skew | <= 50 ps | 38.1 ps at SS | sign-off |
-| Clock slew | <= 60 ps | 50.5 ps at TT | sign-off |
-| Data slew | <= 320 ps | 0 pins over; worst 319.9 ps at SS (`_56178_/A2`) | sign-off |
-| Static IR drop per rail | <= 3% | 2.40% (16.8 mV) on VDD, 1.89% on VSS, fed at the bump points of the integration notes | sign-off |
+| SLVT share | <= 28% | 9.7% of the final standard cells | `make reports` |
+| Port register skew | <= 50 ps | 38.9 ps at SS | sign-off |
+| Clock slew | <= 60 ps | 52.1 ps at TT | sign-off |
+| Data slew | <= 320 ps | 0 pins over; worst 305.2 ps at SS (`_56113_/A2`) | sign-off |
+| Static IR drop per rail | <= 3% | 1.89% (13.2 mV) on VSS, 1.64% on VDD, fed at the bump points of the integration notes | sign-off |
 | Power at the workload | reported | 125.2 mW at TT (the macros' stated power an estimate) | sign-off |
 | DRC, routing, LVS | clean | 0 DRC in the judged rules, 0 router violations, 0 shorts and 0 opens, LVS traced clean (no ASAP7 deck: wires to pins) | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (survivor: the reset pin of the first `sync_bit` flop) | sign-off |
@@ -60,7 +60,7 @@ The project needs the installed `signoff` command, which is its sign-off: `signo
 | `make reports` | The approved-cell check of every netlist that the build writes and the Vt mix at sign-off, into `build/eoib_slice/reports/cells_vt.rpt`; a netlist with three barred cells must fail |
 | `make signoff` | Rebuilds to GDS, runs the three ECO stages, the whole sign-off (its figures recorded in `runs/signoff.csv`) and then the own checks (`make own`, the cell report among them). Fails on a failed ECO stage, a FAIL verdict or a missed own check |
 
-A stage is redone when the content of its inputs changes. `build/` may be a link to a cache folder. `.ci/run` in a fresh clone with an empty `HOME` ended with 11 passed and 0 failed at `c4dceab` in 17.2 minutes and at `46adca8` in 18.6 minutes, the second beside the `--release` run (`runs/2026-12-26-intake.rst`, section 5).
+A stage is redone when the content of its inputs changes. `build/` may be a link to a cache folder. `.ci/run` in a fresh clone with an empty `HOME` ended with 11 passed and 0 failed at `4c2a89e` in 17.5 minutes and at `2c894fc` in 18.5 minutes, beside layout runs (`runs/2026-12-26-stall-count.rst`, section 5).
 
 ## Checks written by the project
 
@@ -80,7 +80,7 @@ The fab's list is derived at build time by `scripts/approved_cells.py` from the 
 
 ## Hand-off
 
-`make views`, run in release 1.3's clean checkout after its `make signoff`, wrote all fifteen files of the views from its final database in 4 min 54 s beside the `--release` run (integration notes, section 2). `make readback` then read them under a top that holds one slice: at 3 corners the hold model gives each of the 600 outputs' earliest change within +0.001 ps and -0.001 ps of the block, and `make readback_bad` failed its one spoiled table as it must (`runs/2026-12-26-intake.rst`, section 4).
+`make views`, run in release 1.4's clean checkout after its `make signoff`, wrote all fifteen files of the views from its final database in 4 min 41 s beside the `--release` run (integration notes, section 2). `make readback` then read them under a top that holds one slice: at 3 corners the hold model gives each of the 600 outputs' earliest change within +0.001 ps and -0.001 ps of the block, and `make readback_bad` failed its one spoiled table as it must (`runs/2026-12-26-stall-count.rst`, section 4).
 
 ## Release 1.4
 
@@ -91,10 +91,14 @@ Release 1.4 holds the intake's backlog count in every cycle in which `encap_alig
 | Function run at `81eee07` with the new bench | lock, design, bench 16 of 16, coverage 99.75% and 99.40%, mutants 29 of 30 and 20 of 20 | `runs/2026-12-26-stall-count.rst`, section 3 |
 | `make signoff` in a clean checkout at `81eee07` from an empty build folder | `SIGNOFF FAIL`, 26 passed; failed: slack (hold -8.1 ps at FF on port paths) and clocks (port skew 67.7 ps at SS); 12 of 12 own checks | same record, section 4 |
 | `make signoff` in the same checkout at `e62bfdd`, from the port ECO stage on | stopped in the port ECO stage's detailed route (DRT-1231 on two untouched pins) | same record, section 4 |
-| `make signoff` in the same checkout at `ebbadbb`, with every wire routed again in the port ECO stage | not finished when this was written; no verdict | same record, section 4 |
+| `make signoff` in the same checkout at `ebbadbb`, from the port ECO stage on (stages 1 to 8 as built at `81eee07`, whose inputs are the same) | `SIGNOFF PASS`, 28 passed; 12 of 12 own checks; setup +1.6 ps, hold +1.5 ps, port skew 38.9 ps | same record, section 4 |
+
+Release 1.4 is commit `ebbadbb` for the layout and sign-off.
 
 What is open in release 1.4, besides the items of release 1.3 below:
 
+- Setup at SS is +1.6 ps, against +5.3 ps before the port ECO stage, whose clock buffers and 122 hold buffers cost the rest.
+- The layout was built in two runs of one checkout: stages 1 to 8 at `81eee07` and the port ECO stage at `ebbadbb`. No single run from an empty build folder at `ebbadbb` has been made.
 - The earlier stages read the SDC before the parasitics and time both corners in one session, so their port hold is an estimate that can differ from sign-off's by several picoseconds (row F2). Only the port ECO stage times ports as sign-off does.
 - The port ECO stage finds 1,140 port registers where sign-off counts 1,143, and holds them to 31 ps at FF as a stand-in for 50 ps at SS and TT (1.38 times the FF offset in the first build).
 - The random stretches of `backpressure` put idle input cycles only inside an `ib_tx_` stall; idle cycles after a stall come only from the older random traffic.
