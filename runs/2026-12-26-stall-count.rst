@@ -195,6 +195,10 @@ slew 305.2 ps at SS (``_56113_/A2``), and the worst rail's IR drop 1.89%
 (13.2 mV, VSS). The first sign-off's figures of these were not kept. The
 own checks passed 12 of 12, with 9.7% SLVT cells and none on a clock net.
 
+``signoff run signoff/eoib_slice.toml --release`` on that build, with its own
+output folder, ended ``SIGNOFF PASS`` with 29 passed, its record check
+comparing the 20 figures of ``runs/signoff.csv``.
+
 ``make views`` on that build wrote the fifteen files in 4 min 41 s.
 ``make readback`` found the hold model within +0.001 ps and -0.001 ps of the
 block at each of 600 outputs, both edges, at 3 corners, and

@@ -792,3 +792,12 @@ where both were run. A blank cell was not measured in that run.
      - 0
      - 62,361
      - ``2026-12-26-stall-count.rst``
+   * - Release 1.4 ``--release``, ``SIGNOFF PASS``, 29 passed
+     - Sign-off
+     - +1.6
+     - 0
+     - +1.5
+     - 
+     - 0
+     - 62,361
+     - ``2026-12-26-stall-count.rst``

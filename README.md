@@ -4,7 +4,7 @@
 
 ![Layout of release 1.4](runs/2026-12-26-release-1-4.png)
 
-The block is **signed off** at release 1.4: a clean checkout's `make signoff` ended `SIGNOFF PASS` with 28 checks passed and 12 of 12 own checks, at setup +1.6 ps at SS and hold +1.5 ps at FF (`runs/2026-12-26-stall-count.rst`, section 4). Release 1.4 repairs the intake's count of cycles in which the encapsulator waits for a payload beat (design review, row I6), and adds a port ECO stage that times the ports as sign-off does (rows F2 and F3). Release 1.3 (`runs/2026-12-26-intake.rst`) was signed off with 28 checks passed at setup +6.9 ps and hold +1.4 ps.
+The block is **signed off** at release 1.4: a clean checkout's `make signoff` ended `SIGNOFF PASS` with 28 checks passed and 12 of 12 own checks, at setup +1.6 ps at SS and hold +1.5 ps at FF, and 29 passed with `--release` (`runs/2026-12-26-stall-count.rst`, section 4). Release 1.4 repairs the intake's count of cycles in which the encapsulator waits for a payload beat (design review, row I6), and adds a port ECO stage that times the ports as sign-off does (rows F2 and F3). Release 1.3 (`runs/2026-12-26-intake.rst`) was signed off with 28 checks passed at setup +6.9 ps and hold +1.4 ps.
 
 ## RTL freeze
 
@@ -92,6 +92,7 @@ Release 1.4 holds the intake's backlog count in every cycle in which `encap_alig
 | `make signoff` in a clean checkout at `81eee07` from an empty build folder | `SIGNOFF FAIL`, 26 passed; failed: slack (hold -8.1 ps at FF on port paths) and clocks (port skew 67.7 ps at SS); 12 of 12 own checks | same record, section 4 |
 | `make signoff` in the same checkout at `e62bfdd`, from the port ECO stage on | stopped in the port ECO stage's detailed route (DRT-1231 on two untouched pins) | same record, section 4 |
 | `make signoff` in the same checkout at `ebbadbb`, from the port ECO stage on (stages 1 to 8 as built at `81eee07`, whose inputs are the same) | `SIGNOFF PASS`, 28 passed; 12 of 12 own checks; setup +1.6 ps, hold +1.5 ps, port skew 38.9 ps | same record, section 4 |
+| `signoff run signoff/eoib_slice.toml --release` on that build | `SIGNOFF PASS`, 29 passed (the record check compares the 20 figures of `runs/signoff.csv`) | same record, section 4 |
 
 Release 1.4 is commit `ebbadbb` for the layout and sign-off.
 
