@@ -24,8 +24,8 @@ Port ECO                         ``make signoff`` in the same checkout at ``e62b
                                  started 16:02, section 4
 Release and views                ``--release``, ``make views``, ``make readback`` and
                                  ``make readback_bad`` on that build, section 4
-CI                               ``.ci/run`` at ``4c2a89e`` and ``2c894fc`` in fresh clones
-                                 with an empty ``HOME``, section 5
+CI                               ``.ci/run`` at ``4c2a89e``, ``2c894fc`` and ``37807c7`` in
+                                 fresh clones with an empty ``HOME``, section 5
 ===============================  =============================================================
 
 2. Cause and Fix
@@ -209,5 +209,6 @@ block at each of 600 outputs, both edges, at 3 corners, and
 
 ``.ci/run`` in fresh clones with an empty ``HOME``, at ``nice 19`` beside the
 clean checkout's runs, ended with 11 passed and 0 failed at ``4c2a89e`` in
-17.5 minutes and at ``2c894fc`` in 18.5 minutes. The later commits change
-the port ECO stage, which CI does not run, and documents.
+17.5 minutes, at ``2c894fc`` in 18.5 minutes and at ``37807c7``, which holds
+the final port ECO stage, in 16.7 minutes. The later commits change only
+documents.

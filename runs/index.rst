@@ -801,3 +801,12 @@ where both were run. A blank cell was not measured in that run.
      - 0
      - 62,361
      - ``2026-12-26-stall-count.rst``
+   * - CI at ``37807c7``, 11 passed, 16.7 min
+     - Placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-26-stall-count.rst``
