@@ -296,11 +296,16 @@ can show and the reason for the rest.
        ``LEARN_DROPS``, needs a full queue. The repeat window of
        ``learn_queue`` shows a wrong discard in the table and in ``LEARNS``.
    * - Aging step count
-     - ``learn_age`` ends with a window at ``AGE_PERIOD`` 8 whose length is
+     - ``learn_age`` ends with two windows, at ``AGE_PERIOD`` 8 and 13, each
        placed so that the uncertain ends of the two management writes fall
-       inside one period. It must hold exactly 8 steps, continuing the sweep
-       where it stopped. The windows at ``AGE_PERIOD`` 1 and 2 keep a margin
-       of 2 steps, because a management round trip there spans a tick.
+       inside one period. They must hold exactly 8 and 5 steps, each
+       continuing the sweep where the last stopped. The window at 13 shows
+       that the period counts ticks and not clock cycles: with the bench's
+       clocks five ticks span 512 cycles, 507 of them without a tick, and 13
+       divides 507, so a period counted in cycles would step 0 or at least 13
+       times in it. At ``AGE_PERIOD`` 8 such a count can come out right. The
+       windows at ``AGE_PERIOD`` 1 and 2 keep a margin of 2 steps, because a
+       management round trip there spans a tick.
    * - Bytes past ``tkeep``
      - The interface specification, section 1, makes them zero on ``ib_tx_``
        and undefined on ``eth_tx_``. The ``ib_tx_`` beat check of the

@@ -2187,7 +2187,13 @@ module eoib_slice_tb;
       for (int i = 0; i < 16; i++)
         send_to(witnesses[(model.age_pointer + 16 * i) % 256], 60);
       check_counters();
-      exact_steps();
+      // The period counts ticks, not clock cycles. With the bench's clocks
+      // five ticks span 512 cycles, 507 of them without a tick, and 13
+      // divides 507: a period counted in the cycles between ticks would meet
+      // its end at the same ticks in every group of five, and so step 0 or
+      // at least 13 times in a window of 65 to 77 ticks, never 5.
+      exact_steps(8, 8);
+      exact_steps(13, 5);
       relearn_after_aging();
     endtask
 
@@ -2266,13 +2272,12 @@ module eoib_slice_tb;
       check_counters();
     endtask
 
-    // Aging steps counted exactly. At AGE_PERIOD 8 a window of 8m+2 ticks
-    // plus the two management round trips stays inside [8m, 8m+7] ticks, so
-    // it holds exactly m steps, which must continue the sweep where it
-    // stopped.
-    static task exact_steps();
-      int        period = 8;
-      int        wanted = 8;
+    // Aging steps counted exactly. At AGE_PERIOD p a window of p*m+2 ticks
+    // plus the two management round trips stays inside [p*m, p*m+p-1] ticks,
+    // so it holds exactly m steps, which must continue the sweep where it
+    // stopped. Witnesses reach 2p+2 addresses past the start, so that a
+    // count up to there is seen in full.
+    static task exact_steps(int period, int wanted);
       int        pointer;
       int        steps;
       int        low;
@@ -2287,7 +2292,7 @@ module eoib_slice_tb;
       reg_write(REG_CONTROL, 32'd1);
       reg_write(REG_AGE_PERIOD, period);
       pointer = model.age_pointer;
-      for (int d = -2; d < wanted + 6; d++) begin
+      for (int d = -2; d <= 2 * period + 2; d++) begin
         int a = (pointer + d + AGE_ADDRESSES) % AGE_ADDRESSES;
         indexes.push_back(9'(a));
         if (model.slices[a].entry[0][71:56] == 16'd0 || !model.slices[a].known[0]) begin
