@@ -60,7 +60,7 @@ The project needs the installed `signoff` command, which is its sign-off: `signo
 | `make reports` | The approved-cell check of every netlist that the build writes and the Vt mix at sign-off, into `build/eoib_slice/reports/cells_vt.rpt`; a netlist with three barred cells must fail |
 | `make signoff` | Rebuilds to GDS, runs the three ECO stages, the whole sign-off (its figures recorded in `runs/signoff.csv`) and then the own checks (`make own`, the cell report among them). Fails on a failed ECO stage, a FAIL verdict or a missed own check |
 
-A stage is redone when the content of its inputs changes. `build/` may be a link to a cache folder. `.ci/run` in a fresh clone with an empty `HOME` ended with 11 passed and 0 failed at `4c2a89e` in 17.5 minutes, at `2c894fc` in 18.5 minutes and at `37807c7` in 16.7 minutes, beside layout runs (`runs/2026-12-26-stall-count.rst`, section 5).
+A stage is redone when the content of its inputs changes. `build/` may be a link to a cache folder. `.ci/run` in a fresh clone with an empty `HOME` ended with 11 passed and 0 failed at `4c2a89e` in 17.5 minutes, at `2c894fc` in 18.5 minutes and at `37807c7` in 16.7 minutes, beside layout runs (`runs/2026-12-26-stall-count.rst`, section 5), and at `79b224b` in 21.2 minutes beside a clean checkout's placement and route (`runs/2026-12-27-aging-period.rst`, section 5).
 
 ## Checks written by the project
 
