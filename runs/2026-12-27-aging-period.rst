@@ -37,15 +37,15 @@ The fault changes the timer's step condition::
 
 The aging step itself still needs a tick (line 430), so the faulty timer
 steps at a tick only when its count of the cycles between ticks stands at
-``AGE_PERIOD`` - 1. Its mean rate is one step per ``AGE_PERIOD`` ticks, as
-the specification's (section 5.5), and only the spacing of its steps
-differs.
+``AGE_PERIOD`` - 1.
 
 The bench's only exact count was the window at ``AGE_PERIOD`` 8 at the end
 of ``learn_age``. With the bench's clocks (``clk`` 1.0 ns, ``ref_clk``
 6.4 ns) the ticks come 102 or 103 cycles apart, five ticks in 512 cycles,
-so the faulty count advances 5 or 6 modulo 8 at each tick and meets 7 at one
-tick in eight. The window of 65 to 67 ticks held 8 steps, as it must::
+so the faulty count advances 5 or 6 modulo 8 at each tick. Over 40 ticks it
+stands at each value modulo 8 five times, so it meets 7 at five ticks in 40,
+one step per 8 ticks as the specification's (section 5.5), and only the
+spacing of the steps differs. The window of 65 to 67 ticks held 8 steps::
 
    fault, bench of ff1e5be:
    PASS  bench        16 of 16 items passed, 24 s
