@@ -21,7 +21,7 @@ Fault on the new bench           the same two copies with the bench of ``79b224b
 Function run                     ``make ci_function`` (``--only lock,design,bench,mutants,
                                  coverage``) at ``79b224b``, section 3
 Clean checkout                   ``make signoff`` at ``79b224b`` from an empty ``build/``,
-                                 started 09:53, section 4
+                                 started 09:53, and ``--release`` on that build, section 4
 CI                               ``.ci/run`` at ``79b224b`` in a fresh clone with an empty
                                  ``HOME``, section 5
 ===============================  =============================================================
@@ -121,8 +121,39 @@ unchanged: 3 cycles per frame both ways, 10 cycles of encapsulation latency,
 4. Clean Checkout
 =================
 
-``make signoff`` in a clean checkout at ``79b224b`` from an empty build
-folder started at 09:53 and had not ended when this section was written.
+``make signoff`` in a clean checkout at ``79b224b`` (folder ``/work/clean``)
+from an empty build folder ran every stage from synthesis to the port ECO
+and then the whole sign-off, from 09:53 to 14:54 (5 h 1 min) for the
+sign-off verdict: route database at 11:53, final ECO at 13:18, port ECO at
+14:36.
+The flow's inputs are those of ``ebbadbb``; only the bench and documents
+differ. The detailed route took 59 minutes, the ECO stage started at
+-36.9 ps of setup and -2.7 ps of hold, as in release 1.4's first build, and
+the port ECO stage moved the same 12 registers and inserted 122 hold
+buffers (27,364 violations after its route's first pass, 0 at the end)::
+
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS eoib_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   setup/func/SS | 0.001591 ns, u_table_engine.head[2]$_SDFFE_PP0P_/QN to
+     u_mac_table.way[2].u_way.u_bank0.u_macro/wd_in[92]
+   hold/func/FF | 0.001492 ns, eth_rx_tdata[100] to u_eth_rx.port_beat[100]$_DFF_P_/D
+   port_skew/func/SS/clk | 0.038903 ns (at most 0.05), 0 of 1133 port registers over
+
+``gatesim`` ran every run of the new bench, the window at ``AGE_PERIOD`` 13
+among them, on the synthesized and the final netlist. The 18 figures that
+the run wrote to ``runs/signoff.csv`` are equal to release 1.4's, and so
+are the clock slew (52.1 ps at TT), the worst data slew (305.2 ps at SS),
+the IR drop (1.89%, 13.2 mV) and the 68,168 placed cells. The databases of
+the two builds were not compared, since release 1.4's build folder is gone.
+
+The own checks that follow in ``make signoff`` passed 12 of 12 (``own: 12
+passed, 0 failed``), and the make ended at 15:04. ``signoff run
+signoff/eoib_slice.toml --release`` on the same build, with its own output
+folder, ended ``SIGNOFF PASS`` with 29 passed at 15:11, its record check
+comparing the 20 figures of ``runs/signoff.csv``. ``make views`` and the
+read-back were not run on this build.
 
 5. CI
 =====

@@ -810,3 +810,30 @@ where both were run. A blank cell was not measured in that run.
      - 
      - 
      - ``2026-12-26-stall-count.rst``
+   * - Clean checkout at ``79b224b``, one run, ``SIGNOFF PASS``, 28 passed
+     - Sign-off
+     - +1.6
+     - 0
+     - +1.5
+     - 
+     - 0
+     - 62,361
+     - ``2026-12-27-aging-period.rst``
+   * - ``79b224b`` ``--release``, ``SIGNOFF PASS``, 29 passed
+     - Sign-off
+     - +1.6
+     - 0
+     - +1.5
+     - 
+     - 0
+     - 62,361
+     - ``2026-12-27-aging-period.rst``
+   * - CI at ``79b224b``, 11 passed, 21.2 min
+     - Placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-27-aging-period.rst``

@@ -4,7 +4,7 @@
 
 ![Layout of release 1.4](runs/2026-12-26-release-1-4.png)
 
-The block is **signed off** at release 1.4: a clean checkout's `make signoff` ended `SIGNOFF PASS` with 28 checks passed and 12 of 12 own checks, at setup +1.6 ps at SS and hold +1.5 ps at FF, and 29 passed with `--release` (`runs/2026-12-26-stall-count.rst`, section 4). Release 1.4 repairs the intake's count of cycles in which the encapsulator waits for a payload beat (design review, row I6), and adds a port ECO stage that times the ports as sign-off does (rows F2 and F3). Release 1.3 (`runs/2026-12-26-intake.rst`) was signed off with 28 checks passed at setup +6.9 ps and hold +1.4 ps.
+The block is **signed off** at release 1.4: a clean checkout's `make signoff` ended `SIGNOFF PASS` with 28 checks passed and 12 of 12 own checks, at setup +1.6 ps at SS and hold +1.5 ps at FF, and 29 passed with `--release` (`runs/2026-12-26-stall-count.rst`, section 4). Release 1.4 repairs the intake's count of cycles in which the encapsulator waits for a payload beat (design review, row I6), and adds a port ECO stage that times the ports as sign-off does (rows F2 and F3). Release 1.3 (`runs/2026-12-26-intake.rst`) was signed off with 28 checks passed at setup +6.9 ps and hold +1.4 ps. A clean checkout at `79b224b`, whose bench adds an exact aging window at `AGE_PERIOD` 13, was built in one run from an empty build folder and signed off with the same figures (`runs/2026-12-27-aging-period.rst`, section 4).
 
 ## RTL freeze
 
@@ -96,10 +96,18 @@ Release 1.4 holds the intake's backlog count in every cycle in which `encap_alig
 
 Release 1.4 is commit `ebbadbb` for the layout and sign-off.
 
+After release 1.4 the bench's `learn_age` run holds a second exact aging window, at `AGE_PERIOD` 13, which shows that the aging period counts ticks and not the clock cycles between them (design review, limits of the bench). A timer that counted cycles stepped 13 times in it for 5, where the window at `AGE_PERIOD` 8 passed it (`runs/2026-12-27-aging-period.rst`, section 2). The RTL is unchanged. A clean checkout at `79b224b` with this bench was built from an empty build folder in one run and signed off, and its figures equal release 1.4's:
+
+| Run | Verdict | Record |
+|---|---|---|
+| Function run at `79b224b` | lock, design, bench 16 of 16, coverage 99.75% and 99.40%, mutants 29 of 30 and 20 of 20 | `runs/2026-12-27-aging-period.rst`, section 3 |
+| `make signoff` in a clean checkout at `79b224b` from an empty build folder, every stage in one run | `SIGNOFF PASS`, 28 passed (gatesim 24 of 24 with the new window); 12 of 12 own checks; setup +1.6 ps, hold +1.5 ps, port skew 38.9 ps | same record, section 4 |
+| `signoff run signoff/eoib_slice.toml --release` on that build | `SIGNOFF PASS`, 29 passed (the record check compares the 20 figures of `runs/signoff.csv`) | same record, section 4 |
+
 What is open in release 1.4, besides the items of release 1.3 below:
 
 - Setup at SS is +1.6 ps, against +5.3 ps before the port ECO stage, whose clock buffers and 122 hold buffers cost the rest.
-- The layout was built in two runs of one checkout: stages 1 to 8 at `81eee07` and the port ECO stage at `ebbadbb`. No single run from an empty build folder at `ebbadbb` has been made.
+- The layout was built in two runs of one checkout: stages 1 to 8 at `81eee07` and the port ECO stage at `ebbadbb`. The one-run build from an empty folder at `79b224b`, whose flow inputs are `ebbadbb`'s, gave the same sign-off figures; the two builds' databases were not compared.
 - The earlier stages read the SDC before the parasitics and time both corners in one session, so their port hold is an estimate that can differ from sign-off's by several picoseconds (row F2). Only the port ECO stage times ports as sign-off does.
 - The port ECO stage finds 1,140 port registers where sign-off counts 1,143, and holds them to 31 ps at FF as a stand-in for 50 ps at SS and TT (1.38 times the FF offset in the first build).
 - The random stretches of `backpressure` put idle input cycles only inside an `ib_tx_` stall; idle cycles after a stall come only from the older random traffic.
